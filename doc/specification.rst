@@ -1,0 +1,443 @@
+Kilkee-PC specification
+=======================
+
+Kilkee-PC is the pulse compressor of the maritime radar receiver. It takes
+complex baseband samples from the down-converter, runs overlap-save fast
+convolution against eight Doppler-shifted mismatched filters and hands the
+detection processor one result per range cell: the largest magnitude over the
+eight hypotheses, the hypothesis that gave it, and a flag on the first cell of
+each window. It is built in IHP SG13G2 as one top level (``kilkee_pc``) and four
+identical hardened lanes (``kilkee_lane``, instances ``u_lane0`` to
+``u_lane3``). The core clock ``clk`` runs at 140 MHz.
+
+What is seen at the ports and registers is given in the interface notes
+(Kilkee-PC interface). This document gives the arithmetic, the schedule, the
+units, the resets and the physical plan, and derives the main sizes and
+margins.
+
+Rates and schedule
+------------------
+
+Samples arrive at 35 MS/s, one every four ``clk`` cycles, so 128 new samples
+take 512 cycles.
+
+* A window is 256 samples: the previous block of 128 and the new block of 128.
+  Sample ``n`` of a window (0 to 255) is sample ``n - 128`` of the new block
+  for ``n >= 128`` and sample ``n`` of the previous block otherwise.
+* The forward transform takes one point per cycle. Each window is read twice
+  (pass 0 and pass 1), 256 cycles each, back to back, so a window occupies the
+  transform for exactly 512 cycles.
+* In pass ``p`` lane ``l`` applies hypothesis ``h = 4p + l``. Lane ``l`` holds
+  hypotheses ``l`` and ``l + 4``.
+* Overlap-save keeps outputs 128 to 255 of each inverse transform. Output
+  ``128 + i`` is range cell ``i`` of the window (0 to 127), which lines up
+  with sample ``i`` of the new block.
+* The lanes chain their maxima from lane 0 to lane 3. Lane 3's pass-0 maxima
+  are stored in the maxima RAM. In pass 1 the top compares lane 3's word with
+  the stored pass-0 word and emits the result. The 128 results of a window
+  leave in one burst of 128 consecutive cycles.
+* Ties go to the lower hypothesis number, in the lanes and at the top.
+
+Sample-port rule
+~~~~~~~~~~~~~~~~
+
+The sample port takes at most 128 samples in any 512 consecutive cycles. The
+nominal rate of one sample in four cycles meets it with no slack, and so does
+a burst of 128 samples on consecutive cycles followed by 384 idle cycles.
+Within the rule, block completions are at least 512 cycles apart, so every
+window starts when its block completes and the latency bound below holds. A
+window that is still waiting for the transform when another block completes
+is queued (the ring holds it), and its latency is then not bounded.
+
+The ring has four slots of 128 samples. The block being filled may not use a
+slot that a queued or running window still reads. A sample that would
+overwrite such a slot is dropped and the sticky overrun bit is set. After an
+overrun the results of the dwell are not specified; the block keeps running
+and the next dwell is correct.
+
+Latency
+~~~~~~~
+
+We count from the cycle in which the last new sample of a window is on the
+sample port to the cycle in which the last result of that window is on the
+result port. The budget is 1,300 cycles. The estimate is 512 cycles for the
+two passes, 2 x 255 for the two transforms and about 90 cycles of pipeline.
+The measured figure comes from the workload run of the testbench (``FIGURE
+latency_cycles``).
+
+Arithmetic
+----------
+
+``W`` is the component width inside both transforms, the parameter
+``DATA_WIDTH`` of both levels (14 to 16). The delay RAMs are 32 bits wide and
+hold one complex word of ``2W`` bits, real part in the upper half.
+
+Two operators are used throughout. ``sat(v)`` clamps an integer to
+``[-2^(W-1), 2^(W-1) - 1]``. ``rnd(v, k)`` is ``floor((v + 2^(k-1)) / 2^k)``
+for ``k >= 1`` (round half up, as an arithmetic shift of ``v + 2^(k-1)``).
+
+Input
+~~~~~
+
+A 16-bit sample component ``x`` becomes ``sat(rnd(x, 16 - W))`` for ``W <
+16`` and stays as it is for ``W = 16``.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+A 256-point radix-2^2 single-path delay-feedback transform, decimation in
+frequency, natural order in and bit-reversed order out. In array form, with
+``x[0..255]`` the window in natural order, it runs four stage pairs. The pair
+with quarter size ``D`` (64, 16, 4 and 1) has spans ``2D`` and ``D`` and
+works on groups of ``4D`` points. For each group starting at ``g``:
+
+1. Stage A (span ``2D``): for ``k`` in ``[0, 2D)``, with ``a = x[g + k]`` and
+   ``b = x[g + k + 2D]``, ``x[g + k] = sat(rnd(a + b, 1))`` and ``x[g + k +
+   2D] = sat(rnd(a - b, 1))``, on real and imaginary parts alike.
+2. Trivial rotation: every point of the fourth quarter (``x[g + 3D + k]``,
+   ``k`` in ``[0, D)``) is multiplied by ``-j``: ``(re, im)`` becomes ``(im,
+   sat(-re))``.
+3. Stage B (span ``D``): for each half at offset ``s`` (0 or ``2D``) and ``k``
+   in ``[0, D)``, with ``a = x[g + s + k]`` and ``b = x[g + s + k + D]``,
+   ``x[g + s + k] = sat(rnd(a + b, 1))`` and ``x[g + s + k + D] = sat(rnd(a -
+   b, 1))``.
+4. Twiddle (pairs with ``D = 64, 16, 4``): point ``x[g + qD + k]`` (quarter
+   ``q``, ``k`` in ``[0, D)``) is multiplied by the forward twiddle of index
+   ``m = k * br2(q) * (64 / D)``, where ``br2`` reverses two bits (0, 2, 1, 3
+   for ``q`` = 0, 1, 2, 3). The largest index used is 189.
+
+So the spans run 128, 64, 32 and so on down to 1, and every one of the eight
+stages halves. After the last pair, array index ``p`` holds bin ``br8(p)``,
+where ``br8`` reverses eight bits, and the transform emits index ``p`` at
+output time ``p``.
+
+The delay lines of stages 1 and 2 (spans 128 and 64) are the two FFT delay
+RAMs. The other stages use flip-flops.
+
+Twiddle factors
+~~~~~~~~~~~~~~~
+
+One table ``T(m) = (C(m), S(m))`` for ``m`` in ``[0, 256)``, W-bit signed
+integers approximating ``2^(W-1) * (cos, sin)(2 pi m / 256)``. Only the first
+octant is computed:
+
+* ``m`` in ``[0, 32]``: ``C(m) = min(floor(cos(2 pi m / 256) * 2^(W-1) +
+  0.5), 2^(W-1) - 1)``, ``S(m) = floor(sin(2 pi m / 256) * 2^(W-1) + 0.5)``
+* ``m`` in ``(32, 64]``: ``C(m) = S(64 - m)``, ``S(m) = C(64 - m)``
+* ``m`` in ``(64, 128]``: ``C(m) = -S(m - 64)``, ``S(m) = C(m - 64)``
+* ``m`` in ``(128, 256)``: ``C(m) = -C(m - 128)``, ``S(m) = -S(m - 128)``
+
+No negation there can overflow. The forward transform multiplies by ``C -
+jS`` and the inverse by ``C + jS``. A complex product of ``(xr, xi)`` with the
+forward twiddle is ``re = sat(rnd(xr*C + xi*S, W - 1))``, ``im = sat(rnd(xi*C
+- xr*S, W - 1))``; with the inverse twiddle ``re = sat(rnd(xr*C - xi*S, W -
+1))``, ``im = sat(rnd(xr*S + xi*C, W - 1))``. Index 0 is multiplied like any
+other (``C(0) = 2^(W-1) - 1``), so a point at twiddle index 0 loses a factor
+of ``1 - 2^-(W-1)``.
+
+Filter product
+~~~~~~~~~~~~~~
+
+A filter coefficient is 12-bit signed I and Q (Q1.11), one 24-bit word per
+bin and hypothesis, ``{I[11:0], Q[11:0]}``. For array index ``p`` of the
+forward output (bin ``k = br8(p)``) and coefficient ``(hr, hi)`` of bin ``k``:
+``re = sat(rnd(xr*hr - xi*hi, 11))``, ``im = sat(rnd(xr*hi + xi*hr, 11))``.
+The product keeps array index ``p``.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+A 256-point radix-2^2 delay-feedback transform, decimation in time,
+bit-reversed order in and natural order out, with the inverse twiddles. In
+array form, with ``y[p]`` the product at index ``p``, it runs four pairs of
+spans ``(1, 2)``, ``(4, 8)``, ``(16, 32)`` and ``(64, 128)``. Pair with first
+span ``D`` works on groups of ``4D`` points. For each group starting at ``g``:
+
+1. Twiddle (pairs with ``D = 4, 16, 64``): point ``y[g + qD + k]`` is
+   multiplied by the inverse twiddle of index ``m = k * br2(q) * (64 / D)``.
+2. Stage A (span ``D``): for each quarter pair (offsets 0 and ``2D``) and
+   ``k`` in ``[0, D)``, ``a = y[g + s + k]``, ``b = y[g + s + k + D]``,
+   ``y[g + s + k] = f(a + b)``, ``y[g + s + k + D] = f(a - b)``.
+3. Trivial rotation: every point of the fourth quarter (``y[g + 3D + k]``) is
+   multiplied by ``+j``: ``(re, im)`` becomes ``(sat(-im), re)``.
+4. Stage B (span ``2D``): for ``k`` in ``[0, 2D)``, ``a = y[g + k]``, ``b =
+   y[g + k + 2D]``, ``y[g + k] = f(a + b)``, ``y[g + k + 2D] = f(a - b)``.
+
+Stage A of every pair halves (``f(v) = sat(rnd(v, 1))``) and stage B
+saturates only (``f(v) = sat(v)``). So the inverse transform halves in stages
+1, 3, 5 and 7 (spans 1, 4, 16 and 64). Output time ``n`` carries ``y[n]``.
+
+The delay lines of stages 7 and 8 (spans 64 and 128) are the two lane delay
+RAMs. The other stages use flip-flops.
+
+Magnitude
+~~~~~~~~~
+
+``mag = floor(sqrt((I^2 + Q^2) * 4^(20 - W)))``, 20 bits unsigned, exact.
+The scale does not move with ``W``.
+
+Result
+~~~~~~
+
+``{window_start, hypothesis[2:0], magnitude[19:0]}``, 24 bits.
+``window_start`` is 1 on cell 0 of each window. A hypothesis wins over a
+lower-numbered one only with a strictly larger magnitude.
+
+Headroom
+~~~~~~~~
+
+With a unit-gain filter (``|H| <= 1`` in every bin) the forward transform
+divides by 256 and the inverse by 16, so an inverse output is ``(x (*) h) /
+16``, the circular convolution of the window with the filter's impulse
+response over 16.
+
+* A full-scale pulse of 128 samples with ``|x| = 1`` (I and Q at full scale on
+  a circle) has energy 128. By Cauchy-Schwarz the compressed peak is at most
+  ``sqrt(128) = 11.3``, which the inverse transform turns into 0.71 of full
+  scale, 3 dB of headroom. With I and Q both clipped (``|x| = sqrt 2``) the
+  bound is 16, exactly full scale. A stage before the last one carries a
+  partial sum of at most half as many terms, so no stage saturates before the
+  output on such a pulse.
+* A clipped full-scale tone has a fundamental of ``4 / pi`` on each axis, 1.8
+  of full scale in magnitude after the forward transform. Halving keeps each
+  component in range, but a twiddle rotation can put up to 1.41 times full
+  scale on one axis, so the forward transform saturates at every butterfly and
+  twiddle product. Behind the filter the tone's bin is alone, so the inverse
+  transform spreads it over 256 outputs without growth and leaves it at about
+  1/16 of full scale.
+
+Both cases are runs of the testbench (``clipped`` and ``workload``) checked
+against the reference model.
+
+Units
+-----
+
+Top level, module ``kilkee_pc``:
+
+==================  ============================================================
+unit                job
+==================  ============================================================
+``sample_capture``  registers the sample port, writes the ring of four slots in
+                    the two window RAMs, detects a complete block, flags
+                    overrun
+``window_reader``   reads each window twice at one sample per cycle; zeros for
+                    the previous block in the first window of a dwell and for
+                    the missing samples of a partial block
+``fft_forward``     streaming forward transform with the delay RAMs
+                    ``u_fft_delay128`` and ``u_fft_delay64``
+``broadcast``       selects spectrum or command, then one register bank for
+                    each side (west, east)
+``result_merge``    captures the chain from lane 3, keeps pass-0 maxima in
+                    ``u_max_ram``, compares in pass 1, drives the result port,
+                    returns filter readback words
+``register_port``   request/acknowledge port on ``clk_reg``, the crossing to
+                    ``clk``, control and status registers, filter access
+``dwell_control``   enable, busy and the sticky status bits
+==================  ============================================================
+
+Lane, module ``kilkee_lane``:
+
+===================  ===========================================================
+unit                 job
+===================  ===========================================================
+``lane_input``       input register of the broadcast bus, command decode against
+                     ``lane_id``
+``filter_store``     filter RAM ``u_filter_ram``, bit-masked writes of one
+                     24-bit half, reads for the product and for readback
+``filter_multiply``  complex product of spectrum and coefficient
+``fft_inverse``      streaming inverse transform with the delay RAMs
+                     ``u_ifft_delay64`` and ``u_ifft_delay128``
+``magnitude``        squares and a pipelined square root, clock-gated while
+                     outputs 0 to 127 pass
+``chain_stage``      holds the lane's own results until the neighbour's word
+                     for the same cell arrives, compares, drives
+                     ``chain_out``; inserts or forwards readback words
+===================  ===========================================================
+
+Wrappers: ``sram_2p_256x32``, ``sram_1p_256x48``, ``clock_gate``,
+``clock_mux``, ``synchronizer`` and ``reset_synchronizer``. Nothing else
+instantiates a kit cell.
+
+Memories
+~~~~~~~~
+
+All 17 are kit macros, with ``A_DLY`` and ``B_DLY`` tied to 1 and the BIST
+ports tied off inside the wrappers. Every read port feeds a register directly,
+because the read data arrive 5.3 to 5.6 ns after the clock at the slow corner.
+A two-port RAM is never read and written at one address in one cycle, because
+the kit gives no conflict behaviour. The delay lines read ahead of the write
+address, and ``sram_2p_256x32`` asserts the rule in simulation.
+
+====================================  =======================  ======  ==============================
+instance                              macro                    level   use
+====================================  =======================  ======  ==============================
+``u_window_ram0``, ``u_window_ram1``  2P_256x32                top     sample ring, slots 0-1 and 2-3
+``u_fft_delay128``, ``u_fft_delay64``  2P_256x32               top     forward stages 1 and 2
+``u_max_ram``                         2P_256x32                top     pass-0 maxima, bank by window
+                                                                       parity
+``u_filter_ram``                      1P_256x48                lane    hypothesis ``l`` in bits 23:0,
+                                                                       ``l + 4`` in 47:24, by bin
+``u_ifft_delay64``, ``u_ifft_delay128``  2P_256x32             lane    inverse stages 7 and 8
+====================================  =======================  ======  ==============================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Both transforms have the same ports. A frame is 256 points on consecutive
+cycles, ``in_valid`` high throughout and ``in_first`` high on point 0.
+Frames may follow back to back or with any gap. ``out_first`` marks output
+point 0 of a frame, ``out_valid`` is high for its 256 points, and ``out_tag``
+is the ``in_tag`` of that frame. The outputs are registers. The latency from
+``in_first`` to ``out_first`` is a constant of each transform, given in the
+RTL as ``LATENCY``.
+
+=====================  =====  =======================================
+port                   dir    meaning
+=====================  =====  =======================================
+``clk``, ``rst_n``     in     clock, reset (active low, synchronized)
+``in_valid``           in     point valid
+``in_first``           in     point 0 of a frame
+``in_tag[T-1:0]``      in     frame tag, read with ``in_first``
+``in_re``, ``in_im``   in     W-bit signed components
+``out_valid``          out    output point valid
+``out_first``          out    output point 0 of a frame
+``out_tag[T-1:0]``     out    frame tag, valid with ``out_first``
+``out_re``, ``out_im``  out   W-bit signed components
+=====================  =====  =======================================
+
+``sram_2p_256x32`` has a write port (``write_enable``, ``write_address``,
+``write_data``) and a read port (``read_enable``, ``read_address``,
+``read_data``), both on ``clk``; read data follow one cycle after the address.
+``sram_1p_256x48`` has ``enable``, ``write_enable``, ``address``,
+``write_data``, ``write_mask`` and ``read_data``. ``clock_gate`` has ``clk``,
+``enable``, ``test_enable`` and ``gated_clk`` (``sg13g2_slgcp_1``).
+``clock_mux`` has ``clk_func``, ``clk_test``, ``select`` and ``clk_out``.
+``synchronizer`` has ``clk``, ``rst_n``, ``d`` and ``q``, two flip-flops.
+``reset_synchronizer`` has ``clk``, ``rst_n``, ``test_mode`` and
+``rst_n_out``; it asserts at once, releases after two edges of ``clk``, and
+passes ``rst_n`` straight through while ``test_mode`` is 1.
+
+Broadcast bus
+~~~~~~~~~~~~~
+
+The top's transform output register feeds ``broadcast``, whose side register
+(one for the west lanes, one for the east lanes) feeds each lane's
+``lane_input`` register. The latency from the transform output register to
+every lane input register is therefore exactly 2 cycles. ``broadcast``
+asserts the first cycle and ``lane_input`` the second.
+
+==========  =============  ==========================  ==================================
+kind        ``bc_kind``    ``bc_tag[2:0]``             ``bc_data[31:0]``
+==========  =============  ==========================  ==================================
+idle        0              0                           0
+spectrum    1              ``{0, pass, first}``        ``{re, im}``, each sign-extended
+                                                       from W to 16 bits
+write       2              hypothesis                  ``{bin[7:0], coefficient[23:0]}``
+read        3              hypothesis                  ``{bin[7:0], 24'b0}``
+==========  =============  ==========================  ==================================
+
+A lane takes a write or read whose ``hypothesis[1:0]`` equals its
+``lane_id``; ``hypothesis[2]`` selects the half of the filter word.
+
+Chain
+~~~~~
+
+``chain_out_valid`` and ``chain_out_data[23:0]`` leave each lane from
+registers, and ``chain_in_*`` enter it into a register. During a dwell a
+chain word is a result, ``{window_start, hypothesis[2:0], magnitude[19:0]}``.
+Lane 0 (``lane_id = 0``) takes no input and sends its own results. Any other
+lane keeps its own results in a queue until the neighbour's word arrives, and
+sends the larger (ties to the neighbour). Between dwells a chain word is a
+readback word, the 24-bit coefficient, inserted by the lane that owns the
+hypothesis and forwarded by the lanes after it. The top knows which it is
+from the state of the block.
+
+In pass ``p`` every chain word carries a hypothesis ``4p + l``, so
+``hypothesis[2]`` tells the top the pass.
+
+Control
+-------
+
+* A dwell starts when software sets CTRL.enable while the block is idle
+  (enable clear and busy clear). The first window of a dwell has zeros as its
+  previous block, so every sample received in the dwell has its range cell in
+  the output. Capture starts with the first sample after the write takes
+  effect in the core.
+* Setting CTRL.enable while busy is still set is refused: enable stays clear
+  and the sticky status bit ``start_refused`` is set. Otherwise a quick
+  restart after a partial block would queue the new dwell's first window
+  behind the zero-padded block, break the latency bound for the whole dwell
+  and, after a second restart, overflow the ring.
+* Clearing CTRL.enable stops capture at once. A partial block is completed
+  with zeros and processed, so no sample is lost and the next dwell starts on
+  a block boundary with a zero history. A dwell stopped on a block boundary
+  ends with its last full block.
+* The transforms run on after the last frame, so a frame's outputs never wait
+  for the next frame.
+* STATUS.busy is set from the write that sets enable until the last result of
+  the dwell has left the result port.
+* Filter words are written and read only while the block is idle. An access
+  at any other time changes nothing, reads as zero and sets the sticky status
+  bit ``access_error``.
+* Every core reset leaves all filter contents undefined, since the filter
+  RAM's pins can change inside its setup and hold window when the reset
+  arrives. Software must load all filters after a core reset and before the
+  next dwell.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ===================================  ====================================
+clock       port        frequency                            reaches
+==========  ==========  ===================================  ====================================
+``clk``     ``clk``     140 MHz (``func``), 25 MHz (``shift``)  everything but the port side of
+                                                             ``register_port``
+``clk_reg``  ``clk_reg``  40 MHz, asynchronous to ``clk``    the port side of ``register_port``
+==========  ==========  ===================================  ====================================
+
+* Modes are ``func`` (``test_mode = 0``, ``scan_en = 0``) and ``shift``
+  (``test_mode = 1``, ``scan_en = 1``). In ``shift`` the ``clock_mux`` puts the
+  port side on ``clk``, so every flip-flop shifts on the core tree.
+* ``rst_n`` resets the core and ``rst_reg_n`` the port side, both active low,
+  asserted asynchronously and released through a ``reset_synchronizer`` in
+  each domain. Each lane has its own synchronizer on ``rst_n``. With
+  ``test_mode = 1`` the synchronizers pass the pin straight through.
+* The crossing is a four-phase handshake. The port side's request level and
+  the core's done level each pass a two-flop ``synchronizer``. Address, write
+  data and read data stand in holding registers that carry no reset and stay
+  stable while the level that qualifies them is high.
+* The port side raises a new request only while the synchronized done level
+  is low, so a done left over from an access cut by a reset is never taken for
+  the next access.
+* A core reset also clears the port side's handshake. ``rst_n`` passes a
+  two-flop ``synchronizer`` into the ``clk_reg`` domain, and its output clears
+  the port-side handshake registers synchronously, so ``reg_ack`` never falls
+  at a time unrelated to ``clk_reg``. No access is acknowledged while the core
+  is in reset, and a request that is still high when the core reset ends is
+  then carried out once.
+* A register-port reset alone lets an access already taken by the core finish
+  whole; the core then waits for the request level to fall.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``rst_n``: 200 ns. This covers the core's reset synchronizer (two ``clk``
+  cycles, 14 ns) and the port side's synchronizer of the core reset with its
+  clear (three ``clk_reg`` cycles, 75 ns), with margin for a 20% slower
+  ``clk_reg``.
+* ``rst_reg_n``: 400 ns (16 ``clk_reg`` cycles). This covers the port side's
+  reset synchronizer (50 ns), the request synchronizer (three ``clk``
+  cycles), the longest core operation, a filter readback of at most 32
+  ``clk`` cycles (229 ns), and the done level's return through its
+  synchronizer (75 ns).
+
+Scan
+~~~~
+
+Full scan with clock gating. Every flip-flop is a scan flip-flop. Clock gates
+are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on
+``scan_en``. Each lane has two chains and the top has two, so the top's ports
+are ``scan_in[9:0]`` and ``scan_out[9:0]``: chains 0 and 1 are the top's own
+and chains ``2 + 2l`` and ``3 + 2l`` run through lane ``l``. A lockup latch
+stands wherever a chain passes between branches of the tree. No chain ends on
+a synchronizer's first stage.
