@@ -198,13 +198,19 @@ response over 16.
   bound is 16, exactly full scale. A stage before the last one carries a
   partial sum of at most half as many terms, so no stage saturates before the
   output on such a pulse.
-* A clipped full-scale tone has a fundamental of ``4 / pi`` on each axis, 1.8
-  of full scale in magnitude after the forward transform. Halving keeps each
-  component in range, but a twiddle rotation can put up to 1.41 times full
-  scale on one axis, so the forward transform saturates at every butterfly and
+* A complex tone clipped on both axes has a fundamental of magnitude
+  ``4 / pi``, 1.27 times the full scale of one axis, after the forward
+  transform. Halving keeps each component in range from stage to stage, but a
+  twiddle rotation can turn that magnitude onto one axis and put more than
+  full scale there, so the forward transform saturates at every butterfly and
   twiddle product. Behind the filter the tone's bin is alone, so the inverse
   transform spreads it over 256 outputs without growth and leaves it at about
   1/16 of full scale.
+
+Rounding half up in the halving stages adds a small bias rather than noise. It
+gathers at the ends of the inverse transform's output, about 9 LSB at output
+255 (cell 127), which is about 130 units of magnitude at ``W = 16``. We accept
+it, since it is far below the level of a compressed target.
 
 Both cases are runs of the testbench (``clipped`` and ``workload``) checked
 against the reference model.
@@ -441,3 +447,83 @@ are ``scan_in[9:0]`` and ``scan_out[9:0]``: chains 0 and 1 are the top's own
 and chains ``2 + 2l`` and ``3 + 2l`` run through lane ``l``. A lockup latch
 stands wherever a chain passes between branches of the tree. No chain ends on
 a synchronizer's first stage.
+
+Floorplan
+---------
+
+The block is a strip of about 5:1, with the down-converter to the south and
+the detection processor to the north. From west to east it holds lane 3 (R0,
+its interface edge facing east), a 40 um channel, lane 2 (mirrored, MY), the
+center with the top's logic and RAMs, lane 1 (R0), a 40 um channel and lane 0
+(MY). Each mirrored pair faces its shared channel, so the two lanes' clock
+pins, broadcast pins and chain pins meet there. The chain runs lane 0 to
+lane 1 inside the east channel, lane 1 to lane 2 across the center, lane 2 to
+lane 3 inside the west channel and lane 3 back to the center.
+
+* A lane keeps its three RAMs against its outer edge: the delay-128 RAM at the
+  north edge (R0), the delay-64 RAM at the south edge (MX) and the filter RAM
+  at mid-height. Logic fills the interface side and the bands between the
+  RAMs. No SRAM stands beside a channel.
+* The center holds one column of its five RAMs against its west side, with
+  alternating orientation so that the pins face a logic band. Back-to-back
+  RAMs keep at least 2 um apart, because the 256x32 RAM has Metal2 within
+  0.03 um of its edge opposite the pins.
+* Samples enter just east of the RAM column at the south edge, results leave
+  just east of it at the north edge, and the register port is on the east
+  edge.
+* Lanes route on Metal1 to Metal5 and build their grid on Metal5 and
+  TopMetal1. The top routes up to TopMetal2, and its traffic over a lane runs
+  east-west on TopMetal2.
+
+Each level's core is sized from its synthesized cell and RAM area at 53%
+utilization. At the top, utilization counts the top's own cells and RAMs over
+its core less the lane footprints, channels included. The sizes, the
+positions and the run that gave them are in the Kilkee-PC floorplan notes.
+
+Clock tree
+----------
+
+The root buffer stands at the strip's horizontal middle in a logic band clear
+of the RAM halos. A TopMetal2 trunk at the root's height runs to one node
+buffer in each channel, and each node drives the two lane clock pins that face
+it. Every lane tap is the same distance from the root through the same
+buffers, so tap arrivals match at both corners by construction. ``clk``
+enters at the south edge and reaches the root on TopMetal1. The top's own
+registers hang from the root on a branch balanced to the lanes' registers
+through the insertion that the lane's timing views give. The trunk is
+scripted, and the tree builder runs only below the taps inside a lane and on
+the top's own branch.
+
+=================================================  ======================
+figure                                             target
+=================================================  ======================
+insertion, clock port to any register, slow        at most 5.1 ns
+skew at registers over both levels                 0.8 ns
+tap arrivals                                       within 80 ps, slow and
+                                                   fast
+hold buffers                                       under 10% of cell area
+                                                   at each level
+=================================================  ======================
+
+Hold is the main risk. The broadcast and the chain launch and capture from
+different taps. The hops lane 0 to 1 and lane 2 to 3 share the clock path down
+to a channel node, while the hop lane 1 to 2, the hop lane 3 to the top and
+the broadcast share only the root. With 5% early and late derates a
+root-shared path loses a tenth of the uncommon insertion, 0.35 ns at 3.5 ns
+and 0.5 ns at the 5.1 ns limit, against very little data delay. The lane's
+input hold budgets are therefore sized for the root-shared case, so that the
+same lane works in all four positions. The derivation is in the Kilkee-PC port
+budgets.
+
+Power
+-----
+
+Lanes have Metal1 rails, Metal5 straps across their RAMs' Metal4 supply pins,
+and TopMetal1 straps that are the lane's supply pins. The top has the same in
+the center and the channels, and TopMetal2 straps over the whole strip that
+join the lanes' TopMetal1 pins by via only. Static IR drop is 3% for each
+rail in all, split 1.5% inside a lane and 1.5% at the top, because the drops
+of the two levels add. The chip can feed the top's TopMetal2 straps only at
+their east and west ends, so the top's drop is analysed with feed points
+there and with each lane's current included, not with the straps held ideal
+along their whole length.

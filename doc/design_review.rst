@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each row is a fault they
+could show with a concrete case, the fix that is now in the specification, and
+the test or run that covers it. A second round of cases, found by reading the
+plan and the requirements without running anything, follows in its own table.
+Test names are the runs of the top-level testbench (``+test=NAME``).
+
+First round
+-----------
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix                                                         covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+R1     A clipped full-scale tone in bin 1 reaches 46,340 on one   serious   Round and saturate at every butterfly and twiddle product   ``clipped`` against the reference model;
+       axis after the first twiddle rotation, wraps, and                    of the forward transform (Arithmetic)                       model unit test of the saturating rule
+       corrupts all cells of all hypotheses
+R2     At W = 15, input 32,767 rounds to 16,384 and wraps to      moderate  Round and saturate the input (Arithmetic, Input)            ``clipped`` (samples at +-full scale);
+       -16,384                                                                                                                          model unit test at W = 14 and 15
+R3     A block completing 128 cycles after the previous one       moderate  At most 128 samples in any 512 cycles; beyond it, overrun   ``workload`` latency figure, ``bursts``,
+       waits 384 cycles, and its last result leaves 1,497 cycles            (Sample-port rule)                                          ``overrun``
+       after its last sample
+R4     The chain hops lane 1 to 2 and lane 3 to the top share     moderate  Lane input hold budgets sized for the root-shared case      flat timing at slow and fast, every
+       only the root; 5% OCV costs 0.3 to 0.5 ns, not 0.2                   from the measured insertion (Kilkee-PC port budgets)        broadcast path and chain hop listed
+R5     A reset of one side lets the other finish a transfer       serious   Holding registers without reset; a core reset clears the    ``reset_core``, ``reset_port``,
+       against reset state                                                  port side's handshake; a pending request runs once after    ``reset_both``
+                                                                            it; an access taken by the core finishes whole
+R6     A dwell of 1,000 samples leaves 104 in the ring and the    serious   Capture stops at once, the partial block is completed with  ``dwell_stop``
+       next dwell is shifted; idle is reported while a window               zeros and processed, busy holds until the last result
+       is still to run
+R7     A short register-port reset lets the stale done of a       moderate  The port raises a new request only with the synchronized    ``reset_port`` (readback in flight, reset
+       readback acknowledge the next access                                 done low; minimum ``rst_reg_n`` of 400 ns                   at its minimum length)
+R8     Same-address read and write on a two-port RAM is           moderate  Delay lines read ahead; no two-port RAM is read and         assertion in ``sram_2p_256x32``, active in
+       undefined in silicon but returns the old word in                     written at one address in one cycle                         every run
+       simulation
+R9     Cell estimates are low at W = 16 (about 1.35 times the     serious   Size the outline from the first synthesis at 53%, keep      cell and area count by level and unit of
+       plan a lane)                                                         5:1 by the height, correct the planned sizes                the first synthesis (Kilkee-PC floorplan)
+R10    Back-to-back RAMs stand 0.06 um apart on Metal2 against    moderate  At least 2 um between RAMs, a halo between the center       DRC of the top's GDS; the floorplan check
+       0.21 um                                                              column and the inner lanes                                  in CI
+R11    The top's 53% cannot be read from the sign-off figure,     moderate  The top's utilization counts its own cells and RAMs over    utilization script in CI, each level
+       which counts the lanes as macros (87%)                               its core less the lane footprints
+R12    Hold margins were understated (0.2 and 0.3 ns for 0.25     moderate  Merged with R4                                              as R4
+       and 0.35 ns)
+R13    The root buffer stood 2.4 um from a RAM pin edge           minor     Root in a logic band clear of the halos; trunk and lane     tree script's placement and the tap-spread
+                                                                            clock pins at its height                                    script
+=====  =========================================================  ========  ==========================================================  ===========================================
+
+Second round
+------------
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix or status                                               covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+S1     Enable cleared and set again within 40 cycles after a      serious   Fixed. Setting enable while busy is refused and sets        ``dwell_stop`` (restart while busy)
+       partial block: the new dwell's windows queue behind the              ``start_refused`` (Control)
+       zero-padded block, latency reaches about 1,578 cycles
+       and a second restart overflows the ring
+S2     The top's IR-drop analysis fed from its full-length        serious   Not built yet. The top's drop is to be analysed from feed   sign-off ``ir`` at the top with sources at
+       TopMetal2 straps ignores the drop along 5.6 mm of strap              points at the strap ends only, with each lane's current     the strap ends (not run yet)
+                                                                            included, and the straps sized before the outline freezes
+S3     An asynchronous core reset can change the filter RAM's     moderate  Fixed in the specification: every core reset leaves the     every reset run reloads the filters before
+       pins inside its setup and hold window and corrupt stored             filters undefined and software reloads them (Control)       its next dwell; the testbench cannot
+       coefficients                                                                                                                     scramble the RAM, since it must not reach
+                                                                                                                                        inside the design
+S4     Scan capture (test_mode 1, scan_en 0) between the port     moderate  Not built yet. A capture timing run at both corners with    capture mode in sign-off timing (not run
+       side and the core is timed in no mode                                all flops on ``clk`` and no asynchronous exception between  yet)
+                                                                            the two groups
+S5     A core reset clears ``reg_ack`` asynchronously while the   moderate  Fixed. The core reset reaches the port side through a       ``reset_core`` (access in every phase of a
+       master runs, inside the master's setup window                        two-flop synchronizer and clears the handshake on a         transfer)
+                                                                            ``clk_reg`` edge
+=====  =========================================================  ========  ==========================================================  ===========================================
