@@ -1,0 +1,33 @@
+# LOADS AND VARIATION
+
+set_load 0.010 [all_outputs]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# BROADCAST AND STRAP
+
+# The negative minimum is the clock derate on a hop whose launch and capture share only the clock
+# root, plus the hold uncertainty (Lane port budgets, Hold).
+set broadcast [get_ports {bc_data[*] bc_kind[*] bc_tag[*] lane_id[*]}]
+set_input_delay {*}$core -max 5.0 $broadcast
+set_input_delay {*}$core -min -0.55 $broadcast
+
+# CHAIN
+
+set chain_inputs [get_ports {chain_in_valid chain_in_data[*]}]
+set chain_outputs [get_ports {chain_out_valid chain_out_data[*]}]
+set_input_delay {*}$core -max 5.4 $chain_inputs
+set_input_delay {*}$core -min -0.55 $chain_inputs
+set_output_delay {*}$core -max 5.7 $chain_outputs
+set_output_delay {*}$core -min 0.0 $chain_outputs
+
+# SCAN CHAINS
+
+set scan_share [expr {0.5 * [get_property [get_clocks clk] period]}]
+set_input_delay {*}$core -max $scan_share [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -0.55 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max $scan_share [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -1,0 +1,92 @@
+{
+  "top": "kilkee_pc",
+  "files": [
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/fft_stage.sv",
+    "rtl/frame_tracker.sv",
+    "rtl/delay_line_flops.sv",
+    "rtl/delay_line_ram.sv",
+    "rtl/twiddle_table.sv",
+    "rtl/twiddle_rotator.sv",
+    "rtl/register_port.sv",
+    "rtl/dwell_control.sv",
+    "rtl/sample_capture.sv",
+    "rtl/window_reader.sv",
+    "rtl/fft_forward.sv",
+    "rtl/broadcast.sv",
+    "rtl/result_merge.sv",
+    "rtl/lane_input.sv",
+    "rtl/filter_store.sv",
+    "rtl/filter_multiply.sv",
+    "rtl/fft_inverse.sv",
+    "rtl/magnitude.sv",
+    "rtl/chain_stage.sv",
+    "rtl/kilkee_lane.sv",
+    "rtl/kilkee_pc.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kilkee_pc_tb",
+    "files": [
+      "tb/kilkee_pc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kilkee_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "kilkee_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/kilkee_pc/config.mk",
+    "sdc": [
+      "constraints/kilkee_pc.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,82 @@
+{
+  "top": "kilkee_lane",
+  "files": [
+    "rtl/sram_2p_256x32.sv",
+    "rtl/sram_1p_256x48.sv",
+    "rtl/clock_gate.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/fft_stage.sv",
+    "rtl/frame_tracker.sv",
+    "rtl/delay_line_flops.sv",
+    "rtl/delay_line_ram.sv",
+    "rtl/twiddle_table.sv",
+    "rtl/twiddle_rotator.sv",
+    "rtl/lane_input.sv",
+    "rtl/filter_store.sv",
+    "rtl/filter_multiply.sv",
+    "rtl/fft_inverse.sv",
+    "rtl/magnitude.sv",
+    "rtl/chain_stage.sv",
+    "rtl/kilkee_lane.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "kilkee_pc_tb",
+    "files": [
+      "rtl/clock_mux.sv",
+      "rtl/synchronizer.sv",
+      "rtl/register_port.sv",
+      "rtl/dwell_control.sv",
+      "rtl/sample_capture.sv",
+      "rtl/window_reader.sv",
+      "rtl/fft_forward.sv",
+      "rtl/broadcast.sv",
+      "rtl/result_merge.sv",
+      "rtl/kilkee_pc.sv",
+      "tb/kilkee_pc_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kilkee_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/kilkee_lane/config.mk",
+    "sdc": [
+      "constraints/kilkee_lane.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,131 @@
+Lane port budgets
+=================
+
+The four lanes are one hardened block, placed as two mirrored pairs. Lanes 0
+and 1 take the east side register of ``broadcast`` and lanes 2 and 3 the west
+one. Every lane port stands on the lane's interface edge, which faces the
+pair's channel. The budgets below are the lane's own port delays in
+``constraints/kilkee_lane_common.sdc`` and the ``[[timing.port]]`` entries of
+``signoff/kilkee_lane.toml``. Like the top's budgets, they count from the mean
+clock arrival at the lane's registers. We size them for the worst of the four
+positions, so one layout of the lane serves all of them.
+
+Hops
+----
+
+==================  ====================  =====================  ============================  ==============
+hop                 launch                capture                route at the top              shared clock
+==================  ====================  =====================  ============================  ==============
+broadcast, east     east side register    lanes 0 and 1          across lane 1 to the east     root
+                                                                 channel
+broadcast, west     west side register    lanes 2 and 3          across lane 2 to the west     root
+                                                                 channel
+chain 0 to 1        lane 0                lane 1                 inside the east channel       east node
+chain 1 to 2        lane 1                lane 2                 across lane 1, the center     root
+                                                                 and lane 2
+chain 2 to 3        lane 2                lane 3                 inside the west channel       west node
+chain 3 to top      lane 3                ``result_merge``       across lane 2                 root
+==================  ====================  =====================  ============================  ==============
+
+The routes across a lane run east to west on TopMetal2. The longest is the
+chain from lane 1 to lane 2, about 3.4 mm (two lanes of 1040 um and the center
+of 1325 um).
+
+Setup
+-----
+
+At 140 MHz the period is 7.142 ns, and the setup uncertainty of 0.2 ns leaves
+6.942 ns from launch to capture. We split it into the sending register's path
+to its pin, the route at the top, and the receiving lane's path from its pin to
+its input register:
+
+========================================  ========  =============================================
+share                                     ns        what it covers
+========================================  ========  =============================================
+sending lane, register to pin             1.242     clock to output (about 0.4 ns for
+                                                    ``sg13g2_sdfrbp_1`` into 10 fF in the kit's
+                                                    slow Liberty), the output buffer and the
+                                                    lane's own route to its edge
+route at the top, chain                   3.858     3.4 mm of TopMetal2 with repeaters, and
+                                                    0.3 ns for the spread of tap arrivals and of
+                                                    the lanes' mean arrivals
+receiving lane, pin to register           1.542     input buffer, route to ``lane_input`` or
+                                                    ``chain_stage`` and the register's setup
+========================================  ========  =============================================
+
+So ``chain_out`` gets an output budget of 6.942 - 1.242 = 5.7 ns and
+``chain_in`` an input budget of 6.942 - 1.542 = 5.4 ns. The broadcast route is
+shorter (one lane and part of the center), but its launching register sits at
+the top, whose registers may lie up to 0.8 ns from the lanes' over both
+levels. We give it 5.0 ns, which leaves the lane 1.942 ns to its input
+register and the top 5.0 ns for its clock to output, about 1.4 mm of
+TopMetal2 to two lane pins, and that skew. The chain from lane 3 to the top
+uses the same split as the other chain hops. Its capture in ``result_merge``
+is the top's own path and is timed by the lane's view at the top.
+
+Hold
+----
+
+Hold is the larger risk, because the broadcast and the chain launch and
+capture from different clock taps. Where the two sides share only the root
+(broadcast, chain 1 to 2, chain 3 to the top), the whole insertion below the
+root is uncommon. With 5% early and late derates, the launch can come 5% early
+on one branch and the capture 5% late on the other, which costs 0.1 times the
+insertion. The plan has about 1 ns of trunk and 2 to 2.5 ns in a lane, so
+0.35 ns at 3.5 ns. At the insertion limit of 5.1 ns it is 0.51 ns. We take
+0.5 ns and add the hold uncertainty of 0.05 ns.
+
+So every lane input has a minimum of -0.55 ns: new data may reach the pin
+0.55 ns before the lane's mean clock arrival, and the lane holds its input
+registers against that by itself. We credit neither the launching register's
+clock to output nor the part of the derate that the lane's own timing already
+sees, so the figure is on the safe side. The slow corner sets it, since the
+insertion is longest there. A hop that shares a channel node (0 to 1, 2 to 3)
+costs 0.1 times the lane's insertion, 0.25 ns at 2.5 ns, and is covered with
+room to spare. The same budget in all four positions is what keeps the lane a
+single layout.
+
+Outputs have a minimum of 0 ns, so a lane's ``chain_out`` changes no earlier
+than its mean clock arrival, and the receiving side carries the derate. The
+top's capture of lane 3 in ``result_merge`` needs the same 0.55 ns margin. The
+top's timing sees that derate itself, because the top is timed with the
+lane's view over the whole insertion, and its hold repair closes it.
+
+Test pins and reset
+-------------------
+
+The lane's scan ports get half the ``clk`` cycle on the far side (3.571 ns in
+``func``, 20 ns in ``shift`` at 25 MHz). The top gives the tester a quarter of
+the cycle at its own pins, and the rest covers the route between the top's
+pins and the lane. ``test_mode`` and ``scan_en`` are held by case analysis in
+both sign-off modes and bounded at 20 ns in the layout flow, where they are
+free. ``rst_n`` asserts asynchronously and is released through the lane's own
+synchronizer. The top bounds its pin to every reset synchronizer at 5 ns, and
+the lane takes 2.5 ns of that from its pin to its synchronizer. ``lane_id`` is
+tied in the channel, and we time it with the broadcast's budget so that it
+needs no exception.
+
+Budgets
+-------
+
+=============================================  ======  ============  ==========  ==========================================
+ports                                          dir     max (ns)      min (ns)    reason
+=============================================  ======  ============  ==========  ==========================================
+``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0           -0.55       side register at the top, route across an
+``bc_tag[2:0]``                                                                  inner lane, root-shared hold
+``lane_id[1:0]``                               in      5.0           -0.55       strap, timed like the broadcast
+``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4           -0.55       longest hop, lane 1 to 2 across the
+                                                                                 center, root-shared hold
+``chain_out_valid``, ``chain_out_data[23:0]``  out     5.7           0.0         leaves from registers; the receiver
+                                                                                 carries the derate
+``scan_in[1:0]``                               in      half cycle    -0.55       tester's quarter cycle and the top's
+                                                                                 route, hold as the other inputs
+``scan_out[1:0]``                              out     half cycle    0.0         as ``scan_in``
+``rst_n``                                      in      2.5 (bound)   none        asynchronous, synchronized in the lane
+``test_mode``, ``scan_en``                     in      case analysis             held in both sign-off modes
+=============================================  ======  ============  ==========  ==========================================
+
+The chain and broadcast budgets are the same in ``shift``, where the clock
+insertion, and with it the hold penalty, is unchanged. The wire shares are
+allowances. Flat timing with extracted parasitics across both levels checks
+each hop, and we revise the split from it.

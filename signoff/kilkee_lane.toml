@@ -1,0 +1,86 @@
+include = "signoff/kilkee_lane.limits.toml"
+design = "designs/kilkee_lane.json"
+
+[files]
+synth = "build/kilkee_lane/synth/kilkee_lane.v"
+odb = "build/kilkee_lane/final/kilkee_lane.odb"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kilkee_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kilkee_lane_shift.sdc"]
+
+# PORT BUDGETS
+
+# Sized for the worst of the four positions (Lane port budgets).
+[[timing.port]]
+name = ["bc_*", "lane_id*"]
+input_ns = [-0.55, 5.0]
+
+[[timing.port]]
+name = ["chain_in_*"]
+input_ns = [-0.55, 5.4]
+
+[[timing.port]]
+name = ["chain_out_*"]
+output_ns = [0.0, 5.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.55, 3.571]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.55, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.571]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the lane's own two-flop reset synchronizer"
+
+# INSERTED LOGIC
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes between branches of the clock tree"

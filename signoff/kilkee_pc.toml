@@ -1,0 +1,92 @@
+include = "signoff/kilkee_pc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kilkee_pc/synth/kilkee_pc.v"
+odb = "build/kilkee_pc/final/kilkee_pc.odb"
+gds = "build/kilkee_pc/final/kilkee_pc.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kilkee_pc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kilkee_pc_shift.sdc"]
+
+# PORT BUDGETS
+
+# While shifting, the functional ports keep a quarter of the 40 ns cycle outside.
+[[timing.port]]
+name = ["smp_*", "res_*", "reg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "kilkee_lane"
+lef = "build/kilkee_lane/final/kilkee_lane.lef"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_register_port.u_core_reset_sync.first_stage"]
+reason = "the raw core reset enters the port side as a level, so that reg_ack falls on a clk_reg edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.done"]
+reason = "request and done levels of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_*", "u_register_port.rdata_hold*"]
+reason = "holding registers without reset, stable while the synchronized request or done level that loads them stands"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop reset synchronizer in each domain and lane"
+
+# INSERTED LOGIC
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "FILTER words are 24 bits wide and the interface ignores write data bits 31 to 24"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes between branches of the clock tree"
