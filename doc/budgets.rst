@@ -108,22 +108,22 @@ needs no exception.
 Budgets
 -------
 
-=============================================  ======  ============  ==========  ==========================================
-ports                                          dir     max (ns)      min (ns)    reason
-=============================================  ======  ============  ==========  ==========================================
-``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0           -0.55       side register at the top, route across an
-``bc_tag[2:0]``                                                                  inner lane, root-shared hold
-``lane_id[1:0]``                               in      5.0           -0.55       strap, timed like the broadcast
-``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4           -0.55       longest hop, lane 1 to 2 across the
-                                                                                 center, root-shared hold
-``chain_out_valid``, ``chain_out_data[23:0]``  out     5.7           0.0         leaves from registers; the receiver
-                                                                                 carries the derate
-``scan_in[1:0]``                               in      half cycle    -0.55       tester's quarter cycle and the top's
-                                                                                 route, hold as the other inputs
-``scan_out[1:0]``                              out     half cycle    0.0         as ``scan_in``
-``rst_n``                                      in      2.5 (bound)   none        asynchronous, synchronized in the lane
-``test_mode``, ``scan_en``                     in      case analysis             held in both sign-off modes
-=============================================  ======  ============  ==========  ==========================================
+=============================================  ======  =============  ==========  ==========================================
+ports                                          dir     max (ns)       min (ns)    reason
+=============================================  ======  =============  ==========  ==========================================
+``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0            -0.55       side register at the top, route across an
+``bc_tag[2:0]``                                                                   inner lane, root-shared hold
+``lane_id[1:0]``                               in      5.0            -0.55       strap, timed like the broadcast
+``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4            -0.55       longest hop, lane 1 to 2 across the
+                                                                                  center, root-shared hold
+``chain_out_valid``, ``chain_out_data[23:0]``  out     5.7            0.0         leaves from registers; the receiver
+                                                                                  carries the derate
+``scan_in[1:0]``                               in      half cycle     -0.55       tester's quarter cycle and the top's
+                                                                                  route, hold as the other inputs
+``scan_out[1:0]``                              out     half cycle     0.0         as ``scan_in``
+``rst_n``                                      in      2.5 (bound)    none        asynchronous, synchronized in the lane
+``test_mode``, ``scan_en``                     in      case analysis              held in both sign-off modes
+=============================================  ======  =============  ==========  ==========================================
 
 The chain and broadcast budgets are the same in ``shift``, where the clock
 insertion, and with it the hold penalty, is unchanged. The wire shares are

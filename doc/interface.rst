@@ -10,31 +10,31 @@ behind them are in the Kilkee-PC specification.
 Ports
 -----
 
-===================  =====  =====  ========  ==========================================
-port                 dir    width  clock     meaning
-===================  =====  =====  ========  ==========================================
-``clk``              in     1                core clock, 140 MHz
-``rst_n``            in     1                core reset, active low, asynchronous
-``clk_reg``          in     1                register-port clock, 40 MHz
-``rst_reg_n``        in     1                register-port reset, active low,
-                                             asynchronous
-``smp_valid``        in     1      ``clk``   sample strobe
-``smp_i``            in     16     ``clk``   in-phase component, two's complement
-``smp_q``            in     16     ``clk``   quadrature component, two's complement
-``res_valid``        out    1      ``clk``   result strobe
-``res_data``         out    24     ``clk``   ``{window_start, hypothesis[2:0],
-                                             magnitude[19:0]}``
+===================  =====  =====  ===========  ==========================================
+port                 dir    width  clock        meaning
+===================  =====  =====  ===========  ==========================================
+``clk``              in     1                   core clock, 140 MHz
+``rst_n``            in     1                   core reset, active low, asynchronous
+``clk_reg``          in     1                   register-port clock, 40 MHz
+``rst_reg_n``        in     1                   register-port reset, active low,
+                                                asynchronous
+``smp_valid``        in     1      ``clk``      sample strobe
+``smp_i``            in     16     ``clk``      in-phase component, two's complement
+``smp_q``            in     16     ``clk``      quadrature component, two's complement
+``res_valid``        out    1      ``clk``      result strobe
+``res_data``         out    24     ``clk``      ``{window_start, hypothesis[2:0],
+                                                magnitude[19:0]}``
 ``reg_req``          in     1      ``clk_reg``  request level
 ``reg_we``           in     1      ``clk_reg``  1 for a write
 ``reg_addr``         in     16     ``clk_reg``  word address
 ``reg_wdata``        in     32     ``clk_reg``  write data
 ``reg_ack``          out    1      ``clk_reg``  acknowledge level
 ``reg_rdata``        out    32     ``clk_reg``  read data, valid while ``reg_ack`` is 1
-``test_mode``        in     1                0 in functional use
-``scan_en``          in     1      ``clk``   scan shift enable, 0 in functional use
-``scan_in``          in     10     ``clk``   scan chain inputs
-``scan_out``         out    10     ``clk``   scan chain outputs
-===================  =====  =====  ========  ==========================================
+``test_mode``        in     1                   0 in functional use
+``scan_en``          in     1      ``clk``      scan shift enable, 0 in functional use
+``scan_in``          in     10     ``clk``      scan chain inputs
+``scan_out``         out    10     ``clk``      scan chain outputs
+===================  =====  =====  ===========  ==========================================
 
 Sample port
 -----------
@@ -66,7 +66,7 @@ access is complete, with ``reg_rdata`` valid for a read. The master lowers
 ``reg_req``; the block then lowers ``reg_ack``. The master raises the next
 request only after ``reg_ack`` has fallen. ``reg_rdata`` is held until the next
 read completes. A transfer takes about 6 ``clk_reg`` cycles from ``reg_req`` to
-``reg_ack`` for a register and up to 8 for a filter readback.
+``reg_ack`` for a register and up to 10 for a filter readback.
 
 Addresses are word addresses. An address not listed below is acknowledged,
 ignores writes and reads as 0.
@@ -125,7 +125,10 @@ event                       what happens
                             lanes and the result port (``res_valid`` 0). Filter contents become
                             undefined. The port side clears ``reg_ack`` on a ``clk_reg`` edge and
                             acknowledges nothing until the core is out of reset. A request still
-                            high then is carried out once. Minimum length 200 ns.
+                            high then is carried out once, and again if its
+                            acknowledge had already been given and was cleared
+                            by the reset, so a master should repeat only reads
+                            and idempotent writes. Minimum length 200 ns.
 ``rst_reg_n`` alone         The port side clears ``reg_ack`` and its request level. An access that
                             the core has already taken completes in the core (a write takes
                             effect); its acknowledge is not given. The next request is accepted

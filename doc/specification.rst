@@ -236,9 +236,10 @@ unit                job
 ``result_merge``    captures the chain from lane 3, keeps pass-0 maxima in
                     ``u_max_ram``, compares in pass 1, drives the result port,
                     returns filter readback words
-``register_port``   request/acknowledge port on ``clk_reg``, the crossing to
-                    ``clk``, control and status registers, filter access
-``dwell_control``   enable, busy and the sticky status bits
+``register_port``   request/acknowledge port on ``clk_reg`` and the crossing
+                    to ``clk``
+``dwell_control``   register decode, CTRL, STATUS and ID, busy, the sticky
+                    status bits and filter access sequencing
 ==================  ============================================================
 
 Lane, module ``kilkee_lane``:
@@ -274,17 +275,17 @@ A two-port RAM is never read and written at one address in one cycle, because
 the kit gives no conflict behaviour. The delay lines read ahead of the write
 address, and ``sram_2p_256x32`` asserts the rule in simulation.
 
-====================================  =======================  ======  ==============================
-instance                              macro                    level   use
-====================================  =======================  ======  ==============================
-``u_window_ram0``, ``u_window_ram1``  2P_256x32                top     sample ring, slots 0-1 and 2-3
-``u_fft_delay128``, ``u_fft_delay64``  2P_256x32               top     forward stages 1 and 2
-``u_max_ram``                         2P_256x32                top     pass-0 maxima, bank by window
-                                                                       parity
-``u_filter_ram``                      1P_256x48                lane    hypothesis ``l`` in bits 23:0,
-                                                                       ``l + 4`` in 47:24, by bin
-``u_ifft_delay64``, ``u_ifft_delay128``  2P_256x32             lane    inverse stages 7 and 8
-====================================  =======================  ======  ==============================
+=======================================  =======================  ======  ==============================
+instance                                 macro                    level   use
+=======================================  =======================  ======  ==============================
+``u_window_ram0``, ``u_window_ram1``     2P_256x32                top     sample ring, slots 0-1 and 2-3
+``u_fft_delay128``, ``u_fft_delay64``    2P_256x32                top     forward stages 1 and 2
+``u_max_ram``                            2P_256x32                top     pass-0 maxima, bank by window
+                                                                          parity
+``u_filter_ram``                         1P_256x48                lane    hypothesis ``l`` in bits 23:0,
+                                                                          ``l + 4`` in 47:24, by bin
+``u_ifft_delay64``, ``u_ifft_delay128``  2P_256x32                lane    inverse stages 7 and 8
+=======================================  =======================  ======  ==============================
 
 Unit interfaces
 ~~~~~~~~~~~~~~~
@@ -297,19 +298,19 @@ is the ``in_tag`` of that frame. The outputs are registers. The latency from
 ``in_first`` to ``out_first`` is a constant of each transform, given in the
 RTL as ``LATENCY``.
 
-=====================  =====  =======================================
-port                   dir    meaning
-=====================  =====  =======================================
-``clk``, ``rst_n``     in     clock, reset (active low, synchronized)
-``in_valid``           in     point valid
-``in_first``           in     point 0 of a frame
-``in_tag[T-1:0]``      in     frame tag, read with ``in_first``
-``in_re``, ``in_im``   in     W-bit signed components
-``out_valid``          out    output point valid
-``out_first``          out    output point 0 of a frame
-``out_tag[T-1:0]``     out    frame tag, valid with ``out_first``
-``out_re``, ``out_im``  out   W-bit signed components
-=====================  =====  =======================================
+======================  =====  =======================================
+port                    dir    meaning
+======================  =====  =======================================
+``clk``, ``rst_n``      in     clock, reset (active low, synchronized)
+``in_valid``            in     point valid
+``in_first``            in     point 0 of a frame
+``in_tag[T-1:0]``       in     frame tag, read with ``in_first``
+``in_re``, ``in_im``    in     W-bit signed components
+``out_valid``           out    output point valid
+``out_first``           out    output point 0 of a frame
+``out_tag[T-1:0]``      out    frame tag, valid with ``out_first``
+``out_re``, ``out_im``  out    W-bit signed components
+======================  =====  =======================================
 
 ``sram_2p_256x32`` has a write port (``write_enable``, ``write_address``,
 ``write_data``) and a read port (``read_enable``, ``read_address``,
@@ -359,7 +360,11 @@ hypothesis and forwarded by the lanes after it. The top knows which it is
 from the state of the block.
 
 In pass ``p`` every chain word carries a hypothesis ``4p + l``, so
-``hypothesis[2]`` tells the top the pass.
+``hypothesis[2]`` tells the top the pass. A lane takes a neighbour's word
+that arrives while none of its own results is waiting for a readback word and
+forwards it unchanged. A filter read waits at most 32 cycles for its word;
+none can be lost while the block is idle, but should none arrive the read
+returns 0.
 
 Control
 -------
@@ -393,13 +398,13 @@ Control
 Clocks, resets and modes
 ------------------------
 
-==========  ==========  ===================================  ====================================
-clock       port        frequency                            reaches
-==========  ==========  ===================================  ====================================
-``clk``     ``clk``     140 MHz (``func``), 25 MHz (``shift``)  everything but the port side of
-                                                             ``register_port``
-``clk_reg``  ``clk_reg``  40 MHz, asynchronous to ``clk``    the port side of ``register_port``
-==========  ==========  ===================================  ====================================
+===========  ===========  ======================================  ====================================
+clock        port         frequency                               reaches
+===========  ===========  ======================================  ====================================
+``clk``      ``clk``      140 MHz (``func``), 25 MHz (``shift``)  everything but the port side of
+                                                                  ``register_port``
+``clk_reg``  ``clk_reg``  40 MHz, asynchronous to ``clk``         the port side of ``register_port``
+===========  ===========  ======================================  ====================================
 
 * Modes are ``func`` (``test_mode = 0``, ``scan_en = 0``) and ``shift``
   (``test_mode = 1``, ``scan_en = 1``). In ``shift`` the ``clock_mux`` puts the
