@@ -371,4 +371,4 @@ def test_vectors_match_model(case):
     expected = read_hex(os.path.join(cases, case, "expected.hex"))
     assert len(words) == km.HYPOTHESES * km.POINTS
     assert read_hex(os.path.join(cases, case, "info.hex")) == [len(samples), len(expected) // km.BLOCK]
-    assert km.dwell_results(samples, coefs, 16) == expected
+    assert km.dwell_results(samples, coefs, km.DESIGN_WIDTH) == expected

@@ -1,6 +1,6 @@
 // Broadcast bus source with one side register bank for the west and east lanes.
 module broadcast #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Enable, busy, sticky status and filter access sequencing.
 module dwell_control #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

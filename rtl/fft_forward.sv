@@ -1,6 +1,6 @@
 // Streaming 256-point forward transform, radix-2^2 delay feedback, natural order in, bit-reversed order out.
 module fft_forward #(
-  parameter int DATA_WIDTH = 16,
+  parameter int DATA_WIDTH = 14,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                         clk,

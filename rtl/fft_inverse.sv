@@ -1,6 +1,6 @@
 // Streaming 256-point inverse transform, radix-2^2 delay feedback, bit-reversed order in, natural order out.
 module fft_inverse #(
-  parameter int DATA_WIDTH = 16,
+  parameter int DATA_WIDTH = 14,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                         clk,

@@ -1,6 +1,6 @@
 // One delay-feedback butterfly stage of a streaming transform, with an optional trivial rotation.
 module fft_stage #(
-  parameter int DATA_WIDTH = 16,
+  parameter int DATA_WIDTH = 14,
   parameter int SPAN = 1,
   parameter int IN_COUNT_WIDTH = 8,
   parameter int OUT_COUNT_WIDTH = 8,

@@ -1,6 +1,6 @@
 // Complex product of a spectrum point and its filter coefficient, rounded and saturated to W bits.
 module filter_multiply #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

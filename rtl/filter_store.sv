@@ -1,6 +1,6 @@
 // Filter RAM of the lane's two hypotheses, read by bin for the product and for readback.
 module filter_store #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

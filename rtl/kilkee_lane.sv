@@ -1,6 +1,6 @@
 // Hardened lane that filters, inverse-transforms and ranks the spectrum for two hypotheses.
 module kilkee_lane #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Top level of the pulse compressor with its four lanes.
 module kilkee_pc #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   /* verilator lint_off SYNCASYNCNET */

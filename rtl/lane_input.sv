@@ -1,6 +1,6 @@
 // Lane input register of the broadcast bus and decode of the filter commands.
 module lane_input #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

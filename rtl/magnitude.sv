@@ -1,6 +1,6 @@
 // Magnitude of the range cells of each inverse transform frame, with an exact square root.
 module magnitude #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,6 +1,6 @@
 // Sample port register and writer of the four-slot window ring.
 module sample_capture #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic        clk,
   input  logic        rst_n,

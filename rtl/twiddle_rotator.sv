@@ -1,6 +1,6 @@
 // Pipelined complex product of a point stream with the forward or inverse twiddle factors.
 module twiddle_rotator #(
-  parameter int DATA_WIDTH = 16,
+  parameter int DATA_WIDTH = 14,
   parameter int IN_COUNT_WIDTH = 8,
   parameter int OUT_COUNT_WIDTH = 8,
   parameter bit INVERSE = 1'b0

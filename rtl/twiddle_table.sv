@@ -1,6 +1,6 @@
 // Twiddle factors of one stage pair, in step with a point stream of groups of 4 * QUARTER points.
 module twiddle_table #(
-  parameter int DATA_WIDTH = 16,
+  parameter int DATA_WIDTH = 14,
   parameter int QUARTER = 64
 ) (
   input  logic                         clk,

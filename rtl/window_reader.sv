@@ -1,6 +1,6 @@
 // Window queue and reader that streams each window twice into the forward transform.
 module window_reader #(
-  parameter int DATA_WIDTH = 16
+  parameter int DATA_WIDTH = 14
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

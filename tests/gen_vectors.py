@@ -133,7 +133,7 @@ def write_case(out, name, samples, coefs, width):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=int, default=16, choices=(14, 15, 16))
+    parser.add_argument("--width", type=int, default=km.DESIGN_WIDTH, choices=(14, 15, 16))
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     args = parser.parse_args()
 
