@@ -25,7 +25,7 @@ lane area (um^2)       660,344     697,672     725,216
 top area (um^2)        805,936     837,305     860,749
 =====================  ==========  ==========  ==========  =========
 
-Areas include the RAMs (263,386 um^2 in a lane, 481,612 um^2 at the top).
+Areas include the RAMs (263,383 um^2 in a lane, 481,333 um^2 at the top).
 
 No width brings the counts near the estimates. Each transform alone is about
 the size planned for a whole lane, because its 1,000 or so delay-line bits in
