@@ -61,14 +61,27 @@
     "files": [
       "tb/kilkee_pc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=clipped",
+      "+test=bursts",
+      "+test=overrun",
+      "+test=dwell_stop",
+      "+test=registers +seed=1",
+      "+test=registers +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_port +seed=4",
+      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/kilkee_model.py",
