@@ -1,0 +1,72 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x1 [expr { [$die xMax] / double($dbu) }]
+set die_y1 [expr { [$die yMax] / double($dbu) }]
+set core_y0 [expr { [[$block getCoreArea] yMin] / double($dbu) }]
+
+proc bus_bits { pattern } {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_property $port name }]]
+}
+
+proc column_east_edge {} {
+  set east 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match RM_IHPSG13_* [[$inst getMaster] getName]] } {
+      set east [expr { max($east, [[$inst getBBox] xMax]) }]
+    }
+  }
+  return [expr { $east / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# Places the ports in order eastwards along the south or north edge, one pitch apart.
+proc place_row { ports x y pitch } {
+  foreach port $ports {
+    place_pin -pin_name $port -layer Metal2 -location [list $x $y] -force_to_die_boundary
+    set x [expr { $x + $pitch }]
+  }
+  return $x
+}
+
+# CLOCK
+
+# The clock enters at the south edge under the root, at the strip's horizontal middle, and climbs on TopMetal1.
+set root_x [expr { 1.46 + round(($die_x1 / 2 - 1.46) / 2.28) * 2.28 }]
+place_pin -pin_name clk -layer TopMetal1 -location [list $root_x 0] -force_to_die_boundary
+
+# SAMPLES AND RESULTS
+
+# Samples enter at the south edge and results leave at the north edge, just east of the RAM column.
+set pitch [expr { 5 * 0.48 }]
+set first_x [expr { 0.24 + round(([column_east_edge] + 12) / 0.48) * 0.48 }]
+set samples [concat smp_valid [bus_bits smp_i*] [bus_bits smp_q*]]
+set x [place_row $samples $first_x 0 $pitch]
+place_row [concat rst_n test_mode scan_en [bus_bits scan_in*]] [expr { $x + 10 * $pitch }] 0 $pitch
+
+set results [concat res_valid [bus_bits res_data*]]
+set x [place_row $results $first_x $die_y1 $pitch]
+place_row [bus_bits scan_out*] [expr { $x + 10 * $pitch }] $die_y1 $pitch
+
+# REGISTER PORT
+
+# The port crosses lane 0 on TopMetal2, so its pins take every other TopMetal2 track at the east edge,
+# centred on the strip's middle and clear of the supply straps.
+set register_port [concat clk_reg rst_reg_n reg_req reg_we [bus_bits reg_addr*] [bus_bits reg_wdata*] \
+  reg_ack [bus_bits reg_rdata*]]
+set strap_width $::env(TOP_STRAP_WIDTH)
+set strap_pitch $::env(TOP_STRAP_PITCH)
+set strap_offset $::env(TOP_STRAP_OFFSET)
+set half_pitch [expr { $strap_pitch / 2.0 }]
+set tracks {}
+for { set y 2.0 } { $y < $die_y1 - 4 } { set y [expr { $y + 8.0 }] } {
+  set from_strap [expr { fmod($y - $core_y0 - $strap_offset + $half_pitch, $half_pitch) }]
+  if { min($from_strap, $half_pitch - $from_strap) > $strap_width / 2 + 4 } {
+    lappend tracks $y
+  }
+}
+set middle [expr { $die_y1 / 2 }]
+set ranked [lsort -real -index 0 [lmap y $tracks { list [expr { abs($y - $middle) }] $y }]]
+set tracks [lsort -real [lmap pair [lrange $ranked 0 [llength $register_port]-1] { lindex $pair 1 }]]
+foreach port $register_port y $tracks {
+  place_pin -pin_name $port -layer TopMetal2 -location [list $die_x1 $y] -force_to_die_boundary
+}
