@@ -7,13 +7,21 @@ set_timing_derate -late 1.05
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# BROADCAST AND STRAP
+# BROADCAST
 
 # The negative minimum is the clock derate on a hop whose launch and capture share only the clock
 # root, plus the hold uncertainty (Lane port budgets, Hold).
-set broadcast [get_ports {bc_data[*] bc_kind[*] bc_tag[*] lane_id[*]}]
+set broadcast [get_ports {bc_data[*] bc_kind[*] bc_tag[*]}]
 set_input_delay {*}$core -max 5.0 $broadcast
 set_input_delay {*}$core -min -0.55 $broadcast
+
+# STRAP
+
+# lane_id is tied to constants in the channel and never switches, so its budget covers only the
+# tie cell and its wire to the lane edge.
+set strap [get_ports {lane_id[*]}]
+set_input_delay {*}$core -max 1.0 $strap
+set_input_delay {*}$core -min -0.55 $strap
 
 # CHAIN
 

@@ -102,8 +102,10 @@ both sign-off modes and bounded at 20 ns in the layout flow, where they are
 free. ``rst_n`` asserts asynchronously and is released through the lane's own
 synchronizer. The top bounds its pin to every reset synchronizer at 5 ns, and
 the lane takes 2.5 ns of that from its pin to its synchronizer. ``lane_id`` is
-tied in the channel, and we time it with the broadcast's budget so that it
-needs no exception.
+tied to constants in the channel and never switches. We give it 1.0 ns, which
+covers the tie cell and its wire to the lane edge, because the broadcast's
+5.0 ns left the strap's path into the chain compare 0.48 ns short in the first
+placed lane.
 
 Budgets
 -------
@@ -113,7 +115,7 @@ ports                                          dir     max (ns)       min (ns)  
 =============================================  ======  =============  ==========  ==========================================
 ``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0            -0.55       side register at the top, route across an
 ``bc_tag[2:0]``                                                                   inner lane, root-shared hold
-``lane_id[1:0]``                               in      5.0            -0.55       strap, timed like the broadcast
+``lane_id[1:0]``                               in      1.0            -0.55       strap tied in the channel
 ``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4            -0.55       longest hop, lane 1 to 2 across the
                                                                                   center, root-shared hold
 ``chain_out_valid``, ``chain_out_data[23:0]``  out     5.7            0.0         leaves from registers; the receiver
