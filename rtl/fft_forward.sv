@@ -19,8 +19,8 @@ module fft_forward #(
 
   localparam int W = DATA_WIDTH;
 
-  // Input register, then each stage takes its span plus one cycle and each rotator two.
-  localparam int LATENCY = 1 + (255 + 8) + 3 * 2;
+  // Input register, then each stage takes its span plus one cycle and each rotator three.
+  localparam int LATENCY = 1 + (255 + 8) + 3 * 3;
 
   // INPUT
   logic                start;
@@ -404,6 +404,9 @@ module fft_forward #(
   );
 
   // STAGE 8, SPAN 1
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                count8; // not read
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [W-1:0] feedback8_re;
   logic signed [W-1:0] feedback8_im;
   logic signed [W-1:0] delay8_re;
@@ -420,7 +423,7 @@ module fft_forward #(
     .delay_im    (delay8_im),
     .feedback_re (feedback8_re),
     .feedback_im (feedback8_im),
-    .out_count   (),
+    .out_count   (count8),
     .out_re      (out_re),
     .out_im      (out_im)
   );

@@ -19,8 +19,8 @@ module fft_inverse #(
 
   localparam int W = DATA_WIDTH;
 
-  // Input register, then each stage takes its span plus one cycle and each rotator two.
-  localparam int LATENCY = 1 + (255 + 8) + 3 * 2;
+  // Input register, then each stage takes its span plus one cycle and each rotator three.
+  localparam int LATENCY = 1 + (255 + 8) + 3 * 3;
 
   // INPUT
   // Every count here is 8 bits wide, because the groups grow along this pipeline and a count must
@@ -389,6 +389,9 @@ module fft_inverse #(
   );
 
   // STAGE 8, SPAN 128
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]          count8; // not read
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [W-1:0] feedback8_re;
   logic signed [W-1:0] feedback8_im;
   logic signed [W-1:0] delay8_re;
@@ -408,7 +411,7 @@ module fft_inverse #(
     .delay_im    (delay8_im),
     .feedback_re (feedback8_re),
     .feedback_im (feedback8_im),
-    .out_count   (),
+    .out_count   (count8),
     .out_re      (out_re),
     .out_im      (out_im)
   );

@@ -1,6 +1,6 @@
 // Frame valid, first and tag outputs of a pipeline with a constant latency of LATENCY cycles.
 module frame_tracker #(
-  parameter int LATENCY = 270,
+  parameter int LATENCY = 273,
   parameter int TAG_WIDTH = 1
 ) (
   input  logic                 clk,

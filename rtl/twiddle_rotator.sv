@@ -35,14 +35,37 @@ module twiddle_rotator #(
   endfunction
 
   // CONTROL
+  // Point 0 sits in the operand registers while in_count shows 2, and enters out_re next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_count <= '0;
-    end else if (in_count == IN_COUNT_WIDTH'(1)) begin
+    end else if (in_count == IN_COUNT_WIDTH'(2)) begin
       out_count <= '0;
     end else begin
       out_count <= out_count + 1'b1;
     end
+  end
+
+  // OPERANDS
+  // Each multiplier has its own copy of both operands, so no register bit drives two arrays.
+  logic signed [W-1:0] re_for_cosine;
+  logic signed [W-1:0] cosine_for_re;
+  logic signed [W-1:0] im_for_sine;
+  logic signed [W-1:0] sine_for_im;
+  logic signed [W-1:0] im_for_cosine;
+  logic signed [W-1:0] cosine_for_im;
+  logic signed [W-1:0] re_for_sine;
+  logic signed [W-1:0] sine_for_re;
+
+  always_ff @(posedge clk) begin
+    re_for_cosine <= in_re;
+    cosine_for_re <= cosine;
+    im_for_sine <= in_im;
+    sine_for_im <= sine;
+    im_for_cosine <= in_im;
+    cosine_for_im <= cosine;
+    re_for_sine <= in_re;
+    sine_for_re <= sine;
   end
 
   // PRODUCTS
@@ -52,10 +75,10 @@ module twiddle_rotator #(
   logic signed [P-1:0] re_sine;
 
   always_ff @(posedge clk) begin
-    re_cosine <= in_re * cosine;
-    im_sine <= in_im * sine;
-    im_cosine <= in_im * cosine;
-    re_sine <= in_re * sine;
+    re_cosine <= re_for_cosine * cosine_for_re;
+    im_sine <= im_for_sine * sine_for_im;
+    im_cosine <= im_for_cosine * cosine_for_im;
+    re_sine <= re_for_sine * sine_for_re;
   end
 
   // SUMS

@@ -183,7 +183,7 @@ def main():
                 log = build_dir / f"{name}_w{width}_{scenario}.log"
                 write_stimulus(stimulus, schedule, rng, width)
                 run(binary, stimulus, log)
-                errors = check(log, schedule, width, inverse, 270, arguments.inject)
+                errors = check(log, schedule, width, inverse, 273, arguments.inject)
                 status = "FAIL" if errors else "pass"
                 print(f"{name} W={width} {scenario}: {len(schedule)} frames, {status}")
                 for error in errors[:10]:
