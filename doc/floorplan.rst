@@ -35,8 +35,10 @@ cells and RAMs at 53% (um2)            1,359,945     1,617,392
 
 The lane holds one 1P_256x48 RAM (596.48 x 118.78 um) and two 2P_256x32 RAMs
 (702.83 x 136.97 um). The top holds five 2P_256x32 RAMs. Both cell counts
-are above the first estimates (17,500 and 15,000 cells), at a component
-width of 16 bits.
+are above the first estimates (17,500 and 15,000 cells) at a component width
+of 14 bits, the allowed width that comes nearest, and the plan's sizes are
+corrected to them (runs record "First synthesis and the choice of
+DATA_WIDTH").
 
 At the top, utilization counts the top's own cells and RAMs over the top's
 core less the four lane footprints, so the channels count as the top's area.

@@ -6,4 +6,8 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width 2400 $::env(IMAGE)
+set width 2400
+if { [info exists ::env(WIDTH)] } {
+  set width $::env(WIDTH)
+}
+save_image -width $width $::env(IMAGE)
