@@ -69,7 +69,9 @@ Arithmetic
 ----------
 
 ``W`` is the component width inside both transforms, the parameter
-``DATA_WIDTH`` of both levels (14 to 16). The delay RAMs are 32 bits wide and
+``DATA_WIDTH`` of both levels (14 to 16). The design is built with ``W =
+14``, the width whose cell counts came nearest the planned sizes at the first
+synthesis. The delay RAMs are 32 bits wide and
 hold one complex word of ``2W`` bits, real part in the upper half.
 
 Two operators are used throughout. ``sat(v)`` clamps an integer to
