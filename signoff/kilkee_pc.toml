@@ -18,13 +18,24 @@ sdc = ["constraints/kilkee_pc_shift.sdc"]
 
 # PORT BUDGETS
 
-# While shifting, the functional ports keep a quarter of the 40 ns cycle outside.
+# While shifting, the functional ports keep their functional budgets.
 [[timing.port]]
-name = ["smp_*", "res_*", "reg_*"]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# The scan ports leave a quarter of the cycle to the tester and the route to the pins.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 input_pct = [0, 25]
