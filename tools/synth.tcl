@@ -37,9 +37,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
 
-synthesize
-
+# The stages guide the equivalence check and leave the netlist as it is.
 file mkdir $out
+synthesize -stages $out/stages
+
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/timing.rpt
