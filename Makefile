@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 BUILD = build
+COMMA = ,
 RTL = $(wildcard rtl/*.sv)
 LANE_SDC ?= constraints/kilkee_lane.sdc
 LANE_VIEW_SDC ?= constraints/kilkee_lane_views.sdc
@@ -25,7 +26,7 @@ LIBERTY_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures FORCE
+.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures ci FORCE
 
 # A step is redone when the content of its inputs changes: each fingerprint file is rewritten only then.
 # $(call fingerprint,files)
@@ -126,5 +127,92 @@ $(TOP)/placed.png: $(TOP)/placed.def scripts/picture.tcl
 	DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(TOP)/picture.log 2>&1
 
 pictures: $(LANE)/placed.png $(TOP)/placed.png
+
+# CONTINUOUS INTEGRATION
+
+# Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
+CI = $(BUILD)/ci
+CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
+  early-lane early-top floorplan floorplan-wrong-targets
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS ?= 8
+LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
+SCAN_OUTPUTS = scan_out
+
+ci:
+	@rm -rf $(CI)/steps.txt; mkdir -p $(CI)
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
+	  [ $$result = passed ] || tail -25 $(CI)/$$step.log | sed 's/^/    /'; \
+	done
+	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CI)/steps.txt
+
+# $(call expect_failure,command,message,log): the check has to fail, and say why
+define expect_failure
+	mkdir -p $(dir $(3))
+	if $(1) > $(3) 2>&1; then echo "the check passed on a bad input"; exit 1; fi
+	grep -F '$(2)' $(3)
+endef
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-transforms:
+	python3 tests/unit/check_transforms.py --build $(CI)/transforms --threads $(NUM_CORES)
+
+ci-function:
+	signoff run signoff/kilkee_pc.toml --only $(FUNCTION_CHECKS) --out $(CI)/signoff_function -j $(SIGNOFF_JOBS)
+
+ci-place-lane: place-lane
+
+ci-placed: $(addprefix ci-placed-sdc/,$(LANE_MODE_SDC))
+
+ci-placed-sdc/%: place-lane FORCE
+	$(call check_placed,$(LANE_RESULTS)/3_place.odb,$*,$(CI)/placed,$(LIBERTY_slow))
+
+BAD_SDC = tests/cases/placed_unmatched.sdc
+
+ci-placed-bad-sdc: place-lane
+	$(call expect_failure,$(MAKE) --no-print-directory ci-placed-sdc/$(BAD_SDC),2 warnings while reading $(BAD_SDC),$(CI)/placed_bad_sdc.log)
+
+EQUIVALENCE_NETLIST = $(CI)/equivalence/kilkee_lane.v
+
+# The first proof holds the lane in its functional mode, where the reset synchronizer's bypass never switches;
+# the second leaves test_mode free and checks no glitch, since the bypass mux's select may pulse its clears.
+ci-equivalence: place-lane
+	$(call write_netlist,$(LANE_RESULTS)/3_place.odb,$(EQUIVALENCE_NETLIST))
+	$(call equivalence,kilkee_lane,$(EQUIVALENCE_NETLIST),$(LANE)/synth/stages,$(LIBERTY_slow),clk,scan_en=0 test_mode=0,$(SCAN_OUTPUTS),$(CI)/equivalence/func)
+	$(call equivalence,kilkee_lane,$(EQUIVALENCE_NETLIST),$(LANE)/synth/stages,$(LIBERTY_slow),clk,scan_en=0,$(SCAN_OUTPUTS),$(CI)/equivalence/test_mode,control_rule=off)
+
+ci-place-top: place-top
+
+# signoff exits 0 on a partial verdict, so the verdict line and the absence of a failed check are read too.
+ci-early-lane: place-lane
+	signoff run signoff/kilkee_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(CI)/early_lane > $(CI)/early_lane.txt; \
+	  status=$$?; cat $(CI)/early_lane.txt; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CI)/early_lane.txt
+	! grep -q '^FAIL' $(CI)/early_lane.txt
+
+ci-early-top: synth-top
+	signoff run signoff/kilkee_pc.toml --early $(TOP)/synth/kilkee_pc.v --out $(CI)/early_top > $(CI)/early_top.txt; \
+	  status=$$?; cat $(CI)/early_top.txt; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CI)/early_top.txt
+	! grep -q '^FAIL' $(CI)/early_top.txt
+
+ci-floorplan: place-lane place-top
+	mkdir -p $(CI)/floorplan
+	status=0; \
+	$(call floorplan_targets,$(LANE_RESULTS)/3_place.odb,flow/kilkee_lane/config.mk,flow/checks/targets.tcl,$(CI)/floorplan/kilkee_lane.log) || status=1; \
+	$(call floorplan_targets,$(TOP_RESULTS)/3_place.odb,flow/kilkee_pc/config.mk,flow/checks/targets.tcl,$(CI)/floorplan/kilkee_pc.log) || status=1; \
+	exit $$status
+
+WRONG_TARGETS = tests/cases/floorplan_wrong_targets.tcl
+WRONG_ORIENTATION = FAIL orientation: u_fft_inverse.u_ifft_delay64.u_macro is MX$(COMMA) the plan R0
+
+ci-floorplan-wrong-targets: place-lane
+	mkdir -p $(CI)/floorplan
+	$(call expect_failure,$(call floorplan_targets,$(LANE_RESULTS)/3_place.odb,flow/kilkee_lane/config.mk,$(WRONG_TARGETS),$(CI)/floorplan/wrong.log),$(WRONG_ORIENTATION),$(CI)/floorplan/wrong_check.log)
 
 FORCE:

@@ -1,0 +1,243 @@
+read_db $::env(ODB)
+
+set file [open $::env(TARGETS)]
+set targets [read $file]
+close $file
+set block [ord::get_db_block]
+set design [$block getName]
+set plan [dict get $targets $design]
+set dbu [$block getDbUnitsPerMicron]
+set passed 0
+set failed 0
+
+proc um { value } {
+  return [expr { $value / double($::dbu) }]
+}
+
+proc judge { condition text } {
+  if { [uplevel 1 [list expr $condition]] } {
+    incr ::passed
+    puts "PASS $text"
+  } else {
+    incr ::failed
+    puts "FAIL $text"
+  }
+}
+
+proc setting { file name } {
+  set text [read [set channel [open $file]]]
+  close $channel
+  if { ![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value] } {
+    error "$file sets no $name"
+  }
+  return $value
+}
+
+# Gap between two boxes; negative where they overlap.
+proc gap { a b } {
+  set dx [expr { max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) }]
+  set dy [expr { max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) }]
+  return [um [expr { max($dx, $dy) }]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set rams {}
+set blocks {}
+set cell_area 0.0
+set ram_area 0.0
+set block_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master isFiller] } {
+    continue
+  } elseif { [$master isBlock] && [string match RM_IHPSG13_* [$master getName]] } {
+    lappend rams $inst
+    set ram_area [expr { $ram_area + $area }]
+  } elseif { [$master isBlock] } {
+    lappend blocks $inst
+    set block_area [expr { $block_area + $area }]
+  } else {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+
+# FLOW SETTINGS
+
+set layer [setting $::env(CONFIG) MAX_ROUTING_LAYER]
+judge { $layer eq [dict get $plan routing_layer] } "routing layers: MAX_ROUTING_LAYER is $layer, the plan [dict get $plan routing_layer]"
+set prefix [expr { $design eq "kilkee_lane" ? "LANE" : "TOP" }]
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set outline [lmap value [setting $::env(OUTLINE) ${prefix}_$name] { expr { round($value * $dbu) } }]
+  set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  judge { $outline eq $placed } "outline: the $name is [lmap v $placed { um $v }], the outline's ${prefix}_$name [lmap v $outline { um $v }]"
+}
+
+# UTILIZATION
+
+# Hardened blocks leave the core with their footprints, so the channels count as the top's area.
+set core_area [expr { [um [$core dx]] * [um [$core dy]] - $block_area }]
+set utilization [expr { 100 * ($cell_area + $ram_area) / $core_area }]
+lassign [dict get $targets utilization] aim tolerance
+judge { abs($utilization - $aim) <= $tolerance } [format "utilization: %.1f%% (cells %.0f um2, RAMs %.0f um2, core %.0f um2), aim %.0f%% +-%.0f" \
+  $utilization $cell_area $ram_area $core_area $aim $tolerance]
+
+# MACRO ORIENTATION AND FLUSH EDGES
+
+set found {}
+dict for {pattern want} [dict get $plan rams] {
+  set matches [lmap inst $rams { expr { [string match $pattern [$inst getName]] ? $inst : [continue] } }]
+  if { [llength $matches] != 1 } {
+    judge 0 "macros: $pattern matches [llength $matches] RAMs, not one"
+    continue
+  }
+  set inst [lindex $matches 0]
+  lappend found $inst
+  set name [$inst getName]
+  judge { [$inst getOrient] eq [dict get $want orientation] } "orientation: $name is [$inst getOrient], the plan [dict get $want orientation]"
+  set box [$inst getBBox]
+  set distance [dict create \
+    west [expr { [$box xMin] - [$core xMin] }] east [expr { [$core xMax] - [$box xMax] }] \
+    south [expr { [$box yMin] - [$core yMin] }] north [expr { [$core yMax] - [$box yMax] }]]
+  set flush [lmap edge {west east south north} { expr { [dict get $distance $edge] == 0 ? $edge : [continue] } }]
+  judge { [lsort $flush] eq [lsort [dict get $want flush]] } "keep-out: $name is flush with the core's edges {$flush}, the plan {[dict get $want flush]}"
+}
+foreach inst $rams {
+  if { [lsearch $found $inst] < 0 } {
+    judge 0 "macros: [$inst getName] is not in the plan"
+  }
+}
+
+# KEEP-OUTS
+
+set ram_gap [dict get $targets ram_gap]
+set near {}
+for { set i 0 } { $i < [llength $rams] } { incr i } {
+  foreach other [concat [lrange $rams $i+1 end] $blocks] {
+    set space [gap [[lindex $rams $i] getBBox] [$other getBBox]]
+    if { $space < $ram_gap } {
+      lappend near "[[lindex $rams $i] getName] and [$other getName] [format %.2f $space] um"
+    }
+  }
+}
+judge { [llength $near] == 0 } "keep-out: RAMs at least $ram_gap um from each other and from hardened blocks [join $near {, }]"
+
+# A lane's channel lies beyond its interface edge, the east one; at the top it lies between two lanes.
+set channel [dict get $targets channel]
+set channels {}
+if { [llength $blocks] == 0 } {
+  lappend channels [list [expr { [um [$die xMax]] - $channel }] [um [$die xMax]]]
+} else {
+  set lanes [lsort -real -index 0 [lmap inst $blocks { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
+  foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+    set width [expr { [lindex $east 0] - [lindex $west 1] }]
+    if { $width <= $channel } {
+      lappend channels [list [lindex $west 1] [lindex $east 0]]
+    }
+  }
+  judge { [llength $channels] == 2 } "channels: [llength $channels] channels of at most $channel um between the lanes, the plan 2"
+}
+set inside {}
+foreach inst $rams {
+  set box [$inst getBBox]
+  foreach span $channels {
+    if { [um [$box xMax]] > [lindex $span 0] && [um [$box xMin]] < [lindex $span 1] } {
+      lappend inside [$inst getName]
+    }
+  }
+}
+judge { [llength $inside] == 0 } "keep-out: no RAM within the channels ([join $channels {, }] um) $inside"
+
+# PIN SIDES
+
+set wrong {}
+set pins 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  incr pins
+  set name [$bterm getName]
+  set side ""
+  foreach {pattern edge} [dict get $plan pins] {
+    if { [string match $pattern $name] } {
+      set side $edge
+      break
+    }
+  }
+  set box [$bterm getBBox]
+  set at [expr { [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : \
+    [$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "inside" }]
+  if { $side eq "" || $at ne $side } {
+    lappend wrong "$name $at (plan: [expr { $side eq "" ? "none" : $side }])"
+  }
+}
+judge { [llength $wrong] == 0 } "pin sides: $pins signal pins on their planned edges [lrange $wrong 0 9]"
+
+# SCAN
+
+# A scan enable may pass through buffers on its way from scan_en, nothing else. Lockup latches are not flops.
+proc from_scan_en { net } {
+  for { set hops 0 } { $hops < 50 } { incr hops } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_en" } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+set plain {}
+set loose {}
+set scan 0
+set gates 0
+set fed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] || [$master isBlock] || [string match *lockup* [$inst getName]] } {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  if { [string match sg13g2_sdf* [$master getName]] } {
+    incr scan
+  } elseif { [string match sg13g2_slgcp_* [$master getName]] } {
+    incr gates
+  } else {
+    lappend plain "[$inst getName] ([$master getName])"
+    continue
+  }
+  set net [$enable getNet]
+  if { $net eq "NULL" } {
+    lappend loose [$inst getName]
+  } elseif { ![dict exists $fed [$net getName]] } {
+    dict set fed [$net getName] [from_scan_en $net]
+  }
+  if { $net ne "NULL" && ![dict get $fed [$net getName]] } {
+    lappend loose [$inst getName]
+  }
+}
+judge { [llength $plain] == 0 && $scan > 0 } "scan: $scan scan flops, [llength $plain] flops without scan [lrange $plain 0 4]"
+judge { [llength $loose] == 0 } "scan: the scan enable of $scan flops and $gates clock gates comes from scan_en [lrange $loose 0 4]"
+set stitched 0
+set chains 0
+foreach bterm [$block getBTerms] {
+  if { [string match scan_in* [$bterm getName]] } {
+    incr chains
+    if { [$bterm getNet] ne "NULL" && [llength [lmap iterm [[$bterm getNet] getITerms] { expr { [[$iterm getMTerm] getName] eq "SCD" ? 1 : [continue] } }]] > 0 } {
+      incr stitched
+    }
+  }
+}
+puts "NOTE scan: $stitched of $chains chains stitched; chains are stitched after the first global placement"
+
+if { $failed > 0 } {
+  puts "FLOORPLAN TARGETS FAIL: $design, $failed of [expr { $passed + $failed }] failed"
+  exit 1
+}
+puts "FLOORPLAN TARGETS PASS: $design, $passed of $passed"
