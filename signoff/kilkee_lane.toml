@@ -3,7 +3,7 @@ design = "designs/kilkee_lane.json"
 
 [files]
 synth = "build/kilkee_lane/synth/kilkee_lane.v"
-odb = "build/kilkee_lane/final/kilkee_lane.odb"
+def = "build/kilkee_lane/final/kilkee_lane.def"
 gds = "build/kilkee_lane/final/kilkee_lane.gds"
 
 # MODES
@@ -20,8 +20,12 @@ sdc = ["constraints/kilkee_lane_shift.sdc"]
 
 # Sized for the worst of the four positions (Lane port budgets).
 [[timing.port]]
-name = ["bc_*", "lane_id*"]
+name = ["bc_*"]
 input_ns = [-0.55, 5.0]
+
+[[timing.port]]
+name = ["lane_id*"]
+input_ns = [-0.55, 1.0]
 
 [[timing.port]]
 name = ["chain_in_*"]
