@@ -133,7 +133,7 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
-  early-lane early-top floorplan floorplan-wrong-targets
+  early-lane early-top floorplan floorplan-wrong-targets xcheck
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -216,3 +216,38 @@ ci-floorplan-wrong-targets: place-lane
 	$(call expect_failure,$(call floorplan_targets,$(LANE_RESULTS)/3_place.odb,flow/kilkee_lane/config.mk,$(WRONG_TARGETS),$(CI)/floorplan/wrong.log),$(WRONG_ORIENTATION),$(CI)/floorplan/wrong_check.log)
 
 FORCE:
+
+# FOUR-STATE CHECK
+
+include tools/simulation.mk
+
+XCHECK = $(BUILD)/xcheck
+KIT_MODELS = $(SRAM)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SRAM)/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+RTL_ORDER = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(XCHECK)/rtl.f: design.json FORCE
+	mkdir -p $(XCHECK)
+	(for file in $(RTL_ORDER) tests/xcheck/kilkee_pc_xcheck_tb.sv; do realpath $$file; done; \
+	  for file in $(KIT_MODELS); do echo -v $$file; done; echo -I$(abspath rtl)) > $@
+
+$(XCHECK)/netlist.f: $(TOP)/synth/kilkee_pc.v $(LANE)/synth/kilkee_lane.v FORCE
+	mkdir -p $(XCHECK)
+	(for file in $^ tests/xcheck/kilkee_pc_xcheck_tb.sv; do [ -f $$file ] && realpath $$file; done; \
+	  for file in $(KIT_MODELS); do echo -v $$file; done) > $@
+
+# No control output may be unknown once the resets have acted, in the RTL and in the synthesized netlists;
+# the run without reset must fail.
+xcheck: $(XCHECK)/rtl.f $(XCHECK)/netlist.f
+	$(call four_state,$(realpath $(XCHECK))/rtl.f,$(XCHECK)/rtl.log)
+	$(call four_state,$(realpath $(XCHECK))/netlist.f,$(XCHECK)/netlist.log)
+	if $(MAKE) --no-print-directory xcheck-no-reset > $(XCHECK)/no_reset.log 2>&1; then echo "passed without reset"; exit 1; fi
+
+xcheck-no-reset: $(XCHECK)/rtl.f
+	$(call four_state,$(realpath $(XCHECK))/rtl.f,$(XCHECK)/rtl_no_reset.log,+no_reset)
+
+ci-xcheck: xcheck
+
+.PHONY: xcheck xcheck-no-reset ci-xcheck
