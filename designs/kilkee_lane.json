@@ -67,7 +67,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_port +seed=4",
       "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=test_mode +seed=7"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

@@ -49,8 +49,10 @@ window starts when its block completes and the latency bound below holds. A
 window that is still waiting for the transform when another block completes
 is queued (the ring holds it), and its latency is then not bounded.
 
-The ring has four slots of 128 samples. The block being filled may not use a
-slot that a queued or running window still reads. A sample that would
+The ring has four slots of 128 samples, and block ``n`` of a dwell goes into
+slot ``n mod 4``. A window holds both its slots from the cycle its block
+completes until it has been read twice, and the block being filled may not
+use a slot that a queued or running window holds. A sample that would
 overwrite such a slot is dropped and the sticky overrun bit is set. After an
 overrun the results of the dwell are not specified; the block keeps running
 and the next dwell is correct.
@@ -411,6 +413,10 @@ clock        port         frequency                               reaches
 * Modes are ``func`` (``test_mode = 0``, ``scan_en = 0``) and ``shift``
   (``test_mode = 1``, ``scan_en = 1``). In ``shift`` the ``clock_mux`` puts the
   port side on ``clk``, so every flip-flop shifts on the core tree.
+* With ``test_mode = 1`` and ``scan_en = 0`` (scan capture) the block works as
+  in ``func`` with every flip-flop on ``clk``. The register port is then
+  sampled on ``clk``, so its transfers are synchronous to ``clk``, and both
+  resets act at once and release with the pins.
 * ``rst_n`` resets the core and ``rst_reg_n`` the port side, both active low,
   asserted asynchronously and released through a ``reset_synchronizer`` in
   each domain. Each lane has its own synchronizer on ``rst_n``. With

@@ -20,6 +20,8 @@ module kilkee_pc_tb;
   // LIMITS
 
   localparam int CELLS = 128;
+  localparam int RING_SLOTS = 4;
+  localparam longint HISTORY_DROP_DELAY = 640;   // cycles after block 0: window 1 in its first pass
   localparam int MAX_SAMPLES = 2048;
   localparam int MAX_RESULTS = 2048;
   localparam int FILTER_WORDS = 2048;
@@ -29,10 +31,12 @@ module kilkee_pc_tb;
   localparam real CORE_RESET_NS = 200.0;
   localparam real PORT_RESET_NS = 400.0;
   localparam real DRAIN_TIMEOUT_NS = 100000.0;
-  localparam int ACK_TIMEOUT = 100;              // clk_reg cycles
+  localparam int ACK_TIMEOUT = 100;              // port clock cycles
   localparam int TRANSFER_LIMIT = 16;            // clk_reg cycles covered by the minimum rst_reg_n
   localparam int CORE_SWEEP_STEPS = 56;
   localparam int PORT_SWEEP_STEPS = 56;
+  localparam int READ_SWEEP_STEPS = 40;
+  localparam int STOP_SWEEP_STEPS = 12;
 
   typedef enum {QUIET, CHECK, SHAPE, IGNORE} monitor_mode_t;
 
@@ -57,6 +61,7 @@ module kilkee_pc_tb;
   logic scan_en;
   logic [9:0] scan_in;
   logic [9:0] scan_out;
+  logic port_clk;
 
   kilkee_pc dut (
     .clk(clk),
@@ -79,6 +84,9 @@ module kilkee_pc_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // The register port runs on clk while test_mode is 1.
+  assign port_clk = test_mode ? clk : clk_reg;
 
   // BENCH STATE
 
@@ -154,7 +162,7 @@ module kilkee_pc_tb;
     phase = real'($urandom_range(0, 24999)) / 1000.0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
-      begin
+      if (!test_mode) begin
         #(phase);
         forever #(CLK_REG_PERIOD / 2.0) clk_reg = ~clk_reg;
       end
@@ -197,6 +205,20 @@ module kilkee_pc_tb;
     rst_reg_n = 1'b1;
   endtask
 
+  // Both fall together and rise together after the longer minimum length.
+  task automatic pulse_joint_resets(input real delay_ns);
+    #(delay_ns);
+    rst_n = 1'b0;
+    rst_reg_n = 1'b0;
+    core_reset_fall_ns = $realtime;
+    port_reset_fall_ns = $realtime;
+    read_data_held = 1'b0;
+    #(PORT_RESET_NS);
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_reset_rise_ns = $realtime;
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -208,7 +230,7 @@ module kilkee_pc_tb;
     core_reset_rise_ns = $realtime;
     #(real'($urandom_range(0, 30000)) / 1000.0);
     rst_reg_n = 1'b1;
-    repeat (4) @(negedge clk_reg);
+    repeat (4) @(negedge port_clk);
   endtask
 
   // The block starts from whatever state the simulator gave it. Both resets fall before the first clock edge, so
@@ -282,7 +304,7 @@ module kilkee_pc_tb;
 
   // REGISTER PORT WATCH
 
-  always @(negedge clk_reg) begin
+  always @(negedge port_clk) begin
     if (monitor_armed) begin
       if (!rst_reg_n && $realtime - port_reset_fall_ns > CLK_REG_PERIOD && reg_ack !== 1'b0)
         fail("reg_ack is not 0 during the register-port reset");
@@ -307,9 +329,9 @@ module kilkee_pc_tb;
     reg_wdata = $urandom;
   endtask
 
-  // Four-phase transfer driven and sampled on the falling edge of clk_reg. A transfer that follows another at once
-  // raises its request on the edge that saw reg_ack fall, otherwise on the next falling edge. A register-port reset
-  // ends it at once, as it would end the master, and acknowledged tells whether the block had answered by then.
+  // Four-phase transfer driven and sampled on the falling edge of the port clock. A transfer that follows another
+  // at once raises its request on the edge that saw reg_ack fall, otherwise on the next falling edge. A register-port
+  // reset ends it at once, as it would end the master, and acknowledged tells whether the block had answered by then.
   task automatic reg_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit acknowledged);
     int waited;
@@ -317,7 +339,7 @@ module kilkee_pc_tb;
     acknowledged = 1'b0;
     read_data = 32'h0;
     if ($realtime != transfer_end_ns)
-      @(negedge clk_reg);
+      @(negedge port_clk);
     if (rst_reg_n !== 1'b1)
       fatal("transfer started during the register-port reset");
     if (reg_ack !== 1'b0)
@@ -330,7 +352,7 @@ module kilkee_pc_tb;
     reg_req = 1'b1;
     waited = 0;
     do begin
-      @(negedge clk_reg);
+      @(negedge port_clk);
       waited++;
       if (!rst_reg_n) begin
         reg_req = 1'b0;
@@ -359,7 +381,7 @@ module kilkee_pc_tb;
     // release
     waited = 0;
     do begin
-      @(negedge clk_reg);
+      @(negedge port_clk);
       waited++;
       if (!rst_reg_n)
         return;
@@ -422,7 +444,7 @@ module kilkee_pc_tb;
   endtask
 
   task automatic register_pause();
-    repeat ($urandom_range(0, 3)) @(negedge clk_reg);
+    repeat ($urandom_range(0, 3)) @(negedge port_clk);
   endtask
 
   // VECTORS
@@ -587,22 +609,41 @@ module kilkee_pc_tb;
 
   task automatic test_overrun();
     logic [31:0] status;
+    longint drop_cycle;
 
     load_filters();
-    load_case("workload");
 
-    // flood of one sample in every cycle
+    // Four blocks on consecutive cycles fill the ring without an overrun: the first window of a dwell reads no
+    // previous block, so its two queued successors and the fourth block need only the three other slots.
+    load_case("workload");
+    expect_results(CHECK, RING_SLOTS * CELLS);
+    reg_write(CTRL_ADDRESS, 32'h1);
+    stream_samples(RING_SLOTS * CELLS, RING_SLOTS * CELLS, 0);
+    reg_expect(STATUS_ADDRESS, BUSY, "four blocks on consecutive cycles");
+    stop_and_drain();
+    check_idle_status("four queued windows over");
+
+    // ring at its limit
     expect_results(IGNORE, 0);
     reg_write(CTRL_ADDRESS, 32'h1);
-    status = 32'h0;
-    fork
-      stream_samples(600, 600, 0);
-      while (status[1] !== 1'b1 && samples_sent < 600)
-        reg_read(STATUS_ADDRESS, status);
-    join
+    stream_samples(RING_SLOTS * CELLS, RING_SLOTS * CELLS, 0);
+    reg_expect(STATUS_ADDRESS, BUSY, "ring full");
+
+    // Window 0 is over and window 1 is in its first pass, so it still reads the slot of block 0 as its previous
+    // block and blocks 1 to 3 are queued: the next sample has no slot.
+    drop_cycle = sample_cycle[CELLS - 1] + HISTORY_DROP_DELAY;
+    if (cycle >= drop_cycle)
+      fatal("ring check too late for the first pass of window 1");
+    while (cycle < drop_cycle)
+      idle_cycles(1);
+    @(negedge clk);
+    smp_valid = 1'b1;
+    smp_i = samples[RING_SLOTS * CELLS][31:16];
+    smp_q = samples[RING_SLOTS * CELLS][15:0];
+    idle_cycles(1);
     reg_read(STATUS_ADDRESS, status);
-    if (status[1] !== 1'b1)
-      fail($sformatf("STATUS 0x%08h after 600 samples on consecutive cycles, overrun not set", status));
+    if (status !== (BUSY | OVERRUN))
+      fail($sformatf("STATUS 0x%08h after a fifth block's first sample, expected overrun", status));
 
     // overrun is sticky
     reg_write(STATUS_ADDRESS, ~OVERRUN);
@@ -803,7 +844,7 @@ module kilkee_pc_tb;
         fork
           reg_transfer(1'b0, STATUS_ADDRESS, 32'h0, data, acknowledged);
           begin
-            @(negedge clk_reg);
+            @(negedge port_clk);
             #(real'($urandom_range(0, 150000)) / 1000.0);
             monitor_mode = IGNORE;
             pulse_core_reset(0.0);
@@ -827,11 +868,11 @@ module kilkee_pc_tb;
       for (int step = 0; step < CORE_SWEEP_STEPS; step++) begin
         address = kind == 0 ? FILTER_ADDRESS + 16'((step * 41) % FILTER_WORDS) : ID_ADDRESS;
         value = 24'($urandom);
-        @(negedge clk_reg);
+        @(negedge port_clk);
         fork
           reg_transfer(kind == 0, address, {8'($urandom), value}, data, acknowledged);
           begin
-            @(negedge clk_reg);
+            @(negedge port_clk);
             pulse_core_reset(real'(step) * period_ns);
           end
         join
@@ -889,11 +930,11 @@ module kilkee_pc_tb;
         reg_write(address_a, {8'h00, old_a});
         reg_write(address_b, {8'h00, old_b});
         timing_checked = 1'b0;
-        @(negedge clk_reg);
+        @(negedge port_clk);
         fork
           reg_transfer(variation != 1, address_a, {8'($urandom), cut_value}, data, acknowledged);
           begin
-            @(negedge clk_reg);
+            @(negedge port_clk);
             pulse_port_reset(real'(step) * period_ns);
           end
         join
@@ -942,7 +983,7 @@ module kilkee_pc_tb;
         fork
           reg_transfer(1'b0, STATUS_ADDRESS, 32'h0, data, acknowledged);
           begin
-            @(negedge clk_reg);
+            @(negedge port_clk);
             pulse_port_reset(real'($urandom_range(0, 150000)) / 1000.0);
           end
         join
@@ -978,6 +1019,23 @@ module kilkee_pc_tb;
     reg_expect(ID_ADDRESS, ID_VALUE, "first access after both resets");
     timing_checked = 1'b1;
     check_idle_status("after both resets");
+
+    // both resets in a filter read
+    timing_checked = 1'b0;
+    for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+      @(negedge port_clk);
+      fork
+        reg_transfer(1'b0, FILTER_ADDRESS + 16'($urandom_range(0, FILTER_WORDS - 1)), 32'h0, data, acknowledged);
+        begin
+          @(negedge port_clk);
+          pulse_joint_resets(real'(step) * period_ns);
+        end
+      join
+      reg_expect(ID_ADDRESS, ID_VALUE, $sformatf("first access after both resets in a filter read, step %0d", step));
+      check_idle_status($sformatf("after both resets in a filter read, step %0d", step));
+    end
+    timing_checked = 1'b1;
+
     load_filters();
     run_dwell("partial_c", 1, 3);
 
@@ -992,7 +1050,7 @@ module kilkee_pc_tb;
         fork
           reg_transfer(1'b0, STATUS_ADDRESS, 32'h0, data, acknowledged);
           begin
-            @(negedge clk_reg);
+            @(negedge port_clk);
             #(real'($urandom_range(0, 150000)) / 1000.0);
             monitor_mode = IGNORE;
             pulse_both_resets(0.0);
@@ -1011,6 +1069,68 @@ module kilkee_pc_tb;
     // the block works again
     load_filters();
     run_dwell("partial_a", 1, 3);
+  endtask
+
+  task automatic test_test_mode();
+    int taken;
+    int last_taken;
+    int first_dropped;
+
+    // Every flip-flop runs on clk and the reset synchronizers pass their pins straight through.
+    timing_checked = 1'b0;
+    check_idle_status("test mode after reset");
+    reg_expect(ID_ADDRESS, ID_VALUE, "ID in test mode");
+    load_filters();
+    run_dwell("partial_c", 1, 3);
+
+    // A lone sample offered at each clk cycle of the stop write: taken before the write takes effect, then
+    // dropped. A taken sample is a partial block whose window keeps busy set until its last result.
+    case_name = "stop sweep";
+    last_taken = -1;
+    first_dropped = -1;
+    for (int offset = 0; offset < STOP_SWEEP_STEPS; offset++) begin
+      reg_write(CTRL_ADDRESS, 32'h1);
+      idle_cycles(8);
+      expect_results(SHAPE, CELLS);
+      fork
+        reg_write(CTRL_ADDRESS, 32'h0);
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(negedge clk);
+          smp_valid = 1'b1;
+          smp_i = 16'($urandom);
+          smp_q = 16'($urandom);
+          idle_cycles(1);
+        end
+      join
+      wait_idle(DRAIN_TIMEOUT_NS);
+      taken = result_index;
+      monitor_mode = QUIET;
+      idle_cycles(int'(LATENCY_BUDGET) + 200);
+      if (taken == CELLS) begin
+        last_taken = offset;
+        if (first_dropped >= 0)
+          fail($sformatf("sample %0d cycles into the stop write taken after one at %0d was dropped", offset,
+                         first_dropped));
+      end else if (taken == 0) begin
+        if (first_dropped < 0)
+          first_dropped = offset;
+      end else begin
+        fail($sformatf("%0d results of a lone sample %0d cycles into the stop write", taken, offset));
+      end
+    end
+    if (last_taken < 0 || first_dropped < 0)
+      fail($sformatf("stop sweep: last sample taken at %0d, first dropped at %0d", last_taken, first_dropped));
+    else
+      $display("stop sweep: samples taken up to %0d cycles into the stop write", last_taken);
+    check_idle_status("after the stop sweep");
+
+    // resets
+    pulse_core_reset(0.0);
+    reg_expect(ID_ADDRESS, ID_VALUE, "first access after the core reset in test mode");
+    check_idle_status("after the core reset in test mode");
+    pulse_port_reset(0.0);
+    reg_expect(ID_ADDRESS, ID_VALUE, "first access after the port reset in test mode");
   endtask
 
   // MAIN
@@ -1062,7 +1182,7 @@ module kilkee_pc_tb;
     reg_we = 1'b0;
     reg_addr = 16'h0;
     reg_wdata = 32'h0;
-    test_mode = 1'b0;
+    test_mode = test_name == "test_mode";
     scan_en = 1'b0;
     scan_in = 10'h0;
 
@@ -1097,6 +1217,7 @@ module kilkee_pc_tb;
       "reset_core": test_reset_core();
       "reset_port": test_reset_port();
       "reset_both": test_reset_both();
+      "test_mode": test_test_mode();
       default: fatal({"unknown test ", test_name});
     endcase
     finish_run();
