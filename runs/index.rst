@@ -13,4 +13,6 @@ synth-width                  cf9dd78    synthesis           -1.03       n/a     
                                                                                                                 top 324,603             choice of DATA_WIDTH
 place-1 lane                 002da61    detailed placement  -0.482      -7.42         not run  0.100     n/a    478,875                 First placement
 place-1 top                  002da61    detailed placement  -0.456      -2.46         not run  0.0996    n/a    401,358                 First placement
+place-2 lane                 5c50791    detailed placement  -0.265      -1.96         not run  0.0996    n/a    500,413                 Second placement
+place-2 top                  5c50791    detailed placement  +0.343      0.00          not run  0.0997    n/a    424,038                 Second placement
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
