@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/kilkee_pc/synth/kilkee_pc.v"
-odb = "build/kilkee_pc/final/kilkee_pc.odb"
-gds = "build/kilkee_pc/final/kilkee_pc.gds"
+def = "build/top_backend/kilkee_pc.def"
+gds = "build/top_backend/kilkee_pc.gds"
 
 # MODES
 
@@ -15,6 +15,17 @@ sdc = ["constraints/kilkee_pc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kilkee_pc_shift.sdc"]
+
+# Scan capture, where the port side runs on clk and its paths to the core are synchronous.
+[[mode]]
+name = "capture"
+sdc = ["constraints/kilkee_pc_capture.sdc"]
+
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
 
 # PORT BUDGETS
 
@@ -32,6 +43,22 @@ output_ns = [0.0, 3.2]
 [[timing.port]]
 name = ["reg_*"]
 modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["capture"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["capture"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -101,3 +128,36 @@ reason = "FILTER words are 24 bits wide and the interface ignores write data bit
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between branches of the clock tree"
+
+# POWER
+
+# The chip feeds the TopMetal2 straps at their east and west ends only, so the drop along them is analysed.
+[power]
+sources.VDD = [
+  ["TopMetal2", 2.0, 77.56], ["TopMetal2", 5998.0, 77.56],
+  ["TopMetal2", 2.0, 177.56], ["TopMetal2", 5998.0, 177.56],
+  ["TopMetal2", 2.0, 277.56], ["TopMetal2", 5998.0, 277.56],
+  ["TopMetal2", 2.0, 377.56], ["TopMetal2", 5998.0, 377.56],
+  ["TopMetal2", 2.0, 477.56], ["TopMetal2", 5998.0, 477.56],
+  ["TopMetal2", 2.0, 577.56], ["TopMetal2", 5998.0, 577.56],
+  ["TopMetal2", 2.0, 677.56], ["TopMetal2", 5998.0, 677.56],
+  ["TopMetal2", 2.0, 777.56], ["TopMetal2", 5998.0, 777.56],
+  ["TopMetal2", 2.0, 877.56], ["TopMetal2", 5998.0, 877.56],
+  ["TopMetal2", 2.0, 977.56], ["TopMetal2", 5998.0, 977.56],
+  ["TopMetal2", 2.0, 1077.56], ["TopMetal2", 5998.0, 1077.56],
+  ["TopMetal2", 2.0, 1177.56], ["TopMetal2", 5998.0, 1177.56],
+]
+sources.VSS = [
+  ["TopMetal2", 2.0, 27.56], ["TopMetal2", 5998.0, 27.56],
+  ["TopMetal2", 2.0, 127.56], ["TopMetal2", 5998.0, 127.56],
+  ["TopMetal2", 2.0, 227.56], ["TopMetal2", 5998.0, 227.56],
+  ["TopMetal2", 2.0, 327.56], ["TopMetal2", 5998.0, 327.56],
+  ["TopMetal2", 2.0, 427.56], ["TopMetal2", 5998.0, 427.56],
+  ["TopMetal2", 2.0, 527.56], ["TopMetal2", 5998.0, 527.56],
+  ["TopMetal2", 2.0, 627.56], ["TopMetal2", 5998.0, 627.56],
+  ["TopMetal2", 2.0, 727.56], ["TopMetal2", 5998.0, 727.56],
+  ["TopMetal2", 2.0, 827.56], ["TopMetal2", 5998.0, 827.56],
+  ["TopMetal2", 2.0, 927.56], ["TopMetal2", 5998.0, 927.56],
+  ["TopMetal2", 2.0, 1027.56], ["TopMetal2", 5998.0, 1027.56],
+  ["TopMetal2", 2.0, 1127.56], ["TopMetal2", 5998.0, 1127.56],
+]
