@@ -362,10 +362,11 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
 
 
-@pytest.mark.parametrize("case", ("workload", "clipped", "partial_a", "partial_b", "partial_c"))
+@pytest.mark.parametrize("case", ("workload", "clipped", "partial_a", "partial_b", "partial_c", "saturate"))
 def test_vectors_match_model(case):
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    words = read_hex(os.path.join(cases, "filters.hex"))
+    own = os.path.join(cases, case, "filters.hex")
+    words = read_hex(own if os.path.exists(own) else os.path.join(cases, "filters.hex"))
     coefs = [words[km.POINTS * hyp:km.POINTS * (hyp + 1)] for hyp in range(km.HYPOTHESES)]
     samples = [km.unpack_sample(word) for word in read_hex(os.path.join(cases, case, "samples.hex"))]
     expected = read_hex(os.path.join(cases, case, "expected.hex"))

@@ -96,7 +96,8 @@ module kilkee_pc_tb;
   int failures;
   longint cycle;
 
-  logic [23:0] filters [0:FILTER_WORDS-1];
+  logic [23:0] filters [0:FILTER_WORDS-1];        // as loaded into the block
+  logic [23:0] case_filters [0:FILTER_WORDS-1];
   logic [31:0] samples [0:MAX_SAMPLES-1];
   logic [23:0] expected [0:MAX_RESULTS-1];
   logic [31:0] info [0:1];
@@ -478,6 +479,23 @@ module kilkee_pc_tb;
     end
   endtask
 
+  // Words of a case's own filter file that differ from those loaded.
+  task automatic load_case_filters(input string name);
+    int changed;
+
+    $readmemh({"tests/cases/", name, "/filters.hex"}, case_filters);
+    changed = 0;
+    for (int index = 0; index < FILTER_WORDS; index++)
+      if (case_filters[index] !== filters[index]) begin
+        reg_write(FILTER_ADDRESS + 16'(index), {8'($urandom), case_filters[index]});
+        filters[index] = case_filters[index];
+        changed++;
+      end
+    if (changed == 0)
+      fatal($sformatf("case %s: filters equal to those loaded", name));
+    $display("%s: %0d filter words reloaded", name, changed);
+  endtask
+
   // SAMPLE DRIVER
 
   task automatic idle_cycles(input int count);
@@ -516,6 +534,37 @@ module kilkee_pc_tb;
     idle_cycles(1);
   endtask
 
+  // Each block at a random pace: spacing of 1 to 3 cycles, or of 1 to 7 with random pauses. Sample n waits
+  // until 512 cycles after sample n - 128, the port rule, so a fast block completes as the window before
+  // it ends, and the others at irregular times.
+  task automatic stream_irregular(input int count);
+    int wait_cycles;
+    int longest;
+
+    samples_sent = 0;
+    longest = 6;
+    for (int n = 0; n < count; n++) begin
+      if (n % CELLS == 0)
+        longest = $urandom_range(0, 1) == 0 ? 2 : 6;
+      if (n >= CELLS) begin
+        wait_cycles = int'(sample_cycle[n - CELLS] + WINDOW_PERIOD - cycle - 1);
+        if (wait_cycles > 0)
+          idle_cycles(wait_cycles);
+      end
+      @(negedge clk);
+      smp_valid = 1'b1;
+      smp_i = samples[n][31:16];
+      smp_q = samples[n][15:0];
+      sample_cycle[n] = cycle;
+      samples_sent = n + 1;
+      if (longest > 2 && $urandom_range(0, 39) == 0)
+        idle_cycles($urandom_range(8, 700));
+      else
+        idle_cycles($urandom_range(0, longest));
+    end
+    idle_cycles(1);
+  endtask
+
   // DWELLS
 
   task automatic check_idle_status(input string what);
@@ -542,6 +591,15 @@ module kilkee_pc_tb;
     join
     stop_and_drain();
     check_idle_status({name, " dwell over"});
+  endtask
+
+  task automatic run_irregular_dwell(input string name);
+    load_case(name);
+    expect_results(CHECK, window_count * CELLS);
+    reg_write(CTRL_ADDRESS, 32'h1);
+    stream_irregular(sample_count);
+    stop_and_drain();
+    check_idle_status({name, " irregular dwell over"});
   endtask
 
   // Latency runs from the cycle of a window's last new sample on the port to the cycle of its last result.
@@ -593,11 +651,18 @@ module kilkee_pc_tb;
     load_filters();
     stray_samples(40);
     run_dwell("clipped", 1, 3);
+
+    // inverse transform clamped in both directions
+    load_case_filters("saturate");
+    run_dwell("saturate", 1, 3);
   endtask
 
   task automatic test_bursts();
     longint latency_max;
     longint spacing_max;
+    longint spacing;
+    int back_to_back;
+    int odd_gaps;
 
     load_filters();
     run_dwell("workload", CELLS, 3 * CELLS);
@@ -605,6 +670,23 @@ module kilkee_pc_tb;
     $display("FIGURE burst_latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_BUDGET)
       fail($sformatf("latency %0d cycles with bursts, over the budget of %0d", latency_max, LATENCY_BUDGET));
+
+    // irregular timing
+    run_irregular_dwell("workload");
+    measure_windows(latency_max, spacing_max);
+    back_to_back = 0;
+    odd_gaps = 0;
+    for (int w = 1; w < window_count; w++) begin
+      spacing = result_cycle[w * CELLS] - result_cycle[(w - 1) * CELLS];
+      back_to_back += int'(spacing == WINDOW_PERIOD);
+      odd_gaps += int'(spacing % 256 != 0);
+    end
+    $display("irregular: %0d windows back to back, %0d after odd gaps, latency up to %0d cycles", back_to_back,
+             odd_gaps, latency_max);
+    if (back_to_back == 0 || odd_gaps == 0)
+      fail("irregular timing gave no back-to-back windows or no odd gaps");
+    if (latency_max > LATENCY_BUDGET)
+      fail($sformatf("latency %0d cycles with irregular timing, over the budget of %0d", latency_max, LATENCY_BUDGET));
   endtask
 
   task automatic test_overrun();

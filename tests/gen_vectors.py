@@ -102,13 +102,46 @@ def partial_c(rng):
     return to_samples(pulses(300, placements) + noise(rng, 300))
 
 
+def saturate(rng):
+    # chirp over four blocks, clipped to the rails on both axes (|x| = sqrt 2)
+    n = np.arange(4 * km.BLOCK)
+    phase = np.pi * BANDWIDTH * (n - 2 * km.BLOCK) ** 2 / (4 * km.BLOCK) + rng.uniform(0, 2 * np.pi)
+    return [(32767 if np.cos(a) >= 0 else -32768, 32767 if np.sin(a) >= 0 else -32768) for a in phase]
+
+
 CASES = [
     ("workload", workload),
     ("clipped", clipped),
     ("partial_a", partial_a),
     ("partial_b", partial_b),
     ("partial_c", partial_c),
+    ("saturate", saturate),
 ]
+
+
+# SATURATING FILTERS
+
+# All-pass filters matched to one full window of the saturate case. Each compresses the window coherently
+# into one peak of about 1.41 full scale, at its own cell and phase, so that the inverse transform's last
+# stage clamps both components in both directions and each peak wins its own cell.
+SATURATE_WINDOW = 2
+SATURATE_PEAKS = [(16, 0.0), (48, np.pi), (80, np.pi / 2), (112, -np.pi / 2)]  # cell, phase
+
+
+def saturate_words(samples, coefs, width):
+    blocks = km.dwell_blocks(samples)
+    window = km.window_points(blocks[SATURATE_WINDOW - 1], blocks[SATURATE_WINDOW], width)
+    spectrum = np.zeros(km.POINTS, dtype=complex)
+    for p, (re, im) in enumerate(km.fft_forward(window, width)):
+        spectrum[km.br8(p)] = complex(re, im)
+    k = np.arange(km.POINTS)
+    words = [list(hyp) for hyp in coefs]
+    for hyp, (cell, phase) in enumerate(SATURATE_PEAKS):
+        unit = np.exp(1j * (phase - np.angle(spectrum) - 2 * np.pi * k * (km.BLOCK + cell) / km.POINTS))
+        i = np.clip(np.round(unit.real * 2047), -2048, 2047).astype(int)
+        q = np.clip(np.round(unit.imag * 2047), -2048, 2047).astype(int)
+        words[hyp] = [km.pack_coef(int(a), int(b)) for a, b in zip(i, q)]
+    return words
 
 
 # FILES
@@ -142,7 +175,12 @@ def main():
     write_hex(os.path.join(args.out, "filters.hex"), sum(coefs, []), 6)
     for index, (name, make) in enumerate(CASES):
         samples = make(np.random.default_rng(SEED + index))
-        write_case(args.out, name, samples, coefs, args.width)
+        if name == "saturate":
+            words = saturate_words(samples, coefs, args.width)
+            write_case(args.out, name, samples, words, args.width)
+            write_hex(os.path.join(args.out, name, "filters.hex"), sum(words, []), 6)
+        else:
+            write_case(args.out, name, samples, coefs, args.width)
 
 
 if __name__ == "__main__":
