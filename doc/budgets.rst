@@ -75,15 +75,35 @@ insertion. The plan has about 1 ns of trunk and 2 to 2.5 ns in a lane, so
 0.35 ns at 3.5 ns. At the insertion limit of 5.1 ns it is 0.51 ns. We take
 0.5 ns and add the hold uncertainty of 0.05 ns.
 
-So every lane input has a minimum of -0.55 ns: new data may reach the pin
-0.55 ns before the lane's mean clock arrival, and the lane holds its input
-registers against that by itself. We credit neither the launching register's
-clock to output nor the part of the derate that the lane's own timing already
-sees, so the figure is on the safe side. The slow corner sets it, since the
-insertion is longest there. A hop that shares a channel node (0 to 1, 2 to 3)
-costs 0.1 times the lane's insertion, 0.25 ns at 2.5 ns, and is covered with
-room to spare. The same budget in all four positions is what keeps the lane a
-single layout.
+So every lane input has a minimum of -0.55 ns at the slow corner: new data
+may reach the pin 0.55 ns before the lane's mean clock arrival, and the lane
+holds its input registers against that by itself. We credit neither the
+launching register's clock to output nor the part of the derate that the
+lane's own timing already sees, so the figure is on the safe side.
+
+The derate is a share of the delay at the corner being timed, so the penalty
+shrinks with the insertion. The first routed lane measured 1.445 ns of
+insertion at slow and 0.624 ns at fast, and the top's taps 0.720 ns and
+0.297 ns, so the fast corner's insertion is 0.42 of the slow one's. At the
+5.1 ns limit that is 2.2 ns at fast, a penalty of 0.22 ns, and with the hold
+uncertainty we take -0.30 ns. The typical corner lies between, and we take
+-0.40 ns. The first routed lane held -0.55 ns at slow with 0.20 ns to spare
+but missed it at fast by 0.24 ns, because a buffer chain long enough for
+0.55 ns at fast would break the setup budgets at slow. The SDC therefore picks
+the minimum by the corner that sign-off times, and the layout flow, which
+repairs both corners in one session, works to the fast figure.
+
+===========  ==============  ====================
+corner       input minimum   root-shared penalty
+===========  ==============  ====================
+slow         -0.55 ns        0.51 ns at 5.1 ns
+typical      -0.40 ns        about 0.32 ns
+fast         -0.30 ns        0.22 ns at 2.2 ns
+===========  ==============  ====================
+
+A hop that shares a channel node (0 to 1, 2 to 3) costs 0.1 times the lane's
+insertion, 0.25 ns at 2.5 ns, and is covered with room to spare. The same
+budget in all four positions is what keeps the lane a single layout.
 
 Outputs have a minimum of 0 ns, so a lane's ``chain_out`` changes no earlier
 than its mean clock arrival, and the receiving side carries the derate. The
@@ -113,19 +133,22 @@ Budgets
 =============================================  ======  =============  ==========  ==========================================
 ports                                          dir     max (ns)       min (ns)    reason
 =============================================  ======  =============  ==========  ==========================================
-``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0            -0.55       side register at the top, route across an
+``bc_data[31:0]``, ``bc_kind[1:0]``,           in      5.0            -0.55 (1)   side register at the top, route across an
 ``bc_tag[2:0]``                                                                   inner lane, root-shared hold
-``lane_id[1:0]``                               in      1.0            -0.55       strap tied in the channel
-``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4            -0.55       longest hop, lane 1 to 2 across the
+``lane_id[1:0]``                               in      1.0            -0.55 (1)   strap tied in the channel
+``chain_in_valid``, ``chain_in_data[23:0]``    in      5.4            -0.55 (1)   longest hop, lane 1 to 2 across the
                                                                                   center, root-shared hold
 ``chain_out_valid``, ``chain_out_data[23:0]``  out     5.7            0.0         leaves from registers; the receiver
                                                                                   carries the derate
-``scan_in[1:0]``                               in      half cycle     -0.55       tester's quarter cycle and the top's
+``scan_in[1:0]``                               in      half cycle     -0.55 (1)   tester's quarter cycle and the top's
                                                                                   route, hold as the other inputs
 ``scan_out[1:0]``                              out     half cycle     0.0         as ``scan_in``
 ``rst_n``                                      in      2.5 (bound)    none        asynchronous, synchronized in the lane
 ``test_mode``, ``scan_en``                     in      case analysis              held in both sign-off modes
 =============================================  ======  =============  ==========  ==========================================
+
+(1) At the slow corner; -0.40 ns at typical and -0.30 ns at fast, as derived
+under Hold.
 
 The chain and broadcast budgets are the same in ``shift``, where the clock
 insertion, and with it the hold penalty, is unchanged. The wire shares are

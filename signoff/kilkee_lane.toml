@@ -21,15 +21,15 @@ sdc = ["constraints/kilkee_lane_shift.sdc"]
 # Sized for the worst of the four positions (Lane port budgets).
 [[timing.port]]
 name = ["bc_*"]
-input_ns = [-0.55, 5.0]
+input_ns = [-0.30, 5.0]
 
 [[timing.port]]
 name = ["lane_id*"]
-input_ns = [-0.55, 1.0]
+input_ns = [-0.30, 1.0]
 
 [[timing.port]]
 name = ["chain_in_*"]
-input_ns = [-0.55, 5.4]
+input_ns = [-0.30, 5.4]
 
 [[timing.port]]
 name = ["chain_out_*"]
@@ -38,12 +38,12 @@ output_ns = [0.0, 5.7]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.55, 3.571]
+input_ns = [-0.30, 3.571]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [-0.55, 20.0]
+input_ns = [-0.30, 20.0]
 
 [[timing.port]]
 name = ["scan_out*"]
