@@ -102,3 +102,8 @@ define clock_report
 	ODB=$(1) SDC=$(2) CORNER=$(4) LIBERTY="$(5)" \
 	$(LAYPNR) -threads $(NUM_CORES) -exit flow/checks/clock_taps.tcl > $(3) 2>&1 || (tail -20 $(3); exit 1)
 endef
+
+# $(call scan_chains,database,report)
+define scan_chains
+	ODB=$(1) $(LAYPNR) -exit flow/checks/scan_chains.tcl > $(2) 2>&1 || (grep -E "FAULT|Error" $(2); exit 1)
+endef
