@@ -41,3 +41,37 @@ export PDN_TCL = $(LAYOUT_DIR)/kilkee_lane/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# SCAN
+
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/common/scan_stitch.tcl
+
+# CLOCK TREE
+
+# The tree builder's own flags replace the stock ones, so the fanout limit of 8 is given again here.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+
+# TIMING REPAIR
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(LAYOUT_DIR)/common/post_cts.tcl
+# Hold into the RAMs needs the margin.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/common/port_diodes.tcl
+
+# FINISH
+
+# Decap cells break M1.b, so rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
+# The top's straps and its traffic over the lane run on TopMetal2, so the lane's fill stops below it;
+# override, since the platform sets its own afterwards.
+override export FILL_CONFIG = $(LAYOUT_DIR)/kilkee_lane/fill.json
