@@ -1,4 +1,4 @@
-include = "signoff/kilkee_pc.limits.toml"
+include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -131,33 +131,5 @@ reason = "lockup latches where a scan chain passes between branches of the clock
 
 # POWER
 
-# The chip feeds the TopMetal2 straps at their east and west ends only, so the drop along them is analysed.
-[power]
-sources.VDD = [
-  ["TopMetal2", 2.0, 77.56], ["TopMetal2", 5998.0, 77.56],
-  ["TopMetal2", 2.0, 177.56], ["TopMetal2", 5998.0, 177.56],
-  ["TopMetal2", 2.0, 277.56], ["TopMetal2", 5998.0, 277.56],
-  ["TopMetal2", 2.0, 377.56], ["TopMetal2", 5998.0, 377.56],
-  ["TopMetal2", 2.0, 477.56], ["TopMetal2", 5998.0, 477.56],
-  ["TopMetal2", 2.0, 577.56], ["TopMetal2", 5998.0, 577.56],
-  ["TopMetal2", 2.0, 677.56], ["TopMetal2", 5998.0, 677.56],
-  ["TopMetal2", 2.0, 777.56], ["TopMetal2", 5998.0, 777.56],
-  ["TopMetal2", 2.0, 877.56], ["TopMetal2", 5998.0, 877.56],
-  ["TopMetal2", 2.0, 977.56], ["TopMetal2", 5998.0, 977.56],
-  ["TopMetal2", 2.0, 1077.56], ["TopMetal2", 5998.0, 1077.56],
-  ["TopMetal2", 2.0, 1177.56], ["TopMetal2", 5998.0, 1177.56],
-]
-sources.VSS = [
-  ["TopMetal2", 2.0, 27.56], ["TopMetal2", 5998.0, 27.56],
-  ["TopMetal2", 2.0, 127.56], ["TopMetal2", 5998.0, 127.56],
-  ["TopMetal2", 2.0, 227.56], ["TopMetal2", 5998.0, 227.56],
-  ["TopMetal2", 2.0, 327.56], ["TopMetal2", 5998.0, 327.56],
-  ["TopMetal2", 2.0, 427.56], ["TopMetal2", 5998.0, 427.56],
-  ["TopMetal2", 2.0, 527.56], ["TopMetal2", 5998.0, 527.56],
-  ["TopMetal2", 2.0, 627.56], ["TopMetal2", 5998.0, 627.56],
-  ["TopMetal2", 2.0, 727.56], ["TopMetal2", 5998.0, 727.56],
-  ["TopMetal2", 2.0, 827.56], ["TopMetal2", 5998.0, 827.56],
-  ["TopMetal2", 2.0, 927.56], ["TopMetal2", 5998.0, 927.56],
-  ["TopMetal2", 2.0, 1027.56], ["TopMetal2", 5998.0, 1027.56],
-  ["TopMetal2", 2.0, 1127.56], ["TopMetal2", 5998.0, 1127.56],
-]
+# The chip feeds the TopMetal2 straps at their east and west ends only, so the drop along them is analysed;
+# signoff/kilkee_pc.sources.toml gives those feed points, written from the routed top.

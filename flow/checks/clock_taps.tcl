@@ -58,24 +58,40 @@ foreach cell [get_cells {clk_root clk_node_* clk_branch_top}] {
 # TRUNK WIRES
 
 # Wire length by layer on each trunk net, from its routed shapes.
-foreach name {clk clk_trunk clk_tap_west clk_tap_east} {
-  set net [$block findNet $name]
+set root [$block findInst clk_root]
+set trunk [list [[$root findITerm A] getNet] [[$root findITerm X] getNet]]
+foreach pin [lane_clock_pins] {
+  set net [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin name]]
+  if { [lsearch -exact $trunk [$net getNet]] < 0 } {
+    lappend trunk [$net getNet]
+  }
+}
+foreach net $trunk {
+  set name [$net getName]
   set wire [$net getWire]
   if { $wire eq "NULL" } {
     puts "$name: not routed"
     continue
   }
   set lengths {}
-  foreach shape [$wire getShapes] {
-    if { [$shape isVia] } {
-      continue
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while { [$shapes next $shape] } {
+    if { ![$shape isVia] } {
+      dict incr lengths [[$shape getTechLayer] getName] [expr { max([$shape getDX], [$shape getDY]) }]
     }
-    set box [$shape getBox]
-    dict incr lengths [[$shape getTechLayer] getName] [expr { max([$box dx], [$box dy]) }]
   }
   set rule [$net getNonDefaultRule]
   puts "$name ([expr { $rule eq "NULL" ? "default rule" : [$rule getName] }]): [join [lmap {layer length} $lengths { format {%s %.1f um} $layer [expr { $length / 1000.0 }] }] {, }]"
 }
+
+# TIMING
+
+puts [format "setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
 
 if { $spread > 0.080 } {
   error "tap arrivals spread over [format %.1f [expr { 1000 * $spread }]] ps"

@@ -12,7 +12,7 @@ SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 RAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM)/lef/$(RAM_2P).lef $(LANE_ABSTRACT)/kilkee_lane.lef
-export ADDITIONAL_GDS = $(SRAM)/gds/$(RAM_2P).gds
+export ADDITIONAL_GDS = $(SRAM)/gds/$(RAM_2P).gds $(wildcard $(LANE_ABSTRACT)/kilkee_lane.gds)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM)/lib/$(RAM_2P)_slow_1p08V_125C.lib $(LANE_ABSTRACT)/kilkee_lane_slow.lib
@@ -43,3 +43,24 @@ export TOP_STRAP_OFFSET = 20.0
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc/scan_stitch.tcl
+
+# CLOCK TREE
+
+# The trunk is built by script; the tree builder runs on the top's own branches only, which the hook names.
+export PRE_CTS_TCL = $(LAYOUT_DIR)/kilkee_pc/clock_trunk.tcl
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LAYOUT_DIR)/kilkee_pc/cts_repair.tcl
+export KILKEE_PC_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/kilkee_pc/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/kilkee_pc/route_repair.tcl
+# Over a lane TopMetal2 is the only layer, so a route there that leaves its tracks to jog cannot be drawn.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

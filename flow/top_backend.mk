@@ -1,0 +1,104 @@
+TOP_BACKEND = $(BUILD)/top_backend
+TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/kilkee_pc/base
+TOP_BACKEND_CORES ?= 4
+TOP_CONFIG = flow/kilkee_pc/config.mk
+
+# The lane's routed views once they exist, its placed abstract until then.
+LANE_VIEWS ?= $(if $(wildcard $(LANE)/final/kilkee_lane.lef),$(LANE)/final,$(LANE)/abstract)
+TOP_VIEWS_slow = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_VIEWS)/kilkee_lane_slow.lib
+TOP_VIEWS_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(LANE_VIEWS)/kilkee_lane_fast.lib
+
+# Without the lane's GDS the merge leaves its cell empty.
+KIT_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+TOP_GDS_EMPTY = $(if $(wildcard $(LANE_VIEWS)/kilkee_lane.gds),,'GDS_ALLOW_EMPTY=$(KIT_EMPTY_CELLS)|kilkee_lane')
+
+TOP_BACKEND_STAGES = $(TOP_BACKEND)/placed.def $(TOP_BACKEND)/cts.def $(TOP_BACKEND)/grt.def \
+  $(TOP_BACKEND)/route.def $(TOP_BACKEND)/kilkee_pc.gds $(TOP_BACKEND)/scan_chains.rpt \
+  $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
+$(TOP_BACKEND_STAGES): NUM_CORES = $(TOP_BACKEND_CORES)
+$(TOP_BACKEND_STAGES): export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
+
+.PHONY: place-top-backend cts-top grt-top route-top gds-top scan-chains-top clock-taps-top
+
+# PLACEMENT
+
+$(TOP_BACKEND)/place.sha: FORCE
+	$(call fingerprint,$(OUTLINE) flow/common/*.tcl $(TOP_CONFIG) flow/kilkee_pc/macros.tcl flow/kilkee_pc/pins.tcl \
+	  flow/kilkee_pc/pdn.tcl flow/kilkee_pc/scan_stitch.tcl $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
+
+$(TOP_BACKEND)/placed.def: $(TOP)/synth/kilkee_pc.v $(TOP_BACKEND)/place.sha
+	$(call install_if_changed,$(TOP)/synth/kilkee_pc.v,$(TOP_BACKEND_RESULTS)/1_2_yosys.v)
+	$(call install_if_changed,$(TOP_SDC),$(TOP_BACKEND_RESULTS)/1_2_yosys.sdc)
+	rm -f $(TOP_BACKEND_RESULTS)/1_synth.odb $(TOP_BACKEND_RESULTS)/1_synth.sdc
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_floorplan clean_place clean_cts clean_route clean_finish,$(TOP_SDC),kilkee_pc)
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),place,$(TOP_SDC),kilkee_pc)
+	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),[23]_*)
+	cp $(TOP_BACKEND_RESULTS)/3_place.def $@
+
+place-top-backend: $(TOP_BACKEND)/placed.def
+
+# CLOCK TREE AND TIMING REPAIR
+
+$(TOP_BACKEND)/cts.sha: FORCE
+	$(call fingerprint,flow/kilkee_pc/clock_trunk.tcl flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl \
+	  flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl)
+
+$(TOP_BACKEND)/cts.def: $(TOP_BACKEND)/placed.def $(TOP_BACKEND)/cts.sha
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_cts clean_route clean_finish,$(TOP_SDC),kilkee_pc)
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),cts,$(TOP_SDC),kilkee_pc)
+	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),4_*)
+	cp $(TOP_BACKEND_RESULTS)/4_cts.def $@
+
+cts-top: $(TOP_BACKEND)/cts.def
+
+# ROUTING
+
+$(TOP_BACKEND)/grt.sha: FORCE
+	$(call fingerprint,flow/kilkee_pc/global_route.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl \
+	  flow/kilkee_pc/edge_blockages.tcl)
+
+$(TOP_BACKEND)/grt.def: $(TOP_BACKEND)/cts.def $(TOP_BACKEND)/grt.sha
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_route clean_finish,$(TOP_SDC),kilkee_pc)
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),grt,$(TOP_SDC),kilkee_pc)
+	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),5_1_*)
+	cp $(TOP_BACKEND_RESULTS)/5_1_grt.def $@
+
+grt-top: $(TOP_BACKEND)/grt.def
+
+$(TOP_BACKEND)/route.sha: FORCE
+	$(call fingerprint,flow/kilkee_pc/route_repair.tcl)
+
+$(TOP_BACKEND)/route.def: $(TOP_BACKEND)/grt.def $(TOP_BACKEND)/route.sha
+	rm -f $(TOP_BACKEND_RESULTS)/5_[23]_* $(TOP_BACKEND_RESULTS)/5_route.*
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),route,$(TOP_SDC),kilkee_pc)
+	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),5_[23]_*)
+	cp $(TOP_BACKEND_RESULTS)/5_3_fillcell.def $@
+
+route-top: $(TOP_BACKEND)/route.def
+
+# FILL AND GDS
+
+$(TOP_BACKEND)/kilkee_pc.gds: $(TOP_BACKEND)/route.def
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_finish,$(TOP_SDC),kilkee_pc)
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),finish $(TOP_GDS_EMPTY),$(TOP_SDC),kilkee_pc)
+	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),6_1_*)
+	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_BACKEND)/kilkee_pc.def
+	cp $(TOP_BACKEND_RESULTS)/6_final.gds $@
+
+gds-top: $(TOP_BACKEND)/kilkee_pc.gds
+
+# SCAN CHAINS
+
+$(TOP_BACKEND)/scan_chains.rpt: $(TOP_BACKEND)/kilkee_pc.gds flow/checks/scan_chains.tcl
+	$(call scan_chains,$(TOP_BACKEND_RESULTS)/6_final.odb,$@)
+
+scan-chains-top: $(TOP_BACKEND)/scan_chains.rpt
+
+# CLOCK MEASUREMENTS
+
+$(TOP_BACKEND)/clock_taps_%.rpt: $(TOP_BACKEND)/kilkee_pc.gds flow/checks/clock_taps.tcl
+	$(call clock_report,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_SDC),$@,$*,$(TOP_VIEWS_$*))
+
+clock-taps-top: $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
