@@ -251,3 +251,95 @@ xcheck-no-reset: $(XCHECK)/rtl.f
 ci-xcheck: xcheck
 
 .PHONY: xcheck xcheck-no-reset ci-xcheck
+
+# BACK END
+
+include flow/backend.mk
+include flow/top_backend.mk
+include tools/checks.mk
+
+# The feed points of the top's IR-drop analysis follow the routed straps.
+power-sources: $(TOP_BACKEND)/kilkee_pc.gds
+	python3 scripts/power_sources.py --def $(TOP_BACKEND)/kilkee_pc.def --output signoff/kilkee_pc.sources.toml
+	git diff --exit-code signoff/kilkee_pc.sources.toml
+
+# SIGN-OFF
+
+# make signoff rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks.
+SIGNOFF_OUT = $(BUILD)/signoff
+CHECKS = $(SIGNOFF_OUT)/checks
+LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
+TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
+SIGNOFF_STEPS ?= lane top flat-timing hold-buffers clock-taps scan-shift xcheck-final
+FLAT_MODES = func shift capture
+FLAT_CORNERS = slow fast
+SPEF_slow = slow_1p08V_125C.spef
+SPEF_fast = fast_1p32V_m40C.spef
+TOP_LIBERTY_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+signoff:
+	@rm -f $(CHECKS)/steps.txt; mkdir -p $(CHECKS)
+	@for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(CHECKS)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CHECKS)/steps.txt; \
+	  [ $$result = passed ] || tail -25 $(CHECKS)/$$step.log | sed 's/^/    /'; \
+	done
+	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CHECKS)/steps.txt
+
+# Each level's verdict must be SIGNOFF PASS; OPEN or FAIL leaves the step failed.
+signoff-lane: lane-views
+	signoff run signoff/kilkee_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
+	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
+
+signoff-top: gds-top
+	signoff run signoff/kilkee_pc.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
+	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
+
+# Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
+signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
+	grep -h "^hop\|^registers\|^tap\|^worst slack" $^
+
+$(CHECKS)/flat_%.rpt: FORCE
+	$(call flat_timing,$(if $(findstring _slow,$*),$(LIBERTY_slow),$(LIBERTY_fast)),$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),constraints/kilkee_pc_$(firstword $(subst _, ,$*)).sdc,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+	awk '/^worst slack (max|min)/ && $$4 < 0 { bad = 1 } \
+	  /^hop/ { for (i = 1; i < NF; i++) if (($$i == "setup" || $$i == "hold") && $$(i + 1) < 0) bad = 1 } \
+	  /^registers/ && ($$6 > 5.1 || $$9 > 0.8) { bad = 1 } END { exit bad }' $@
+
+signoff-hold-buffers:
+	$(call hold_buffers,$(LANE_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_lane.rpt,10)
+	$(call hold_buffers,$(TOP_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_top.rpt,10)
+	if $(MAKE) --no-print-directory hold-buffers-bad > $(CHECKS)/hold_buffers_bad.log 2>&1; then echo "passed a 0.1% limit"; exit 1; fi
+
+hold-buffers-bad:
+	$(call hold_buffers,$(LANE_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_bad.rpt,0.1)
+
+signoff-clock-taps: clock-taps-top
+	grep -h "tap spread" $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
+	awk '/^tap spread/ && $$3 > 80 { bad = 1 } END { exit bad }' $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
+
+$(CHECKS)/scan.f: FORCE
+	mkdir -p $(CHECKS)
+	(for file in $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v tests/scan/kilkee_pc_scan_tb.sv; do realpath $$file; done; \
+	  for file in $(KIT_MODELS); do echo -v $$file; done) > $@
+
+# Shift through all ten chains of the routed netlists at 25 MHz; with scan_en held low it must fail.
+signoff-scan-shift: $(CHECKS)/scan.f
+	$(call scan_shift,$(realpath $(CHECKS))/scan.f,$(CHECKS)/scan_shift.log)
+	grep "^chain" $(CHECKS)/scan_shift.log
+	if $(MAKE) --no-print-directory scan-shift-bad > $(CHECKS)/scan_shift_bad.log 2>&1; then echo "shifted with scan_en low"; exit 1; fi
+
+scan-shift-bad: $(CHECKS)/scan.f
+	$(call scan_shift,$(realpath $(CHECKS))/scan.f,$(CHECKS)/scan_shift_no_enable.log,+no_shift)
+
+$(CHECKS)/final.f: FORCE
+	mkdir -p $(CHECKS)
+	(for file in $(TOP_SIGNOFF)/layout/final.v $(LANE_SIGNOFF)/layout/final.v tests/xcheck/kilkee_pc_xcheck_tb.sv; do realpath $$file; done; \
+	  for file in $(KIT_MODELS); do echo -v $$file; done) > $@
+
+signoff-xcheck-final: $(CHECKS)/final.f
+	$(call four_state,$(realpath $(CHECKS))/final.f,$(CHECKS)/xcheck_final.log)
+
+.PHONY: signoff signoff-lane signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+  signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad power-sources
