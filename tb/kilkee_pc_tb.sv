@@ -220,7 +220,9 @@ module kilkee_pc_tb;
     core_reset_rise_ns = $realtime;
   endtask
 
+  // The resets fall before the first clock edge, so that no edge acts on the simulator's start state.
   task automatic power_up();
+    #(1.0);
     rst_n = 1'b0;
     rst_reg_n = 1'b0;
     core_reset_fall_ns = $realtime;
@@ -1255,8 +1257,8 @@ module kilkee_pc_tb;
     // ports at rest
     clk = 1'b0;
     clk_reg = 1'b0;
-    rst_n = 1'b0;
-    rst_reg_n = 1'b0;
+    rst_n = 1'b1;
+    rst_reg_n = 1'b1;
     smp_valid = 1'b0;
     smp_i = 16'h0;
     smp_q = 16'h0;
