@@ -373,3 +373,34 @@ def test_vectors_match_model(case):
     assert len(words) == km.HYPOTHESES * km.POINTS
     assert read_hex(os.path.join(cases, case, "info.hex")) == [len(samples), len(expected) // km.BLOCK]
     assert km.dwell_results(samples, coefs, km.DESIGN_WIDTH) == expected
+
+
+def test_lane_vectors_match_model():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "lane")
+    words = read_hex(os.path.join(folder, "filters.hex"))
+    sets = [[words[km.POINTS * (8 * s + hyp):km.POINTS * (8 * s + hyp + 1)] for hyp in range(km.HYPOTHESES)]
+            for s in range(len(words) // (8 * km.POINTS))]
+    frames = read_hex(os.path.join(folder, "frames.hex"))
+    spectra = read_hex(os.path.join(folder, "spectra.hex"))
+    neighbours = read_hex(os.path.join(folder, "neighbour.hex"))
+    expected = read_hex(os.path.join(folder, "expected.hex"))
+    assert read_hex(os.path.join(folder, "info.hex")) == [len(frames)]
+    lanes = 4
+    for frame, code in enumerate(frames):
+        pass_, coefs = code & 1, sets[code >> 4]
+        points = spectra[km.POINTS * frame:km.POINTS * (frame + 1)]
+        spectrum = [(km.sign_extend(w >> 16, 16), km.sign_extend(w, 16)) for w in points]
+        assert all(-(1 << 13) <= v < (1 << 13) for point in spectrum for v in point)
+        for lane in range(lanes):
+            hyp = 4 * pass_ + lane
+            own = km.hypothesis_magnitudes(spectrum, coefs, hyp, km.DESIGN_WIDTH)
+            base = (frame * lanes + lane) * km.BLOCK
+            for cell, magnitude in enumerate(own):
+                word, neighbour = expected[base + cell], neighbours[base + cell]
+                start, neighbour_hyp, neighbour_magnitude = km.unpack_result(neighbour)
+                if lane == 0 or magnitude > neighbour_magnitude:
+                    assert word == km.pack_result(cell == 0, hyp, magnitude)
+                else:
+                    assert (start, neighbour_hyp) == (cell == 0, km.unpack_result(word)[1])
+                    assert neighbour_hyp < hyp and neighbour_hyp // 4 == pass_
+                    assert word == neighbour

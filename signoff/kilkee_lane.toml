@@ -88,3 +88,11 @@ reason = "scan flops, chains and lockup latches are added by the layout flow"
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between branches of the clock tree"
+
+# BENCHES
+
+[[extra_bench]]
+top = "kilkee_lane_tb"
+files = ["tb/kilkee_lane_tb.sv"]
+plusargs = ["+test=lane0", "+test=lane1 +seed=2", "+test=lane2 +seed=1", "+test=lane3 +seed=3",
+            "+test=readback +seed=4", "+test=gaps +seed=5", "+test=reset +seed=6"]

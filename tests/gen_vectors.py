@@ -144,6 +144,79 @@ def saturate_words(samples, coefs, width):
     return words
 
 
+# LANE VECTORS
+
+# Frames for the lane's own bench: windows of the workload under the design's filters, then the saturate
+# case's window under its own filters. Each window gives two frames, pass 0 and pass 1.
+LANE_WINDOWS = [("workload", 1), ("workload", 6), ("workload", 8), ("workload", 13), ("saturate", SATURATE_WINDOW)]
+LANES = 4
+
+
+def spectrum_words(spectrum):
+    # each component sign-extended to 16 bits, real part above
+    return [((re & 0xFFFF) << 16) | (im & 0xFFFF) for re, im in spectrum]
+
+
+def neighbour_word(rng, cell, hypotheses, own):
+    # a legal word of a lower hypothesis, near the lane's own magnitude so that ties and both winners occur
+    choice = rng.random()
+    if choice < 0.3:
+        magnitude = own - 1
+    elif choice < 0.55:
+        magnitude = own
+    elif choice < 0.8:
+        magnitude = own + 1
+    else:
+        magnitude = int(rng.integers(0, 2 * own + 2))
+    magnitude = max(0, min(magnitude, (1 << km.MAG_BITS) - 1))
+    return km.pack_result(cell == 0, int(rng.choice(hypotheses)), magnitude)
+
+
+def chain_word(cell, hyp, own, neighbour):
+    # own result wins only with a strictly larger magnitude
+    if neighbour is None or own > neighbour & 0xFFFFF:
+        return km.pack_result(cell == 0, hyp, own)
+    return (int(cell == 0) << 23) | (neighbour & 0x7FFFFF)
+
+
+def lane_vectors(sources, filter_sets, width):
+    rng = np.random.default_rng(SEED + 100)
+    frames, spectra, neighbours, expected = [], [], [], []
+    for name, window in LANE_WINDOWS:
+        samples, filter_set = sources[name]
+        blocks = km.dwell_blocks(samples)
+        previous = blocks[window - 1] if window > 0 else [(0, 0)] * km.BLOCK
+        spectrum = km.fft_forward(km.window_points(previous, blocks[window], width), width)
+        for pass_ in (0, 1):
+            frames.append((filter_set << 4) | pass_)
+            spectra += spectrum_words(spectrum)
+            for lane in range(LANES):
+                hyp = 4 * pass_ + lane
+                own = km.hypothesis_magnitudes(spectrum, filter_sets[filter_set], hyp, width)
+                for cell, magnitude in enumerate(own):
+                    if lane == 0:
+                        word = int(rng.integers(0, 1 << 24))   # lane 0 ignores its chain input
+                        neighbours.append(word)
+                        expected.append(chain_word(cell, hyp, magnitude, None))
+                    else:
+                        word = neighbour_word(rng, cell, range(4 * pass_, hyp), magnitude)
+                        neighbours.append(word)
+                        expected.append(chain_word(cell, hyp, magnitude, word))
+    return frames, spectra, neighbours, expected
+
+
+def write_lane(out, sources, filter_sets, width):
+    folder = os.path.join(out, "lane")
+    os.makedirs(folder, exist_ok=True)
+    frames, spectra, neighbours, expected = lane_vectors(sources, filter_sets, width)
+    write_hex(os.path.join(folder, "filters.hex"), sum(sum(filter_sets, []), []), 6)
+    write_hex(os.path.join(folder, "frames.hex"), frames, 2)
+    write_hex(os.path.join(folder, "spectra.hex"), spectra, 8)
+    write_hex(os.path.join(folder, "neighbour.hex"), neighbours, 6)
+    write_hex(os.path.join(folder, "expected.hex"), expected, 6)
+    write_hex(os.path.join(folder, "info.hex"), [len(frames)], 1)
+
+
 # FILES
 
 def write_hex(path, values, digits):
@@ -173,14 +246,20 @@ def main():
     coefs = filter_words()
     os.makedirs(args.out, exist_ok=True)
     write_hex(os.path.join(args.out, "filters.hex"), sum(coefs, []), 6)
+    sources = {}
+    filter_sets = [coefs]
     for index, (name, make) in enumerate(CASES):
         samples = make(np.random.default_rng(SEED + index))
+        sources[name] = (samples, 0)
         if name == "saturate":
             words = saturate_words(samples, coefs, args.width)
             write_case(args.out, name, samples, words, args.width)
             write_hex(os.path.join(args.out, name, "filters.hex"), sum(words, []), 6)
+            filter_sets.append(words)
+            sources[name] = (samples, 1)
         else:
             write_case(args.out, name, samples, coefs, args.width)
+    write_lane(args.out, sources, filter_sets, args.width)
 
 
 if __name__ == "__main__":
