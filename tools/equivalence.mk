@@ -5,6 +5,6 @@ EQUIVALENCE_BUDGET ?= 900
 define equivalence
 	python3 tools/equivalence.py --top $(1) --netlist $(2) --stages $(3) $(addprefix --lib ,$(4)) --include rtl \
 	  $(addprefix --clock ,$(5)) $(addprefix --constant ,$(6)) $(addprefix --remove-port ,$(7)) \
-	  --tie-low 'sg13g2_sdf\w+:SCD' \
+	  --tie-low 'sg13g2_sdf\w+:SCD' --lockups-as-buffers \
 	  $(addprefix --key ,$(9)) --threads $(NUM_CORES) --budget $(EQUIVALENCE_BUDGET) --work $(8) $(RTL)
 endef

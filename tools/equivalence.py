@@ -38,6 +38,16 @@ def with_tied_pins(text, ties):
     return text
 
 
+def with_lockups_as_buffers(text):
+    """The netlist with each scan lockup latch given as a buffer from its D to its Q."""
+    pattern = re.compile(r"^(\s*)sg13g2_dllrq_\d+\s+(\S*lockup\S*)\s*\((.*?)\);", re.M | re.S)
+
+    def buffer(found):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", found.group(3) + ")"))
+        return f"{found.group(1)}sg13g2_buf_1 {found.group(2)} (.A({pins['D']} ), .X({pins['Q']} ));"
+    return pattern.sub(buffer, text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -49,6 +59,8 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--tie-low", action="append", default=[], help="CELL_REGEX:PIN, open pins that the copy ties low")
+    parser.add_argument("--lockups-as-buffers", action="store_true",
+                        help="give the scan lockup latches as buffers; with scan_en held at 0 they feed only unread scan inputs")
     parser.add_argument("--key", action="append", default=[], help="KEY=VALUE, a further line of the job")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="seconds")
@@ -83,6 +95,8 @@ def main():
 
     with open(args.netlist) as netlist:
         text = with_tied_pins(without_ports(netlist.read(), args.remove_port), args.tie_low)
+    if args.lockups_as_buffers:
+        text = with_lockups_as_buffers(text)
     with open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(text)
     shutil.copytree(args.stages, os.path.join(inputs, "stages"))
