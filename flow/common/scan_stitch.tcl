@@ -248,3 +248,6 @@ if { [llength $open] > 0 } {
   error "[llength $open] scan flops have an open scan input: [lrange $open 0 9]"
 }
 puts "Scan stitch: $total flops in $chain_count chains, $lockups lockup latches"
+
+# The new buffers, latches and ties take their supplies like every other cell.
+global_connect

@@ -200,3 +200,6 @@ foreach inst [$::block getInsts] {
 if { [llength $open] > 0 } {
   error "[llength $open] scan flops are on no chain: [lrange $open 0 4]"
 }
+
+# The new buffers, latches and ties take their supplies like every other cell.
+global_connect
