@@ -17,20 +17,20 @@ RTL.
 Sizes from synthesis
 --------------------
 
-The figures below come from the synthesis of 23 December 2026
-(``make synth-lane synth-top``, slow corner, every register kept). Every flop
-is counted at the area of its scan twin, because the layout swaps each flop
-for one after the floorplan.
+The figures below come from the synthesis at commit db0d49e, the first with
+the rotator's operand registers (``make synth-lane synth-top``, slow corner,
+every register kept). Every flop is counted at the area of its scan twin,
+because the layout swaps each flop for one after the floorplan.
 
 =====================================  ============  ============
 figure                                 lane          top
 =====================================  ============  ============
-standard cells                         24,480        19,751
-registers                              4,138         3,519
-cell area as synthesized (um2)         396,961       324,603
-cell area with scan flops (um2)        457,388       375,885
+standard cells                         24,799        20,201
+registers                              4,474         3,855
+cell area as synthesized (um2)         414,962       342,313
+cell area with scan flops (um2)        480,295       398,436
 RAM area (um2)                         263,383       481,333
-cells and RAMs at 53% (um2)            1,359,945     1,617,392
+cells and RAMs at 53% (um2)            1,403,166     1,659,942
 =====================================  ============  ============
 
 The lane holds one 1P_256x48 RAM (596.48 x 118.78 um) and two 2P_256x32 RAMs
@@ -47,27 +47,27 @@ The sign-off figure, which counts the lanes as macros, reads far higher.
 Outline
 -------
 
-A lane's core is 313 rows (1183.14 um) high, and its width follows from the
-area: 1149.60 um. The die adds 4.80 um on each side and 3.78 um at the south
-and north, so a lane is 1159.20 x 1190.70 um.
+A lane's core is 318 rows (1202.04 um) high, and its width follows from the
+area: 1167.36 um. The die adds 4.80 um on each side and 3.78 um at the south
+and north, so a lane is 1176.96 x 1209.60 um.
 
 The top's core is as high as a lane, and the lanes stand flush with its west
 and east ends. The center then needs a width W such that
-(W + 2 x 39.84) x 1190.70 um holds the top's cells and RAMs at 53%, which
-gives 1278.72 um. The top's die adds 4.80 um at each end and 7.56 um at the
+(W + 2 x 39.84) x 1209.60 um holds the top's cells and RAMs at 53%, which
+gives 1292.64 um. The top's die adds 4.80 um at each end and 7.56 um at the
 south and north.
 
 =====================  ====================  =======================
 item                   width (um)            height (um)
 =====================  ====================  =======================
-lane die               1159.20               1190.70
-lane core              1149.60               1183.14
-channel                39.84 (83 sites)      1190.70
-center                 1278.72               1190.70
-top die                6004.80               1205.82
+lane die               1176.96               1209.60
+lane core              1167.36               1202.04
+channel                39.84 (83 sites)      1209.60
+center                 1292.64               1209.60
+top die                6089.76               1224.72
 =====================  ====================  =======================
 
-The strip is 4.98:1. Fewer rows would make it wider than 5:1. The channels
+The strip is 4.97:1. Fewer rows would make it wider than 5:1. The channels
 are 83 sites wide, the widest whole number of sites within 40 um. Rows stop
 10.08 um from each lane, so a channel keeps 19.68 um of rows for the clock
 tree's node, repeaters and the ``lane_id`` ties.
@@ -75,16 +75,17 @@ tree's node, repeaters and the ``lane_id`` ties.
 Lane
 ----
 
-The lane is drawn in its own frame, with its interface on the east edge. All
-three RAMs stand against the core's west edge, 4.80 um inside the die, and
-the logic fills the east part and the bands between them.
+The lane is drawn in its own frame, with its interface on the east edge.
+Positions are those of the routed lane of commit 07207db. All three RAMs
+stand against the core's west edge, 4.80 um inside the die, and the logic
+fills the east part and the bands between them.
 
 =====================  ===========  ==========================================
 RAM                    orientation  position (lower left, um)
 =====================  ===========  ==========================================
-``u_ifft_delay128``    R0           (4.80, 1049.95), against the north edge,
+``u_ifft_delay128``    R0           (4.80, 1068.85), against the north edge,
                                     pins down
-``u_filter_ram``       R0           (4.80, 536.76), the row nearest to
+``u_filter_ram``       R0           (4.80, 544.32), the row nearest to
                                     mid-height
 ``u_ifft_delay64``     MX           (4.80, 3.78), against the south edge,
                                     pins up
@@ -93,7 +94,7 @@ RAM                    orientation  position (lower left, um)
 Rows are cut 10.08 um beside and 7.56 um above and below each RAM.
 
 Every pin is on the east edge, on Metal3, 2.52 um (six tracks) apart. The
-clock pin sits at mid-height (595.56 um), which is the height of the top's
+clock pin sits at mid-height (604.80 um), which is the height of the top's
 clock root. The broadcast bus (``bc_kind``, ``bc_tag``, ``bc_data``) runs north
 from the clock and the chain runs south of it, with a gap of 10.08 um on
 either side of the clock pin. Chain input and output bits alternate
@@ -104,34 +105,34 @@ and scan pins follow south of the chain.
 Center
 ------
 
-The five RAMs form one column, 10.08 um east of lane 2's die, which keeps the
-column clear of lane 2's RAMs across that edge. The orientations alternate so
-that the pins of each pair face a logic band. Back-to-back RAMs stand 2 um
-apart, because the 2P_256x32 RAM has Metal2 within 0.03 um of its edge
-opposite the pins.
+Positions are those of the routed top of commit e81d5be. The five RAMs form
+one column, 10.08 um east of lane 2's die, which keeps the column clear of
+lane 2's RAMs across that edge. The orientations alternate so that the pins
+of each pair face a logic band. Back-to-back RAMs stand 2 um apart, because
+the 2P_256x32 RAM has Metal2 within 0.03 um of its edge opposite the pins.
 
 ==========================  ===========  ====================
 RAM, south to north         orientation  y (um)
 ==========================  ===========  ====================
 ``u_window_ram0``           MX           7.56
-band A                                   144.53 to 266.16
-``u_window_ram1``           R0           266.16
-``u_fft_delay128``          MX           405.13
-band B                                   542.10 to 663.72
-``u_fft_delay64``           R0           663.72
-``u_max_ram``               MX           802.69
-band C                                   939.66 to 1198.26
+band A                                   144.53 to 272.46
+``u_window_ram1``           R0           272.46
+``u_fft_delay128``          MX           411.43
+band B                                   548.40 to 676.32
+``u_fft_delay64``           R0           676.32
+``u_max_ram``               MX           815.29
+band C                                   952.26 to 1217.16
 ==========================  ===========  ====================
 
 Bands A and B are equal, and band C is one RAM height taller, which centres
-band B on the strip's middle (602.91 um). The clock root stands there, clear
-of the RAM halos, at the strip's horizontal middle (3002.4 um), where band B
-crosses the column. A lane's clock pin lands 0.21 um above that height,
-because the lane's pin sits on a Metal3 track.
+band B on the strip's middle (612.36 um). The clock root stands there, clear
+of the RAM halos, at the strip's horizontal middle (3044.88 um), where band B
+crosses the column. A lane's clock pin lands at that same height, because
+the lane's mid-height falls on a Metal3 track.
 
 The clock enters at the south edge on TopMetal1, under the root. Samples
 (``smp_valid``, ``smp_i``, ``smp_q``) enter on Metal2 at the south edge just east of
-the column, from x = 3088.3 um, followed by ``rst_n``, ``test_mode``, ``scan_en``
+the column, from x = 3123.8 um, followed by ``rst_n``, ``test_mode``, ``scan_en``
 and ``scan_in``. Results (``res_valid``, ``res_data``) and ``scan_out`` leave at the
 north edge above them. The register port, with ``clk_reg`` and ``rst_reg_n``,
 stands on the die's east edge on TopMetal2, on every other track around the
