@@ -107,3 +107,11 @@ endef
 define scan_chains
 	ODB=$(1) $(LAYPNR) -exit flow/checks/scan_chains.tcl > $(2) 2>&1 || (grep -E "FAULT|Error" $(2); exit 1)
 endef
+
+# TOP ECO
+
+# $(call top_eco,routed database,output without suffix)
+define top_eco
+	ODB=$(1) OUT=$(2) $(LAYPNR) -exit flow/eco/net_names.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+	grep "^ECO:" $(2).log
+endef
