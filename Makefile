@@ -293,7 +293,7 @@ signoff-lane: lane-views
 	signoff run signoff/kilkee_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
-signoff-top: gds-top
+signoff-top: eco-top
 	signoff run signoff/kilkee_pc.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
 

@@ -102,3 +102,15 @@ $(TOP_BACKEND)/clock_taps_%.rpt: $(TOP_BACKEND)/kilkee_pc.gds flow/checks/clock_
 	$(call clock_report,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_SDC),$@,$*,$(TOP_VIEWS_$*))
 
 clock-taps-top: $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
+
+# ECO
+
+# The routed database gets its last repairs in a stage of its own; its GDS is the routed one, since only names change.
+$(TOP_BACKEND)/eco/kilkee_pc.def: $(TOP_BACKEND)/kilkee_pc.gds flow/eco/net_names.tcl
+	mkdir -p $(TOP_BACKEND)/eco
+	$(call top_eco,$(TOP_BACKEND_RESULTS)/6_final.odb,$(TOP_BACKEND)/eco/kilkee_pc)
+	cp $(TOP_BACKEND)/kilkee_pc.gds $(TOP_BACKEND)/eco/kilkee_pc.gds
+
+eco-top: $(TOP_BACKEND)/eco/kilkee_pc.def
+
+.PHONY: eco-top

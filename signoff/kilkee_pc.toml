@@ -3,8 +3,15 @@ design = "design.json"
 
 [files]
 synth = "build/kilkee_pc/synth/kilkee_pc.v"
-def = "build/top_backend/kilkee_pc.def"
-gds = "build/top_backend/kilkee_pc.gds"
+def = "build/top_backend/eco/kilkee_pc.def"
+gds = "build/top_backend/eco/kilkee_pc.gds"
+
+# DECKS
+
+# The kit's main deck runs in full; its extra rules take over an hour on the 7.5 mm2 strip and are left out, as a
+# release does above 10,000 cells. The lane runs both.
+[decks]
+extra_rules = false
 
 # MODES
 
