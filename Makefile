@@ -307,13 +307,13 @@ $(CHECKS)/flat_%.rpt: FORCE
 	  /^hop/ { for (i = 1; i < NF; i++) if (($$i == "setup" || $$i == "hold") && $$(i + 1) < 0) bad = 1 } \
 	  /^registers/ && ($$6 > 5.1 || $$9 > 0.8) { bad = 1 } END { exit bad }' $@
 
-signoff-hold-buffers:
-	$(call hold_buffers,$(LANE_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_lane.rpt,10)
-	$(call hold_buffers,$(TOP_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_top.rpt,10)
+signoff-hold-buffers: lane-views eco-top
+	$(call hold_buffers,$(LANE_FINAL)/kilkee_lane.odb,$(CHECKS)/hold_buffers_lane.rpt,10)
+	$(call hold_buffers,$(TOP_BACKEND)/eco/kilkee_pc.odb,$(CHECKS)/hold_buffers_top.rpt,10)
 	if $(MAKE) --no-print-directory hold-buffers-bad > $(CHECKS)/hold_buffers_bad.log 2>&1; then echo "passed a 0.1% limit"; exit 1; fi
 
-hold-buffers-bad:
-	$(call hold_buffers,$(LANE_SIGNOFF)/layout/final.odb,$(CHECKS)/hold_buffers_bad.rpt,0.1)
+hold-buffers-bad: lane-views
+	$(call hold_buffers,$(LANE_FINAL)/kilkee_lane.odb,$(CHECKS)/hold_buffers_bad.rpt,0.1)
 
 signoff-clock-taps: clock-taps-top
 	grep -h "tap spread" $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt

@@ -132,6 +132,11 @@ names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "re
 reason = "FILTER words are 24 bits wide and the interface ignores write data bits 31 to 24"
 
 [[allow]]
+what = "unread_input"
+names = ["smp_i[0]", "smp_q[0]"]
+reason = "at DATA_WIDTH 14 a sample loses two bits to rounding, and adding half of the kept LSB never carries out of bit 0"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between branches of the clock tree"
