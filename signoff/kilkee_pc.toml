@@ -112,6 +112,20 @@ scheme = "qualified"
 from = ["u_register_port.hold_*", "u_register_port.rdata_hold*"]
 reason = "holding registers without reset, stable while the synchronized request or done level that loads them stands"
 
+# Each lane synchronizes rst_n itself, which the lane's own sign-off checks; at the top the lane is a macro.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+reason = "raw core reset into each lane's own two-flop reset synchronizer, checked by the lane's crossings"
+
+# Top chain 1 ends on the port side; its scan_out carries data only while shifting, when that side runs on clk.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.reg_rdata[19]"]
+to = ["scan_out"]
+reason = "end of scan chain 1, read by the tester only in shift, where the port side is on clk"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]
