@@ -52,17 +52,27 @@ proc rise_arrival { pin } {
   return [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
 }
 
-# Every register clock pin of both levels; the RAMs' clock pins are left out.
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if { [string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]] } {
+# Every register clock pin of both levels, clock by clock; the RAMs' clock pins are left out.
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]] } {
+      continue
+    }
+    # A register behind the clock mux is listed under both clocks; only the mode's own clock reaches it.
+    if { [lsearch -exact [lmap reaching [get_property $pin clocks] { get_name $reaching }] [get_name $clock]] < 0 } {
+      continue
+    }
+    lappend arrivals [rise_arrival $pin]
+  }
+  if { [llength $arrivals] == 0 } {
     continue
   }
-  lappend arrivals [rise_arrival $pin]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  set least [tcl::mathfunc::min {*}$arrivals]
+  puts [format "registers %d on %s, insertion %.3f to %.3f ns, skew %.3f ns" [llength $arrivals] \
+    [get_name $clock] $least $most [expr { $most - $least }]]
 }
-set most [tcl::mathfunc::max {*}$arrivals]
-set least [tcl::mathfunc::min {*}$arrivals]
-puts [format "registers %d, insertion %.3f to %.3f ns, skew %.3f ns" [llength $arrivals] $least $most [expr { $most - $least }]]
 foreach lane $lanes {
   puts [format "tap %-8s arrival %.4f ns" $lane [rise_arrival [get_pins $lane/clk]]]
 }
