@@ -15,9 +15,17 @@ place-1 lane                 002da61    detailed placement  -0.482      -7.42   
 place-1 top                  002da61    detailed placement  -0.456      -2.46         not run  0.0996    n/a    401,358                 First placement
 place-2 lane                 5c50791    detailed placement  -0.265      -1.96         not run  0.0996    n/a    500,413                 Second placement
 place-2 top                  5c50791    detailed placement  +0.343      0.00          not run  0.0997    n/a    424,038                 Second placement
-top-route-1                  4a8306c+   routed, GDS         +0.649      0.000         +0.205   1 edge    0      445,005                 Top: clock trunk, tree
+top-route-1                  e81d5be    routed, GDS         +0.649      0.000         +0.205   1 edge    0      445,005                 Top: clock trunk, tree
                                                                                       fast                                              and route
                                                                                       +0.073
-lane-route-1                 4a8306c+   routed, GDS         +0.062      0.000         -0.241   2 edges   0      521,116                 Lane: scan, clock tree,
+lane-route-1                 07207db    routed, GDS         +0.062      0.000         -0.241   2 edges   0      521,116                 Lane: scan, clock tree,
                                                                                       fast                                              route and sign-off
+signoff-lane                 d05457e    sign-off, PASS      +0.062      0.000         +0.009   none      0      521,116                 Lane sign-off
+                                                                                      fast
+signoff-top                  7bc3a34    sign-off, OPEN      +0.772      0.000         +0.070   none      0      443,294                 Top sign-off
+flat timing                  b34b128    flat, both levels   +0.229      0.000         +0.029   n/a       n/a    n/a                     Flat timing
+                                                                                      fast
+top, 8 um straps             7bc3a34+   sign-off, FAIL      +0.579      0.000         +0.024   none      56     443,325                 Top sign-off (IR drop)
+top, 8 um, 5 um clearance    7bc3a34+   global route        n/a         n/a           n/a      1.6% of   n/a    n/a                     Top sign-off (IR drop)
+                                                                                               die
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================

@@ -30,9 +30,12 @@ module kilkee_pc_xcheck_tb;
   always #12.5 clk_reg = ~clk_reg;
 
   // CONTROL OUTPUTS
+
+  // scan_out is left out: once the chains are stitched it shows the last register of each chain, a data
+  // register without reset, and it carries data only while shifting.
   always @(negedge clk) begin
-    if (checking && ($isunknown(res_valid) || $isunknown(scan_out))) begin
-      $error("unknown core output at %0t: res_valid %b scan_out %b", $time, res_valid, scan_out);
+    if (checking && $isunknown(res_valid)) begin
+      $error("unknown res_valid at %0t", $time);
       errors++;
     end
   end
