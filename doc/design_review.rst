@@ -57,16 +57,17 @@ S1     Enable cleared and set again within 40 cycles after a      serious   Fixe
        partial block: the new dwell's windows queue behind the              ``start_refused`` (Control)
        zero-padded block, latency reaches about 1,578 cycles
        and a second restart overflows the ring
-S2     The top's IR-drop analysis fed from its full-length        serious   Not built yet. The top's drop is to be analysed from feed   sign-off ``ir`` at the top with sources at
-       TopMetal2 straps ignores the drop along 5.6 mm of strap              points at the strap ends only, with each lane's current     the strap ends (not run yet)
-                                                                            included, and the straps sized before the outline freezes
+S2     The top's IR-drop analysis fed from its full-length        serious   Still open. The top's sign-off feeds the straps at their    top sign-off ``ir``: 2.37% on VDD against
+       TopMetal2 straps ignores the drop along 5.6 mm of strap              ends only, with each lane's current; 8 um straps met the    1.5% (listed as pending)
+                                                                            drop but need 5 um of clearance that the TopMetal2 track
+                                                                            budget does not yet have
 S3     An asynchronous core reset can change the filter RAM's     moderate  Fixed in the specification: every core reset leaves the     every reset run reloads the filters before
        pins inside its setup and hold window and corrupt stored             filters undefined and software reloads them (Control)       its next dwell; the testbench cannot
        coefficients                                                                                                                     scramble the RAM, since it must not reach
                                                                                                                                         inside the design
-S4     Scan capture (test_mode 1, scan_en 0) between the port     moderate  Not built yet. A capture timing run at both corners with    capture mode in sign-off timing (not run
-       side and the core is timed in no mode                                all flops on ``clk`` and no asynchronous exception between  yet)
-                                                                            the two groups
+S4     Scan capture (test_mode 1, scan_en 0) between the port     moderate  Fixed. A capture mode with all flops on ``clk`` and no      top sign-off in the ``capture`` mode at
+       side and the core is timed in no mode                                asynchronous exception between the two groups; the mux's    slow, typical and fast; flat timing; the
+                                                                            test leg has its own buffer on the trunk                    bench's ``test_mode`` run
 S5     A core reset clears ``reg_ack`` asynchronously while the   moderate  Fixed. The core reset reaches the port side through a       ``reset_core`` (access in every phase of a
        master runs, inside the master's setup window                        two-flop synchronizer and clears the handshake on a         transfer)
                                                                             ``clk_reg`` edge
