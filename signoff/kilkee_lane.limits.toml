@@ -20,3 +20,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline frozen with the RTL: 1176.96 x 1209.60 um, from the first synthesis at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1423651

@@ -50,3 +50,8 @@ max = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1300
+
+# Outline frozen with the RTL: 6089.76 x 1224.72 um, from the first synthesis at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7458251
