@@ -258,11 +258,6 @@ include flow/backend.mk
 include flow/top_backend.mk
 include tools/checks.mk
 
-# The feed points of the top's IR-drop analysis follow the routed straps.
-power-sources: $(TOP_BACKEND)/kilkee_pc.gds
-	python3 scripts/power_sources.py --def $(TOP_BACKEND)/kilkee_pc.def --output signoff/kilkee_pc.sources.toml
-	git diff --exit-code signoff/kilkee_pc.sources.toml
-
 # SIGN-OFF
 
 # make signoff rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks.
@@ -342,4 +337,4 @@ signoff-xcheck-final: $(CHECKS)/final.f
 	$(call four_state,$(realpath $(CHECKS))/final.f,$(CHECKS)/xcheck_final.log)
 
 .PHONY: signoff signoff-lane signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
-  signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad power-sources
+  signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad

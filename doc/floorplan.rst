@@ -146,22 +146,122 @@ Power grid
 level           grid
 ==============  =======================================================
 lane            Metal1 rails; TopMetal1 straps 3.2 um wide at a 45.36 um
-                pitch, which are the lane's supply pins; Metal5 straps
-                2.0 um wide at a 22.68 um pitch over each RAM, across its
-                upright Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+                pitch from the south edge to the north edge, which are the
+                lane's supply pins; Metal5 straps 2.0 um wide at a
+                22.68 um pitch over each RAM, across its upright Metal4
+                pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 top             Metal1 rails and TopMetal1 straps as in a lane, in the
                 center and the channels; Metal5 straps over the RAMs as in
-                a lane; TopMetal2 straps 4.0 um wide at a 100 um pitch over
-                the whole strip, which are the block's supply pins
+                a lane; TopMetal1 stubs across the 7.56 um margins that
+                continue every TopMetal1 strap, the lanes' included, to
+                the north and south edges, which are the block's supply
+                pins; TopMetal2 straps 2.0 um wide at a 100 um pitch over
+                the whole strip, which tie the rails together
 ==============  =======================================================
 
-The TopMetal2 straps join each lane's TopMetal1 pins by via alone. With the
-spacing that they need, they close about a fifth of the TopMetal2 tracks, and
-the rest carry the traffic over the lanes. Neither level has a ring.
+Neither level has a ring. ``flow/kilkee_pc/supply_pins.tcl`` makes the stubs
+and pins after the grid. The floorplan gives 245 pins on ``VDD`` and 252 on
+``VSS``, half on each long edge (runs record "Top supply grid").
+
+Supply plan
+-----------
+
+The chip feeds the strip along its north and south edges, where its own
+TopMetal1 straps meet the block's pins. A first plan fed TopMetal2 straps at
+the strip's east and west ends only. Each lane's current then had to travel
+up to 3 mm along the straps, and the top's sign-off read 2.37% of drop
+(run "Top sign-off"), against the top's share of 1.5%. Wider TopMetal2
+straps lowered that to 1.40% but broke the kit's wide-metal spacing rule,
+and the clearance they needed closed the tracks that the lanes' crossings
+use. The drop comes from the length of the path, so the fix shortens it.
+
+With pins on both long edges, each TopMetal1 strap carries only the current
+of the column of cells beneath it, over at most half of the strip's height.
+We size it with the currents of the last sign-off runs at the workload
+(typical corner, 1.2 V):
+
+======================================  ===============  ===============
+figure                                  lane             top's own logic
+======================================  ===============  ===============
+power (run)                             55.6 mW (lane    54.6 mW (top
+                                        sign-off)        sign-off, less
+                                                         four lanes)
+current per rail                        46.3 mA          45.5 mA
+TopMetal1 straps per rail               25               22
+current per strap                       1.85 mA          2.07 mA
+strap resistance, 0.021 ohm/sq,         7.94 ohm         7.90 ohm
+3.2 um wide, edge to edge
+drop at mid-height, fed at both ends    1.8 mV, 0.15%    2.0 mV, 0.17%
+(I R / 8)
+drop with one edge fed only (I R / 2)   7.3 mV, 0.61%    8.2 mV, 0.68%
+======================================  ===============  ===============
+
+A stub adds 0.06 ohm and carries half of a strap's current, so it adds about
+0.06 mV. The drop inside a lane is the lane's own share and is judged in the
+lane's run, which feeds the lane over its whole straps. The figures above
+are for uniform current along a strap, so the clock root and the RAMs, where
+current gathers, will read somewhat higher. Even so the top should stay
+near 0.2%, well inside its 1.5%, and inside it with one edge missing. Each
+stub carries at most about 1.1 mA, against 48 mA that a 3.2 um TopMetal1
+strap may carry by the kit's DC current density.
+
+The TopMetal2 straps carry little current in this plan. They join every
+lane's straps and the top's into one mesh, so that a feed point that the
+chip misses is taken over by its neighbours. At 2.0 um, the layer's minimum
+width, a strap takes exactly one TopMetal2 track and stays well below the
+width at which the wide-metal spacing applies.
+
+TopMetal2 track budget
+----------------------
+
+Over a lane, TopMetal2 is the only layer that the top can use, and it runs
+east to west. Every net that crosses a lane therefore keeps one track from
+its pin or its channel to the far side, and cannot change tracks on the way.
+TopMetal2 has a 4 um pitch, so 25 tracks fall in each 100 um band of the
+strip's height, and a VDD and a VSS strap take one track each in every band.
+The crossings below were counted in the routed top of the first full pass
+(commit 7bc3a34, 4 um straps at the same pitch); lane 3 has none.
+
+============  ======  =======  ========  ========  ========  ===========
+band (um)     tracks  straps   lane 0    lane 1    lane 2    worst share
+============  ======  =======  ========  ========  ========  ===========
+0 to 100      25      2        0         8         1         35%
+100 to 200    25      2        3         8         5         35%
+200 to 300    25      2        10        11        7         48%
+300 to 400    25      2        9         7         7         39%
+400 to 500    25      2        10        10        9         43%
+500 to 600    25      2        9         10        12        52%
+600 to 700    25      2        3         12        12        52%
+700 to 800    25      2        8         13        9         57%
+800 to 900    25      2        10        12        8         52%
+900 to 1000   25      2        9         8         7         39%
+1000 to 1100  25      2        6         8         6         35%
+1100 to 1200  25      2        0         9         7         39%
+1200 to 1225  6       0        0         2         1         33%
+whole height  306     24       77        118       91        42%
+============  ======  =======  ========  ========  ========  ===========
+
+Lane 0 is crossed only by the register port, whose 77 connected pins (eight
+write data bits are unread) take every other track within 340 um of the
+strip's middle, and at least 5 um from a strap. Lane 1 carries the register
+port's nets again after the east channel, with the east broadcast bank, the
+chain from lane 1 to lane 2, the scan and test nets and the clock trunk. Lane
+2 carries the west broadcast bank, the chain from lane 1 to lane 2 and from
+lane 3 back to the top, scan and test, and the trunk. The worst band stays
+near half of its free tracks, so the plan keeps room for a reroute.
+
+The global router counts capacity per gcell, and a gcell row of 7.2 um holds
+one or two TopMetal2 tracks. With the layer derated as the others are, a row
+with one track had no capacity at all, and a register port pin in such a row
+had to jog over lane 0, where no layer can jog. Two fresh placements of the
+top failed global routing at exactly these pins (23 gcell edges). The top
+therefore routes TopMetal2 without a derate. Over a lane the layer carries
+only straight wires, one net a track, so the derate's room for pin access is
+not needed there.
 
 Routing layers
 --------------
 
 The lanes route on Metal2 to Metal5 and the top on Metal2 to TopMetal2. The
 global router derates Metal2 by 0.65, Metal3 by 0.5 and the layers above by
-0.15.
+0.15, except TopMetal2 at the top, which it does not derate.

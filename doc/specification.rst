@@ -532,11 +532,12 @@ Power
 -----
 
 Lanes have Metal1 rails, Metal5 straps across their RAMs' Metal4 supply pins,
-and TopMetal1 straps that are the lane's supply pins. The top has the same in
-the center and the channels, and TopMetal2 straps over the whole strip that
-join the lanes' TopMetal1 pins by via only. Static IR drop is 3% for each
-rail in all, split 1.5% inside a lane and 1.5% at the top, because the drops
-of the two levels add. The chip can feed the top's TopMetal2 straps only at
-their east and west ends, so the top's drop is analysed with feed points
-there and with each lane's current included, not with the straps held ideal
-along their whole length.
+and TopMetal1 straps from edge to edge that are the lane's supply pins. The
+top has the same in the center and the channels, continues every TopMetal1
+strap, the lanes' included, to the strip's north and south edges, where the
+chip feeds them, and ties the rails together with TopMetal2 straps over the
+whole strip. Static IR drop is 3% for each rail in all, split 1.5% inside a
+lane and 1.5% at the top, because the drops of the two levels add. The top's
+drop is analysed with the feed at its edge pins only and with each lane's
+current included. The Kilkee-PC floorplan derives the supply plan and the
+TopMetal2 track budget together.

@@ -1,4 +1,4 @@
-include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.sources.toml"]
+include = "signoff/kilkee_pc.limits.toml"
 design = "design.json"
 
 [files]
@@ -155,8 +155,3 @@ reason = "at DATA_WIDTH 14 a sample loses two bits to rounding, and adding half 
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between branches of the clock tree"
-
-# POWER
-
-# The chip feeds the TopMetal2 straps at their east and west ends only, so the drop along them is analysed;
-# signoff/kilkee_pc.sources.toml gives those feed points, written from the routed top.

@@ -4,3 +4,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Over a lane TopMetal2 carries only straight crossings, one net a track. Derated, a gcell row that holds a
+# single track gets no capacity, and a net whose pin lies in it must jog where no layer can jog.
+if { $::env(MAX_ROUTING_LAYER) eq "TopMetal2" } {
+  set_global_routing_layer_adjustment TopMetal2 0.0
+}

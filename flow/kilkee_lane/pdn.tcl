@@ -11,10 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD CELL GRID
 
-# The TopMetal1 straps are the lane's supply pins, where the top's TopMetal2 straps land by via.
+# The TopMetal1 straps are the lane's supply pins. They run to the lane's north and south edges, where the
+# top continues them to its own edges and the chip feeds them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 45.36 -offset 11.34
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 45.36 -offset 11.34 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # RAM GRID

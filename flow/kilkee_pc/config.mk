@@ -34,7 +34,8 @@ export MACRO_PLACE_HALO = 10.08 7.56
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc/pins.tcl
 export TAPCELL_TCL = $(LAYOUT_DIR)/common/rows.tcl
 export PDN_TCL = $(LAYOUT_DIR)/kilkee_pc/pdn.tcl
-export TOP_STRAP_WIDTH = 4.0
+export POST_PDN_TCL = $(LAYOUT_DIR)/kilkee_pc/supply_pins.tcl
+export TOP_STRAP_WIDTH = 2.0
 export TOP_STRAP_PITCH = 100.0
 export TOP_STRAP_OFFSET = 20.0
 

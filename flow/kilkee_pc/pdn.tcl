@@ -11,11 +11,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRIP GRID
 
-# TopMetal2 straps run over the whole strip and are the block's supply pins. TopMetal1 straps serve the
-# center and the channels, where the top's own rows are.
+# TopMetal1 straps serve the center and the channels, where the top's own rows are, and the supply pins
+# continue them and the lanes' straps to the north and south edges (supply_pins.tcl). The TopMetal2 straps
+# only tie the rails together, so they are kept at the minimum width, one track each.
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 45.36 -offset 11.34
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
