@@ -54,7 +54,7 @@ $(LANE)/synth/kilkee_lane.v: $(LANE)/synth/inputs.sha
 synth-lane: $(LANE)/synth/kilkee_lane.v
 
 $(TOP)/synth/inputs.sha: FORCE
-	$(call fingerprint,$(RTL) $(wildcard constraints/kilkee_pc*.sdc) tools/synth.tcl)
+	$(call fingerprint,$(RTL) $(TOP_SDC) constraints/kilkee_pc_drivers.sdc constraints/kilkee_pc_common.sdc tools/synth.tcl)
 
 $(TOP)/synth/kilkee_pc.v: $(TOP)/synth/inputs.sha
 	$(call synthesize,kilkee_pc,$(TOP_SDC),$(TOP_UNITS),kilkee_lane,$(TOP)/synth)
@@ -265,7 +265,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
-SIGNOFF_STEPS ?= lane top flat-timing hold-buffers clock-taps scan-shift xcheck-final
+SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef
@@ -283,13 +283,17 @@ signoff:
 	done
 	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CHECKS)/steps.txt
 
+# The lane's sign-off runs beside the top's layout, which needs only the lane's views.
+signoff-levels:
+	$(MAKE) --no-print-directory -j 2 -k signoff-lane signoff-top
+
 # Each level's verdict must be SIGNOFF PASS; OPEN or FAIL leaves the step failed.
 signoff-lane: lane-views
-	signoff run signoff/kilkee_lane.toml -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
+	signoff run signoff/kilkee_lane.toml --release --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
 signoff-top: eco-top
-	signoff run signoff/kilkee_pc.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
+	signoff run signoff/kilkee_pc.toml --release --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
@@ -336,5 +340,5 @@ $(CHECKS)/final.f: FORCE
 signoff-xcheck-final: $(CHECKS)/final.f
 	$(call four_state,$(realpath $(CHECKS))/final.f,$(CHECKS)/xcheck_final.log)
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+.PHONY: signoff signoff-levels signoff-lane signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
   signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad

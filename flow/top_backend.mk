@@ -1,6 +1,5 @@
 TOP_BACKEND = $(BUILD)/top_backend
 TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/kilkee_pc/base
-TOP_BACKEND_CORES ?= 4
 TOP_CONFIG = flow/kilkee_pc/config.mk
 
 # The lane's routed views once they exist, its placed abstract until then.
@@ -17,7 +16,6 @@ TOP_GDS_EMPTY = $(if $(wildcard $(LANE_VIEWS)/kilkee_lane.gds),,'GDS_ALLOW_EMPTY
 TOP_BACKEND_STAGES = $(TOP_BACKEND)/placed.def $(TOP_BACKEND)/cts.def $(TOP_BACKEND)/grt.def \
   $(TOP_BACKEND)/route.def $(TOP_BACKEND)/kilkee_pc.gds $(TOP_BACKEND)/scan_chains.rpt \
   $(TOP_BACKEND)/clock_taps_slow.rpt $(TOP_BACKEND)/clock_taps_fast.rpt
-$(TOP_BACKEND_STAGES): NUM_CORES = $(TOP_BACKEND_CORES)
 $(TOP_BACKEND_STAGES): export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
 
 .PHONY: place-top-backend cts-top grt-top route-top gds-top scan-chains-top clock-taps-top
