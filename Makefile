@@ -298,13 +298,15 @@ signoff-top: eco-top
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
 signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
-	grep -h "^hop\|^registers\|^tap\|^worst slack" $^
+	grep -h "^hop\|^registers\|^tap\|^port\|^worst slack" $^
+	python3 scripts/budget_table.py --reports $(CHECKS) > $(CHECKS)/budget_table.rst
 
 $(CHECKS)/flat_%.rpt: FORCE
 	$(call flat_timing,$(if $(findstring _slow,$*),$(LIBERTY_slow),$(LIBERTY_fast)),$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),constraints/kilkee_pc_$(firstword $(subst _, ,$*)).sdc,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
 	awk '/^worst slack (max|min)/ && $$4 < 0 { bad = 1 } \
-	  /^hop/ { for (i = 1; i < NF; i++) if (($$i == "setup" || $$i == "hold") && $$(i + 1) < 0) bad = 1 } \
-	  /^registers/ && ($$8 > 5.1 || $$11 > 0.8) { bad = 1 } END { exit bad }' $@
+	  /^(hop|port)/ { for (i = 1; i < NF; i++) if (($$i == "setup" || $$i == "hold") && $$(i + 1) < 0) bad = 1 } \
+	  /^port/ { ports++ } /^port/ && /unconstrained/ { bad = 1 } \
+	  /^registers/ && ($$8 > 5.1 || $$11 > 0.8) { bad = 1 } END { if (ports != 36) bad = 1; exit bad }' $@
 
 signoff-hold-buffers: lane-views eco-top
 	$(call hold_buffers,$(LANE_FINAL)/kilkee_lane.odb,$(CHECKS)/hold_buffers_lane.rpt,10)
