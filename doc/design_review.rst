@@ -57,10 +57,10 @@ S1     Enable cleared and set again within 40 cycles after a      serious   Fixe
        partial block: the new dwell's windows queue behind the              ``start_refused`` (Control)
        zero-padded block, latency reaches about 1,578 cycles
        and a second restart overflows the ring
-S2     The top's IR-drop analysis fed from its full-length        serious   Still open. The top's sign-off feeds the straps at their    top sign-off ``ir``: 2.37% on VDD against
-       TopMetal2 straps ignores the drop along 5.6 mm of strap              ends only, with each lane's current; 8 um straps met the    1.5% (listed as pending)
-                                                                            drop but need 5 um of clearance that the TopMetal2 track
-                                                                            budget does not yet have
+S2     The top's IR-drop analysis fed from its full-length        serious   Fixed by a new supply plan (Kilkee-PC floorplan, Supply     top sign-off ``ir`` with the feed at the
+       TopMetal2 straps ignores the drop along 5.6 mm of strap              plan): the chip feeds every TopMetal1 strap at the strip's  edge pins only; reviewed as the supply
+                                                                            north and south edges; with the feed at the strip's ends    plan's round below
+                                                                            only it read 2.37%
 S3     An asynchronous core reset can change the filter RAM's     moderate  Fixed in the specification: every core reset leaves the     every reset run reloads the filters before
        pins inside its setup and hold window and corrupt stored             filters undefined and software reloads them (Control)       its next dwell; the testbench cannot
        coefficients                                                                                                                     scramble the RAM, since it must not reach
@@ -72,3 +72,38 @@ S5     A core reset clears ``reg_ack`` asynchronously while the   moderate  Fixe
        master runs, inside the master's setup window                        two-flop synchronizer and clears the handshake on a         transfer)
                                                                             ``clk_reg`` edge
 =====  =========================================================  ========  ==========================================================  ===========================================
+
+Supply plan
+-----------
+
+The supply plan of the second round changed the architecture, so it was
+reviewed in the same way before its first layout run, by a reviewer with no
+part in it, given the requirements, the changed plan, its scripts and a
+floorplan database built from them.
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix or status                                               covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+P1     The TopMetal2 straps ran to the die's ends, where the      serious   Fixed. The TopMetal2 straps stop short of the ends, and     floorplan of the top: supply pins on
+       flow made 44 supply pins on TopMetal2; sign-off feeds a              ``supply_pins.tcl`` removes every other supply pin and      TopMetal1 only; top sign-off ``ir``
+       net over its pins on their highest layer, so it would                stops unless each strap has its two pins
+       still have fed the ends and ignored the edge pins
+P2     The 15 straps of each rail over the RAM column start 12    moderate  Fixed. A stub reaches each strap wherever it starts, and    floorplan of the top: 130 VDD and 134 VSS
+       to 24 um inside the core and got no south stub, so half              the script stops if a strap stays unfed at either edge      pins on each long edge
+       of the top's own current was fed from the north only
+       (0.49% with that edge missing)
+P3     TopMetal2 straps centred at 27.56 um plus multiples of     minor     Fixed. Offset 18.44 um and 46 um between the rails, which   floorplan of the top: straps at 26 and
+       50 um sat between tracks and closed two tracks each                  centres ``VSS`` at 26 um and ``VDD`` at 74 um in every      74 um, all 85 register pins on track and
+                                                                            100 um, on tracks                                           5 um or more from a strap
+P4     Three figures of the plan were wrong: 22 top straps a      minor     Fixed in the Kilkee-PC floorplan                            none needed
+       rail (30), the register pins' span (186 to 1058 um), and
+       the width at which TM2.bR applies (over 5.0 um, not
+       2.5 um)
+P5     TopMetal1 and TopMetal2 need 25% density; the grid gives   minor     Not fixed in the block. The integration notes ask the       not checked (listed in the README)
+       14% and 4%, and no run checks density                                chip's fill step to fill the block's area
+P6     The top's analysis takes each lane's current in at one     moderate  Carried as an estimate: 0.15% added to the top's measured   arithmetic in the Kilkee-PC floorplan
+       point and the lane's own run feeds its whole straps, so              figure (Kilkee-PC floorplan, Supply plan)                   only
+       the drop along a lane's straps is counted at neither
+       level
+=====  =========================================================  ========  ==========================================================  ===========================================
+

@@ -160,7 +160,9 @@ top             Metal1 rails and TopMetal1 straps as in a lane, in the
 ==============  =======================================================
 
 Neither level has a ring. ``flow/kilkee_pc/supply_pins.tcl`` makes the stubs
-and pins after the grid. The floorplan gives 245 pins on ``VDD`` and 252 on
+and pins after the grid, from the die's edge to wherever a strap starts, and
+stops the flow if a strap would stay unfed at either edge or if a stub would
+come near a signal pin. The floorplan gives 260 pins on ``VDD`` and 268 on
 ``VSS``, half on each long edge (runs record "Top supply grid").
 
 Supply plan
@@ -187,29 +189,43 @@ power (run)                             55.6 mW (lane    54.6 mW (top
                                         sign-off)        sign-off, less
                                                          four lanes)
 current per rail                        46.3 mA          45.5 mA
-TopMetal1 straps per rail               25               22
-current per strap                       1.85 mA          2.07 mA
+TopMetal1 straps per rail               25               30
+current per strap                       1.85 mA          1.52 mA
 strap resistance, 0.021 ohm/sq,         7.94 ohm         7.90 ohm
 3.2 um wide, edge to edge
-drop at mid-height, fed at both ends    1.8 mV, 0.15%    2.0 mV, 0.17%
+drop at mid-height, fed at both ends    1.8 mV, 0.15%    1.5 mV, 0.13%
 (I R / 8)
-drop with one edge fed only (I R / 2)   7.3 mV, 0.61%    8.2 mV, 0.68%
+drop with one edge fed only (I R / 2)   7.3 mV, 0.61%    6.0 mV, 0.50%
 ======================================  ===============  ===============
 
 A stub adds 0.06 ohm and carries half of a strap's current, so it adds about
-0.06 mV. The drop inside a lane is the lane's own share and is judged in the
-lane's run, which feeds the lane over its whole straps. The figures above
-are for uniform current along a strap, so the clock root and the RAMs, where
-current gathers, will read somewhat higher. Even so the top should stay
-near 0.2%, well inside its 1.5%, and inside it with one edge missing. Each
-stub carries at most about 1.1 mA, against 48 mA that a 3.2 um TopMetal1
-strap may carry by the kit's DC current density.
+0.06 mV. About half of the top's own power (26.6 mW in the first pass) is
+drawn under the 15 straps of each rail that cross the RAM column and the
+clock root, which is 1.48 mA a strap and no worse than the average. The
+figures assume uniform current along a strap, so the RAMs' pins, where
+current gathers, will read somewhat higher. Even so the top should stay near
+0.2%, well inside its 1.5%, and inside it with one edge missing. Each stub
+carries at most about 1.1 mA, against 48 mA that a 3.2 um TopMetal1 strap may
+carry by the kit's DC current density.
+
+The lane's own run feeds the lane over the whole length of its straps, so
+the drop along a lane's strap (0.15%, the first column) is counted in
+neither level's run when the top's analysis takes each lane's current in at
+one point. We carry it as an estimate on top of the top's measured figure.
 
 The TopMetal2 straps carry little current in this plan. They join every
 lane's straps and the top's into one mesh, so that a feed point that the
 chip misses is taken over by its neighbours. At 2.0 um, the layer's minimum
-width, a strap takes exactly one TopMetal2 track and stays well below the
-width at which the wide-metal spacing applies.
+width, and centred on a track (``VSS`` at 26 um and ``VDD`` at 74 um in each
+100 um), a strap takes exactly one TopMetal2 track. The kit's wide-metal
+spacing rule on TopMetal2 (TM2.bR) applies only to lines wider than 5.0 um.
+They stop short of the die's ends, so that the supply pins stay on
+TopMetal1 alone.
+
+Neither level fills its metals, and the kit's density rules (at least 25% on
+TopMetal1 and TopMetal2) are not checked. The grid alone covers about 14% of
+TopMetal1 and 4% of TopMetal2, so the chip's fill step must fill the block's
+area, and the integration notes say so.
 
 TopMetal2 track budget
 ----------------------
@@ -218,7 +234,8 @@ Over a lane, TopMetal2 is the only layer that the top can use, and it runs
 east to west. Every net that crosses a lane therefore keeps one track from
 its pin or its channel to the far side, and cannot change tracks on the way.
 TopMetal2 has a 4 um pitch, so 25 tracks fall in each 100 um band of the
-strip's height, and a VDD and a VSS strap take one track each in every band.
+strip's height, and a VDD and a VSS strap take one track each in every band,
+which leaves 23.
 The crossings below were counted in the routed top of the first full pass
 (commit 7bc3a34, 4 um straps at the same pitch); lane 3 has none.
 
@@ -242,8 +259,8 @@ whole height  306     24       77        118       91        42%
 ============  ======  =======  ========  ========  ========  ===========
 
 Lane 0 is crossed only by the register port, whose 77 connected pins (eight
-write data bits are unread) take every other track within 340 um of the
-strip's middle, and at least 5 um from a strap. Lane 1 carries the register
+write data bits are unread) take every other track from 186 um to 1058 um,
+at least 5 um from a strap. Lane 1 carries the register
 port's nets again after the east channel, with the east broadcast bank, the
 chain from lane 1 to lane 2, the scan and test nets and the clock trunk. Lane
 2 carries the west broadcast bank, the chain from lane 1 to lane 2 and from

@@ -37,7 +37,8 @@ export PDN_TCL = $(LAYOUT_DIR)/kilkee_pc/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/kilkee_pc/supply_pins.tcl
 export TOP_STRAP_WIDTH = 2.0
 export TOP_STRAP_PITCH = 100.0
-export TOP_STRAP_OFFSET = 20.0
+export TOP_STRAP_OFFSET = 18.44
+export TOP_STRAP_SPACING = 46.0
 
 # PLACEMENT
 

@@ -13,14 +13,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal1 straps serve the center and the channels, where the top's own rows are, and the supply pins
 # continue them and the lanes' straps to the north and south edges (supply_pins.tcl). The TopMetal2 straps
-# only tie the rails together, so they are kept at the minimum width, one track each.
-set strap_width $::env(TOP_STRAP_WIDTH)
-set strap_pitch $::env(TOP_STRAP_PITCH)
+# only tie the rails together, so they are kept at the minimum width and centred on tracks, one track each,
+# and they stop short of the ends, where they would become pins.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 45.36 -offset 11.34
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
-  -offset $::env(TOP_STRAP_OFFSET) -spacing [expr { $strap_pitch / 2.0 - $strap_width }] -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(TOP_STRAP_WIDTH) -pitch $::env(TOP_STRAP_PITCH) \
+  -offset $::env(TOP_STRAP_OFFSET) -spacing $::env(TOP_STRAP_SPACING)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

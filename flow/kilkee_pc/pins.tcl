@@ -55,12 +55,15 @@ set register_port [concat clk_reg rst_reg_n reg_req reg_we [bus_bits reg_addr*] 
   reg_ack [bus_bits reg_rdata*]]
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
-set strap_offset $::env(TOP_STRAP_OFFSET)
-set half_pitch [expr { $strap_pitch / 2.0 }]
+set straps {}
+for { set y [expr { $core_y0 + $::env(TOP_STRAP_OFFSET) }] } { $y < $die_y1 } \
+  { set y [expr { $y + $strap_pitch }] } {
+  lappend straps $y [expr { $y + $strap_width + $::env(TOP_STRAP_SPACING) }]
+}
 set tracks {}
 for { set y 2.0 } { $y < $die_y1 - 4 } { set y [expr { $y + 8.0 }] } {
-  set from_strap [expr { fmod($y - $core_y0 - $strap_offset + $half_pitch, $half_pitch) }]
-  if { min($from_strap, $half_pitch - $from_strap) > $strap_width / 2 + 4 } {
+  set from_strap [tcl::mathfunc::min {*}[lmap strap $straps { expr { abs($y - $strap) } }]]
+  if { $from_strap > $strap_width / 2 + 4 } {
     lappend tracks $y
   }
 }

@@ -8,15 +8,17 @@ set tech [[ord::get_db] getTech]
 set top_metal1 [$tech findLayer TopMetal1]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set reach [expr { round(4.0 * $dbu) }]
+set reach [expr { round(60.0 * $dbu) }]
 set overlap [expr { round(2.0 * $dbu) }]
 set spacing [expr { round(1.64 * $dbu) }]
 
+# Upright TopMetal1 shapes of the net taller than half the core: the top's straps and the lanes' pins
 proc supply_straps { block net layer } {
+  set least [expr { [[$block getCoreArea] dy] / 2 }]
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if { ![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX] } {
+      if { ![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > $least } {
         lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -38,7 +40,9 @@ proc supply_straps { block net layer } {
           set rect [odb::Rect]
           $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
           $transform apply $rect
-          lappend straps [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          if { [$rect dy] > $least } {
+            lappend straps [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          }
         }
       }
     }
@@ -69,19 +73,20 @@ foreach name {VDD VSS} {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set pins 0
   set skipped 0
   set made {}
   foreach strap [lsort -unique [supply_straps $block $net $top_metal1]] {
     lassign $strap x0 y0 x1 y1
-    set stubs {}
-    if { $y0 <= [$core yMin] + $reach } {
-      lappend stubs [list [$die yMin] [expr { $y0 + $overlap }]]
+    if { $y0 > [$core yMin] + $reach || $y1 < [$core yMax] - $reach } {
+      error [format "TopMetal1 strap of %s at x %.2f um stops %.2f um from an edge" $name \
+        [expr { $x0 / double($dbu) }] [expr { max($y0 - [$core yMin], [$core yMax] - $y1) / double($dbu) }]]
     }
-    if { $y1 >= [$core yMax] - $reach } {
-      lappend stubs [list [expr { $y1 - $overlap }] [$die yMax]]
-    }
+    set stubs [list [list [$die yMin] [expr { $y0 + $overlap }]] [list [expr { $y1 - $overlap }] [$die yMax]]]
     foreach stub $stubs {
       lassign $stub stub_y0 stub_y1
       if { [list $x0 $x1 $stub_y0] in $made || [list $x0 $x1 $stub_y1] in $made } {
@@ -107,7 +112,7 @@ foreach name {VDD VSS} {
     }
   }
   puts "Supply pins of $name on TopMetal1 at the north and south edges: $pins, $skipped left out beside a signal pin"
-  if { $pins == 0 } {
-    error "no supply pin made for $name"
+  if { $pins == 0 || $skipped > 0 } {
+    error "$name has $pins supply pins and $skipped straps without one"
   }
 }
