@@ -284,11 +284,16 @@ signoff:
 	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CHECKS)/steps.txt
 
 # The lane's sign-off runs beside the top's layout, which needs only the lane's views.
-signoff-levels:
-	$(MAKE) --no-print-directory -j 2 -k signoff-lane signoff-top
+signoff-levels: lane-views
+	$(MAKE) --no-print-directory signoff-lane-run > $(CHECKS)/lane_run.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory signoff-top; top=$$?; \
+	wait $$lane; lane=$$?; cat $(CHECKS)/lane_run.log; exit $$(( lane + top ))
 
 # Each level's verdict must be SIGNOFF PASS; OPEN or FAIL leaves the step failed.
 signoff-lane: lane-views
+	$(MAKE) --no-print-directory signoff-lane-run
+
+signoff-lane-run:
 	signoff run signoff/kilkee_lane.toml --release --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
@@ -342,5 +347,5 @@ $(CHECKS)/final.f: FORCE
 signoff-xcheck-final: $(CHECKS)/final.f
 	$(call four_state,$(realpath $(CHECKS))/final.f,$(CHECKS)/xcheck_final.log)
 
-.PHONY: signoff signoff-levels signoff-lane signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
   signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad

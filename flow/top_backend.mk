@@ -2,16 +2,12 @@ TOP_BACKEND = $(BUILD)/top_backend
 TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/kilkee_pc/base
 TOP_CONFIG = flow/kilkee_pc/config.mk
 
-# The lane's routed views once they exist, its placed abstract until then.
-LANE_VIEWS ?= $(if $(wildcard $(LANE)/final/kilkee_lane.lef),$(LANE)/final,$(LANE)/abstract)
+# The top's back end places the routed lane, so the lane is built first.
+LANE_VIEWS ?= $(LANE)/final
 TOP_VIEWS_slow = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_VIEWS)/kilkee_lane_slow.lib
 TOP_VIEWS_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(LANE_VIEWS)/kilkee_lane_fast.lib
-
-# Without the lane's GDS the merge leaves its cell empty.
-KIT_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
-TOP_GDS_EMPTY = $(if $(wildcard $(LANE_VIEWS)/kilkee_lane.gds),,'GDS_ALLOW_EMPTY=$(KIT_EMPTY_CELLS)|kilkee_lane')
 
 TOP_BACKEND_STAGES = $(TOP_BACKEND)/placed.def $(TOP_BACKEND)/cts.def $(TOP_BACKEND)/grt.def \
   $(TOP_BACKEND)/route.def $(TOP_BACKEND)/kilkee_pc.gds $(TOP_BACKEND)/scan_chains.rpt \
@@ -22,7 +18,7 @@ $(TOP_BACKEND_STAGES): export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
 
 # PLACEMENT
 
-$(TOP_BACKEND)/place.sha: FORCE
+$(TOP_BACKEND)/place.sha: FORCE $(LANE_VIEWS)/kilkee_lane_slow.lib
 	$(call fingerprint,$(OUTLINE) flow/common/*.tcl $(TOP_CONFIG) flow/kilkee_pc/macros.tcl flow/kilkee_pc/pins.tcl \
 	  flow/kilkee_pc/pdn.tcl flow/kilkee_pc/supply_pins.tcl flow/kilkee_pc/scan_stitch.tcl $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
 
@@ -80,7 +76,7 @@ route-top: $(TOP_BACKEND)/route.def
 
 $(TOP_BACKEND)/kilkee_pc.gds: $(TOP_BACKEND)/route.def
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_finish,$(TOP_SDC),kilkee_pc)
-	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),finish $(TOP_GDS_EMPTY),$(TOP_SDC),kilkee_pc)
+	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),finish,$(TOP_SDC),kilkee_pc)
 	$(call top_stage_defs,$(TOP_BACKEND_RESULTS),6_1_*)
 	cp $(TOP_BACKEND_RESULTS)/6_final.def $(TOP_BACKEND)/kilkee_pc.def
 	cp $(TOP_BACKEND_RESULTS)/6_final.gds $@
