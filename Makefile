@@ -257,6 +257,8 @@ ci-xcheck: xcheck
 include flow/backend.mk
 include flow/top_backend.mk
 include tools/checks.mk
+include tools/views.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 
@@ -265,7 +267,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
-SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final
+SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef
@@ -347,5 +349,7 @@ $(CHECKS)/final.f: FORCE
 signoff-xcheck-final: $(CHECKS)/final.f
 	$(call four_state,$(realpath $(CHECKS))/final.f,$(CHECKS)/xcheck_final.log)
 
+signoff-views: views
+
 .PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
-  signoff-scan-shift signoff-xcheck-final hold-buffers-bad scan-shift-bad
+  signoff-scan-shift signoff-xcheck-final signoff-views hold-buffers-bad scan-shift-bad

@@ -1,17 +1,15 @@
 include = "signoff/kilkee_pc.limits.toml"
 design = "design.json"
 
+# The strip's 7.5 mm2 takes the kit's decks several times as long as a lane.
+patience = 4
+
 [files]
 synth = "build/kilkee_pc/synth/kilkee_pc.v"
 def = "build/top_backend/eco/kilkee_pc.def"
 gds = "build/top_backend/eco/kilkee_pc.gds"
 
 # DECKS
-
-# The kit's main deck runs in full; its extra rules take over an hour on the 7.5 mm2 strip and are left out, as a
-# release does above 10,000 cells. The lane runs both.
-[decks]
-extra_rules = false
 
 # MODES
 
