@@ -296,12 +296,17 @@ signoff-lane: lane-views
 	$(MAKE) --no-print-directory signoff-lane-run
 
 signoff-lane-run:
-	signoff run signoff/kilkee_lane.toml --release --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
+	signoff run signoff/kilkee_lane.toml --release -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
 signoff-top: eco-top
-	signoff run signoff/kilkee_pc.toml --release --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
+	signoff run signoff/kilkee_pc.toml --release -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
+
+# A release holds the figures to runs/signoff.csv, which a run of its own writes from the same layouts.
+signoff-record: lane-views eco-top
+	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record_lane
+	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record_top
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
 signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
@@ -351,5 +356,5 @@ signoff-xcheck-final: $(CHECKS)/final.f
 
 signoff-views: views
 
-.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-record signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
   signoff-scan-shift signoff-xcheck-final signoff-views hold-buffers-bad scan-shift-bad

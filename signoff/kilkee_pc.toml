@@ -4,12 +4,17 @@ design = "design.json"
 # The strip's 7.5 mm2 takes the kit's decks several times as long as a lane.
 patience = 4
 
+# DECKS
+
+# The kit's main deck runs in full. Its extra rules take hours on the strip and are left out, as a release
+# does above 10,000 cells; signoff/kilkee_pc_drc.toml runs them alone.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/kilkee_pc/synth/kilkee_pc.v"
 def = "build/top_backend/eco/kilkee_pc.def"
 gds = "build/top_backend/eco/kilkee_pc.gds"
-
-# DECKS
 
 # MODES
 
