@@ -20,7 +20,7 @@ $(TOP_BACKEND_STAGES): export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
 
 $(TOP_BACKEND)/place.sha: FORCE $(LANE_VIEWS)/kilkee_lane_slow.lib
 	$(call fingerprint,$(OUTLINE) flow/common/*.tcl $(TOP_CONFIG) flow/kilkee_pc/macros.tcl flow/kilkee_pc/pins.tcl \
-	  flow/kilkee_pc/pdn.tcl flow/kilkee_pc/supply_pins.tcl flow/kilkee_pc/scan_stitch.tcl $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
+	  flow/kilkee_pc/pdn.tcl flow/kilkee_pc/supply_pins.tcl flow/kilkee_pc/scan_stitch.tcl flow/kilkee_pc/port_rows.tcl $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
 
 $(TOP_BACKEND)/placed.def: $(TOP)/synth/kilkee_pc.v $(TOP_BACKEND)/place.sha
 	$(call install_if_changed,$(TOP)/synth/kilkee_pc.v,$(TOP_BACKEND_RESULTS)/1_2_yosys.v)

@@ -46,6 +46,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc/port_rows.tcl
 
 # CLOCK TREE
 
