@@ -60,11 +60,23 @@ for { set y [expr { $core_y0 + $::env(TOP_STRAP_OFFSET) }] } { $y < $die_y1 } \
   { set y [expr { $y + $strap_pitch }] } {
   lappend straps $y [expr { $y + $strap_width + $::env(TOP_STRAP_SPACING) }]
 }
+# The global router's gcells are 15 Metal2 pitches (7.2 um) high and hold one or two TopMetal2 tracks. A pin
+# takes the lower track of a gcell row that holds two, both clear of the straps, so that its row keeps a
+# spare track and no two pins share a row.
+set gcell [expr { 15 * 0.48 }]
 set tracks {}
-for { set y 2.0 } { $y < $die_y1 - 4 } { set y [expr { $y + 8.0 }] } {
-  set from_strap [tcl::mathfunc::min {*}[lmap strap $straps { expr { abs($y - $strap) } }]]
-  if { $from_strap > $strap_width / 2 + 4 } {
-    lappend tracks $y
+for { set row 0 } { ($row + 1) * $gcell < $die_y1 - 4 } { incr row } {
+  set in_row {}
+  for { set y 2.0 } { $y < $die_y1 - 4 } { set y [expr { $y + 4.0 }] } {
+    if { $y >= $row * $gcell && $y < ($row + 1) * $gcell } {
+      lappend in_row $y
+    }
+  }
+  set clear [lmap y $in_row {
+    if { [tcl::mathfunc::min {*}[lmap strap $straps { expr { abs($y - $strap) } }]] > $strap_width / 2 + 4 } { set y } else { continue }
+  }]
+  if { [llength $in_row] == 2 && [llength $clear] == 2 } {
+    lappend tracks [lindex $in_row 0]
   }
 }
 set middle [expr { $die_y1 / 2 }]

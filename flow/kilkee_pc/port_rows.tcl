@@ -34,6 +34,19 @@ proc row_at { block x y } {
   return [lindex $best 1]
 }
 
+proc fixed_overlap { block self x0 y0 x1 y1 } {
+  foreach inst [$block getInsts] {
+    if { $inst eq $self || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0 } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc in_channel { inst x0 x1 } {
   lassign [$inst getLocation] x y
   return [expr { $x > $x0 && $x < $x1 }]
@@ -53,6 +66,10 @@ foreach bterm [$block getBTerms] {
       lappend cells $iterm
     }
   }
+  # write data bits 31 to 24 are unread
+  if { [llength $cells] == 0 && [$bterm getIoType] eq "INPUT" } {
+    continue
+  }
   if { [llength $cells] != 1 } {
     error "register port [$bterm getName] has [llength $cells] cells on its net"
   }
@@ -71,13 +88,26 @@ foreach bterm [$block getBTerms] {
     set inst $hop
   }
 
+  # Fixed at one end of the row, so that legalizing moves the other cells and not this one
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set row [row_at $block [expr { ($channel_x0 + $channel_x1) / 2 }] $y]
-  set x [expr { ($channel_x0 + $channel_x1) / 2 - ($channel_x0 + $channel_x1) / 2 % 480 }]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x [[$row getBBox] yMin]
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
+  set row_box [$row getBBox]
+  set width [[$inst getMaster] getWidth]
+  set placed 0
+  foreach x [list [$row_box xMin] [expr { [$row_box xMax] - $width }]] {
+    if { [fixed_overlap $block $inst $x [$row_box yMin] [expr { $x + $width }] [$row_box yMax]] } {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    set placed 1
+    break
+  }
+  if { !$placed } {
+    error "no free place in the channel on the row of [$bterm getName]"
+  }
   incr moved
 }
 puts "Register port cells on their pins' rows in the east channel: $moved, of which $added new buffers"
