@@ -135,9 +135,8 @@ The clock enters at the south edge on TopMetal1, under the root. Samples
 the column, from x = 3123.8 um, followed by ``rst_n``, ``test_mode``, ``scan_en``
 and ``scan_in``. Results (``res_valid``, ``res_data``) and ``scan_out`` leave at the
 north edge above them. The register port, with ``clk_reg`` and ``rst_reg_n``,
-stands on the die's east edge on TopMetal2, on every other track around the
-strip's middle and clear of the supply straps, since it crosses lane 0 on
-TopMetal2.
+stands on the die's east edge on TopMetal2, since it crosses lane 0 on
+TopMetal2. The section on the TopMetal2 track budget gives its tracks.
 
 Power grid
 ----------
@@ -222,10 +221,11 @@ spacing rule on TopMetal2 (TM2.bR) applies only to lines wider than 5.0 um.
 They stop short of the die's ends, so that the supply pins stay on
 TopMetal1 alone.
 
-Neither level fills its metals, and the kit's density rules (at least 25% on
-TopMetal1 and TopMetal2) are not checked. The grid alone covers about 14% of
-TopMetal1 and 4% of TopMetal2, so the chip's fill step must fill the block's
-area, and the integration notes say so.
+Both levels run the flow's metal fill, but the kit's density rules (at least
+25% on TopMetal1 and TopMetal2) are not checked at either level. The grid
+alone covers about 14% of TopMetal1 and 4% of TopMetal2, so the chip's
+density check must include the block's area, and the integration notes say
+so.
 
 TopMetal2 track budget
 ----------------------
@@ -259,8 +259,8 @@ whole height  306     24       77        118       91        42%
 ============  ======  =======  ========  ========  ========  ===========
 
 Lane 0 is crossed only by the register port, whose 77 connected pins (eight
-write data bits are unread) take every other track from 186 um to 1058 um,
-at least 5 um from a strap. Lane 1 carries the register
+write data bits are unread) lie between 46 um and 1162 um, at least 5 um
+from a strap. Lane 1 carries the register
 port's nets again after the east channel, with the east broadcast bank, the
 chain from lane 1 to lane 2, the scan and test nets and the clock trunk. Lane
 2 carries the west broadcast bank, the chain from lane 1 to lane 2 and from
@@ -271,14 +271,30 @@ The global router counts capacity per gcell, and a gcell row of 7.2 um holds
 one or two TopMetal2 tracks. With the layer derated as the others are, a row
 with one track had no capacity at all, and a register port pin in such a row
 had to jog over lane 0, where no layer can jog. Two fresh placements of the
-top failed global routing at exactly these pins (23 gcell edges). The top
-therefore routes TopMetal2 without a derate. Over a lane the layer carries
-only straight wires, one net a track, so the derate's room for pin access is
-not needed there.
+top failed global routing at exactly these pins (23 gcell edges). The tracks
+of the crossings are therefore fixed by the scripts, not left to the
+router:
+
+* Each register port pin takes the lower track of a gcell row that holds two
+  TopMetal2 tracks, both clear of the straps, so no two pins share a row and
+  every row keeps a spare track (``flow/kilkee_pc/pins.tcl``).
+* Each register port net starts in the east channel on its pin's row: the
+  port buffer of an input, and a buffer added for an output that the center
+  drives, are fixed at the end of that row before legalizing
+  (``flow/kilkee_pc/port_rows.tcl``). The wire over lane 0 then runs on the
+  pin's track, and the nets change rows in the channel, before lane 1.
+* The margins north and south of every lane, and the strips between the outer
+  lanes and the die's ends, are closed below TopMetal2
+  (``flow/kilkee_pc/edge_blockages.tcl``). Left open, the north margin drew
+  24 nets along lane 1 on the lower layers and ran full.
+* TopMetal1 and TopMetal2 are routed without a derate at the top. A gcell
+  holds one to four tracks of either, so a derate of 0.15 removes a whole
+  track, and over a lane the layers carry only straight wires, one net a
+  track, which need none of the derate's room for pin access.
 
 Routing layers
 --------------
 
 The lanes route on Metal2 to Metal5 and the top on Metal2 to TopMetal2. The
 global router derates Metal2 by 0.65, Metal3 by 0.5 and the layers above by
-0.15, except TopMetal2 at the top, which it does not derate.
+0.15, except TopMetal1 and TopMetal2 at the top, which it does not derate.

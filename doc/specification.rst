@@ -528,6 +528,39 @@ input hold budgets are therefore sized for the root-shared case, so that the
 same lane works in all four positions. The derivation is in the Kilkee-PC port
 budgets.
 
+Tree scripts
+~~~~~~~~~~~~
+
+The trunk and the top's branch are built by scripts of the top's layout flow
+at its clock-tree step, and the tap spread is measured on the final
+database:
+
+========================================  ===========================================================
+script                                    what it does
+========================================  ===========================================================
+``flow/kilkee_pc/clock_trunk.tcl``        finds the lanes' clock pins and pairs them by channel,
+                                          places the root midway between the channels at the pins'
+                                          height, a node in each channel and the head of the top's
+                                          branch, and gives the tree builder the top's branches only
+``flow/kilkee_pc/trunk_layers.tcl``       keeps the climb and the trunk on TopMetal1 and TopMetal2
+                                          and the taps on Metal3 and Metal4, at every routing step
+``flow/kilkee_pc/cts_repair.tcl``         after the tree, reads the constraints again with the tree
+                                          in place, runs the balance and repairs timing
+``flow/kilkee_pc/clock_balance.tcl``      adds delay buffers at the head of the top's branch, or
+                                          behind both nodes alike, while each narrows the larger of
+                                          the two corners' gaps between the top's and the lanes'
+                                          registers, then hangs the clock mux's test leg
+``flow/kilkee_pc/clock_arrivals.tcl``     arrivals at the taps and registers, and the insertion
+                                          inside a lane from the lane's Liberty views
+``flow/checks/clock_taps.tcl``            tap spread and insertion at slow and fast, failing above
+                                          80 ps or 5.1 ns (``make clock-taps-top``)
+========================================  ===========================================================
+
+The scripts find the lanes, the channels and the registers by query and
+hold no coordinates, so they run on another outline with the same
+arrangement of lanes. The Kilkee-PC integration notes give the steps for a
+derivative and the choices that are fixed in the scripts.
+
 Power
 -----
 

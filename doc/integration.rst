@@ -1,0 +1,359 @@
+Kilkee-PC integration
+=====================
+
+Kilkee-PC is a hard macro that turns the down-converter's complex samples
+into one detection result per range cell, placed as a strip between the
+down-converter to the south and the detection processor to the north. These
+notes give what the chip's floorplan, supply, clock tree, timing and test
+need from it. Behaviour at the ports is in the Kilkee-PC interface.
+
+Figures come from the runs named beside them. The first full pass is the
+lane's sign-off (runs record "Lane sign-off", commit d05457e), the top's
+sign-off (runs record "Top sign-off", commit 7bc3a34) and the flat timing of
+both levels (runs record "Flat timing", commit b34b128). A figure marked
+(first pass) will be refreshed from the next full run, which also changes
+the supply feed.
+
+Block
+-----
+
+=======================  ==================================================
+item                     value
+=======================  ==================================================
+outline                  6089.76 x 1224.72 um (7.458 mm2), frozen with the RTL
+core                     (4.80, 7.56) to (6084.96, 1217.16) um
+lanes                    four ``kilkee_lane``, 1176.96 x 1209.60 um each
+routing layers           Metal1 to TopMetal2
+supplies                 ``VDD`` and ``VSS``, 1.2 V, no ring
+clocks                   ``clk`` 140 MHz, ``clk_reg`` 40 MHz
+=======================  ==================================================
+
+The block routes on every layer up to TopMetal2, and its abstract obstructs
+the whole outline on every layer. No chip wire may cross it on any layer, so
+the chip's straps and signals must go round the strip.
+
+Orientation
+~~~~~~~~~~~
+
+The block is laid out and signed off in R0, and we recommend R0. A mirror
+keeps every layer in its preferred direction, so MX, MY and R180 are
+possible, but none of them has been laid out or checked:
+
+* MX swaps the sample and result edges, against the floorplan's data flow.
+  The supply pins stand at the same x on both edges, so the feed is
+  unchanged. The height is not a multiple of the 4 um TopMetal2 pitch, so
+  the register port's pins then sit 0.72 um off the block's own TopMetal2
+  grid unless the block is placed to suit.
+* MY and R180 move the register port to the west edge. Only the lanes and
+  the trunk are symmetric about the strip's middle, and the top's own
+  TopMetal1 straps do not mirror onto straps of the same net. The width is a
+  whole number of Metal2 pitches but not of TopMetal1 pitches, so ``clk``
+  then falls 0.76 um off the TopMetal1 grid (2.28 um) wherever the block
+  stands on the Metal2 grid (0.48 um).
+* R90 and R270 are not supported, because they turn every routing layer
+  against its preferred direction.
+
+Pins
+----
+
+Signal pins are read from the routed top of the first full pass (top
+sign-off, commit 7bc3a34). Positions are pin centres from the block's lower
+left corner, a bus runs from bit 0 at the west or south end, and the pitch
+is in um (8+ where a track is skipped).
+
+=================================  =====  ==========  ======================  =====
+pins                               edge   layer       x or y (um)             pitch
+=================================  =====  ==========  ======================  =====
+``clk``                            south  TopMetal1   x 3045.26
+``smp_valid``, ``smp_i[15:0]``,    south  Metal2      x 3123.84 to 3200.64    2.4
+``smp_q[15:0]``
+``rst_n``, ``test_mode``,          south  Metal2      x 3227.04 to 3255.84    2.4
+``scan_en``, ``scan_in[9:0]``
+``res_valid``, ``res_data[23:0]``  north  Metal2      x 3123.84 to 3181.44    2.4
+``scan_out[9:0]``                  north  Metal2      x 3207.84 to 3229.44    2.4
+``clk_reg``, ``rst_reg_n``,        east   TopMetal2   y 170.00 to 370.00      8+
+``reg_req``, ``reg_we``,                              (first pass)
+``reg_addr[15:0]``
+``reg_wdata[31:0]``                east   TopMetal2   y 386.00 to 706.00      8+
+                                                      (first pass)
+``reg_ack``, ``reg_rdata[31:0]``   east   TopMetal2   y 714.00 to 1050.00     8+
+                                                      (first pass)
+=================================  =====  ==========  ======================  =====
+
+The Metal2 pins are 0.20 um wide and reach 0.72 um into the outline, the
+TopMetal2 pins are 2.0 um squares, and ``clk`` is a 1.64 um square.
+``flow/kilkee_pc/pins.tcl`` places them all. The register port's pins stand
+on TopMetal2 tracks about the strip's middle, 5 um or more from the TopMetal2
+supply straps, and the script picks the tracks from the straps' positions.
+They therefore move with the supply plan, and their y figures above will
+change in the next run. Their edge, layer and order stay.
+
+Supply
+------
+
+The block has no ring. The chip feeds it along both long edges, where
+``flow/kilkee_pc/supply_pins.tcl`` continues every TopMetal1 strap of the
+block, the lanes' supply pins included, across the margin to the edge. Each
+such stub is a supply pin, 3.2 um wide on TopMetal1. There are 260 ``VDD``
+and 268 ``VSS`` pins, half on each edge, at the same x on both edges and
+mostly 45.36 um apart (Kilkee-PC floorplan, Power grid). The chip's
+TopMetal1 must reach every one of them at both edges.
+
+Static IR drop is 3% of 1.2 V for each rail, 1.5% inside a lane and 1.5% at
+the top, measured from the supply pins held ideal. The chip's grid must keep
+its own drop up to the pins inside the chip's budget. The first full pass
+fed the top at the strip's ends, not at its edge pins, so its top-level drop
+does not describe the present plan.
+
+=====================================  ======================  ===========================
+figure                                 value                   run
+=====================================  ======================  ===========================
+power at the workload, typical         277.0 mW (first pass)   top sign-off, 7bc3a34
+current a rail                         231 mA (first pass)     277.0 mW at 1.2 V
+mean current a pin, ``VDD``, ``VSS``   0.89, 0.86 mA           231 mA over 260 and 268
+                                       (first pass)            pins
+largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
+                                       (estimate)              Supply plan
+drop in a lane, over its own straps    0.037% (first pass)     lane sign-off, d05457e
+drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
+                                       ``VSS`` (first pass)
+drop at the top, fed at both edges     about 0.2% (estimate)   Kilkee-PC floorplan,
+                                                               Supply plan
+drop along a lane's straps, in         0.15% (estimate)        Kilkee-PC floorplan,
+neither run                                                    Supply plan
+=====================================  ======================  ===========================
+
+The power is the mean over the testbench's workload run. It counts each lane
+with the 55.6 mW (first pass) of the lane's own sign-off and leaves out
+glitch power, so it is an estimate. Peak and dynamic current were not
+analysed. The drop
+estimates assume that the chip feeds every pin on both edges. The
+floorplan's arithmetic keeps the top inside its share with one edge missing,
+but no run has measured that case.
+
+Metal density
+~~~~~~~~~~~~~
+
+Both levels run the layout flow's metal-fill step (the top on Metal1 to
+TopMetal2, the lane below TopMetal2), but neither has checked the kit's
+density rules, which ask at least 25% on TopMetal1 and TopMetal2. The grid
+alone covers about 14% and 4% of them (Kilkee-PC floorplan, Supply plan),
+and the share after fill was never measured. The chip's fill and density
+checks must therefore run over the block's area on the merged GDS, and not
+skip it as the abstract's obstruction would suggest. Fill that the chip adds
+there raises the block's wire capacitance, which no run here includes.
+
+Clocks
+------
+
+``clk`` enters on TopMetal1 at the south edge, at the strip's horizontal
+middle, and climbs on TopMetal1 to the root buffer in band B at 612.36 um.
+The root drives a TopMetal2 trunk to one node in each channel and a branch
+for the top's own registers (Kilkee-PC specification, Clock tree). The
+insertion from the clock pin to the registers of both levels, timed flat
+with sign-off's parasitics (runs record "Flat timing", commit b34b128), is:
+
+=======================  ======================  ======================  =======
+mode                     slow, 1.08 V, 125 C     fast, 1.32 V, -40 C     limit
+=======================  ======================  ======================  =======
+``func``                 2.113 to 2.235 ns       0.851 to 0.932 ns       5.1 ns
+                         (first pass)            (first pass)
+``shift``, ``capture``   2.035 to 2.235 ns       0.812 to 0.932 ns       5.1 ns
+                         (first pass)            (first pass)
+=======================  ======================  ======================  =======
+
+The four lane taps spread over 4.4 ps at slow and 3.8 ps at fast (first
+pass, same run). In ``shift`` and ``capture`` the register port's 81
+registers join ``clk`` through the clock mux, which widens the range.
+
+``clk_reg`` enters on TopMetal2 at the east edge and crosses lanes 0 and 1
+to the register port in the center. It reaches only those 81 registers, and
+only in ``func``; in ``shift`` and ``capture`` it must be stopped. The scan
+shift clock is ``clk`` itself at 25 MHz or slower. The block's Liberty views
+give each clock pin's insertion as its clock tree path, so a chip-level tree
+can balance its own registers against them.
+
+Port budgets
+------------
+
+The budgets are those of the mode constraints (``constraints/kilkee_pc_*.sdc``),
+held to ``signoff/kilkee_pc.limits.toml`` and ``signoff/kilkee_pc.toml``.
+Every mode uses 0.2 ns setup and 0.05 ns hold uncertainty, 5% derates, an
+``sg13g2_buf_4`` driving each input and 10 fF on each output. A range gives
+the minimum and the maximum delay.
+
+============================  =====  ====================  ====================  ====================
+ports                         dir    ``func``              ``shift``             ``capture``
+============================  =====  ====================  ====================  ====================
+clock ``clk``                        7.142 ns              40.0 ns               40.0 ns
+clock ``clk_reg``                    25.0 ns               stopped               stopped
+``smp_*``                     in     0.0 to 2.5 ns, clk    as ``func``           as ``func``
+``res_*``                     out    0.0 to 3.2 ns, clk    as ``func``           as ``func``
+``reg_*``                     both   0.0 to 10.0 ns,       0.0 to 10.0 ns, clk   0.0 to 10.0 ns, clk
+                                     clk_reg
+``scan_in``, ``scan_out``     both   0.0 to 1.786 ns       0.0 to 10.0 ns        0.0 to 10.0 ns
+                                     (25% of the period)
+``rst_n``, ``rst_reg_n``      in     5.0 ns to the         held 1                held 1
+                                     synchronizers
+``test_mode``                 in     held 0                held 1                held 1
+``scan_en``                   in     held 0                held 1                held 0
+============================  =====  ====================  ====================  ====================
+
+Every delay counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. An input may reach its pin up to the
+maximum after the clock edge reaches the registers, and must not change
+before the minimum. An output is valid at its pin by the period less the
+maximum after the mean arrival, and does not change before the minimum.
+Seen from the clock pin, every figure moves by the mean insertion:
+
+=======  ======================  ======================  =============================
+corner   ``clk``, mean arrival   ``clk_reg``, mean       run
+                                 arrival
+=======  ======================  ======================  =============================
+slow     2.149 ns (first pass)   1.339 ns (first pass)   top sign-off, 7bc3a34, func
+typical  1.323 ns (first pass)   0.839 ns (first pass)   top sign-off, 7bc3a34, func
+fast     0.867 ns (first pass)   0.550 ns (first pass)   top sign-off, 7bc3a34, func
+=======  ======================  ======================  =============================
+
+For example, a sample may reach ``smp_*`` up to 4.649 ns after the ``clk``
+edge at the pin at the slow corner, and must stay stable until 0.867 ns
+after that edge at the fast corner. ``res_*`` is valid 6.091 ns after the
+edge at the pin at the slow corner and changes no earlier than 0.867 ns
+after it at the fast corner. A chip whose registers on these ports are
+balanced to the block's mean arrival gets the budgets as they stand.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rst_reg_n`` the register port's side. Both
+are active low, asserted asynchronously and released through a two-flop
+synchronizer in each domain, and each lane synchronizes ``rst_n`` itself.
+Both clocks must run during a reset, because the minimum lengths count
+cycles of each (Kilkee-PC specification, Minimum reset lengths).
+
+===============  ========  =================================================================
+reset            minimum   what it does alone
+===============  ========  =================================================================
+``rst_n``        200 ns    Clears CTRL, STATUS, the ring, the lanes and the result port, and
+                           clears ``reg_ack`` on a ``clk_reg`` edge. No access is
+                           acknowledged until the core is out of reset. A request still high
+                           then is carried out once, and again if its acknowledge had
+                           already been given, so a master should repeat only reads and
+                           idempotent writes. Filter contents become undefined, and software
+                           must reload them before the next dwell.
+``rst_reg_n``    400 ns    Clears ``reg_ack`` and the request level. An access that the core
+                           has already taken completes in the core without its acknowledge.
+                           The next request is taken once the core has seen the request fall.
+both             400 ns    Both of the above.
+===============  ========  =================================================================
+
+After either reset rises, the first access may start in the next ``clk_reg``
+cycle. With ``test_mode`` at 1 the synchronizers pass the reset pins
+straight through.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and the clock gates take ``scan_en`` as
+their test enable. The ten chains are stitched by location after global
+placement (``flow/common/scan_stitch.tcl`` in a lane,
+``flow/kilkee_pc/scan_stitch.tcl`` at the top):
+
+======  ===============================  ======================================  ==============  ======
+chain   ports                            runs through                            flops           latch
+======  ===============================  ======================================  ==============  ======
+0       ``scan_in[0]``, ``scan_out[0]``  top, west half of the ``clk`` branch    1,887           0
+                                                                                 (first pass)
+1       ``scan_in[1]``, ``scan_out[1]``  top, east half of the ``clk`` branch,   1,968           1
+                                         then the register port's side           (first pass)
+2 + 2l  ``scan_in[2+2l]``,               lane ``l``, its ungated branch          2,237           0
+        ``scan_out[2+2l]``                                                       (first pass)
+3 + 2l  ``scan_in[3+2l]``,               lane ``l``, then the magnitude unit's   2,237           1
+        ``scan_out[3+2l]``               gated branch                            (first pass)
+======  ===============================  ======================================  ==============  ======
+
+A lockup latch stands where a chain passes from one branch of the tree to
+another, and no chain ends on a synchronizer's first stage. The register that
+ends chain 1 depends on the placement. The longest chain takes 2,237 cycles,
+89.5 us at 25 MHz.
+
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds both
+resets high, stops ``clk_reg`` and runs ``clk`` at 25 MHz or slower.
+``scan_in`` is taken on the rising edge of ``clk``. To capture, it keeps
+``test_mode`` at 1, sets ``scan_en`` to 0 and pulses ``clk`` at the same
+rate, and every register captures on ``clk``. The tester changes
+``test_mode``, ``scan_en`` and the resets only between shift bursts. Sign-off
+holds them constant in each mode, and only the layout flow bounds them, at
+20 ns, half the shift cycle.
+
+The scan shift simulation of the routed netlists
+(``tests/scan/kilkee_pc_scan_tb.sv``) shifted a pattern through all ten
+chains at 25 MHz with the lengths above, and fails as it must with
+``scan_en`` held low (first full pass, commit 7bc3a34). Capture is timed by
+sign-off in the ``capture`` mode but was not simulated, and no test patterns
+or fault coverage were produced.
+
+Clock tree scripts
+------------------
+
+The scripts that build the trunk, balance the top's branch and measure the
+tap spread are listed in the Kilkee-PC specification (Tree scripts). They
+find the lanes, their clock pins, the channels and the top's registers by
+query, so they run unchanged on another outline that keeps four lanes in two
+mirrored pairs about the strip's middle. For a derivative:
+
+1. Synthesize both levels and run ``make outline``, which writes both
+   levels' die and core and the channel and center widths to
+   ``flow/outline.mk`` (``scripts/outline.py``). ``flow/kilkee_pc/macros.tcl``
+   then spaces the RAM column so that band B, where the root stands, is
+   centred on the strip's middle for any height.
+2. Check that the lane's clock pin, which ``flow/kilkee_lane/pins.tcl``
+   puts at mid-height on a Metal3 track, falls inside band B. The root and
+   the branch head are placed at its height and must land on a row there.
+3. Set ``TOP_STRAP_OFFSET`` in ``flow/kilkee_pc/config.mk``, which counts
+   from the core's south edge, so that the TopMetal2 straps stay centred on
+   tracks. The register port needs 85 free tracks about the middle.
+4. Build the lane's views first (``make lane-views``), because the balance
+   reads the lane's insertion from them.
+5. Run ``make cts-top``. Its log gives the root's distance from the
+   strip's middle, the delay stages and the offset between the lanes' and
+   the top's registers at each corner.
+6. Finish the top and run ``make clock-taps-top``, which fails above 80 ps
+   of tap spread or 5.1 ns of insertion at slow or fast.
+
+These are fixed in the scripts and must be changed by hand if needed:
+
+* the cells: ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` at the nodes
+  and the branch head, and at most 40 ``sg13g2_buf_4`` delay stages. The
+  arms are 1843.20 um long here (runs record "Top: clock trunk, tree and
+  route"), and a longer strip may need stronger nodes or repeaters, which
+  the script does not add.
+* exactly two channels, each with two facing lane clock pins within 100 um,
+  and their midpoint within 50 um of the strip's middle.
+* exactly one gate on the top's branch, the clock mux's test leg, and the
+  trunk's layers (``flow/kilkee_pc/trunk_layers.tcl``).
+
+Views
+-----
+
+The views are built by ``make views`` into ``build/views``.
+
+Not checked
+-----------
+
+* The top's own sign-off times each lane through its Liberty view, written
+  with the nominal extraction rules, so those slacks are estimates. The flat
+  timing reads both levels' netlists and parasitics, at slow and fast only.
+* The top's IR drop with the feed at the edge pins has not been run, and
+  dynamic drop and electromigration were not analysed.
+* The power rests on each lane's own figure and leaves out glitch power.
+* Metal density was not checked at either level.
+* The top's DRC ran the kit's main deck without its extra rules (first
+  pass), while the lane ran both. The extra rules now have a sign-off
+  configuration of their own, which has not yet run on the top.
+* No orientation other than R0 was laid out or checked.
+* Mode changes are bounded only in the layout flow, and capture was not
+  simulated.
+* The top's layout is not yet repeatable from a clean build. Two fresh
+  placements overflowed global routing at the register port's pins over
+  lane 0, so the next run may move the figures marked above.
