@@ -101,7 +101,6 @@ foreach bterm [$block getBTerms] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [$row_box yMin]
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     set placed 1
     break
   }
