@@ -88,6 +88,12 @@ foreach bterm [$block getBTerms] {
     set inst $hop
   }
 
+  # Each of these cells drives a wire across a lane, which at the slow corner's extraction reached the
+  # 300 fF limit of the smallest buffer
+  if { [[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2} } {
+    $inst swapMaster $buffer
+  }
+
   # Fixed at one end of the row, so that legalizing moves the other cells and not this one
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set row [row_at $block [expr { ($channel_x0 + $channel_x1) / 2 }] $y]
