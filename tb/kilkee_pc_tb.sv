@@ -37,6 +37,7 @@ module kilkee_pc_tb;
   localparam int PORT_SWEEP_STEPS = 56;
   localparam int READ_SWEEP_STEPS = 40;
   localparam int STOP_SWEEP_STEPS = 12;
+  localparam int CUT_SWEEP_STEPS = 24;           // quarter cycles of clk after the request
 
   typedef enum {QUIET, CHECK, SHAPE, IGNORE} monitor_mode_t;
 
@@ -129,6 +130,9 @@ module kilkee_pc_tb;
   int readback_cycles_max;
   logic [31:0] last_read_data;
   bit read_data_held;
+  bit decoy_armed;                               // bus after a cut transfer: a write of decoy_data
+  logic [15:0] decoy_address;
+  logic [31:0] decoy_data;
 
   // REPORTING
 
@@ -327,9 +331,15 @@ module kilkee_pc_tb;
   // REGISTER MASTER
 
   task automatic scramble_bus();
-    reg_we = 1'($urandom);
-    reg_addr = 16'($urandom);
-    reg_wdata = $urandom;
+    if (decoy_armed) begin
+      reg_we = 1'b1;
+      reg_addr = decoy_address;
+      reg_wdata = decoy_data;
+    end else begin
+      reg_we = 1'($urandom);
+      reg_addr = 16'($urandom);
+      reg_wdata = $urandom;
+    end
   endtask
 
   // Four-phase transfer driven and sampled on the falling edge of the port clock. A transfer that follows another
@@ -448,6 +458,101 @@ module kilkee_pc_tb;
 
   task automatic register_pause();
     repeat ($urandom_range(0, 3)) @(negedge port_clk);
+  endtask
+
+  task automatic wait_ack(input logic level, input string what);
+    int waited;
+
+    waited = 0;
+    do begin
+      @(negedge port_clk);
+      waited++;
+      if (waited > ACK_TIMEOUT)
+        fatal($sformatf("reg_ack did not become %b: %s", level, what));
+    end while (reg_ack !== level);
+  endtask
+
+  // TRANSFERS ACROSS RESETS
+
+  // CTRL.enable written 1 with reg_req held high across a core reset, which falls before the acknowledge or after
+  // it. The reset stops any dwell that the write started, and the request still high is carried out again after
+  // the reset, so in both cases a dwell runs afterwards.
+  task automatic held_enable_write(input bit after_ack);
+    string what;
+
+    what = after_ack ? "enable write acknowledged before the core reset" : "enable write cut by the core reset";
+    if ($realtime != transfer_end_ns)
+      @(negedge port_clk);
+    reg_we = 1'b1;
+    reg_addr = CTRL_ADDRESS;
+    reg_wdata = 32'h1;
+    reg_req = 1'b1;
+    if (after_ack) begin
+      wait_ack(1'b1, what);
+      repeat ($urandom_range(0, 3)) @(negedge port_clk);
+      pulse_core_reset(0.0);
+    end else begin
+      pulse_core_reset(real'($urandom_range(0, 50000)) / 1000.0);
+    end
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b as the core leaves reset: %s", reg_ack, what));
+
+    // repeated after the reset
+    wait_ack(1'b1, what);
+    reg_req = 1'b0;
+    scramble_bus();
+    wait_ack(1'b0, what);
+    transfer_end_ns = $realtime;
+    reg_expect(CTRL_ADDRESS, 32'h1, what);
+    reg_expect(STATUS_ADDRESS, BUSY, what);
+    reg_write(CTRL_ADDRESS, 32'h0);
+    wait_idle(DRAIN_TIMEOUT_NS);
+    check_idle_status({what, ", dwell stopped"});
+  endtask
+
+  // A filter write cut by a port reset, swept in quarter cycles of clk. The master drives a write of a decoy word
+  // to the other half of the same RAM word as soon as it sees the reset, and no request ever carries it, so the
+  // decoy half keeps its word whether or not the core took the cut write. It runs in test mode because only with
+  // the port side on clk can a bus change reach the core's copy of the holding registers.
+  task automatic cut_write_sweep();
+    logic [31:0] data;
+    logic [23:0] old_value;
+    logic [23:0] old_decoy;
+    logic [23:0] cut_value;
+    logic [15:0] address;
+    bit acknowledged;
+    int taken_count;
+
+    taken_count = 0;
+    for (int step = 0; step < CUT_SWEEP_STEPS; step++) begin
+      address = FILTER_ADDRESS + 16'($urandom_range(0, FILTER_WORDS / 2 - 1));
+      old_value = 24'($urandom);
+      old_decoy = 24'($urandom);
+      cut_value = ~old_value;
+      decoy_address = address + 16'h0400;
+      decoy_data = {8'h00, ~old_decoy};
+      reg_write(address, {8'h00, old_value});
+      reg_write(decoy_address, {8'h00, old_decoy});
+      @(negedge port_clk);
+      decoy_armed = 1'b1;
+      fork
+        reg_transfer(1'b1, address, {8'h00, cut_value}, data, acknowledged);
+        begin
+          @(negedge port_clk);
+          pulse_port_reset((real'(step) + 0.5) * period_ns / 4.0);
+        end
+      join
+      decoy_armed = 1'b0;
+
+      reg_read(address, data);
+      if (data === {8'h00, cut_value})
+        taken_count++;
+      else if (acknowledged || data !== {8'h00, old_value})
+        fail($sformatf("write cut by the port reset at step %0d left 0x%08h (old 0x%06h, new 0x%06h)", step, data,
+                       old_value, cut_value));
+      reg_expect(decoy_address, {8'h00, old_decoy}, $sformatf("decoy half after the write cut at step %0d", step));
+    end
+    $display("cut write sweep: %0d of %0d cut writes taken by the core", taken_count, CUT_SWEEP_STEPS);
   endtask
 
   // VECTORS
@@ -981,6 +1086,10 @@ module kilkee_pc_tb;
     reg_write(FILTER_ADDRESS + 16'h0123, {8'h00, value});
     reg_expect(FILTER_ADDRESS + 16'h0123, {8'h00, value}, "first write after the core reset");
 
+    // request held across the core reset
+    held_enable_write(1'b0);
+    held_enable_write(1'b1);
+
     // the block works again
     timing_checked = 1'b1;
     load_filters();
@@ -1209,6 +1318,10 @@ module kilkee_pc_tb;
       $display("stop sweep: samples taken up to %0d cycles into the stop write", last_taken);
     check_idle_status("after the stop sweep");
 
+    // port reset in a filter write
+    cut_write_sweep();
+    check_idle_status("after the cut write sweep");
+
     // resets
     pulse_core_reset(0.0);
     reg_expect(ID_ADDRESS, ID_VALUE, "first access after the core reset in test mode");
@@ -1240,6 +1353,9 @@ module kilkee_pc_tb;
     readback_cycles_max = 0;
     last_read_data = 32'h0;
     read_data_held = 1'b0;
+    decoy_armed = 1'b0;
+    decoy_address = 16'h0;
+    decoy_data = 32'h0;
     core_reset_fall_ns = 0.0;
     core_reset_rise_ns = 0.0;
     port_reset_fall_ns = 0.0;
