@@ -107,3 +107,48 @@ P6     The top's analysis takes each lane's current in at one     moderate  Carr
        level
 =====  =========================================================  ========  ==========================================================  ===========================================
 
+Mutants that the top-level testbench cannot reach
+-------------------------------------------------
+
+A release counts only the top-level testbench, which catches 25 of the 30
+mutants drawn over the lane's modules (the bar is 26) and 17 of 20 in its
+control logic. The survivors were read one by one. None has an effect that a
+legal sequence at the top's ports can show, and the design is left as it is.
+Numbers are those of the lane's mutant draw.
+
+=====  =========================================================  ==================================================================
+ref    mutant                                                     why no legal input at the top's ports shows it
+=====  =========================================================  ==================================================================
+M14    filter RAM enable held at 1                                The RAM then also reads on idle cycles, which changes only lane 0's
+                                                                  ``chain_out_data`` while ``chain_out_valid`` is low. Every reader
+                                                                  takes the word read for it two cycles earlier, the next lane
+                                                                  takes chain data only when valid, and ``res_data`` outside a burst
+                                                                  is not specified
+M17    bit 2 of a sum forced to 1 in stage 8's lower clamp        Every sum from -8196 to -8193 already has bit 2 set, so the compare
+       compare                                                    is unchanged for all 32,768 sums (checked exhaustively); the
+                                                                  mutant is equivalent, but the sign-off's bounded proof stops
+M22    stage 7's negative clamp of ``out_re`` never taken         Stage 7 halves its sums, so the halved sum is never below -8192
+                                                                  and the clamp cannot be reached; equivalent
+M28    the chain queue's ``pop`` held at 0 for entry 0            In the top a neighbour's word arrives 2k cycles after the lane's
+                                                                  own result, so the popped entry sits at index 1, 3 or 5, never 0,
+                                                                  and lane 0 never queues. The lane-level bench, which drives earlier
+                                                                  neighbour words, catches it
+M30    the inverse transform's ``out_valid`` without reset        The first clock edge in reset loads 0, because the tracker's other
+                                                                  registers are already clear, and its only reader is in reset in
+                                                                  that cycle; equivalent
+M94    ``!first_lane`` held at 1 (control draw)                   Lane 0's ``chain_in_valid`` is tied low and the other lanes have
+                                                                  ``!first_lane`` at 1 already; equivalent in this top
+M109   bit 2 of the frame timer inverted (control draw)           The count still reaches zero after exactly 271 steps, and an idle
+                                                                  timer is never read; equivalent
+M112   the magnitude's ``in_valid`` held at 1 (control draw)      ``out_valid`` stands for exactly 256 cycles after each first point,
+                                                                  so the index has wrapped to 0 whenever ``in_valid`` is low;
+                                                                  equivalent
+=====  =========================================================  ==================================================================
+
+The lane's release bar of 26 of 30 is therefore missed by one and stays in
+signoff/pending. The lane-level bench, which runs in every non-release
+sign-off as an extra bench, catches 26 of 30. At the top the one survivor
+(lane 0's reset synchronizer stage held at 1) lets lane 0 leave reset one
+cycle early, while the broadcast registers are still in reset and idle, so it
+has no effect either.
+
