@@ -285,11 +285,14 @@ signoff:
 	done
 	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CHECKS)/steps.txt
 
-# The lane's sign-off runs beside the top's layout, which needs only the lane's views.
+# The lane's sign-off runs beside the top's layout, which needs only the lane's views. The top's sign-off
+# waits for the lane's, since it takes the lane's power and its verdict on the lane's GDS from that run.
 signoff-levels: lane-views
 	$(MAKE) --no-print-directory signoff-lane-run > $(CHECKS)/lane_run.log 2>&1 & lane=$$!; \
-	$(MAKE) --no-print-directory signoff-top; top=$$?; \
-	wait $$lane; lane=$$?; cat $(CHECKS)/lane_run.log; exit $$(( lane + top ))
+	$(MAKE) --no-print-directory eco-top; layout=$$?; \
+	wait $$lane; lane=$$?; cat $(CHECKS)/lane_run.log; \
+	[ $$layout = 0 ] && $(MAKE) --no-print-directory signoff-top-run; top=$$?; \
+	exit $$(( lane + layout + top ))
 
 # Each level's verdict must be SIGNOFF PASS; OPEN or FAIL leaves the step failed.
 signoff-lane: lane-views
@@ -299,14 +302,17 @@ signoff-lane-run:
 	signoff run signoff/kilkee_lane.toml --release -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
-signoff-top: eco-top
+signoff-top: eco-top signoff-lane
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-top-run:
 	signoff run signoff/kilkee_pc.toml --release -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF) | tee $(CHECKS)/top_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
 
 # A release holds the figures to runs/signoff.csv, which a run of its own writes from the same layouts.
 signoff-record: lane-views eco-top
-	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record_lane
-	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/record_top
+	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
+	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
 signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
@@ -356,5 +362,5 @@ signoff-xcheck-final: $(CHECKS)/final.f
 
 signoff-views: views
 
-.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-record signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-top-run signoff-record signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
   signoff-scan-shift signoff-xcheck-final signoff-views hold-buffers-bad scan-shift-bad
