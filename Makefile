@@ -26,7 +26,7 @@ LIBERTY_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures ci FORCE
+.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures pictures-routed ci FORCE
 
 # A step is redone when the content of its inputs changes: each fingerprint file is rewritten only then.
 # $(call fingerprint,files)
@@ -259,6 +259,21 @@ include flow/top_backend.mk
 include tools/checks.mk
 include tools/views.mk
 include flow/handoff.mk
+
+# PICTURES OF THE ROUTED LEVELS
+
+# The routed pictures in doc/images are made by this target from the release run's layouts.
+$(LANE_FINAL)/routed.png: $(LANE_FINAL)/kilkee_lane.def scripts/picture.tcl
+	LEFS="$(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef" \
+	DEF=$< IMAGE=$@ WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(LANE_FINAL)/picture.log 2>&1
+
+$(TOP_BACKEND)/routed.png: $(TOP_BACKEND)/eco/kilkee_pc.def scripts/picture.tcl
+	LEFS="$(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(LANE_FINAL)/kilkee_lane.lef" \
+	DEF=$< IMAGE=$@ WIDTH=1200 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(TOP_BACKEND)/picture.log 2>&1
+
+pictures-routed: $(LANE_FINAL)/routed.png $(TOP_BACKEND)/routed.png
+	cp $(LANE_FINAL)/routed.png doc/images/kilkee_lane_routed.png
+	cp $(TOP_BACKEND)/routed.png doc/images/kilkee_pc_routed.png
 
 # SIGN-OFF
 
