@@ -161,9 +161,9 @@ Budgets against flat timing
 Flat timing links the lane's routed netlist and parasitics into all four
 positions of the top and prints one line for each lane and port group. We
 turn the six reports (three modes at slow and fast) into the tables below.
-They come from the sign-off outputs of the earlier layout, the same ones as
-the Flat timing record, and will be refreshed from the final run with
-``python3 scripts/budget_table.py --update doc/budgets.rst``.
+They come from the release run (commit f21d2c4), whose ``make signoff``
+writes the reports and the table, and are copied here with
+``python3 scripts/budget_table.py --reports build/signoff/checks --update doc/budgets.rst``.
 
 In the first two tables a cell holds the worst setup and hold slack of the
 flat paths through the group's pins in that position. ``constant`` means that
@@ -185,17 +185,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.55  +2.323 / +2.360      +2.323 / +2.360      +2.206 / +2.195      +2.208 / +2.191
+``bc_*``          5.000 / -0.55  +3.253 / +2.194      +3.253 / +2.193      +2.443 / +2.137      +2.443 / +2.137
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.55  constant             +4.812 / +1.420      +1.552 / +2.707      +4.815 / +1.416
-``chain_out_*``   5.700 / 0.00   +4.812 / +1.420      +1.552 / +2.707      +4.815 / +1.416      +4.596 / +0.930
+``chain_in_*``    5.400 / -0.55  constant             +4.808 / +1.386      +1.532 / +3.034      +4.807 / +1.387
+``chain_out_*``   5.700 / 0.00   +4.808 / +1.386      +1.532 / +3.034      +4.807 / +1.387      +4.511 / +0.761
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.55  +1.676 / +2.165      +1.930 / +2.359      +1.898 / +2.185      +1.672 / +2.357
-``scan_out``      3.571 / 0.00   +1.845 / +1.754      +2.086 / +2.062      +2.266 / +1.990      +1.656 / +2.141
-``rst_n``         2.5 (bound)    +3.572 / false path  +3.572 / false path  +3.268 / false path  +3.267 / false path
-worst in shift                   +26.320 / +1.420     +26.574 / +1.420     +26.542 / +1.416     +26.186 / +0.930
-worst in capture                 +26.320 / +1.420     +26.574 / +1.420     +26.542 / +1.416     +26.186 / +0.930
+``scan_in``       3.571 / -0.55  +1.898 / +2.173      +1.879 / +2.222      +2.425 / +1.736      +2.253 / +1.801
+``scan_out``      3.571 / 0.00   +2.339 / +1.896      +2.320 / +1.914      +2.401 / +1.448      +2.288 / +1.687
+``rst_n``         2.5 (bound)    +3.194 / false path  +3.194 / false path  +3.073 / false path  +3.072 / false path
+worst in shift                   +26.542 / +1.386     +26.523 / +1.386     +27.044 / +1.387     +26.897 / +0.761
+worst in capture                 +26.542 / +1.386     +26.523 / +1.386     +27.044 / +1.387     +26.897 / +0.761
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -203,17 +203,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.30  +5.213 / +0.856      +5.213 / +0.856      +5.177 / +0.842      +5.179 / +0.838
+``bc_*``          5.000 / -0.30  +5.529 / +0.823      +5.529 / +0.822      +5.214 / +0.826      +5.214 / +0.827
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.30  constant             +6.074 / +0.546      +4.877 / +1.018      +6.075 / +0.543
-``chain_out_*``   5.700 / 0.00   +6.074 / +0.546      +4.877 / +1.018      +6.075 / +0.543      +6.068 / +0.365
+``chain_in_*``    5.400 / -0.30  constant             +6.077 / +0.541      +4.933 / +1.117      +6.076 / +0.541
+``chain_out_*``   5.700 / 0.00   +6.077 / +0.541      +4.933 / +1.117      +6.076 / +0.541      +6.079 / +0.260
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.30  +3.747 / +0.806      +3.894 / +0.870      +3.868 / +0.827      +3.792 / +0.894
-``scan_out``      3.571 / 0.00   +4.036 / +0.606      +4.079 / +0.705      +4.123 / +0.655      +3.882 / +0.697
-``rst_n``         2.5 (bound)    +4.465 / false path  +4.466 / false path  +4.308 / false path  +4.308 / false path
-worst in shift                   +28.391 / +0.546     +28.538 / +0.546     +28.511 / +0.543     +28.436 / +0.365
-worst in capture                 +28.391 / +0.546     +28.538 / +0.546     +28.511 / +0.543     +28.436 / +0.365
+``scan_in``       3.571 / -0.30  +3.952 / +0.764      +3.942 / +0.776      +4.098 / +0.647      +4.040 / +0.663
+``scan_out``      3.571 / 0.00   +4.163 / +0.686      +4.122 / +0.639      +4.142 / +0.548      +4.098 / +0.616
+``rst_n``         2.5 (bound)    +4.348 / false path  +4.348 / false path  +4.283 / false path  +4.283 / false path
+worst in shift                   +28.595 / +0.541     +28.586 / +0.541     +28.741 / +0.541     +28.684 / +0.260
+worst in capture                 +28.595 / +0.541     +28.586 / +0.541     +28.741 / +0.541     +28.684 / +0.260
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -221,14 +221,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    5.000 / -0.55  +2.796 / +1.006  +2.796 / +1.005  +2.962 / +0.875  +2.959 / +0.871  +1.421
-``bc_*``        fast    5.000 / -0.30  +0.981 / +0.336  +0.981 / +0.336  +1.036 / +0.323  +1.034 / +0.320  +0.620
-``chain_in_*``  slow    5.400 / -0.55  constant         +0.791 / +0.427  +3.854 / +1.630  +0.787 / +0.423  +0.973
-``chain_in_*``  fast    5.400 / -0.30  constant         +0.312 / +0.161  +1.424 / +0.602  +0.309 / +0.158  +0.458
-``scan_in``     slow    3.571 / -0.55  +2.630 / +0.300  +2.603 / +0.315  +2.505 / +0.365  +2.715 / +0.548  +0.850
-``scan_in``     fast    3.571 / -0.30  +2.133 / +0.100  +2.083 / +0.103  +2.060 / +0.135  +2.131 / +0.199  +0.400
-``rst_n``       slow    2.500 (top)    +0.952           +0.952           +1.253           +1.254           +1.246
-``rst_n``       fast    2.500 (top)    +0.356           +0.356           +0.509           +0.510           +1.990
+``bc_*``        slow    5.000 / -0.55  +2.080 / +0.957  +2.080 / +0.957  +2.767 / +0.855  +2.767 / +0.855  +1.405
+``bc_*``        fast    5.000 / -0.30  +0.745 / +0.345  +0.745 / +0.345  +1.002 / +0.324  +1.002 / +0.324  +0.624
+``chain_in_*``  slow    5.400 / -0.55  constant         +0.761 / +0.376  +3.866 / +1.889  +0.762 / +0.373  +0.923
+``chain_in_*``  fast    5.400 / -0.30  constant         +0.293 / +0.145  +1.362 / +0.684  +0.294 / +0.144  +0.444
+``scan_in``     slow    3.571 / -0.55  +3.112 / +0.823  +3.210 / +0.836  +2.571 / +0.422  +2.709 / +0.547  +0.361
+``scan_in``     fast    3.571 / -0.30  +2.246 / +0.275  +2.277 / +0.282  +2.092 / +0.162  +2.137 / +0.205  +0.462
+``rst_n``       slow    2.500 (top)    +1.258           +1.258           +1.405           +1.405           +1.095
+``rst_n``       fast    2.500 (top)    +0.452           +0.451           +0.524           +0.524           +1.976
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py

@@ -57,10 +57,10 @@ S1     Enable cleared and set again within 40 cycles after a      serious   Fixe
        partial block: the new dwell's windows queue behind the              ``start_refused`` (Control)
        zero-padded block, latency reaches about 1,578 cycles
        and a second restart overflows the ring
-S2     The top's IR-drop analysis fed from its full-length        serious   Fixed by a new supply plan (Kilkee-PC floorplan, Supply     top sign-off ``ir`` with the feed at the
-       TopMetal2 straps ignores the drop along 5.6 mm of strap              plan): the chip feeds every TopMetal1 strap at the strip's  edge pins only; reviewed as the supply
-                                                                            north and south edges; with the feed at the strip's ends    plan's round below
-                                                                            only it read 2.37%
+S2     The top's IR-drop analysis fed from its full-length        serious   Fixed by a new supply plan (Kilkee-PC floorplan, Supply     top sign-off ``ir`` in the release run,
+       TopMetal2 straps ignores the drop along 5.6 mm of strap              plan): the chip feeds every TopMetal1 strap at the strip's  fed at the 528 edge pins only, with each
+                                                                            north and south edges; with the feed at the strip's ends    lane at its own run's power: 0.195%;
+                                                                            only it read 2.37%                                          reviewed as the supply plan's round below
 S3     An asynchronous core reset can change the filter RAM's     moderate  Fixed in the specification: every core reset leaves the     every reset run reloads the filters before
        pins inside its setup and hold window and corrupt stored             filters undefined and software reloads them (Control)       its next dwell; the testbench cannot
        coefficients                                                                                                                     scramble the RAM, since it must not reach

@@ -236,26 +236,28 @@ its pin or its channel to the far side, and cannot change tracks on the way.
 TopMetal2 has a 4 um pitch, so 25 tracks fall in each 100 um band of the
 strip's height, and a VDD and a VSS strap take one track each in every band,
 which leaves 23.
-The crossings below were counted in the routed top of the first full pass
-(commit 7bc3a34, 4 um straps at the same pitch); lane 3 has none.
+The crossings below were counted in the routed top of the release run
+(commit f21d2c4); lane 3 has none. The first full pass (commit 7bc3a34, 4 um
+straps) had 77, 118 and 91, before the margins were closed and the register
+port's outputs got their buffers in the channel.
 
 ============  ======  =======  ========  ========  ========  ===========
 band (um)     tracks  straps   lane 0    lane 1    lane 2    worst share
 ============  ======  =======  ========  ========  ========  ===========
-0 to 100      25      2        0         8         1         35%
-100 to 200    25      2        3         8         5         35%
-200 to 300    25      2        10        11        7         48%
-300 to 400    25      2        9         7         7         39%
-400 to 500    25      2        10        10        9         43%
-500 to 600    25      2        9         10        12        52%
-600 to 700    25      2        3         12        12        52%
-700 to 800    25      2        8         13        9         57%
-800 to 900    25      2        10        12        8         52%
-900 to 1000   25      2        9         8         7         39%
-1000 to 1100  25      2        6         8         6         35%
-1100 to 1200  25      2        0         9         7         39%
-1200 to 1225  6       0        0         2         1         33%
-whole height  306     24       77        118       91        42%
+0 to 100      25      2        4         13        5         57%
+100 to 200    25      2        7         14        8         61%
+200 to 300    25      2        9         13        9         57%
+300 to 400    25      2        8         12        9         52%
+400 to 500    25      2        7         15        9         65%
+500 to 600    25      2        8         12        12        52%
+600 to 700    25      2        1         15        10        65%
+700 to 800    25      2        6         14        9         61%
+800 to 900    25      2        7         13        9         57%
+900 to 1000   25      2        7         12        9         52%
+1000 to 1100  25      2        7         11        10        48%
+1100 to 1200  25      2        6         13        10        57%
+1200 to 1225  6       0        0         3         1         50%
+whole height  306     24       77        160       110       57%
 ============  ======  =======  ========  ========  ========  ===========
 
 Lane 0 is crossed only by the register port, whose 77 connected pins (eight
@@ -264,8 +266,9 @@ from a strap. Lane 1 carries the register
 port's nets again after the east channel, with the east broadcast bank, the
 chain from lane 1 to lane 2, the scan and test nets and the clock trunk. Lane
 2 carries the west broadcast bank, the chain from lane 1 to lane 2 and from
-lane 3 back to the top, scan and test, and the trunk. The worst band stays
-near half of its free tracks, so the plan keeps room for a reroute.
+lane 3 back to the top, scan and test, and the trunk. The worst band uses
+two thirds of its free tracks over lane 1, so the plan keeps room for a
+reroute.
 
 The global router counts capacity per gcell, and a gcell row of 7.2 um holds
 one or two TopMetal2 tracks. With the layer derated as the others are, a row

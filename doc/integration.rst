@@ -7,12 +7,9 @@ down-converter to the south and the detection processor to the north. These
 notes give what the chip's floorplan, supply, clock tree, timing and test
 need from it. Behaviour at the ports is in the Kilkee-PC interface.
 
-Figures come from the runs named beside them. The first full pass is the
-lane's sign-off (runs record "Lane sign-off", commit d05457e), the top's
-sign-off (runs record "Top sign-off", commit 7bc3a34) and the flat timing of
-both levels (runs record "Flat timing", commit b34b128). A figure marked
-(first pass) will be refreshed from the next full run, which also changes
-the supply feed.
+Figures come from the release run (``make signoff`` from a clean checkout,
+commit f21d2c4, runs record "Release run") unless another run is named
+beside them.
 
 Block
 -----
@@ -56,8 +53,7 @@ possible, but none of them has been laid out or checked:
 Pins
 ----
 
-Signal pins are read from the routed top of the first full pass (top
-sign-off, commit 7bc3a34). Positions are pin centres from the block's lower
+Signal pins are read from the routed top of the release run. Positions are pin centres from the block's lower
 left corner, a bus runs from bit 0 at the west or south end, and the pitch
 is in um (8+ where a track is skipped).
 
@@ -71,22 +67,19 @@ pins                               edge   layer       x or y (um)             pi
 ``scan_en``, ``scan_in[9:0]``
 ``res_valid``, ``res_data[23:0]``  north  Metal2      x 3123.84 to 3181.44    2.4
 ``scan_out[9:0]``                  north  Metal2      x 3207.84 to 3229.44    2.4
-``clk_reg``, ``rst_reg_n``,        east   TopMetal2   y 170.00 to 370.00      8+
-``reg_req``, ``reg_we``,                              (first pass)
+``clk_reg``, ``rst_reg_n``,        east   TopMetal2   y 46.00 to 298.00       8+
+``reg_req``, ``reg_we``,
 ``reg_addr[15:0]``
-``reg_wdata[31:0]``                east   TopMetal2   y 386.00 to 706.00      8+
-                                                      (first pass)
-``reg_ack``, ``reg_rdata[31:0]``   east   TopMetal2   y 714.00 to 1050.00     8+
-                                                      (first pass)
+``reg_wdata[31:0]``                east   TopMetal2   y 310.00 to 706.00      8+
+``reg_ack``, ``reg_rdata[31:0]``   east   TopMetal2   y 714.00 to 1162.00     8+
 =================================  =====  ==========  ======================  =====
 
 The Metal2 pins are 0.20 um wide and reach 0.72 um into the outline, the
 TopMetal2 pins are 2.0 um squares, and ``clk`` is a 1.64 um square.
 ``flow/kilkee_pc/pins.tcl`` places them all. The register port's pins stand
-on TopMetal2 tracks about the strip's middle, 5 um or more from the TopMetal2
-supply straps, and the script picks the tracks from the straps' positions.
-They therefore move with the supply plan, and their y figures above will
-change in the next run. Their edge, layer and order stay.
+on TopMetal2 tracks, each on the lower track of a global-routing gcell row
+that holds two, and 5 um or more from the TopMetal2 supply straps
+(Kilkee-PC floorplan, TopMetal2 track budget).
 
 Supply
 ------
@@ -102,29 +95,28 @@ TopMetal1 must reach every one of them at both edges.
 Static IR drop is 3% of 1.2 V for each rail, 1.5% inside a lane and 1.5% at
 the top, measured from the supply pins held ideal. The chip's grid must keep
 its own drop up to the pins inside the chip's budget. The first full pass
-fed the top at the strip's ends, not at its edge pins, so its top-level drop
-does not describe the present plan.
+fed the top at the strip's ends instead (2.37%); the present feed is measured
+below.
 
 =====================================  ======================  ===========================
 figure                                 value                   run
 =====================================  ======================  ===========================
-power at the workload, typical         277.0 mW (first pass)   top sign-off, 7bc3a34
-current a rail                         231 mA (first pass)     277.0 mW at 1.2 V
-mean current a pin, ``VDD``, ``VSS``   0.89, 0.86 mA           231 mA over 260 and 268
-                                       (first pass)            pins
+power at the workload, typical         275.2 mW                release run, top
+current a rail                         229 mA                  275.2 mW at 1.2 V
+mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           229 mA over 260 and 268
+                                                               pins
 largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
                                        (estimate)              Supply plan
-drop in a lane, over its own straps    0.037% (first pass)     lane sign-off, d05457e
+drop in a lane, over its own straps    0.031%                  release run, lane
+drop at the top, fed at both edges     0.195%                  release run, top
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
-                                       ``VSS`` (first pass)
-drop at the top, fed at both edges     about 0.2% (estimate)   Kilkee-PC floorplan,
-                                                               Supply plan
+(first plan)                           ``VSS``
 drop along a lane's straps, in         0.15% (estimate)        Kilkee-PC floorplan,
 neither run                                                    Supply plan
 =====================================  ======================  ===========================
 
 The power is the mean over the testbench's workload run. It counts each lane
-with the 55.6 mW (first pass) of the lane's own sign-off and leaves out
+with the 55.2 mW of the lane's own sign-off and leaves out
 glitch power, so it is an estimate. Peak and dynamic current were not
 analysed. The drop
 estimates assume that the chip feeds every pin on both edges. The
@@ -151,19 +143,17 @@ middle, and climbs on TopMetal1 to the root buffer in band B at 612.36 um.
 The root drives a TopMetal2 trunk to one node in each channel and a branch
 for the top's own registers (Kilkee-PC specification, Clock tree). The
 insertion from the clock pin to the registers of both levels, timed flat
-with sign-off's parasitics (runs record "Flat timing", commit b34b128), is:
+with sign-off's parasitics in the release run, is:
 
 =======================  ======================  ======================  =======
 mode                     slow, 1.08 V, 125 C     fast, 1.32 V, -40 C     limit
 =======================  ======================  ======================  =======
-``func``                 2.113 to 2.235 ns       0.851 to 0.932 ns       5.1 ns
-                         (first pass)            (first pass)
-``shift``, ``capture``   2.035 to 2.235 ns       0.812 to 0.932 ns       5.1 ns
-                         (first pass)            (first pass)
+``func``                 1.955 to 2.202 ns       0.797 to 0.911 ns       5.1 ns
+``shift``, ``capture``   1.950 to 2.202 ns       0.768 to 0.911 ns       5.1 ns
 =======================  ======================  ======================  =======
 
-The four lane taps spread over 4.4 ps at slow and 3.8 ps at fast (first
-pass, same run). In ``shift`` and ``capture`` the register port's 81
+The four lane taps spread over 0.8 ps at slow and 1.0 ps at fast in the
+same run (the tree script's own figures: 0.4 ps and 0.6 ps). In ``shift`` and ``capture`` the register port's 81
 registers join ``clk`` through the clock mux, which widens the range.
 
 ``clk_reg`` enters on TopMetal2 at the east edge and crosses lanes 0 and 1
@@ -210,15 +200,15 @@ Seen from the clock pin, every figure moves by the mean insertion:
 corner   ``clk``, mean arrival   ``clk_reg``, mean       run
                                  arrival
 =======  ======================  ======================  =============================
-slow     2.149 ns (first pass)   1.339 ns (first pass)   top sign-off, 7bc3a34, func
-typical  1.323 ns (first pass)   0.839 ns (first pass)   top sign-off, 7bc3a34, func
-fast     0.867 ns (first pass)   0.550 ns (first pass)   top sign-off, 7bc3a34, func
+slow     1.998 ns                1.222 ns                release run, top, func
+typical  1.244 ns                0.760 ns                release run, top, func
+fast     0.826 ns                0.494 ns                release run, top, func
 =======  ======================  ======================  =============================
 
-For example, a sample may reach ``smp_*`` up to 4.649 ns after the ``clk``
-edge at the pin at the slow corner, and must stay stable until 0.867 ns
-after that edge at the fast corner. ``res_*`` is valid 6.091 ns after the
-edge at the pin at the slow corner and changes no earlier than 0.867 ns
+For example, a sample may reach ``smp_*`` up to 4.498 ns after the ``clk``
+edge at the pin at the slow corner, and must stay stable until 0.826 ns
+after that edge at the fast corner. ``res_*`` is valid 5.940 ns after the
+edge at the pin at the slow corner and changes no earlier than 0.826 ns
 after it at the fast corner. A chip whose registers on these ports are
 balanced to the block's mean arrival gets the budgets as they stand.
 
@@ -263,13 +253,12 @@ placement (``flow/common/scan_stitch.tcl`` in a lane,
 chain   ports                            runs through                            flops           latch
 ======  ===============================  ======================================  ==============  ======
 0       ``scan_in[0]``, ``scan_out[0]``  top, west half of the ``clk`` branch    1,887           0
-                                                                                 (first pass)
 1       ``scan_in[1]``, ``scan_out[1]``  top, east half of the ``clk`` branch,   1,968           1
-                                         then the register port's side           (first pass)
+                                         then the register port's side
 2 + 2l  ``scan_in[2+2l]``,               lane ``l``, its ungated branch          2,237           0
-        ``scan_out[2+2l]``                                                       (first pass)
+        ``scan_out[2+2l]``
 3 + 2l  ``scan_in[3+2l]``,               lane ``l``, then the magnitude unit's   2,237           1
-        ``scan_out[3+2l]``               gated branch                            (first pass)
+        ``scan_out[3+2l]``               gated branch
 ======  ===============================  ======================================  ==============  ======
 
 A lockup latch stands where a chain passes from one branch of the tree to
@@ -289,7 +278,7 @@ holds them constant in each mode, and only the layout flow bounds them, at
 The scan shift simulation of the routed netlists
 (``tests/scan/kilkee_pc_scan_tb.sv``) shifted a pattern through all ten
 chains at 25 MHz with the lengths above, and fails as it must with
-``scan_en`` held low (first full pass, commit 7bc3a34). Capture is timed by
+``scan_en`` held low (release run). Capture is timed by
 sign-off in the ``capture`` mode but was not simulated, and no test patterns
 or fault coverage were produced.
 
@@ -336,7 +325,30 @@ These are fixed in the scripts and must be changed by hand if needed:
 Views
 -----
 
-The views are built by ``make views`` into ``build/views``.
+``make views`` writes the views of both levels from their routed databases
+(the top's after its ECO stage) into ``build/views/NAME``, with NAME
+``kilkee_lane`` or ``kilkee_pc``, and reads them back once in a fresh
+session, which links the top's netlist with the lane's views and fails on
+anything that it cannot read. ``make signoff`` ends with this step.
+
+==================  ==============================  ==========================================
+view                file                            written from
+==================  ==============================  ==========================================
+layout              NAME.gds                        the routed GDS, copied
+abstract            NAME.lef                        the database, blocked on every layer used
+timing              NAME_slow/typ/fast.lib          NAME_views.sdc, one session a corner
+parasitics          NAME_slow/typ/fast.spef         the same session as the corner's Liberty
+simulation netlist  NAME.v                          the database, without fill and antenna cells
+LVS netlist         NAME_lvs.v                      the database, every cell with its supplies
+constraints         NAME_func/shift(/capture).sdc   the mode's SDC with its sources written in
+==================  ==============================  ==========================================
+
+The top's Liberty views are written from an SDC without driving cells, so
+that the clock port's driver does not enter every arc. The kit has one RC
+rule set, so the three SPEF files carry the same nominal parasitics, and
+they name the antenna diodes' pins, so they go with ``NAME_lvs.v``. The
+mode SDCs still source the sign-off command's SDC helper for their
+derates.
 
 Not checked
 -----------
@@ -344,16 +356,17 @@ Not checked
 * The top's own sign-off times each lane through its Liberty view, written
   with the nominal extraction rules, so those slacks are estimates. The flat
   timing reads both levels' netlists and parasitics, at slow and fast only.
-* The top's IR drop with the feed at the edge pins has not been run, and
-  dynamic drop and electromigration were not analysed.
+* The top's IR drop takes each lane's current in at one point, so the drop
+  along a lane's own straps (0.15%) is an estimate. Dynamic drop and
+  electromigration were not analysed.
 * The power rests on each lane's own figure and leaves out glitch power.
 * Metal density was not checked at either level.
-* The top's DRC ran the kit's main deck without its extra rules (first
-  pass), while the lane ran both. The extra rules now have a sign-off
-  configuration of their own, which has not yet run on the top.
+* The release run checks the top with the kit's main deck. The extra rules
+  ran once on the same layout and found nothing (runs record "Top DRC with
+  the kit's extra rules").
 * No orientation other than R0 was laid out or checked.
 * Mode changes are bounded only in the layout flow, and capture was not
   simulated.
-* The top's layout is not yet repeatable from a clean build. Two fresh
-  placements overflowed global routing at the register port's pins over
-  lane 0, so the next run may move the figures marked above.
+* The lane misses the mutant bar of a release by one (25 of 30 with the
+  top-level testbench alone), so the block is not signed off at the release
+  bars; the review table gives the argument for each survivor.

@@ -28,4 +28,14 @@ flat timing                  b34b128    flat, both levels   +0.229      0.000   
 top, 8 um straps             7bc3a34+   sign-off, FAIL      +0.579      0.000         +0.024   none      56     443,325                 Top sign-off (IR drop)
 top, 8 um, 5 um clearance    7bc3a34+   global route        n/a         n/a           n/a      1.6% of   n/a    n/a                     Top sign-off (IR drop)
                                                                                                die
+top supply, first layout     f9d37c6    sign-off, ir only   n/a         n/a           n/a      3 edges   n/a    n/a                     Top supply grid
+top, port rows fixed         ee9f19f    routed, GDS         n/a         n/a           n/a      none      0      n/a                     Repeatable top layout
+top, two clean builds        8f6c734,   routed, GDS, equal  +0.695      0.000         +0.065   none      0      443,650                 Repeatable top layout
+                             da51c84                                                  fast
+top DRC, extra rules         8f6c734    DRC only            n/a         n/a           n/a      n/a       0      n/a                     Top DRC with the kit's
+                                                                                                                                        extra rules
+release run, lane            f21d2c4    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Release run
+                                        FAIL (mutants)                                fast
+release run, top             f21d2c4    sign-off, release,  +0.693      0.000         +0.029   none      0      443,650                 Release run
+                                        FAIL (levels)                                 fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
