@@ -301,7 +301,8 @@ mirrored pairs about the strip's middle. For a derivative:
    the branch head are placed at its height and must land on a row there.
 3. Set ``TOP_STRAP_OFFSET`` in ``flow/kilkee_pc/config.mk``, which counts
    from the core's south edge, so that the TopMetal2 straps stay centred on
-   tracks. The register port needs 85 free tracks about the middle.
+   tracks. The register port needs 85 gcell rows that hold two TopMetal2
+   tracks clear of the straps (Kilkee-PC floorplan, TopMetal2 track budget).
 4. Build the lane's views first (``make lane-views``), because the balance
    reads the lane's insertion from them.
 5. Run ``make cts-top``. Its log gives the root's distance from the
