@@ -326,8 +326,9 @@ signoff-top-run:
 
 # A release holds the figures to runs/signoff.csv, which a run of its own writes from the same layouts.
 signoff-record: lane-views eco-top
-	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF)
-	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF)
+	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF); lane=$$?; \
+	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF); \
+	exit $$(( lane + $$? ))
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
 signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
