@@ -88,6 +88,18 @@ The routed DEF of both levels equals that of two other clean builds
 (records "Repeatable top layout"), and the top's extra DRC rules ran on that
 layout (record "Top DRC with the kit's extra rules").
 
+Record
+------
+
+``make signoff-record`` then ran both levels without the release bars on the
+same layouts and wrote ``runs/signoff.csv``. Without the release bars the
+lane-level bench counts and the lane catches 26 of 30, so nothing fails under
+the pending row, which the sign-off command reports as a failure of its own
+(``fail pending/*: nothing fails under the pending row kilkee_lane:mutants:
+remove the row``). The lane's record run therefore ends FAIL with 27 checks
+passed, and the top's FAIL with 28 passed on its levels check. The row
+stays, because the release bars are the ones that bind.
+
 Margins and what was not done
 -----------------------------
 

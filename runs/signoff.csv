@@ -7,19 +7,19 @@ kilkee_lane,bench_latency_cycles,1103
 kilkee_lane,bench_readback_ack_cycles,9
 kilkee_lane,bench_register_ack_cycles,6
 kilkee_lane,bench_window_cycles,512
-kilkee_lane,cell_area_um2,521116
+kilkee_lane,cell_area_um2,517735
 kilkee_lane,core_area_um2,1.40321e+06
 kilkee_lane,die_area_um2,1.42365e+06
 kilkee_lane,excepted_endpoints,8
 kilkee_lane,exceptions,7
-kilkee_lane,hold_slack_ns,0.008927
+kilkee_lane,hold_slack_ns,0.032116
 kilkee_lane,max_delays_ns,2.5
 kilkee_lane,period_ns,7.142
-kilkee_lane,power_mw,55.6145
-kilkee_lane,setup_slack_ns,0.061532
+kilkee_lane,power_mw,55.2213
+kilkee_lane,setup_slack_ns,0.073241
 kilkee_lane,synth_cells,24799
 kilkee_lane,timed_endpoints,18523
-kilkee_lane,wire_length_um,1.02257e+06
+kilkee_lane,wire_length_um,1.02486e+06
 kilkee_pc,bench_burst_latency_cycles,1103
 kilkee_pc,bench_cycles,9291
 kilkee_pc,bench_dwell_end_ns,381783
@@ -28,16 +28,16 @@ kilkee_pc,bench_latency_cycles,1103
 kilkee_pc,bench_readback_ack_cycles,9
 kilkee_pc,bench_register_ack_cycles,6
 kilkee_pc,bench_window_cycles,512
-kilkee_pc,cell_area_um2,443294
+kilkee_pc,cell_area_um2,443650
 kilkee_pc,core_area_um2,4.48287e+06
 kilkee_pc,die_area_um2,7.45825e+06
 kilkee_pc,excepted_endpoints,186
 kilkee_pc,exceptions,14
-kilkee_pc,hold_slack_ns,0.069708
+kilkee_pc,hold_slack_ns,0.028688
 kilkee_pc,max_delays_ns,5
 kilkee_pc,period_ns,7.142
-kilkee_pc,power_mw,276.974
-kilkee_pc,setup_slack_ns,0.772435
+kilkee_pc,power_mw,275.173
+kilkee_pc,setup_slack_ns,0.693453
 kilkee_pc,synth_cells,20201
 kilkee_pc,timed_endpoints,24942
-kilkee_pc,wire_length_um,1.59789e+06
+kilkee_pc,wire_length_um,1.57054e+06
