@@ -34,14 +34,19 @@ grid and feed                           VDD drop    VSS drop    other
 8 um TopMetal2, 5 um clearance          not run     not run     global route overflow
 TopMetal1 edge pins, 2 um TopMetal2     0.19%       not read    first layout, f9d37c6
 (f9d37c6, ``--only ir``)
-same, full run                          see "Release run"
+same, release run (f21d2c4)             0.195%      not read    lanes at 55.22 mW each
 ======================================  ==========  ==========  =====================
 
 Sign-off fed the grid over 260 ``VDD`` and 268 ``VSS`` pin shapes on
 TopMetal1 (its note: "static, with ideal supplies: VDD over its 260 pin
-shapes on TopMetal1"), and read 2.314 mV at the worst instance, against the
-floorplan's estimate of about 0.2%. The drop along a lane's own straps
-(0.15% by the floorplan's arithmetic) is counted in neither level's run and
+shapes on TopMetal1"). The release run read 2.338 mV at the clock root,
+against the floorplan's estimate of about 0.2%. The check on the first
+layout ran without a finished lane run, so it may have left the lanes'
+current out. On the release layout the same check without the lanes' power
+(54.3 mW in all) read the same 2.338 mV as with it (275.2 mW), because the
+analysis takes each lane's current in at one point, which the lane's own
+straps feed from the edge pins. The drop along a lane's own straps (0.15% by
+the floorplan's arithmetic) is therefore counted in neither level's run and
 is carried as an estimate.
 
 Not checked: the kit's density rules, and the current density in the
