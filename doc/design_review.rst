@@ -112,18 +112,22 @@ Mutants that the top-level testbench cannot reach
 
 A release counts only the top-level testbench, which catches 25 of the 30
 mutants drawn over the lane's modules (the bar is 26) and 17 of 20 in its
-control logic. The survivors were read one by one. None has an effect that a
-legal sequence at the top's ports can show, and the design is left as it is.
+control logic. The survivors were read one by one. None changes an output
+that the interface specifies in a cycle where it specifies it, whatever legal
+sequence the top's ports are given, and the design is left as it is.
 Numbers are those of the lane's mutant draw.
 
 =====  =========================================================  ==================================================================
-ref    mutant                                                     why no legal input at the top's ports shows it
+ref    mutant                                                     why no specified output shows it, whatever the top's inputs
 =====  =========================================================  ==================================================================
-M14    filter RAM enable held at 1                                The RAM then also reads on idle cycles, which changes only lane 0's
-                                                                  ``chain_out_data`` while ``chain_out_valid`` is low. Every reader
-                                                                  takes the word read for it two cycles earlier, the next lane
-                                                                  takes chain data only when valid, and ``res_data`` outside a burst
-                                                                  is not specified
+M14    filter RAM enable held at 1                                The mutant stands in all four lanes, as a change to the hardened
+                                                                  lane would. The RAM then also reads on idle cycles, which changes
+                                                                  each lane's ``chain_out_data`` while ``chain_out_valid`` is low.
+                                                                  Every reader takes the word read for it two cycles earlier, and a
+                                                                  lane takes its neighbour's word only when valid, so the change
+                                                                  reaches the top's ports only from lane 3, as ``res_data`` outside
+                                                                  a burst, which the interface leaves unspecified and the bench does
+                                                                  not judge (read from the RTL, not simulated)
 M17    bit 2 of a sum forced to 1 in stage 8's lower clamp        Every sum from -8196 to -8193 already has bit 2 set, so the compare
        compare                                                    is unchanged for all 32,768 sums (checked exhaustively); the
                                                                   mutant is equivalent, but the sign-off's bounded proof stops
