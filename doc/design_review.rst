@@ -127,7 +127,10 @@ M14    filter RAM enable held at 1                                The mutant sta
                                                                   lane takes its neighbour's word only when valid, so the change
                                                                   reaches the top's ports only from lane 3, as ``res_data`` outside
                                                                   a burst, which the interface leaves unspecified and the bench does
-                                                                  not judge (read from the RTL, not simulated)
+                                                                  not judge. A probe of the workload run with the mutant on (the
+                                                                  release run's mutant build, commit f21d2c4) saw ``res_data``
+                                                                  differ in 28,118 cycles with ``res_valid`` low, while the run's
+                                                                  check of every result passed
 M17    bit 2 of a sum forced to 1 in stage 8's lower clamp        Every sum from -8196 to -8193 already has bit 2 set, so the compare
        compare                                                    is unchanged for all 32,768 sums (checked exhaustively); the
                                                                   mutant is equivalent, but the sign-off's bounded proof stops
