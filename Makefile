@@ -313,7 +313,7 @@ signoff-levels: lane-views
 signoff-lane: lane-views
 	$(MAKE) --no-print-directory signoff-lane-run
 
-signoff-lane-run:
+signoff-lane-run: lane-sources-current
 	signoff run signoff/kilkee_lane.toml --release -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF) | tee $(CHECKS)/lane_verdict.log
 	grep -q "^SIGNOFF PASS" $(CHECKS)/lane_verdict.log
 
@@ -325,10 +325,24 @@ signoff-top-run:
 	grep -q "^SIGNOFF PASS" $(CHECKS)/top_verdict.log
 
 # A release holds the figures to runs/signoff.csv, which a run of its own writes from the same layouts.
-signoff-record: lane-views eco-top
+signoff-record: lane-views eco-top lane-sources-current
 	signoff run signoff/kilkee_lane.toml --record -j $(SIGNOFF_JOBS) --out $(LANE_SIGNOFF); lane=$$?; \
 	signoff run signoff/kilkee_pc.toml --record -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF); \
 	exit $$(( lane + $$? ))
+
+# The lane's sign-off feeds its supplies only at the ends of its TopMetal1 straps, where the top's stubs meet
+# them (signoff/kilkee_lane.sources.toml). make lane-sources writes that file from the routed lane, and
+# lane-sources-current fails when the committed file no longer matches the lane's layout.
+LANE_SOURCES = signoff/kilkee_lane.sources.toml
+
+lane-sources: lane-views
+	python3 scripts/lane_supply_sources.py --def $(LANE_FINAL)/kilkee_lane.def --output $(LANE_SOURCES)
+
+lane-sources-current: lane-views
+	mkdir -p $(CHECKS)
+	python3 scripts/lane_supply_sources.py --def $(LANE_FINAL)/kilkee_lane.def --output $(CHECKS)/lane_sources.toml
+	@diff $(LANE_SOURCES) $(CHECKS)/lane_sources.toml && echo "PASS $(LANE_SOURCES) matches the routed lane" || \
+	  (echo "FAIL $(LANE_SOURCES) does not match the routed lane: run make lane-sources"; exit 1)
 
 # Flat timing over both levels from the netlists and parasitics that the sign-off runs wrote.
 signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat_$(mode)_$(corner).rpt))
@@ -378,5 +392,5 @@ signoff-xcheck-final: $(CHECKS)/final.f
 
 signoff-views: views
 
-.PHONY: signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-top-run signoff-record signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
+.PHONY: lane-sources lane-sources-current signoff signoff-levels signoff-lane signoff-lane-run signoff-top signoff-top-run signoff-record signoff-flat-timing signoff-hold-buffers signoff-clock-taps \
   signoff-scan-shift signoff-xcheck-final signoff-views hold-buffers-bad scan-shift-bad

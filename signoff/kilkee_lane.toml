@@ -1,4 +1,6 @@
-include = "signoff/kilkee_lane.limits.toml"
+include = ["signoff/kilkee_lane.limits.toml", "signoff/kilkee_lane.sources.toml"]
+# The supplies are fed only at the ends of the TopMetal1 straps, where the top's stubs meet them
+# (Kilkee-PC floorplan, Supply plan); the sources file is written by make lane-sources.
 design = "designs/kilkee_lane.json"
 
 [files]
