@@ -133,7 +133,7 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
-  early-lane early-top floorplan floorplan-wrong-targets xcheck
+  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -250,7 +250,34 @@ xcheck-no-reset: $(XCHECK)/rtl.f
 
 ci-xcheck: xcheck
 
-.PHONY: xcheck xcheck-no-reset ci-xcheck
+# TESTBENCH PROBES
+
+# Faults put into copies of the RTL (tests/cases/bench_probes.json) show which runs of the top-level testbench
+# catch them; the check fails unless the unchanged RTL passes every run and each probe fails the runs it lists.
+PROBES = $(BUILD)/probes
+
+bench-probes:
+	rm -rf $(PROBES); mkdir -p $(PROBES)
+	python3 scripts/bench_probes.py prepare --out $(PROBES) $(foreach model,$(KIT_MODELS),--model $(model)) \
+	  > $(PROBES)/names.txt
+	for name in $$(cat $(PROBES)/names.txt); do \
+	  $(MAKE) --no-print-directory bench-probe-run PROBE=$$name & \
+	done; wait
+	python3 scripts/bench_probes.py judge --out $(PROBES) > $(PROBES)/summary.txt; status=$$?; \
+	  cat $(PROBES)/summary.txt; exit $$status
+
+bench-probe-run:
+	$(call bench_probe,$(realpath $(PROBES))/$(PROBE),$(PROBES)/runs.txt)
+
+# The check must fail on a wrong listing, judged on the same runs.
+bench-probes-wrong:
+	$(call expect_failure,python3 scripts/bench_probes.py judge --out $(PROBES) \
+	  --probes tests/cases/bench_probes_wrong.json,NOT AS LISTED,$(PROBES)/wrong.log)
+
+ci-bench-probes: bench-probes
+	$(MAKE) --no-print-directory bench-probes-wrong
+
+.PHONY: xcheck xcheck-no-reset ci-xcheck bench-probes bench-probe-run bench-probes-wrong ci-bench-probes
 
 # BACK END
 
