@@ -159,3 +159,43 @@ sign-off as an extra bench, catches 26 of 30. At the top the one survivor
 cycle early, while the broadcast registers are still in reset and idle, so it
 has no effect either.
 
+
+Known weaknesses of the testbench
+---------------------------------
+
+Each weakness that the README lists was read again for a legal sequence at the
+top's ports that shows it. Where a fault could be put into the RTL, a copy of
+the RTL with the fault was run through all twelve runs of the top-level
+testbench (``make bench-probes``, faults listed in
+``tests/cases/bench_probes.json``, checked in ``make ci``); the design itself
+is unchanged. The runs named are those of the probe check at commit 78d06e1.
+
+=====  ==============================================  ===============================  ===================================================================
+ref    weakness                                        runs that catch the probe        why no other run shows it
+=====  ==============================================  ===============================  ===================================================================
+W1     The stale-done guard: the port side raises a    ``test_mode`` only (446 checks   At 40 MHz the core's done level falls within about 29 ns of the
+       request only with the synchronized done level   fail); all eleven runs at        request's fall (two ``clk`` cycles of synchronizer and one of
+       low (probe ``stale_done_guard`` removes it)     40 MHz pass                      logic), and the two-flop synchronizer shows that fall before the
+                                                                                        earliest next request, two ``clk_reg`` edges after the finish. After
+                                                                                        a cut access the port reset lasts at least 400 ns and the longest
+                                                                                        core access 229 ns. Only with the port side on ``clk`` does a stale
+                                                                                        done meet a new request
+W2     Port-side holding registers that reload in      ``test_mode`` only (the cut      The master keeps the bus stable until ``reg_ack`` rises, and after
+       every cycle (probe                              write sweep, 2 checks fail)      a port reset at 40 MHz the core has copied the holding registers
+       ``port_holding_every_cycle``)                                                    before the next port clock edge can change them; only the filter
+                                                                                        write cut by a port reset in test mode changes the bus first
+W3     The core's copies of the holding registers      none                             Found by the probe, not listed before. The holding registers change
+       reloading in every cycle (probe                                                  only when the port side starts an access, which needs the core's
+       ``core_copies_every_cycle``)                                                     done level low: after a whole access the core has finished, and
+                                                                                        after a cut one the port reset (400 ns at least) outlasts the
+                                                                                        longest core access (229 ns). No legal sequence changes them while
+                                                                                        the core is in an access, so no run of the bench can catch this
+W4     A register access cut by a core reset after     ``reset_core`` shows that the    Every register write is idempotent from the state that the core
+       its acknowledge is carried out again; once and  access is carried out again      reset leaves (CTRL, filters, and a readback that changes nothing),
+       twice cannot be told apart                      (``held_enable_write``)          so a second execution has no effect that any output shows. No probe
+                                                                                        was written
+W5     The filter RAM keeps its contents over a core   none (no probe: the RAM model    The specification leaves the filters undefined after a core reset,
+       reset in simulation, so a missing reload would  keeps its contents, and the      and every reset run reloads them before its next dwell. The bench
+       not show                                        bench may not reach inside)      cannot scramble the RAM, because the sign-off's bench may not reach
+                                                                                        inside the design
+=====  ==============================================  ===============================  ===================================================================
