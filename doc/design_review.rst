@@ -99,8 +99,12 @@ P4     Three figures of the plan were wrong: 22 top straps a      minor     Fixe
        rail (30), the register pins' span (186 to 1058 um), and
        the width at which TM2.bR applies (over 5.0 um, not
        2.5 um)
-P5     TopMetal1 and TopMetal2 need 25% density; the grid gives   minor     Not fixed in the block. The integration notes ask the       not checked (listed in the README)
-       14% and 4%, and no run checks density                                chip's fill step to fill the block's area
+P5     TopMetal1 and TopMetal2 need 25% density; the grid gives   minor     Not fixed in the block. The integration notes ask the       the kit's density rules, run once on the
+       14% and 4%, and no run checks density                                chip's fill step to fill the block's area                   release layout: TopMetal1 29.9% and
+                                                                                                                                        TopMetal2 29.3% at the top after the flow's
+                                                                                                                                        fill; Activ and Metal1 to Metal5 below
+                                                                                                                                        their minima (runs record "Stricter
+                                                                                                                                        antenna deck and the kit's density rules")
 P6     The top's analysis takes each lane's current in at one     moderate  Carried as an estimate: 0.15% added to the top's measured   arithmetic in the Kilkee-PC floorplan
        point and the lane's own run feeds its whole straps, so              figure (Kilkee-PC floorplan, Supply plan)                   only
        the drop along a lane's straps is counted at neither

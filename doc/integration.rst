@@ -127,13 +127,16 @@ Metal density
 ~~~~~~~~~~~~~
 
 Both levels run the layout flow's metal-fill step (the top on Metal1 to
-TopMetal2, the lane below TopMetal2), but neither has checked the kit's
-density rules, which ask at least 25% on TopMetal1 and TopMetal2. The grid
-alone covers about 14% and 4% of them (Kilkee-PC floorplan, Supply plan),
-and the share after fill was never measured. The chip's fill and density
-checks must therefore run over the block's area on the merged GDS, and not
-skip it as the abstract's obstruction would suggest. Fill that the chip adds
-there raises the block's wire capacitance, which no run here includes.
+TopMetal2, the lane below TopMetal2). The kit's density rules were run once
+on the release run's GDS (runs record "Stricter antenna deck and the kit's
+density rules"): Activ and Metal1 to Metal5 stand below the kit's global
+minima at both levels (top: Activ 31.3%, Metal1 27.5%, Metal2 21.8%, Metal3
+27.0%, Metal4 29.1%, Metal5 33.6%, against 35%), with windowed minima
+missed on Metal1 to Metal3; TopMetal1 (29.9%) and TopMetal2 (29.3%) meet
+their 25%, and no maximum is reached. The chip's fill and density checks
+must therefore run over the block's area on the merged GDS, and not skip it
+as the abstract's obstruction would suggest. Fill that the chip adds there
+raises the block's wire capacitance, which no run here includes.
 
 Clocks
 ------
@@ -357,11 +360,15 @@ Not checked
 * The top's own sign-off times each lane through its Liberty view, written
   with the nominal extraction rules, so those slacks are estimates. The flat
   timing reads both levels' netlists and parasitics, at slow and fast only.
-* The top's IR drop takes each lane's current in at one point, so the drop
-  along a lane's own straps (0.15%) is an estimate. Dynamic drop and
-  electromigration were not analysed.
+* The top's IR drop takes each lane's current in at one point; the drop
+  along a lane's own straps is measured in the lane's run, which feeds them
+  only at their ends, and the two figures are added, not solved together.
+  Dynamic drop and electromigration were not analysed.
 * The power rests on each lane's own figure and leaves out glitch power.
-* Metal density was not checked at either level.
+* Metal density was checked once, without fill, and misses the kit's
+  minima on Activ and Metal1 to Metal5 (see Metal density). The stricter
+  antenna deck found nothing at either level, in a run outside
+  ``make signoff``.
 * The release run checks the top with the kit's main deck. The extra rules
   ran once on the same layout and found nothing (runs record "Top DRC with
   the kit's extra rules").

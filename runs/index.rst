@@ -38,4 +38,8 @@ release run, lane            f21d2c4    sign-off, release,  +0.073      0.000   
                                         FAIL (mutants)                                fast
 release run, top             f21d2c4    sign-off, release,  +0.693      0.000         +0.029   none      0      443,650                 Release run
                                         FAIL (levels)                                 fast
+antenna, strict deck         f21d2c4    GDS, KLayout only   n/a         n/a           n/a      n/a       0      n/a                     Stricter antenna deck and
+                                                                                                                                        the kit's density rules
+density, kit's rules         f21d2c4    GDS, KLayout only   n/a         n/a           n/a      n/a       86     n/a                     Stricter antenna deck and
+                                                                                                                                        the kit's density rules
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
