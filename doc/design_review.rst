@@ -105,10 +105,11 @@ P5     TopMetal1 and TopMetal2 need 25% density; the grid gives   minor     Not 
                                                                                                                                         fill; Activ and Metal1 to Metal5 below
                                                                                                                                         their minima (runs record "Stricter
                                                                                                                                         antenna deck and the kit's density rules")
-P6     The top's analysis takes each lane's current in at one     moderate  Carried as an estimate: 0.15% added to the top's measured   arithmetic in the Kilkee-PC floorplan
-       point and the lane's own run feeds its whole straps, so              figure (Kilkee-PC floorplan, Supply plan)                   only
-       the drop along a lane's straps is counted at neither
-       level
+P6     The top's analysis takes each lane's current in at one     moderate  Fixed. The lane's sign-off feeds its TopMetal1 straps       the lane's sign-off with its straps fed
+       point and the lane's own run feeds its whole straps, so              only at their ends, where the top's stubs meet them         at their ends: 0.170% ``VDD``, 0.161%
+       the drop along a lane's straps is counted at neither                 (``signoff/kilkee_lane.sources.toml``, written by           ``VSS`` (runs record "Lane supply fed at
+       level                                                                ``make lane-sources``), so the drop along them is           its straps' ends")
+                                                                            measured in the lane's run
 =====  =========================================================  ========  ==========================================================  ===========================================
 
 Mutants that the top-level testbench cannot reach

@@ -207,10 +207,16 @@ current gathers, will read somewhat higher. Even so the top should stay near
 carries at most about 1.1 mA, against 48 mA that a 3.2 um TopMetal1 strap may
 carry by the kit's DC current density.
 
-The lane's own run feeds the lane over the whole length of its straps, so
-the drop along a lane's strap (0.15%, the first column) is counted in
-neither level's run when the top's analysis takes each lane's current in at
-one point. We carry it as an estimate on top of the top's measured figure.
+The top's analysis takes each lane's current in at one point, so the drop
+along a lane's strap (0.15%, the first column) must be measured in the lane's
+own run. That run feeds each of the lane's TopMetal1 straps only at its two
+ends, where the top's stubs meet it (``signoff/kilkee_lane.sources.toml``,
+written from the routed lane by ``make lane-sources``), and leaves out the
+TopMetal2 straps that cross the lane at the top, which could only lower the
+drop. It reads 0.170% on ``VDD`` and 0.161% on ``VSS`` (runs record "Lane
+supply fed at its straps' ends"), a little above the arithmetic, since
+current gathers at the RAMs' pins and the clock buffers. The two levels'
+figures add up to about 0.37%, against the 3% of both shares together.
 
 The TopMetal2 straps carry little current in this plan. They join every
 lane's straps and the top's into one mesh, so that a feed point that the

@@ -107,12 +107,12 @@ mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           229 mA over 260 a
                                                                pins
 largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
                                        (estimate)              Supply plan
-drop in a lane, over its own straps    0.031%                  release run, lane
+drop in a lane, its straps fed at      0.170% ``VDD``,         lane supply record,
+their ends only                        0.161% ``VSS``          b65d495
 drop at the top, fed at both edges     0.195%                  release run, top
+drop of both levels, added             0.37%                   the two rows above
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
 (first plan)                           ``VSS``
-drop along a lane's straps, in         0.15% (estimate)        Kilkee-PC floorplan,
-neither run                                                    Supply plan
 =====================================  ======================  ===========================
 
 The power is the mean over the testbench's workload run. It counts each lane

@@ -42,4 +42,7 @@ antenna, strict deck         f21d2c4    GDS, KLayout only   n/a         n/a     
                                                                                                                                         the kit's density rules
 density, kit's rules         f21d2c4    GDS, KLayout only   n/a         n/a           n/a      n/a       86     n/a                     Stricter antenna deck and
                                                                                                                                         the kit's density rules
+lane supply fed at ends      b65d495    sign-off, power     n/a         n/a           n/a      n/a       n/a    n/a                     Lane supply fed at its
+                                        and ir on f21d2c4                                                                               straps' ends
+                                        layout
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
