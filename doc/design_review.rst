@@ -178,13 +178,14 @@ is unchanged. The runs named are those of the probe check at commit 78d06e1.
 =====  ==============================================  ===============================  ===================================================================
 ref    weakness                                        runs that catch the probe        why no other run shows it
 =====  ==============================================  ===============================  ===================================================================
-W1     The stale-done guard: the port side raises a    ``test_mode`` only (446 checks   At 40 MHz the core's done level falls within about 29 ns of the
-       request only with the synchronized done level   fail); all eleven runs at        request's fall (two ``clk`` cycles of synchronizer and one of
-       low (probe ``stale_done_guard`` removes it)     40 MHz pass                      logic), and the two-flop synchronizer shows that fall before the
-                                                                                        earliest next request, two ``clk_reg`` edges after the finish. After
-                                                                                        a cut access the port reset lasts at least 400 ns and the longest
-                                                                                        core access 229 ns. Only with the port side on ``clk`` does a stale
-                                                                                        done meet a new request
+W1     The stale-done guard: the port side raises a    ``test_mode`` only (446 checks   At 40 MHz the core's done level falls at most three ``clk`` cycles
+       request only with the synchronized done level   fail); all eleven runs at        (21.4 ns) after the request falls, two in its synchronizer and one
+       low (probe ``stale_done_guard`` removes it)     40 MHz pass                      in the done register, so the port side's synchronizer has sampled
+                                                                                        it low at the first ``clk_reg`` edge after the finish and shows it
+                                                                                        at the second, the earliest edge at which a new request can start.
+                                                                                        After a cut access the port reset lasts at least 400 ns and the
+                                                                                        longest core access 229 ns. Only with the port side on ``clk`` does
+                                                                                        a stale done meet a new request
 W2     Port-side holding registers that reload in      ``test_mode`` only (the cut      The master keeps the bus stable until ``reg_ack`` rises, and after
        every cycle (probe                              write sweep, 2 checks fail)      a port reset at 40 MHz the core has copied the holding registers
        ``port_holding_every_cycle``)                                                    before the next port clock edge can change them; only the filter
