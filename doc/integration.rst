@@ -8,8 +8,9 @@ notes give what the chip's floorplan, supply, clock tree, timing and test
 need from it. Behaviour at the ports is in the Kilkee-PC interface.
 
 Figures come from the release run (``make signoff`` from a clean checkout,
-commit f21d2c4, runs record "Release run") unless another run is named
-beside them.
+commit c470c79, runs record "Second release run"), whose layouts equal those
+of the first release run (commit f21d2c4, runs record "Release run"), unless
+another run is named beside them.
 
 Block
 -----
@@ -107,8 +108,8 @@ mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           229 mA over 260 a
                                                                pins
 largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
                                        (estimate)              Supply plan
-drop in a lane, its straps fed at      0.170% ``VDD``,         lane supply record,
-their ends only                        0.161% ``VSS``          b65d495
+drop in a lane, its straps fed at      0.170% ``VDD``,         release run, lane
+their ends only                        0.161% ``VSS``
 drop at the top, fed at both edges     0.195%                  release run, top
 drop of both levels, added             0.37%                   the two rows above
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34

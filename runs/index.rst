@@ -45,4 +45,8 @@ density, kit's rules         f21d2c4    GDS, KLayout only   n/a         n/a     
 lane supply fed at ends      b65d495    sign-off, power     n/a         n/a           n/a      n/a       n/a    n/a                     Lane supply fed at its
                                         and ir on f21d2c4                                                                               straps' ends
                                         layout
+release run 2, lane          c470c79    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Second release run
+                                        FAIL (mutants)                                fast
+release run 2, top           c470c79    sign-off, release,  +0.693      0.000         +0.029   none      0      443,650                 Second release run
+                                        FAIL (levels)                                 fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
