@@ -51,7 +51,7 @@ place_row [bus_bits scan_out*] [expr { $x + 10 * $pitch }] $die_y1 $pitch
 
 # The port crosses lane 0 on TopMetal2, so its pins take every other TopMetal2 track at the east edge,
 # centred on the strip's middle and clear of the supply straps.
-set register_port [concat clk_reg rst_reg_n reg_req reg_we [bus_bits reg_addr*] [bus_bits reg_wdata*] \
+set register_port [concat clk_reg reg_req reg_we [bus_bits reg_addr*] [bus_bits reg_wdata*] \
   reg_ack [bus_bits reg_rdata*]]
 set strap_width $::env(TOP_STRAP_WIDTH)
 set strap_pitch $::env(TOP_STRAP_PITCH)
@@ -85,3 +85,15 @@ set tracks [lsort -real [lmap pair [lrange $ranked 0 [llength $register_port]-1]
 foreach port $register_port y $tracks {
   place_pin -pin_name $port -layer TopMetal2 -location [list $die_x1 $y] -force_to_die_boundary
 }
+
+# PORT RESET
+
+# rst_reg_n clears the port side's synchronizer asynchronously. Across lane 0 its 1.2 mm of TopMetal2 lay
+# over the lane's own wiring, which the repair after routing counted as able to move it by 0.65 of the
+# supply. It enters instead at the south edge of the channel between lanes 1 and 0, where the port side's
+# logic stands, on the Metal2 track nearest the channel's middle.
+set lane0 [[$block findInst u_lane0] getBBox]
+set lane1 [[$block findInst u_lane1] getBBox]
+set channel_middle [expr { ([$lane1 xMax] + [$lane0 xMin]) / 2.0 / $dbu }]
+place_pin -pin_name rst_reg_n -layer Metal2 -location [list [expr { 0.24 + round(($channel_middle - 0.24) / 0.48) * 0.48 }] 0] \
+  -force_to_die_boundary
