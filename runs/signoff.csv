@@ -28,16 +28,16 @@ kilkee_pc,bench_latency_cycles,1103
 kilkee_pc,bench_readback_ack_cycles,9
 kilkee_pc,bench_register_ack_cycles,6
 kilkee_pc,bench_window_cycles,512
-kilkee_pc,cell_area_um2,443650
+kilkee_pc,cell_area_um2,443782
 kilkee_pc,core_area_um2,4.48287e+06
 kilkee_pc,die_area_um2,7.45825e+06
-kilkee_pc,excepted_endpoints,186
+kilkee_pc,excepted_endpoints,184
 kilkee_pc,exceptions,14
-kilkee_pc,hold_slack_ns,0.028688
+kilkee_pc,hold_slack_ns,0.039895
 kilkee_pc,max_delays_ns,5
 kilkee_pc,period_ns,7.142
-kilkee_pc,power_mw,275.173
-kilkee_pc,setup_slack_ns,0.693453
+kilkee_pc,power_mw,275.515
+kilkee_pc,setup_slack_ns,0.813903
 kilkee_pc,synth_cells,20201
-kilkee_pc,timed_endpoints,24942
-kilkee_pc,wire_length_um,1.57054e+06
+kilkee_pc,timed_endpoints,24941
+kilkee_pc,wire_length_um,1.53979e+06
