@@ -15,7 +15,7 @@ kilkee_pc {
   pins {
     clk south  smp_* south  rst_n south  test_mode south  scan_en south  scan_in* south
     res_* north  scan_out* north
-    clk_reg east  rst_reg_n east  reg_* east
+    clk_reg east  rst_reg_n south  reg_* east
   }
   rams {
     *u_window_ram0*  {orientation MX flush {south}}
