@@ -161,7 +161,7 @@ Budgets against flat timing
 Flat timing links the lane's routed netlist and parasitics into all four
 positions of the top and prints one line for each lane and port group. We
 turn the six reports (three modes at slow and fast) into the tables below.
-They come from the release run (commit f21d2c4), whose ``make signoff``
+They come from the third release run (commit b69e4bc), whose ``make signoff``
 writes the reports and the table, and are copied here with
 ``python3 scripts/budget_table.py --reports build/signoff/checks --update doc/budgets.rst``.
 
@@ -185,17 +185,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.55  +3.253 / +2.194      +3.253 / +2.193      +2.443 / +2.137      +2.443 / +2.137
+``bc_*``          5.000 / -0.55  +2.732 / +2.242      +2.732 / +2.241      +2.135 / +2.158      +2.132 / +2.158
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.55  constant             +4.808 / +1.386      +1.532 / +3.034      +4.807 / +1.387
-``chain_out_*``   5.700 / 0.00   +4.808 / +1.386      +1.532 / +3.034      +4.807 / +1.387      +4.511 / +0.761
+``chain_in_*``    5.400 / -0.55  constant             +4.809 / +1.387      +1.737 / +2.603      +4.809 / +1.390
+``chain_out_*``   5.700 / 0.00   +4.809 / +1.387      +1.737 / +2.603      +4.809 / +1.390      +4.298 / +0.623
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.55  +1.898 / +2.173      +1.879 / +2.222      +2.425 / +1.736      +2.253 / +1.801
-``scan_out``      3.571 / 0.00   +2.339 / +1.896      +2.320 / +1.914      +2.401 / +1.448      +2.288 / +1.687
-``rst_n``         2.5 (bound)    +3.194 / false path  +3.194 / false path  +3.073 / false path  +3.072 / false path
-worst in shift                   +26.542 / +1.386     +26.523 / +1.386     +27.044 / +1.387     +26.897 / +0.761
-worst in capture                 +26.542 / +1.386     +26.523 / +1.386     +27.044 / +1.387     +26.897 / +0.761
+``scan_in``       3.571 / -0.55  +2.267 / +1.658      +2.223 / +1.833      +2.441 / +1.807      +2.352 / +1.752
+``scan_out``      3.571 / 0.00   +1.967 / +1.926      +1.927 / +2.229      +1.823 / +1.839      +1.730 / +2.222
+``rst_n``         2.5 (bound)    +2.978 / false path  +2.978 / false path  +2.807 / false path  +2.807 / false path
+worst in shift                   +26.587 / +1.387     +26.514 / +1.387     +26.521 / +1.390     +26.396 / +0.623
+worst in capture                 +26.587 / +1.387     +26.514 / +1.387     +26.521 / +1.390     +26.396 / +0.623
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -203,17 +203,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.30  +5.529 / +0.823      +5.529 / +0.822      +5.214 / +0.826      +5.214 / +0.827
+``bc_*``          5.000 / -0.30  +5.375 / +0.858      +5.375 / +0.858      +5.135 / +0.842      +5.132 / +0.842
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.30  constant             +6.077 / +0.541      +4.933 / +1.117      +6.076 / +0.541
-``chain_out_*``   5.700 / 0.00   +6.077 / +0.541      +4.933 / +1.117      +6.076 / +0.541      +6.079 / +0.260
+``chain_in_*``    5.400 / -0.30  constant             +6.076 / +0.540      +5.015 / +1.007      +6.076 / +0.540
+``chain_out_*``   5.700 / 0.00   +6.076 / +0.540      +5.015 / +1.007      +6.076 / +0.540      +6.030 / +0.233
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.30  +3.952 / +0.764      +3.942 / +0.776      +4.098 / +0.647      +4.040 / +0.663
-``scan_out``      3.571 / 0.00   +4.163 / +0.686      +4.122 / +0.639      +4.142 / +0.548      +4.098 / +0.616
-``rst_n``         2.5 (bound)    +4.348 / false path  +4.348 / false path  +4.283 / false path  +4.283 / false path
-worst in shift                   +28.595 / +0.541     +28.586 / +0.541     +28.741 / +0.541     +28.684 / +0.260
-worst in capture                 +28.595 / +0.541     +28.586 / +0.541     +28.741 / +0.541     +28.684 / +0.260
+``scan_in``       3.571 / -0.30  +4.064 / +0.596      +4.062 / +0.658      +4.110 / +0.670      +4.080 / +0.646
+``scan_out``      3.571 / 0.00   +4.084 / +0.690      +4.032 / +0.752      +4.001 / +0.646      +3.968 / +0.767
+``rst_n``         2.5 (bound)    +4.251 / false path  +4.252 / false path  +4.181 / false path  +4.181 / false path
+worst in shift                   +28.707 / +0.540     +28.675 / +0.540     +28.644 / +0.540     +28.611 / +0.233
+worst in capture                 +28.707 / +0.540     +28.675 / +0.540     +28.644 / +0.540     +28.611 / +0.233
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -221,14 +221,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    5.000 / -0.55  +2.080 / +0.957  +2.080 / +0.957  +2.767 / +0.855  +2.767 / +0.855  +1.405
-``bc_*``        fast    5.000 / -0.30  +0.745 / +0.345  +0.745 / +0.345  +1.002 / +0.324  +1.002 / +0.324  +0.624
-``chain_in_*``  slow    5.400 / -0.55  constant         +0.761 / +0.376  +3.866 / +1.889  +0.762 / +0.373  +0.923
-``chain_in_*``  fast    5.400 / -0.30  constant         +0.293 / +0.145  +1.362 / +0.684  +0.294 / +0.144  +0.444
-``scan_in``     slow    3.571 / -0.55  +3.112 / +0.823  +3.210 / +0.836  +2.571 / +0.422  +2.709 / +0.547  +0.361
-``scan_in``     fast    3.571 / -0.30  +2.246 / +0.275  +2.277 / +0.282  +2.092 / +0.162  +2.137 / +0.205  +0.462
-``rst_n``       slow    2.500 (top)    +1.258           +1.258           +1.405           +1.405           +1.095
-``rst_n``       fast    2.500 (top)    +0.452           +0.451           +0.524           +0.524           +1.976
+``bc_*``        slow    5.000 / -0.55  +2.606 / +0.957  +2.606 / +0.957  +3.186 / +0.873  +3.188 / +0.873  +1.423
+``bc_*``        fast    5.000 / -0.30  +0.898 / +0.351  +0.898 / +0.351  +1.132 / +0.347  +1.134 / +0.347  +0.647
+``chain_in_*``  slow    5.400 / -0.55  constant         +0.762 / +0.376  +3.741 / +1.504  +0.762 / +0.373  +0.923
+``chain_in_*``  fast    5.400 / -0.30  constant         +0.293 / +0.145  +1.313 / +0.569  +0.294 / +0.144  +0.444
+``scan_in``     slow    3.571 / -0.55  +2.608 / +0.345  +2.996 / +0.333  +2.633 / +0.463  +2.595 / +0.491  +0.575
+``scan_in``     fast    3.571 / -0.30  +2.087 / +0.120  +2.206 / +0.115  +2.113 / +0.174  +2.092 / +0.182  +0.415
+``rst_n``       slow    2.500 (top)    +1.500           +1.500           +1.664           +1.663           +0.836
+``rst_n``       fast    2.500 (top)    +0.558           +0.558           +0.622           +0.622           +1.878
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py
@@ -236,7 +236,7 @@ ports           corner  budget (ns)    lane 0           lane 1           lane 2 
 Notes on these figures:
 
 - Every group is timed or constant in every position, mode and corner, and
-  every input budget holds with 0.40 ns or more to spare (``scan_in`` hold at
+  every input budget holds with 0.41 ns or more to spare (``scan_in`` hold at
   fast). The tightest slack is lane 3's ``chain_out`` hold into the top at
   fast.
 - Shift and capture give the same figures, because the kit's scan flops check

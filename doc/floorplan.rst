@@ -134,9 +134,14 @@ The clock enters at the south edge on TopMetal1, under the root. Samples
 (``smp_valid``, ``smp_i``, ``smp_q``) enter on Metal2 at the south edge just east of
 the column, from x = 3123.8 um, followed by ``rst_n``, ``test_mode``, ``scan_en``
 and ``scan_in``. Results (``res_valid``, ``res_data``) and ``scan_out`` leave at the
-north edge above them. The register port, with ``clk_reg`` and ``rst_reg_n``,
-stands on the die's east edge on TopMetal2, since it crosses lane 0 on
-TopMetal2. The section on the TopMetal2 track budget gives its tracks.
+north edge above them. The register port, with ``clk_reg``, stands on the
+die's east edge on TopMetal2, since it crosses lane 0 on TopMetal2. The
+section on the TopMetal2 track budget gives its tracks. ``rst_reg_n`` enters
+on Metal2 at the south edge, in the channel between lanes 1 and 0
+(x = 4888.32 um), where the port side's logic stands: across lane 0 its
+1.2 mm of TopMetal2 ran over the lane's wiring, and the repair after routing
+estimated that coupling could move the asynchronous reset by 0.65 of the
+supply (record "Third release run").
 
 Power grid
 ----------
@@ -237,43 +242,49 @@ TopMetal2 track budget
 ----------------------
 
 Over a lane, TopMetal2 is the only layer that the top can use, and it runs
-east to west. Every net that crosses a lane therefore keeps one track from
-its pin or its channel to the far side, and cannot change tracks on the way.
-TopMetal2 has a 4 um pitch, so 25 tracks fall in each 100 um band of the
-strip's height, and a VDD and a VSS strap take one track each in every band,
-which leaves 23.
-The crossings below were counted in the routed top of the release run
-(commit f21d2c4); lane 3 has none. The first full pass (commit 7bc3a34, 4 um
+east to west. Every net that crosses a lane therefore keeps one TopMetal2
+track over most of the lane's width; it can step to another track only by a
+short TopMetal2 jog against the layer's direction, which the router uses
+for a few nets. TopMetal2 has a 4 um pitch, so 25 tracks fall in each 100 um
+band of the strip's height, and a VDD and a VSS strap take one track each in
+every band, which leaves 23.
+The crossings below were counted in the routed top of the third release run
+(commit b69e4bc) by ``scripts/track_budget.py``, which counts a net once per
+lane, in the band of its longest TopMetal2 wire over the lane; lane 3 has
+none. In that layout 5 nets over lane 1 and 4 over lane 2 change tracks over
+the lane, and none over lane 0. The first full pass (commit 7bc3a34, 4 um
 straps) had 77, 118 and 91, before the margins were closed and the register
-port's outputs got their buffers in the channel.
+port's outputs got their buffers in the channel; the first release run
+(commit f21d2c4) had 77, 159 and 110 by the same script, with ``rst_reg_n``
+still across lane 0.
 
 ============  ======  =======  ========  ========  ========  ===========
 band (um)     tracks  straps   lane 0    lane 1    lane 2    worst share
 ============  ======  =======  ========  ========  ========  ===========
-0 to 100      25      2        4         13        5         57%
-100 to 200    25      2        7         14        8         61%
-200 to 300    25      2        9         13        9         57%
-300 to 400    25      2        8         12        9         52%
-400 to 500    25      2        7         15        9         65%
-500 to 600    25      2        8         12        12        52%
-600 to 700    25      2        1         15        10        65%
-700 to 800    25      2        6         14        9         61%
-800 to 900    25      2        7         13        9         57%
-900 to 1000   25      2        7         12        9         52%
-1000 to 1100  25      2        7         11        10        48%
-1100 to 1200  25      2        6         13        10        57%
-1200 to 1225  6       0        0         3         1         50%
-whole height  306     24       77        160       110       57%
+0 to 100      25      2        3         13        1         57%
+100 to 200    25      2        7         13        10        57%
+200 to 300    25      2        9         12        9         52%
+300 to 400    25      2        8         14        9         61%
+400 to 500    25      2        7         12        10        52%
+500 to 600    25      2        8         14        9         61%
+600 to 700    25      2        1         13        10        57%
+700 to 800    25      2        6         15        10        65%
+800 to 900    25      2        7         14        9         61%
+900 to 1000   25      2        7         13        9         57%
+1000 to 1100  25      2        7         13        10        57%
+1100 to 1200  25      2        6         12        8         52%
+1200 to 1225  6       0        0         2         3         50%
+whole height  306     24       76        160       107       57%
 ============  ======  =======  ========  ========  ========  ===========
 
-Lane 0 is crossed only by the register port, whose 77 connected pins (eight
-write data bits are unread) lie between 46 um and 1162 um, at least 5 um
+Lane 0 is crossed only by the register port, whose 76 connected pins (eight
+write data bits are unread) lie between 58 um and 1162 um, at least 5 um
 from a strap. Lane 1 carries the register
 port's nets again after the east channel, with the east broadcast bank, the
 chain from lane 1 to lane 2, the scan and test nets and the clock trunk. Lane
 2 carries the west broadcast bank, the chain from lane 1 to lane 2 and from
 lane 3 back to the top, scan and test, and the trunk. The worst band uses
-two thirds of its free tracks over lane 1, so the plan keeps room for a
+15 of its 23 free tracks (65%) over lane 1, so the plan keeps room for a
 reroute.
 
 The global router counts capacity per gcell, and a gcell row of 7.2 um holds
@@ -300,6 +311,14 @@ router:
   holds one to four tracks of either, so a derate of 0.15 removes a whole
   track, and over a lane the layers carry only straight wires, one net a
   track, which need none of the derate's room for pin access.
+* The tree builder gives the upper nets of the top's branch double width and
+  spacing. Such a net that crosses a lane would need three TopMetal2 tracks
+  there, so the tree's repair script takes that rule off every tree net
+  whose sinks lie on both sides of a lane, as the trunk keeps the layer's own
+  width (``flow/kilkee_pc/cts_repair.tcl``); in the third release run that
+  was four nets. Left with the rule in the first two release runs, three
+  tree nets overflowed TopMetal2 over a lane for 28 congestion rounds until
+  the global router gave their rule up on its own.
 
 Routing layers
 --------------

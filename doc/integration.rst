@@ -8,9 +8,9 @@ notes give what the chip's floorplan, supply, clock tree, timing and test
 need from it. Behaviour at the ports is in the Kilkee-PC interface.
 
 Figures come from the release run (``make signoff`` from a clean checkout,
-commit c470c79, runs record "Second release run"), whose layouts equal those
-of the first release run (commit f21d2c4, runs record "Release run"), unless
-another run is named beside them.
+commit b69e4bc, runs record "Third release run"), whose lane equals that of
+the first two release runs (commits f21d2c4 and c470c79) to the byte of its
+routed DEF, unless another run is named beside them.
 
 Block
 -----
@@ -68,9 +68,9 @@ pins                               edge   layer       x or y (um)             pi
 ``scan_en``, ``scan_in[9:0]``
 ``res_valid``, ``res_data[23:0]``  north  Metal2      x 3123.84 to 3181.44    2.4
 ``scan_out[9:0]``                  north  Metal2      x 3207.84 to 3229.44    2.4
-``clk_reg``, ``rst_reg_n``,        east   TopMetal2   y 46.00 to 298.00       8+
-``reg_req``, ``reg_we``,
-``reg_addr[15:0]``
+``rst_reg_n``                      south  Metal2      x 4888.32
+``clk_reg``, ``reg_req``,          east   TopMetal2   y 58.00 to 298.00       8+
+``reg_we``, ``reg_addr[15:0]``
 ``reg_wdata[31:0]``                east   TopMetal2   y 310.00 to 706.00      8+
 ``reg_ack``, ``reg_rdata[31:0]``   east   TopMetal2   y 714.00 to 1162.00     8+
 =================================  =====  ==========  ======================  =====
@@ -80,7 +80,9 @@ TopMetal2 pins are 2.0 um squares, and ``clk`` is a 1.64 um square.
 ``flow/kilkee_pc/pins.tcl`` places them all. The register port's pins stand
 on TopMetal2 tracks, each on the lower track of a global-routing gcell row
 that holds two, and 5 um or more from the TopMetal2 supply straps
-(Kilkee-PC floorplan, TopMetal2 track budget).
+(Kilkee-PC floorplan, TopMetal2 track budget). ``rst_reg_n`` enters at the south
+edge in the channel between lanes 1 and 0, near the port side's logic, so
+that the asynchronous reset does not run over lane 0.
 
 Supply
 ------
@@ -102,16 +104,17 @@ below.
 =====================================  ======================  ===========================
 figure                                 value                   run
 =====================================  ======================  ===========================
-power at the workload, typical         275.2 mW                release run, top
-current a rail                         229 mA                  275.2 mW at 1.2 V
-mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           229 mA over 260 and 268
+power at the workload, typical         275.5 mW                release run, top
+current a rail                         230 mA                  275.5 mW at 1.2 V
+mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           230 mA over 260 and 268
                                                                pins
 largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
                                        (estimate)              Supply plan
 drop in a lane, its straps fed at      0.170% ``VDD``,         release run, lane
 their ends only                        0.161% ``VSS``
-drop at the top, fed at both edges     0.195%                  release run, top
-drop of both levels, added             0.37%                   the two rows above
+drop at the top, fed at both edges     0.178% ``VDD``,         release run, top
+                                       0.171% ``VSS``
+drop of both levels, added             0.35%                   the two rows above
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
 (first plan)                           ``VSS``
 =====================================  ======================  ===========================
@@ -128,13 +131,13 @@ Metal density
 ~~~~~~~~~~~~~
 
 Both levels run the layout flow's metal-fill step (the top on Metal1 to
-TopMetal2, the lane below TopMetal2). The kit's density rules were run once
-on the release run's GDS (runs record "Stricter antenna deck and the kit's
-density rules"): Activ and Metal1 to Metal5 stand below the kit's global
-minima at both levels (top: Activ 31.3%, Metal1 27.5%, Metal2 21.8%, Metal3
-27.0%, Metal4 29.1%, Metal5 33.6%, against 35%), with windowed minima
-missed on Metal1 to Metal3; TopMetal1 (29.9%) and TopMetal2 (29.3%) meet
-their 25%, and no maximum is reached. The chip's fill and density checks
+TopMetal2, the lane below TopMetal2). The kit's density rules were run on
+the lane's GDS and on the release run's top GDS (runs record "Stricter
+antenna deck and the kit's density rules"): Activ and Metal1 to Metal5
+stand below the kit's global minima at both levels (top: Activ 31.3%,
+Metal1 27.5%, Metal2 21.8%, Metal3 27.0%, Metal4 29.1%, Metal5 33.7%,
+against 35%), with windowed minima missed on Metal1 to Metal4; TopMetal1
+(29.8%) and TopMetal2 (29.7%) meet their 25%, and no maximum is reached. The chip's fill and density checks
 must therefore run over the block's area on the merged GDS, and not skip it
 as the abstract's obstruction would suggest. Fill that the chip adds there
 raises the block's wire capacitance, which no run here includes.
@@ -152,12 +155,12 @@ with sign-off's parasitics in the release run, is:
 =======================  ======================  ======================  =======
 mode                     slow, 1.08 V, 125 C     fast, 1.32 V, -40 C     limit
 =======================  ======================  ======================  =======
-``func``                 1.955 to 2.202 ns       0.797 to 0.911 ns       5.1 ns
-``shift``, ``capture``   1.950 to 2.202 ns       0.768 to 0.911 ns       5.1 ns
+``func``                 1.965 to 2.178 ns       0.794 to 0.900 ns       5.1 ns
+``shift``, ``capture``   1.883 to 2.178 ns       0.748 to 0.900 ns       5.1 ns
 =======================  ======================  ======================  =======
 
-The four lane taps spread over 0.8 ps at slow and 1.0 ps at fast in the
-same run (the tree script's own figures: 0.4 ps and 0.6 ps). In ``shift`` and ``capture`` the register port's 81
+The four lane taps spread over 0.3 ps at slow and 0.2 ps at fast in the
+same run (the tree script's own figures: 0.1 ps and 0.0 ps). In ``shift`` and ``capture`` the register port's 81
 registers join ``clk`` through the clock mux, which widens the range.
 
 ``clk_reg`` enters on TopMetal2 at the east edge and crosses lanes 0 and 1
@@ -204,15 +207,15 @@ Seen from the clock pin, every figure moves by the mean insertion:
 corner   ``clk``, mean arrival   ``clk_reg``, mean       run
                                  arrival
 =======  ======================  ======================  =============================
-slow     1.998 ns                1.222 ns                release run, top, func
-typical  1.244 ns                0.760 ns                release run, top, func
-fast     0.826 ns                0.494 ns                release run, top, func
+slow     2.065 ns                1.169 ns                release run, top, func
+typical  1.281 ns                0.735 ns                release run, top, func
+fast     0.847 ns                0.487 ns                release run, top, func
 =======  ======================  ======================  =============================
 
-For example, a sample may reach ``smp_*`` up to 4.498 ns after the ``clk``
-edge at the pin at the slow corner, and must stay stable until 0.826 ns
-after that edge at the fast corner. ``res_*`` is valid 5.940 ns after the
-edge at the pin at the slow corner and changes no earlier than 0.826 ns
+For example, a sample may reach ``smp_*`` up to 4.565 ns after the ``clk``
+edge at the pin at the slow corner, and must stay stable until 0.847 ns
+after that edge at the fast corner. ``res_*`` is valid 6.007 ns after the
+edge at the pin at the slow corner and changes no earlier than 0.847 ns
 after it at the fast corner. A chip whose registers on these ports are
 balanced to the block's mean arrival gets the budgets as they stand.
 
@@ -371,8 +374,8 @@ Not checked
   antenna deck found nothing at either level, in a run outside
   ``make signoff``.
 * The release run checks the top with the kit's main deck. The extra rules
-  ran once on the same layout and found nothing (runs record "Top DRC with
-  the kit's extra rules").
+  ran on the same layout, outside ``make signoff``, and found nothing (runs
+  record "Top DRC with the kit's extra rules").
 * No orientation other than R0 was laid out or checked.
 * Mode changes are bounded only in the layout flow, and capture was not
   simulated.

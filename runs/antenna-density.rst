@@ -61,3 +61,23 @@ design, since the top owns that layer over the lanes. The chip's fill step
 must bring Activ and Metal1 to Metal5 of the block's area to the kit's
 minima, as the integration notes ask; the block was not filled or checked
 with fill.
+
+The top's new layout
+--------------------
+
+The third release run changed the top's layout (record "Third release run").
+Both decks ran once more on its GDS, from a clean build of commit 2ff4fa3
+whose routed DEF equals that run's (MD5 2c6663225cb039eecf6d3e293e6ebc18), beside other runs on the
+same machine. The lane's GDS did not change, so its figures above stand.
+
+==================  ==========  =========================================================
+deck                time        result
+==================  ==========  =========================================================
+stricter antenna    17 min 34   0 markers
+kit's density       20 min 24   73 markers: AFil.g, M1.j to M5.j, M1Fil.h 4, M2Fil.h 39,
+                                M3Fil.h 23, M4Fil.h 1
+==================  ==========  =========================================================
+
+Global densities are within 0.1 point of the first layout's (Activ 31.34%,
+Metal2 21.83%, Metal3 26.98%, Metal4 29.06%, TopMetal2 29.68%); the minima
+stay unmet for the same reason, and the chip's fill must cover them.

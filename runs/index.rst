@@ -49,4 +49,12 @@ release run 2, lane          c470c79    sign-off, release,  +0.073      0.000   
                                         FAIL (mutants)                                fast
 release run 2, top           c470c79    sign-off, release,  +0.693      0.000         +0.029   none      0      443,650                 Second release run
                                         FAIL (levels)                                 fast
+release run 3, lane          b69e4bc    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Third release run
+                                        FAIL (mutants)                                fast
+release run 3, top           b69e4bc    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Third release run
+                                        FAIL (levels)                                 fast
+top DRC, extra rules, new    2ff4fa3    DRC only            n/a         n/a           n/a      n/a       0      n/a                     Top DRC with the kit's
+top layout                                                                                                                              extra rules
+antenna and density, new     2ff4fa3    GDS, KLayout only   n/a         n/a           n/a      n/a       0, 73  n/a                     Stricter antenna deck and
+top layout                                                                                                                              the kit's density rules
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
