@@ -147,3 +147,112 @@ In functional use ``test_mode`` and ``scan_en`` are 0. In the ``shift`` mode
 both are 1, ``clk`` runs at up to 25 MHz and every flip-flop, the port side's
 too, shifts from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 and 1 are the
 top's; chains ``2 + 2l`` and ``3 + 2l`` run through lane ``l``.
+
+Lane ports
+----------
+
+The lane (``kilkee_lane``) is a hardened block placed four times, and its
+ports carry more than any one position at the top uses. Its own testbench
+drives it over the whole of the contract below, in every position. Every port
+is synchronous to ``clk``. A value is "in cycle ``n``" when it stands at the
+port in clock cycle ``n`` and is sampled at the rising edge that ends it, so
+a latency of ``L`` cycles takes an input in cycle ``n`` to an output in cycle
+``n + L``.
+
+======================  =====  =====  ============================================
+port                    dir    width  meaning
+======================  =====  =====  ============================================
+``clk``                 in     1      clock, 140 MHz
+``rst_n``               in     1      lane reset, active low, asynchronous
+``lane_id``             in     2      position, tied at the top (0 to 3)
+``bc_kind``             in     2      broadcast kind: idle, spectrum, write, read
+``bc_tag``              in     3      ``{0, pass, first}`` or hypothesis
+``bc_data``             in     32     spectrum point or command
+``chain_in_valid``      in     1      neighbour's word valid
+``chain_in_data``       in     24     neighbour's word
+``chain_out_valid``     out    1      chain word valid
+``chain_out_data``      out    24     chain word
+``test_mode``           in     1      0 in functional use
+``scan_en``             in     1      scan shift enable, 0 in functional use
+``scan_in``             in     2      scan chain inputs
+``scan_out``            out    2      scan chain outputs
+======================  =====  =====  ============================================
+
+``lane_id`` must not change while ``rst_n`` is high. It selects the commands
+that the lane takes (``hypothesis[1:0] = lane_id``) and is the low two bits of
+the hypothesis in the lane's own result words. Lane 0 takes no chain input.
+Lanes 1 to 3 compare each own result with the neighbour's word.
+
+Broadcast input
+~~~~~~~~~~~~~~~
+
+The broadcast bus enters the lane's input register; the coding is in the
+specification's Broadcast bus section. A spectrum frame is 256 points on
+consecutive cycles, ``first`` on point 0 and the same ``pass`` on every
+point. Frames may follow back to back or with any gap, and a write or read
+may stand in any gap. A write takes effect for spectrum points from the next
+cycle on. The spectrum components are taken from bits ``16 +: W`` and
+``0 +: W``, so the sign-extension bits are not read.
+
+Results on the chain
+~~~~~~~~~~~~~~~~~~~~
+
+Let point 0 of a frame be on the bus in cycle ``t``. The lane's own result for
+cell ``k`` (0 to 127) is ready in cycle ``r_k = t + 428 + k``.
+
+* Lane 0 sends it as its chain word in cycle ``r_k + 1``.
+* Lanes 1 to 3 need the neighbour's word for cell ``k`` on ``chain_in`` in
+  cycle ``r_k + w_k``, with a wait ``w_k`` from 0 to 5 cycles that does not
+  decrease from one cell to the next within a frame. The chain word for cell
+  ``k`` leaves in cycle ``r_k + w_k + 2``. It is the lane's own result if its
+  magnitude is strictly larger than the neighbour's, and otherwise bits 22:0
+  of the neighbour's word. Bit 23 (``window_start``) always comes from the
+  lane's own result.
+
+At the top the neighbour's words come from the lane before, so lane ``l``
+sees a wait of ``2l - 1`` for every cell (1, 3 and 5). A neighbour's word that
+arrives while none of the lane's own results is waiting is forwarded
+unchanged two cycles later. A wait outside 0 to 5, a decreasing wait or a
+missing word is outside the contract: the own result either leaves the queue
+unpaired or is paired with the wrong word, the chain words of that frame are
+not specified, and in simulation the queue check reports a result that left
+without a neighbour's word.
+
+Filter readback
+~~~~~~~~~~~~~~~
+
+A read on the bus in cycle ``n`` whose ``hypothesis[1:0]`` is the lane's own
+sends the 24-bit coefficient of half ``hypothesis[2]`` and the given bin as a
+chain word in cycle ``n + 4``. A read must not meet other chain traffic: no
+neighbour's word may be on ``chain_in`` in cycle ``n + 2`` and no own result
+may be due in cycle ``n + 4``, or the readback word is lost (the queue check
+reports it in simulation). Between dwells the top meets this, because it
+reads only while idle and one read at a time. The word then reaches the top
+through at most three further lanes, 2 cycles each, so it arrives at most 10
+cycles after the read is on the lanes' buses, well inside the 32 cycles that
+a filter read waits (specification, Chain).
+
+While ``chain_out_valid`` is 0, ``chain_out_data`` is not specified. The
+lane's readback data register drives it then.
+
+Lane reset
+~~~~~~~~~~
+
+``rst_n`` low clears at once the input register's kind, the product and
+transform control, the queue and ``chain_out_valid``. Filter contents become
+undefined. The shortest reset is one ``clk`` cycle. If ``rst_n`` is first
+sampled high at the edge that ends cycle ``n``, the bus is ignored in cycles
+``n`` and ``n + 1`` and taken from cycle ``n + 2``, after the lane's reset
+synchronizer. With ``test_mode`` at 1 the synchronizer passes ``rst_n``
+through and the bus is taken from cycle ``n``. ``chain_in`` is ignored over the
+same cycles, and ``chain_out_valid`` stays 0 until the first word of new
+traffic.
+
+Lane test ports
+~~~~~~~~~~~~~~~
+
+In functional use ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1
+and ``scan_en`` at 0 (scan capture) the lane works as in functional use apart
+from the reset timing above. In ``shift`` both are 1, ``clk`` runs at up to
+25 MHz and each chain shifts from ``scan_in[c]`` to ``scan_out[c]``. The
+chains are stitched in layout, so the RTL ties ``scan_out`` to 0.

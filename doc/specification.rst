@@ -354,19 +354,23 @@ Chain
 ~~~~~
 
 ``chain_out_valid`` and ``chain_out_data[23:0]`` leave each lane from
-registers, and ``chain_in_*`` enter it into a register. During a dwell a
-chain word is a result, ``{window_start, hypothesis[2:0], magnitude[19:0]}``.
-Lane 0 (``lane_id = 0``) takes no input and sends its own results. Any other
-lane keeps its own results in a queue until the neighbour's word arrives, and
-sends the larger (ties to the neighbour). Between dwells a chain word is a
-readback word, the 24-bit coefficient, inserted by the lane that owns the
-hypothesis and forwarded by the lanes after it. The top knows which it is
-from the state of the block.
+registers, and ``chain_in_*`` enter it into a register. During a dwell a chain
+word is a result, ``{window_start, hypothesis[2:0], magnitude[19:0]}``. Lane 0
+(``lane_id = 0``) takes no input and sends its own results. Any other lane
+keeps its own results in a six-entry queue until the neighbour's word arrives,
+and sends the larger (ties to the neighbour). The queue accepts the
+neighbour's word 0 to 5 cycles after the lane's own result is ready. At the
+top lane ``l`` sees a wait of ``2l - 1`` cycles, two for each hop from lane 0,
+so the queue's last entry is in use in lane 3. The lane's whole port contract,
+with the cycle of every word and the reset, is in the interface notes (Lane
+ports). Between dwells a chain word is a readback word, the 24-bit
+coefficient, inserted by the lane that owns the hypothesis and forwarded by
+the lanes after it. The top knows which it is from the state of the block.
 
 In pass ``p`` every chain word carries a hypothesis ``4p + l``, so
-``hypothesis[2]`` tells the top the pass. A lane takes a neighbour's word
-that arrives while none of its own results is waiting for a readback word and
-forwards it unchanged. A filter read waits at most 32 cycles for its word;
+``hypothesis[2]`` tells the top the pass. A neighbour's word that arrives
+while none of the lane's own results is waiting is forwarded unchanged, and
+this is how readback words pass. A filter read waits at most 32 cycles for its word;
 none can be lost while the block is idle, but should none arrive the read
 returns 0.
 
