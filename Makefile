@@ -132,7 +132,7 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
 CI = $(BUILD)/ci
-CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
+CI_STEPS ?= model transforms function lane-function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
@@ -164,6 +164,10 @@ ci-transforms:
 
 ci-function:
 	signoff run signoff/kilkee_pc.toml --only $(FUNCTION_CHECKS) --out $(CI)/signoff_function -j $(SIGNOFF_JOBS)
+
+# The lane is signed off on its own testbench, at its own ports.
+ci-lane-function:
+	signoff run signoff/kilkee_lane.toml --only $(FUNCTION_CHECKS) --out $(CI)/lane_function -j $(SIGNOFF_JOBS)
 
 ci-place-lane: place-lane
 

@@ -35,19 +35,9 @@
     "sync": false
   },
   "bench": {
-    "top": "kilkee_pc_tb",
+    "top": "kilkee_lane_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/synchronizer.sv",
-      "rtl/register_port.sv",
-      "rtl/dwell_control.sv",
-      "rtl/sample_capture.sv",
-      "rtl/window_reader.sv",
-      "rtl/fft_forward.sv",
-      "rtl/broadcast.sv",
-      "rtl/result_merge.sv",
-      "rtl/kilkee_pc.sv",
-      "tb/kilkee_pc_tb.sv"
+      "tb/kilkee_lane_tb.sv"
     ],
     "inc": [
       "rtl"
@@ -58,19 +48,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=clipped",
-      "+test=bursts",
-      "+test=overrun",
-      "+test=dwell_stop",
-      "+test=registers +seed=1",
-      "+test=registers +seed=2",
-      "+test=reset_core +seed=3",
-      "+test=reset_port +seed=4",
-      "+test=reset_both +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=test_mode +seed=7"
+      "+test=lane0",
+      "+test=lane1 +seed=2",
+      "+test=lane2 +seed=1",
+      "+test=lane3 +seed=3",
+      "+test=readback +seed=4",
+      "+test=gaps +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset +seed=9 +lane=0",
+      "+test=test_mode +seed=7",
+      "+test=clipped +seed=8"
     ],
-    "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",

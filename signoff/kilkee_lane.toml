@@ -91,10 +91,11 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between branches of the clock tree"
 
-# BENCHES
+# POWER
 
-[[extra_bench]]
-top = "kilkee_lane_tb"
-files = ["tb/kilkee_lane_tb.sv"]
-plusargs = ["+test=lane0", "+test=lane1 +seed=2", "+test=lane2 +seed=1", "+test=lane3 +seed=3",
-            "+test=readback +seed=4", "+test=gaps +seed=5", "+test=reset +seed=6"]
+# The lane's own workload run: the whole dwell of the workload case as lane 3 sees it at the top, from its
+# first spectrum point to its last chain word.
+[power]
+workload = "test=workload"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"

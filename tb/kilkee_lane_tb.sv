@@ -9,7 +9,9 @@ module kilkee_lane_tb;
   localparam int CELLS = 128;
   localparam int LANES = 4;
   localparam int BINS = 256;
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 48;
+  localparam int DWELL_FIRST = 16;         // the workload's dwell follows the single frames
+  localparam int DWELL_FRAMES = 32;
   localparam int FILTER_SETS = 2;
   localparam int MAX_CYCLES = 32768;
   localparam int DRAIN_CYCLES = 600;
@@ -68,6 +70,7 @@ module kilkee_lane_tb;
   logic [23:0] neighbours [0:MAX_FRAMES*LANES*CELLS-1];
   logic [23:0] expected [0:MAX_FRAMES*LANES*CELLS-1];
   logic [31:0] info [0:0];
+  logic [31:0] dwell_info [0:0];
   int frame_count;
 
   // PLAN
@@ -99,6 +102,11 @@ module kilkee_lane_tb;
   int words_seen;
   int zero_wait_cells;
   int late_cells;
+  int release_cycles;
+  int dwell_start_cycle;
+  int dwell_end_cycle;
+  real dwell_start_ns;
+  real dwell_end_ns;
 
   // REPORTING
 
@@ -112,6 +120,11 @@ module kilkee_lane_tb;
     if (failures == 0 && words_seen == words_due) begin
       $display("%s: %0d chain words checked, %0d cells met at queue position 0, %0d at the last", test_name,
                words_seen, zero_wait_cells, late_cells);
+      if (dwell_end_cycle > 0) begin
+        $display("FIGURE cycles %0d", dwell_end_cycle - dwell_start_cycle);
+        $display("FIGURE dwell_start_ns %0d", longint'(dwell_start_ns));
+        $display("FIGURE dwell_end_ns %0d", longint'(dwell_end_ns));
+      end
       $display("BENCH PASS");
       $finish;
     end else begin
@@ -228,6 +241,14 @@ module kilkee_lane_tb;
     loaded_set = set;
   endtask
 
+  // every hypothesis, as the top loads them
+  task automatic plan_load_all(input int set);
+    for (int hypothesis = 0; hypothesis < 8; hypothesis++)
+      for (int bin = 0; bin < BINS; bin++)
+        plan_write(3'(hypothesis), bin[7:0], filters[(set * 8 + hypothesis) * BINS + bin]);
+    loaded_set = set;
+  endtask
+
   // One spectrum frame on the bus, the neighbour's words for its cells and the chain words they give. The
   // neighbour's word for cell i arrives wait_i cycles after the lane's own result, nondecreasing from
   // first_wait to last_wait.
@@ -281,8 +302,12 @@ module kilkee_lane_tb;
     plan_idle(RESULT_LATENCY + QUEUE_DEPTH + 8);
   endtask
 
-  // Reset for some cycles: what was under way is lost, filter contents become undefined.
+  // Reset for some cycles: what was under way is lost, filter contents become undefined. An own read in the
+  // last cycle before the lane takes the bus again must be ignored, and the plan goes on in the first cycle
+  // that the lane takes.
   task automatic plan_reset(input int cycles);
+    int first_taken;
+
     for (int n = cursor; n < MAX_CYCLES; n++) begin
       plan_kind[n] = KIND_IDLE;
       plan_tag[n] = 3'd0;
@@ -301,7 +326,12 @@ module kilkee_lane_tb;
       for (int bin = 0; bin < BINS; bin++)
         filter_known[half][bin] = 1'b0;
     loaded_set = -1;
-    plan_idle(cycles + 4);
+    first_taken = cursor + cycles + release_cycles;
+    use_cycle(first_taken);
+    plan_kind[first_taken - 1] = KIND_READ;
+    plan_tag[first_taken - 1] = {1'($urandom), lane_id};
+    plan_data[first_taken - 1] = {8'($urandom), 24'h0};
+    cursor = first_taken;
   endtask
 
   // lane 0 ignores chain input
@@ -424,7 +454,8 @@ module kilkee_lane_tb;
     plan_drain();
   endtask
 
-  // Resets in mid-frame on the bus and while results leave, then clean frames.
+  // Resets in mid-frame on the bus, while results leave, during a filter load and while a readback word is
+  // on its way, one of them a single cycle long, each followed by traffic from the first cycle taken.
   task automatic test_reset();
     plan_load(0, 1'b0);
     plan_idle(5);
@@ -437,8 +468,83 @@ module kilkee_lane_tb;
     plan_frames(2, 3, 13, 0, 4);
     cursor -= 256 + 13 - RESULT_LATENCY - 40;
     plan_reset(3);
+    for (int bin = 0; bin < 100; bin++)
+      plan_write({bin[0], lane_id}, bin[7:0], 24'($urandom));
+    plan_reset(1);
     plan_load(0, 1'b0);
+    plan_read({1'b0, lane_id}, 8'd0);
+    plan_read({1'b1, lane_id}, 8'd255);
+    plan_idle(1);
+    plan_read({1'b1, lane_id}, 8'd17);
+    plan_idle(2);
+    plan_reset(2);
+    plan_load(0, 1'b1);
     plan_frames(4, 5, 0, 1, 5);
+    plan_drain();
+    plan_read({1'b0, lane_id}, 8'd3);
+    plan_idle(1);
+    plan_reset(5);
+    plan_load(1, 1'b0);
+    plan_frame(8, 5, 5);
+    plan_drain();
+  endtask
+
+  // The whole dwell of the workload case as lane 3 sees it at the top: every hypothesis loaded, then a
+  // window every 512 cycles, pass 0 and pass 1 back to back, and the neighbour's word 5 cycles after the
+  // lane's own result. Power is taken from this run between the dwell's figures.
+  task automatic test_workload();
+    int waits;
+
+    waits = lane_id == 2'd0 ? 0 : 2 * int'(lane_id) - 1;
+    plan_load_all(0);
+    plan_idle(20);
+    dwell_start_cycle = cursor;
+    plan_frames(DWELL_FIRST, DWELL_FIRST + DWELL_FRAMES - 1, 0, waits, waits);
+    dwell_end_cycle = plan_end;
+    plan_drain();
+    for (int bin = 0; bin < BINS; bin += 37) begin
+      plan_read({1'b0, lane_id}, bin[7:0]);
+      plan_read({1'b1, lane_id}, bin[7:0]);
+      plan_idle(3);
+    end
+    if (lane_id == 2'd0)
+      plan_garbage();
+  endtask
+
+  // Clipped windows under the design's filters, then the saturate case's window under its own.
+  task automatic test_clipped();
+    plan_load(0, 1'b1);
+    plan_idle(4);
+    plan_frames(10, 13, 0, 0, 5);
+    plan_drain();
+    plan_load(1, 1'b0);
+    plan_frame(8, 2, 5);
+    plan_frame(9, 0, 3);
+    plan_drain();
+    for (int i = 0; i < 6; i++)
+      plan_read({1'($urandom), lane_id}, 8'($urandom));
+    plan_idle(6);
+  endtask
+
+  // Scan capture: test_mode high and scan_en low, so the reset acts at once and the lane takes the bus in
+  // the first cycle after it.
+  task automatic test_test_mode();
+    plan_load(0, 1'b1);
+    plan_idle(3);
+    plan_frames(0, 1, 7, 0, 5);
+    cursor -= 200;
+    plan_reset(4);
+    plan_load(0, 1'b0);
+    plan_frames(6, 7, 0, 1, 4);
+    plan_drain();
+    for (int i = 0; i < 8; i++) begin
+      plan_read({i[0], lane_id}, 8'($urandom));
+      plan_forward(24'($urandom));
+    end
+    plan_idle(1);
+    plan_reset(1);
+    plan_load(1, 1'b0);
+    plan_frame(9, 3, 3);
     plan_drain();
   endtask
 
@@ -447,6 +553,10 @@ module kilkee_lane_tb;
   task automatic run_plan();
     for (int n = 0; n < plan_end + DRAIN_CYCLES; n++) begin
       @(negedge clk);
+      if (n == dwell_start_cycle)
+        dwell_start_ns = $realtime;
+      if (n == dwell_end_cycle)
+        dwell_end_ns = $realtime;
       if (chain_out_valid !== want_valid[n]) begin
         fail($sformatf("cycle %0d: chain_out_valid %b, expected %b", n, chain_out_valid, want_valid[n]));
       end else if (want_valid[n]) begin
@@ -474,6 +584,8 @@ module kilkee_lane_tb;
     words_seen = 0;
     zero_wait_cells = 0;
     late_cells = 0;
+    dwell_start_cycle = 0;
+    dwell_end_cycle = 0;
     $timeformat(-9, 1, " ns", 0);
 
     // options
@@ -487,15 +599,16 @@ module kilkee_lane_tb;
 
     case (test_name)
       "lane0": lane = 0;
-      "lane1": lane = 1;
-      "lane2", "reset": lane = 2;
-      "lane3", "gaps": lane = 3;
-      "readback": lane = 1;
+      "lane1", "readback", "clipped": lane = 1;
+      "lane2", "reset", "test_mode": lane = 2;
+      "lane3", "gaps", "workload": lane = 3;
       default: begin
         lane = 0;
         fatal({"unknown test ", test_name});
       end
     endcase
+    if ($value$plusargs("lane=%d", lane) && (lane < 0 || lane >= LANES))
+      fatal($sformatf("no lane %0d", lane));
 
     // ports at rest
     clk = 1'b0;
@@ -506,9 +619,10 @@ module kilkee_lane_tb;
     bc_tag = 3'd0;
     chain_in_valid = 1'b0;
     chain_in_data = 24'h0;
-    test_mode = 1'b0;
+    test_mode = test_name == "test_mode";
     scan_en = 1'b0;
     scan_in = 2'b00;
+    release_cycles = test_mode ? 0 : 2;    // the lane's reset synchronizer
 
     $readmemh("tests/cases/lane/filters.hex", filters);
     $readmemh("tests/cases/lane/frames.hex", frames);
@@ -517,8 +631,15 @@ module kilkee_lane_tb;
     $readmemh("tests/cases/lane/expected.hex", expected);
     $readmemh("tests/cases/lane/info.hex", info);
     frame_count = int'(info[0]);
-    if (frame_count < 10 || frame_count > MAX_FRAMES)
+    if (frame_count != 14)
       fatal($sformatf("lane vectors hold %0d frames", frame_count));
+    $readmemh("tests/cases/lane_dwell/frames.hex", frames, DWELL_FIRST);
+    $readmemh("tests/cases/lane_dwell/spectra.hex", spectra, DWELL_FIRST * POINTS);
+    $readmemh("tests/cases/lane_dwell/neighbour.hex", neighbours, DWELL_FIRST * LANES * CELLS);
+    $readmemh("tests/cases/lane_dwell/expected.hex", expected, DWELL_FIRST * LANES * CELLS);
+    $readmemh("tests/cases/lane_dwell/info.hex", dwell_info);
+    if (int'(dwell_info[0]) != DWELL_FRAMES)
+      fatal($sformatf("dwell vectors hold %0d frames", dwell_info[0]));
 
     // plan
     plan_clear();
@@ -528,6 +649,9 @@ module kilkee_lane_tb;
       "readback": test_readback();
       "gaps": test_gaps();
       "reset": test_reset();
+      "workload": test_workload();
+      "clipped": test_clipped();
+      "test_mode": test_test_mode();
       default: ;
     endcase
 

@@ -146,9 +146,11 @@ def saturate_words(samples, coefs, width):
 
 # LANE VECTORS
 
-# Frames for the lane's own bench: windows of the workload under the design's filters, then the saturate
-# case's window under its own filters. Each window gives two frames, pass 0 and pass 1.
-LANE_WINDOWS = [("workload", 1), ("workload", 6), ("workload", 8), ("workload", 13), ("saturate", SATURATE_WINDOW)]
+# Frames for the lane's own bench: windows of the workload under the design's filters, the saturate case's
+# window under its own filters, then two windows of the clipped case. Each window gives two frames, pass 0
+# and pass 1. New windows go at the end, so that the earlier frames keep their neighbour words.
+LANE_WINDOWS = [("workload", 1), ("workload", 6), ("workload", 8), ("workload", 13), ("saturate", SATURATE_WINDOW),
+                ("clipped", 1), ("clipped", 3)]
 LANES = 4
 
 
@@ -205,11 +207,42 @@ def lane_vectors(sources, filter_sets, width):
     return frames, spectra, neighbours, expected
 
 
+# The workload's whole dwell as the lanes see it, with the neighbour words that the lanes before give at
+# the top: lane l gets the best of hypotheses 4p to 4p + l - 1.
+def dwell_vectors(samples, coefs, width):
+    frames, spectra, neighbours, expected = [], [], [], []
+    previous = [(0, 0)] * km.BLOCK
+    for block in km.dwell_blocks(samples):
+        spectrum = km.fft_forward(km.window_points(previous, block, width), width)
+        previous = block
+        for pass_ in (0, 1):
+            frames.append(pass_)
+            spectra += spectrum_words(spectrum)
+            chain = [None] * km.BLOCK
+            for lane in range(LANES):
+                hyp = 4 * pass_ + lane
+                own = km.hypothesis_magnitudes(spectrum, coefs, hyp, width)
+                for cell, magnitude in enumerate(own):
+                    neighbours.append(chain[cell] if chain[cell] is not None else 0)
+                    chain[cell] = chain_word(cell, hyp, magnitude, chain[cell])
+                    expected.append(chain[cell])
+    return frames, spectra, neighbours, expected
+
+
 def write_lane(out, sources, filter_sets, width):
     folder = os.path.join(out, "lane")
     os.makedirs(folder, exist_ok=True)
     frames, spectra, neighbours, expected = lane_vectors(sources, filter_sets, width)
     write_hex(os.path.join(folder, "filters.hex"), sum(sum(filter_sets, []), []), 6)
+    write_hex(os.path.join(folder, "frames.hex"), frames, 2)
+    write_hex(os.path.join(folder, "spectra.hex"), spectra, 8)
+    write_hex(os.path.join(folder, "neighbour.hex"), neighbours, 6)
+    write_hex(os.path.join(folder, "expected.hex"), expected, 6)
+    write_hex(os.path.join(folder, "info.hex"), [len(frames)], 1)
+
+    folder = os.path.join(out, "lane_dwell")
+    os.makedirs(folder, exist_ok=True)
+    frames, spectra, neighbours, expected = dwell_vectors(sources["workload"][0], filter_sets[0], width)
     write_hex(os.path.join(folder, "frames.hex"), frames, 2)
     write_hex(os.path.join(folder, "spectra.hex"), spectra, 8)
     write_hex(os.path.join(folder, "neighbour.hex"), neighbours, 6)
