@@ -1,12 +1,7 @@
 name,figure,value
-kilkee_lane,bench_burst_latency_cycles,1103
-kilkee_lane,bench_cycles,9291
-kilkee_lane,bench_dwell_end_ns,381783
-kilkee_lane,bench_dwell_start_ns,315251
-kilkee_lane,bench_latency_cycles,1103
-kilkee_lane,bench_readback_ack_cycles,9
-kilkee_lane,bench_register_ack_cycles,6
-kilkee_lane,bench_window_cycles,512
+kilkee_lane,bench_cycles,8499
+kilkee_lane,bench_dwell_end_ns,75548
+kilkee_lane,bench_dwell_start_ns,14848
 kilkee_lane,cell_area_um2,517735
 kilkee_lane,core_area_um2,1.40321e+06
 kilkee_lane,die_area_um2,1.42365e+06
@@ -15,7 +10,7 @@ kilkee_lane,exceptions,7
 kilkee_lane,hold_slack_ns,0.032116
 kilkee_lane,max_delays_ns,2.5
 kilkee_lane,period_ns,7.142
-kilkee_lane,power_mw,55.2213
+kilkee_lane,power_mw,74.9524
 kilkee_lane,setup_slack_ns,0.073241
 kilkee_lane,synth_cells,24799
 kilkee_lane,timed_endpoints,18523
@@ -36,7 +31,7 @@ kilkee_pc,exceptions,14
 kilkee_pc,hold_slack_ns,0.039895
 kilkee_pc,max_delays_ns,5
 kilkee_pc,period_ns,7.142
-kilkee_pc,power_mw,275.515
+kilkee_pc,power_mw,354.439
 kilkee_pc,setup_slack_ns,0.813903
 kilkee_pc,synth_cells,20201
 kilkee_pc,timed_endpoints,24941
