@@ -161,8 +161,9 @@ Budgets against flat timing
 Flat timing links the lane's routed netlist and parasitics into all four
 positions of the top and prints one line for each lane and port group. We
 turn the six reports (three modes at slow and fast) into the tables below.
-They come from the third release run (commit b69e4bc), whose ``make signoff``
-writes the reports and the table, and are copied here with
+They come from the third release run (commit b69e4bc); the fourth (commit
+8bdbb62) gave the same reports to the byte. ``make signoff`` writes the
+reports and the table, which are copied here with
 ``python3 scripts/budget_table.py --reports build/signoff/checks --update doc/budgets.rst``.
 
 In the first two tables a cell holds the worst setup and hold slack of the

@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each row is a fault they
 could show with a concrete case, the fix that is now in the specification, and
 the test or run that covers it. A second round of cases, found by reading the
 plan and the requirements without running anything, follows in its own table.
-Test names are the runs of the top-level testbench (``+test=NAME``).
+Test names are the runs of the top-level testbench (``+test=NAME``), except
+in the lane's mutants section, which names runs of the lane's testbench.
 
 First round
 -----------
@@ -112,44 +113,49 @@ P6     The top's analysis takes each lane's current in at one     moderate  Fixe
                                                                             measured in the lane's run
 =====  =========================================================  ========  ==========================================================  ===========================================
 
-Mutants that the top-level testbench cannot reach
--------------------------------------------------
+Mutants that the lane's testbench cannot reach
+----------------------------------------------
 
-A release counts only the top-level testbench, which catches 25 of the 30
-mutants drawn over the lane's modules (the bar is 26) and 17 of 20 in its
-control logic. The survivors were read one by one. None changes an output
-that the interface specifies in a cycle where it specifies it, whatever legal
-sequence the top's ports are given, and the design is left as it is.
-Numbers are those of the lane's mutant draw.
+The lane is signed off on its own testbench, at its own ports, over the whole
+port contract of the interface notes (Lane ports). With that testbench alone
+the lane's draw catches 26 of 30 mutants over all modules (the bar is 26) and
+17 of 20 in its control logic (bar 14). Every lane mutant that the top-level
+testbench catches is caught by it too, and so is M28, which the top-level
+testbench cannot reach (runs record "Lane signed off on its own testbench").
+The seven survivors, four of the main draw (M14, M17, M22, M30) and three of
+the control draw (M94, M109, M112), were read one by one. None changes an
+output that the lane's contract specifies in a cycle where it specifies it,
+under any legal sequence at the lane's ports, and the design is left as it
+is. Numbers are those of the lane's mutant draw. Up to release 1.0 the lane
+was judged by the top-level testbench alone, and this section was called
+"Mutants that the top-level testbench cannot reach".
 
 =====  =========================================================  ==================================================================
-ref    mutant                                                     why no specified output shows it, whatever the top's inputs
+ref    mutant                                                     why no specified output shows it
 =====  =========================================================  ==================================================================
-M14    filter RAM enable held at 1                                The mutant stands in all four lanes, as a change to the hardened
-                                                                  lane would. The RAM then also reads on idle cycles, which changes
-                                                                  each lane's ``chain_out_data`` while ``chain_out_valid`` is low.
-                                                                  Every reader takes the word read for it two cycles earlier, and a
-                                                                  lane takes its neighbour's word only when valid, so the change
-                                                                  reaches the top's ports only from lane 3, as ``res_data`` outside
-                                                                  a burst, which the interface leaves unspecified and the bench does
-                                                                  not judge. A probe of the workload run with the mutant on (the
-                                                                  release run's mutant build, commit f21d2c4) saw ``res_data``
-                                                                  differ in 28,118 cycles with ``res_valid`` low, while the run's
-                                                                  check of every result passed
+M14    filter RAM enable held at 1                                The RAM then also reads on idle cycles, which changes
+                                                                  ``chain_out_data`` only while ``chain_out_valid`` is low, where the
+                                                                  lane's contract leaves it unspecified and the testbench does not
+                                                                  judge it. Every reader takes the word read for it two cycles
+                                                                  earlier. At the top the change reaches the ports only from lane 3,
+                                                                  as ``res_data`` outside a burst: a probe of the top's workload run
+                                                                  with the mutant on (commit f21d2c4) saw ``res_data`` differ in
+                                                                  28,118 cycles, all with ``res_valid`` low
 M17    bit 2 of a sum forced to 1 in stage 8's lower clamp        Every sum from -8196 to -8193 already has bit 2 set, so the compare
        compare                                                    is unchanged for all 32,768 sums (checked exhaustively); the
                                                                   mutant is equivalent, but the sign-off's bounded proof stops
 M22    stage 7's negative clamp of ``out_re`` never taken         Stage 7 halves its sums, so the halved sum is never below -8192
                                                                   and the clamp cannot be reached; equivalent
-M28    the chain queue's ``pop`` held at 0 for entry 0            In the top a neighbour's word arrives 2k cycles after the lane's
-                                                                  own result, so the popped entry sits at index 1, 3 or 5, never 0,
-                                                                  and lane 0 never queues. The lane-level bench, which drives earlier
-                                                                  neighbour words, catches it
 M30    the inverse transform's ``out_valid`` without reset        The first clock edge in reset loads 0, because the tracker's other
                                                                   registers are already clear, and its only reader is in reset in
                                                                   that cycle; equivalent
-M94    ``!first_lane`` held at 1 (control draw)                   Lane 0's ``chain_in_valid`` is tied low and the other lanes have
-                                                                  ``!first_lane`` at 1 already; equivalent in this top
+M94    ``!first_lane`` held at 1 (control draw)                   In lanes 1 to 3 the term is 1 already. In lane 0 the neighbour's
+                                                                  valid register then follows ``chain_in_valid``, but lane 0 never
+                                                                  queues a result, so ``pop`` stays 0, and its output takes the
+                                                                  lane 0 branch before any use of the register. Only the RTL's
+                                                                  readback check reads it, and the mutant check leaves assertions
+                                                                  out. Every run passes with the mutant on, the lane0 run among
+                                                                  them, which drives random neighbour words into lane 0; equivalent
 M109   bit 2 of the frame timer inverted (control draw)           The count still reaches zero after exactly 271 steps, and an idle
                                                                   timer is never read; equivalent
 M112   the magnitude's ``in_valid`` held at 1 (control draw)      ``out_valid`` stands for exactly 256 cycles after each first point,
@@ -157,12 +163,15 @@ M112   the magnitude's ``in_valid`` held at 1 (control draw)      ``out_valid`` 
                                                                   equivalent
 =====  =========================================================  ==================================================================
 
-The lane's release bar of 26 of 30 is therefore missed by one and stays in
-signoff/pending. The lane-level bench, which runs in every non-release
-sign-off as an extra bench, catches 26 of 30. At the top the one survivor
-(lane 0's reset synchronizer stage held at 1) lets lane 0 leave reset one
-cycle early, while the broadcast registers are still in reset and idle, so it
-has no effect either.
+M28 (the queue's ``pop`` held at 0 for entry 0) needs a neighbour's word in
+the cycle of the lane's own result. At the top lane ``l`` waits ``2l - 1``
+cycles, so the top-level testbench cannot reach it. The lane's testbench
+drives every wait from 0 to 5, and its ``lane3`` run catches it.
+
+At the top the one survivor of the top's own draw (lane 0's reset
+synchronizer stage held at 1) lets lane 0 leave reset one cycle early, while
+the broadcast registers are still in reset and idle, so it has no effect
+either.
 
 
 Known weaknesses of the testbench

@@ -183,23 +183,25 @@ use. The drop comes from the length of the path, so the fix shortens it.
 
 With pins on both long edges, each TopMetal1 strap carries only the current
 of the column of cells beneath it, over at most half of the strip's height.
-We size it with the currents of the last sign-off runs at the workload
-(typical corner, 1.2 V):
+We size it with the currents of the sign-off runs at the workload (typical
+corner, 1.2 V). The lane's column takes the figure of its own workload run,
+a whole dwell of sustained traffic; the plan was first drawn with 55.6 mW,
+the mean over the top's workload run, most of which loads the filters:
 
 ======================================  ===============  ===============
 figure                                  lane             top's own logic
 ======================================  ===============  ===============
-power (run)                             55.6 mW (lane    54.6 mW (top
-                                        sign-off)        sign-off, less
-                                                         four lanes)
-current per rail                        46.3 mA          45.5 mA
+power (run)                             74.95 mW (lane   54.6 mW (top
+                                        sign-off, its    sign-off, less
+                                        own workload)    four lanes)
+current per rail                        62.5 mA          45.5 mA
 TopMetal1 straps per rail               25               30
-current per strap                       1.85 mA          1.52 mA
+current per strap                       2.50 mA          1.52 mA
 strap resistance, 0.021 ohm/sq,         7.94 ohm         7.90 ohm
 3.2 um wide, edge to edge
-drop at mid-height, fed at both ends    1.8 mV, 0.15%    1.5 mV, 0.13%
+drop at mid-height, fed at both ends    2.5 mV, 0.21%    1.5 mV, 0.13%
 (I R / 8)
-drop with one edge fed only (I R / 2)   7.3 mV, 0.61%    6.0 mV, 0.50%
+drop with one edge fed only (I R / 2)   9.9 mV, 0.83%    6.0 mV, 0.50%
 ======================================  ===============  ===============
 
 A stub adds 0.06 ohm and carries half of a strap's current, so it adds about
@@ -209,19 +211,21 @@ clock root, which is 1.48 mA a strap and no worse than the average. The
 figures assume uniform current along a strap, so the RAMs' pins, where
 current gathers, will read somewhat higher. Even so the top should stay near
 0.2%, well inside its 1.5%, and inside it with one edge missing. Each stub
-carries at most about 1.1 mA, against 48 mA that a 3.2 um TopMetal1 strap may
+carries at most about 1.3 mA, half of a lane strap's current, against 48 mA that a 3.2 um TopMetal1 strap may
 carry by the kit's DC current density.
 
 The top's analysis takes each lane's current in at one point, so the drop
-along a lane's strap (0.15%, the first column) must be measured in the lane's
+along a lane's strap (0.21%, the first column) must be measured in the lane's
 own run. That run feeds each of the lane's TopMetal1 straps only at its two
 ends, where the top's stubs meet it (``signoff/kilkee_lane.sources.toml``,
 written from the routed lane by ``make lane-sources``), and leaves out the
 TopMetal2 straps that cross the lane at the top, which could only lower the
-drop. It reads 0.170% on ``VDD`` and 0.161% on ``VSS`` (runs record "Lane
-supply fed at its straps' ends"), a little above the arithmetic, since
-current gathers at the RAMs' pins and the clock buffers. The two levels'
-figures add up to about 0.37%, against the 3% of both shares together.
+drop. With the lane's own workload it reads 0.244% on ``VDD`` and 0.232% on
+``VSS`` (runs record "Lane signed off on its own testbench"; 0.170% and
+0.161% with the earlier 55.2 mW, runs record "Lane supply fed at its straps'
+ends"), a little above the arithmetic, since current gathers at the RAMs'
+pins and the clock buffers. The two levels' figures add up to about 0.42%,
+against the 3% of both shares together.
 
 The TopMetal2 straps carry little current in this plan. They join every
 lane's straps and the top's into one mesh, so that a feed point that the

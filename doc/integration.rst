@@ -7,10 +7,11 @@ down-converter to the south and the detection processor to the north. These
 notes give what the chip's floorplan, supply, clock tree, timing and test
 need from it. Behaviour at the ports is in the Kilkee-PC interface.
 
-Figures come from the release run (``make signoff`` from a clean checkout,
-commit b69e4bc, runs record "Third release run"), whose lane equals that of
-the first two release runs (commits f21d2c4 and c470c79) to the byte of its
-routed DEF, unless another run is named beside them.
+Figures come from the release run of release 1.1 (``make signoff`` from a
+clean checkout, commit 8bdbb62, runs record "Fourth release run"), unless
+another run is named beside them. Its routed DEFs equal those of the third
+release run (commit b69e4bc) to the byte, and its lane that of every release
+run.
 
 Block
 -----
@@ -104,24 +105,26 @@ below.
 =====================================  ======================  ===========================
 figure                                 value                   run
 =====================================  ======================  ===========================
-power at the workload, typical         275.5 mW                release run, top
-current a rail                         230 mA                  275.5 mW at 1.2 V
-mean current a pin, ``VDD``, ``VSS``   0.88, 0.86 mA           230 mA over 260 and 268
+power at the workload, typical         354.4 mW                release run, top
+current a rail                         295 mA                  354.4 mW at 1.2 V
+mean current a pin, ``VDD``, ``VSS``   1.14, 1.10 mA           295 mA over 260 and 268
                                                                pins
-largest current a pin                  about 1.1 mA            Kilkee-PC floorplan,
+largest current a pin                  about 1.3 mA            Kilkee-PC floorplan,
                                        (estimate)              Supply plan
-drop in a lane, its straps fed at      0.170% ``VDD``,         release run, lane
-their ends only                        0.161% ``VSS``
+drop in a lane, its straps fed at      0.244% ``VDD``,         release run, lane
+their ends only                        0.232% ``VSS``
 drop at the top, fed at both edges     0.178% ``VDD``,         release run, top
                                        0.171% ``VSS``
-drop of both levels, added             0.35%                   the two rows above
+drop of both levels, added             0.42%                   the two rows above
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
 (first plan)                           ``VSS``
 =====================================  ======================  ===========================
 
-The power is the mean over the testbench's workload run. It counts each lane
-with the 55.2 mW of the lane's own sign-off and leaves out
-glitch power, so it is an estimate. Peak and dynamic current were not
+The power is the mean over the top-level testbench's workload run, which
+spends most of its time loading the filters. It counts each lane with the
+74.95 mW of the lane's own sign-off, which is the mean over a whole dwell of
+sustained traffic at lane 3's position, so the top's figure leans to the
+high side. It leaves out glitch power, so it is an estimate. Peak and dynamic current were not
 analysed. The drop
 estimates assume that the chip feeds every pin on both edges. The
 floorplan's arithmetic keeps the top inside its share with one edge missing,
@@ -379,6 +382,6 @@ Not checked
 * No orientation other than R0 was laid out or checked.
 * Mode changes are bounded only in the layout flow, and capture was not
   simulated.
-* The lane misses the mutant bar of a release by one (25 of 30 with the
-  top-level testbench alone), so the block is not signed off at the release
-  bars; the review table gives the argument for each survivor.
+* The lane is signed off on its own testbench at its own ports (interface
+  notes, Lane ports), which drives waits that the top never gives. The
+  top-level testbench checks the four copies in place.

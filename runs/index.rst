@@ -57,4 +57,11 @@ top DRC, extra rules, new    2ff4fa3    DRC only            n/a         n/a     
 top layout                                                                                                                              extra rules
 antenna and density, new     2ff4fa3    GDS, KLayout only   n/a         n/a           n/a      n/a       0, 73  n/a                     Stricter antenna deck and
 top layout                                                                                                                              the kit's density rules
+lane, own testbench          8a05fd0,   sign-off record,    +0.073      0.000         +0.032   none      0      517,735                 Lane signed off on its
+                             8bdbb62    PASS, on b69e4bc                              fast                                              own testbench
+                                        layout
+release run 4, lane          8bdbb62    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Fourth release run
+                                        PASS                                          fast
+release run 4, top           8bdbb62    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Fourth release run
+                                        PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
