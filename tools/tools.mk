@@ -115,3 +115,9 @@ define top_eco
 	ODB=$(1) OUT=$(2) $(LAYPNR) -exit flow/eco/net_names.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
 	grep "^ECO:" $(2).log
 endef
+
+# $(call layout_script,script,log,environment): one session of the layout tool on a script of the flow
+define layout_script
+	mkdir -p $(dir $(2))
+	$(3) $(LAYPNR) -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
