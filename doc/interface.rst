@@ -76,10 +76,12 @@ address             name    access  content
 ==================  ======  ======  ===================================================
 ``0x0000``          CTRL    RW      bit 0 ``enable``; other bits read 0
 ``0x0001``          STATUS  RO/W1C  bit 0 ``busy`` (RO), bit 1 ``overrun``, bit 2
-                                    ``access_error``, bit 3 ``start_refused``
-                                    (sticky, write 1 to clear)
-``0x0002``          ID      RO      ``0x4B50`` in bits 31:16, version 1 in bits 15:8,
-                                    ``DATA_WIDTH`` in bits 7:0
+                                    ``access_error``, bit 3 ``start_refused``, bit 4
+                                    ``done`` (bits 1 to 4 sticky, write 1 to clear),
+                                    bits 31:5 read 0
+``0x0002``          ID      RO      ``0x4B50`` in bits 31:16, version 2 in bits 15:8,
+                                    ``DATA_WIDTH`` in bits 7:0 (``0x4B50020E`` at
+                                    ``DATA_WIDTH`` 14)
 ``0x1000-0x17FF``   FILTER  RW      hypothesis ``h = addr[10:8]``, bin ``addr[7:0]``:
                                     coefficient ``{I[11:0], Q[11:0]}`` in bits 23:0;
                                     bits 31:24 ignored on write and read 0
@@ -87,6 +89,9 @@ address             name    access  content
 
 Reset values: CTRL 0, STATUS 0. Filter contents are undefined after every core
 reset.
+
+This is version 2 of the register interface (release 1.2). Version 1 (release
+1.1, ID version 1) has no done bit, and its STATUS bit 4 reads 0.
 
 CTRL.enable
 ~~~~~~~~~~~
@@ -97,6 +102,35 @@ sets busy. Writing 1 while enable is 0 and busy is 1 is refused: enable stays
 Writing 0 stops capture at once; a partial block is completed with zeros and
 processed, and busy stays set until its last result has left.
 
+STATUS
+~~~~~~
+
+=====  =================  =============================================  ============================
+bit    name               set                                            cleared
+=====  =================  =============================================  ============================
+0      ``busy``           by a start (CTRL.enable written 1 while        when the dwell's last result
+                          idle)                                          has left, ``rst_n``
+1      ``overrun``        when a sample is dropped (Sample port)         write 1, ``rst_n``
+2      ``access_error``   by a FILTER access while enable or busy is 1   write 1, ``rst_n``
+3      ``start_refused``  by a start while enable is 0 and busy is 1     write 1, ``rst_n``
+4      ``done``           in the cycle in which busy falls               write 1, ``rst_n``
+31:5                      never                                          always read 0
+=====  =================  =============================================  ============================
+
+Bit 4 (``done``) marks the end of a dwell. It is set at the same clock edge
+at which busy falls, so once a dwell has ended no read sees busy 0 with done
+still 0. A dwell stopped mid-block sets it only after the results of the
+zero-padded window have left. A dwell stopped before it has taken a sample
+has no window, so busy falls a few cycles after the stop and done is set with
+no results. A refused start does not set done, and a new start does not clear
+it.
+
+Software should clear done before it starts a dwell. A STATUS read with busy
+0 and done 1 then confirms that the dwell has ended and that all its results
+have left. Busy 0 and done 0 after a start write means that no dwell ran,
+because the start was refused (start_refused is then set) or the write was cut
+by a port reset before the core took it.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -106,7 +140,10 @@ case                                                  outcome
 STATUS write-1-to-clear in the cycle in which the     the bit stays set (the event is kept)
 core sets the same bit
 CTRL.enable written 1 in the cycle in which busy      the write sees busy as it was before that cycle;
-falls                                                 a refused start sets start_refused
+falls                                                 a refused start sets start_refused, and done is
+                                                      set as well because the dwell ends
+STATUS.done written 1 in the cycle in which busy      done stays set, as for the other sticky bits
+falls
 FILTER write or read while enable or busy is 1        no change, reads 0, sets access_error
 FILTER access while the dwell's last window drains    busy is still 1, so it is refused as above
 Sample in the cycle in which CTRL.enable is written   taken if enable was 1 before the cycle of the
@@ -121,9 +158,10 @@ Resets
 ==========================  ========================================================================
 event                       what happens
 ==========================  ========================================================================
-``rst_n`` alone             The core clears CTRL, STATUS, the ring, the transforms' control, the
-                            lanes and the result port (``res_valid`` 0). Filter contents become
-                            undefined. The port side clears ``reg_ack`` on a ``clk_reg`` edge and
+``rst_n`` alone             The core clears CTRL, STATUS (done included), the ring, the
+                            transforms' control, the lanes and the result port (``res_valid``
+                            0). Filter contents become undefined. The port side clears
+                            ``reg_ack`` on a ``clk_reg`` edge and
                             acknowledges nothing until the core is out of reset. A request still
                             high then is carried out once, and again if its
                             acknowledge had already been given and was cleared
@@ -132,7 +170,8 @@ event                       what happens
 ``rst_reg_n`` alone         The port side clears ``reg_ack`` and its request level. An access that
                             the core has already taken completes in the core (a write takes
                             effect); its acknowledge is not given. The next request is accepted
-                            once the core has seen the request fall. Minimum length 400 ns.
+                            once the core has seen the request fall. CTRL and STATUS keep
+                            their values, done included. Minimum length 400 ns.
 both                        Both of the above. Minimum length 400 ns.
 ==========================  ========================================================================
 

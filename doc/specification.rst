@@ -395,6 +395,14 @@ Control
   for the next frame.
 * STATUS.busy is set from the write that sets enable until the last result of
   the dwell has left the result port.
+* The sticky status bit ``done`` is set at the edge at which busy falls, so a
+  stopped dwell sets it only after its zero-padded window's results have left.
+  A refused start does not set it. Like the other sticky bits it is cleared
+  by writing 1, and an event in the same cycle as the clear keeps it set.
+  ``rst_n`` clears it and ``rst_reg_n`` alone does not. It lets software tell
+  a dwell that has ended from one that never began. It is new in version 2 of
+  the register interface (ID version 2), and the interface notes give the
+  bit's use.
 * Filter words are written and read only while the block is idle. An access
   at any other time changes nothing, reads as zero and sets the sticky status
   bit ``access_error``.

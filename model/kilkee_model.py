@@ -216,3 +216,70 @@ def dwell_results(samples, coefs, W):
         results += window_results(previous, block, coefs, W)
         previous = block
     return results
+
+
+# CONTROL REGISTERS
+
+ID_PREFIX = 0x4B50
+STATUS_BUSY = 1 << 0
+STATUS_OVERRUN = 1 << 1
+STATUS_ACCESS_ERROR = 1 << 2
+STATUS_START_REFUSED = 1 << 3
+STATUS_DONE = 1 << 4
+STATUS_POSITIONS = {"busy": 0, "overrun": 1, "access_error": 2, "start_refused": 3, "done": 4}
+
+
+class ControlRegisters:
+    # A read returns the state left by the last cycle() call, which is what
+    # a register access in the next clock cycle sees.
+
+    def __init__(self, version=2, width=DESIGN_WIDTH):
+        if version not in (1, 2):
+            raise ValueError(f"register interface version {version} does not exist")
+        self.version = version
+        self.width = width
+        self.clear()
+
+    def clear(self):
+        self.busy = False
+        self.overrun = False
+        self.access_error = False
+        self.start_refused = False
+        self.done = False
+
+    def cycle(self, dwell_start=False, dwell_end=False, overrun_event=False,
+              access_error_event=False, start_refused_event=False,
+              status_write=None, core_reset=False, port_reset=False):
+        if core_reset:
+            self.clear()
+            return
+
+        if dwell_start and self.busy:
+            raise ValueError("a dwell cannot start while busy")
+        if dwell_end and not self.busy:
+            raise ValueError("a dwell cannot end while idle")
+        if start_refused_event and not self.busy:
+            raise ValueError("a start is refused only while busy")
+
+        # Port reset acts on the port side only. An access that the core has
+        # taken still completes, so status_write stays in force with it.
+        clear = 0 if status_write is None else status_write
+        events = {
+            "overrun": overrun_event,
+            "access_error": access_error_event,
+            "start_refused": start_refused_event,
+            "done": dwell_end and self.version >= 2,
+        }
+        for name, event in events.items():
+            cleared = bool((clear >> STATUS_POSITIONS[name]) & 1)
+            # the event wins over a clear in the same cycle
+            setattr(self, name, (getattr(self, name) and not cleared) or event)
+
+        self.busy = dwell_start or (self.busy and not dwell_end)
+
+    def read_status(self):
+        return sum(int(getattr(self, name)) << position
+                   for name, position in STATUS_POSITIONS.items())
+
+    def read_id(self):
+        return (ID_PREFIX << 16) | (self.version << 8) | self.width

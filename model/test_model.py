@@ -404,3 +404,154 @@ def test_lane_vectors_match_model():
                     assert (start, neighbour_hyp) == (cell == 0, km.unpack_result(word)[1])
                     assert neighbour_hyp < hyp and neighbour_hyp // 4 == pass_
                     assert word == neighbour
+
+
+# CONTROL REGISTERS
+
+STICKY_EVENTS = {
+    "overrun": ("overrun_event", km.STATUS_OVERRUN),
+    "access_error": ("access_error_event", km.STATUS_ACCESS_ERROR),
+    "start_refused": ("start_refused_event", km.STATUS_START_REFUSED),
+    "done": ("dwell_end", km.STATUS_DONE),
+}
+
+
+def finished_dwell(version=2, cycles=5):
+    registers = km.ControlRegisters(version)
+    registers.cycle(dwell_start=True)
+    for _ in range(cycles):
+        registers.cycle()
+    registers.cycle(dwell_end=True)
+    return registers
+
+
+def test_done_set_by_dwell_end_only():
+    registers = km.ControlRegisters()
+    registers.cycle(dwell_start=True)
+    assert registers.read_status() == km.STATUS_BUSY
+
+    registers.cycle(overrun_event=True, access_error_event=True)
+    registers.cycle(start_refused_event=True)
+    registers.cycle(status_write=0)
+    assert registers.read_status() == 0x0F
+
+    # busy falls and done rises at the same edge
+    registers.cycle(dwell_end=True)
+    assert registers.read_status() == 0x1E
+
+
+def test_refused_start_does_not_set_done():
+    registers = km.ControlRegisters()
+    registers.cycle(dwell_start=True)
+    registers.cycle(start_refused_event=True)
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_START_REFUSED
+
+    registers.cycle(status_write=km.STATUS_START_REFUSED)
+    for _ in range(3):
+        registers.cycle()
+    assert registers.read_status() == km.STATUS_BUSY
+
+    registers.cycle(dwell_end=True)
+    assert registers.read_status() == km.STATUS_DONE
+
+
+def test_start_refused_in_cycle_busy_falls():
+    registers = km.ControlRegisters()
+    registers.cycle(dwell_start=True)
+    registers.cycle(dwell_end=True, start_refused_event=True)
+    assert registers.read_status() == km.STATUS_START_REFUSED | km.STATUS_DONE
+
+
+def test_model_rejects_impossible_events():
+    registers = km.ControlRegisters()
+    with pytest.raises(ValueError):
+        registers.cycle(dwell_end=True)
+    with pytest.raises(ValueError):
+        registers.cycle(start_refused_event=True)
+    registers.cycle(dwell_start=True)
+    with pytest.raises(ValueError):
+        registers.cycle(dwell_start=True)
+    with pytest.raises(ValueError):
+        km.ControlRegisters(version=3)
+
+
+def test_done_write_one_to_clear():
+    registers = finished_dwell()
+    registers.cycle(dwell_start=True)
+    registers.cycle(overrun_event=True)
+    registers.cycle(dwell_end=True)
+    assert registers.read_status() == km.STATUS_OVERRUN | km.STATUS_DONE
+
+    for data in (0, km.STATUS_BUSY, 0xFFFFFFE1):
+        registers.cycle(status_write=data)
+        assert registers.read_status() == km.STATUS_OVERRUN | km.STATUS_DONE
+
+    registers.cycle(status_write=km.STATUS_DONE)
+    assert registers.read_status() == km.STATUS_OVERRUN
+
+
+@pytest.mark.parametrize("already_set", (False, True))
+@pytest.mark.parametrize("name", sorted(STICKY_EVENTS))
+def test_event_wins_over_clear(name, already_set):
+    event, bit = STICKY_EVENTS[name]
+    registers = km.ControlRegisters()
+    registers.cycle(dwell_start=True)
+    if already_set:
+        registers.cycle(**{event: True})
+        if name == "done":
+            registers.cycle(dwell_start=True)
+        assert registers.read_status() & bit
+
+    registers.cycle(status_write=0xFFFFFFFF, **{event: True})
+    assert registers.read_status() & bit
+
+    registers.cycle(status_write=bit)
+    assert not registers.read_status() & bit
+
+
+def test_core_reset_clears_done():
+    registers = finished_dwell()
+    registers.cycle(core_reset=True)
+    assert registers.read_status() == 0
+
+    registers.cycle(dwell_start=True)
+    registers.cycle(dwell_end=True, core_reset=True)
+    assert registers.read_status() == 0
+
+
+def test_port_reset_keeps_done():
+    registers = finished_dwell()
+    registers.cycle(port_reset=True)
+    assert registers.read_status() == km.STATUS_DONE
+
+    # a clear that the core has taken still takes effect
+    registers.cycle(port_reset=True, status_write=km.STATUS_DONE)
+    assert registers.read_status() == 0
+
+
+def test_status_high_bits_read_zero():
+    registers = finished_dwell()
+    registers.cycle(dwell_start=True)
+    registers.cycle(overrun_event=True, access_error_event=True, start_refused_event=True)
+    assert registers.read_status() == 0x1F
+
+    registers.cycle(status_write=0xFFFFFFFF)
+    assert registers.read_status() == km.STATUS_BUSY
+
+
+def test_version1_has_no_done():
+    registers = finished_dwell(version=1)
+    assert registers.read_status() == 0
+
+    registers.cycle(dwell_start=True)
+    registers.cycle(dwell_end=True, start_refused_event=True)
+    assert registers.read_status() == km.STATUS_START_REFUSED
+
+
+@pytest.mark.parametrize("version, width, value", (
+    (1, 14, 0x4B50010E),
+    (2, 14, 0x4B50020E),
+    (2, 16, 0x4B500210),
+), ids=("v1-w14", "v2-w14", "v2-w16"))
+def test_id_value(version, width, value):
+    assert km.ControlRegisters(version, width).read_id() == value
