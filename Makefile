@@ -133,7 +133,7 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function lane-function place-lane placed placed-bad-sdc equivalence place-top \
-  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes
+  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes done-function done-bench-probes done-guard
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -290,6 +290,7 @@ include flow/top_backend.mk
 include tools/checks.mk
 include tools/views.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # PICTURES OF THE ROUTED LEVELS
 
@@ -313,7 +314,8 @@ SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
-SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views
+SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
+  $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef
@@ -389,7 +391,7 @@ $(CHECKS)/flat_%.rpt: FORCE
 
 signoff-hold-buffers: lane-views eco-top
 	$(call hold_buffers,$(LANE_FINAL)/kilkee_lane.odb,$(CHECKS)/hold_buffers_lane.rpt,10)
-	$(call hold_buffers,$(TOP_BACKEND)/eco/kilkee_pc.odb,$(CHECKS)/hold_buffers_top.rpt,10)
+	$(call hold_buffers,$(TOP_ROUTED).odb,$(CHECKS)/hold_buffers_top.rpt,10)
 	if $(MAKE) --no-print-directory hold-buffers-bad > $(CHECKS)/hold_buffers_bad.log 2>&1; then echo "passed a 0.1% limit"; exit 1; fi
 
 hold-buffers-bad: lane-views

@@ -2,7 +2,7 @@
 """Faults put into copies of the RTL, to see which runs of the top-level testbench catch them.
 
 prepare: writes OUT/NAME/ for the unchanged RTL ('baseline') and for each probe of the definitions file:
-the changed source, files.f (the design's sources in order with the changed one swapped in, the bench, and
+the changed source (a probe with 'use' takes that whole file in place of 'file' instead), files.f (the design's sources in order with the changed one swapped in, the bench, and
 the models given with --model), and OUT/runs.txt with one line a run of design.json's bench:
 'NAME|plusargs|random-start seed' (the seed is empty for runs that start from unknowns).
 
@@ -57,7 +57,9 @@ def prepare(arguments):
         folder = os.path.join(arguments.out, probe["name"])
         os.makedirs(folder, exist_ok=True)
         swapped = {}
-        if "file" in probe:
+        if "use" in probe:
+            swapped[probe["file"]] = probe["use"]
+        elif "file" in probe:
             with open(probe["file"]) as handle:
                 text = handle.read()
             if text.count(probe["find"]) != 1:
