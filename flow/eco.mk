@@ -48,7 +48,7 @@ DONE_PATCH = eco/done/patch.txt
 DONE_FLOP = u_dwell_control.done$$_DFF_PN0_
 DONE_REFERENCE = u_dwell_control.overrun$$_DFF_PN0_
 DONE_ENV = PATCH=$(DONE_PATCH) FLOP='$(DONE_FLOP)' REFERENCE='$(DONE_REFERENCE)' LAYOUT_DIR=$(abspath flow) \
-  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 ECO_TOP_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 
 .PHONY: eco-done eco-done-guard-bad
 

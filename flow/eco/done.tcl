@@ -116,7 +116,6 @@ proc dead_cells {} {
 set start_cells [$block getInsts]
 set dead_before [dead_cells]
 source $::env(LAYOUT_DIR)/common/routing.tcl
-source $::env(LAYOUT_DIR)/kilkee_pc/trunk_layers.tcl
 global_route -start_incremental
 
 # PATCH
@@ -357,8 +356,8 @@ puts "ECO reset [[[$flop findITerm RESET_B] getNet] getName], [llength [loads [[
 
 # ROUTING
 
-# Only the nets whose pins changed are routed again, on the lower layers, so that the grid and the trunk on
-# the top two stay as they were.
+# Only the nets whose pins changed are routed again. The sign-off's frozen check holds the grid and the trunk
+# on the top two layers.
 set rerouted {}
 foreach net $touched {
   if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] == 0 } {
@@ -371,7 +370,6 @@ foreach net $touched {
   lappend rerouted [$net getName]
 }
 puts "ECO nets routed again: [llength $rerouted]: [join [lsort $rerouted] { }]"
-set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER) [get_nets $rerouted]
 global_route -end_incremental
 detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
 
