@@ -113,6 +113,43 @@ P6     The top's analysis takes each lane's current in at one     moderate  Fixe
                                                                             measured in the lane's run
 =====  =========================================================  ========  ==========================================================  ===========================================
 
+STATUS.done ECO (release 1.2)
+-----------------------------
+
+The late change of version 2 (STATUS bit 4 ``done``, ID version 2) was
+reviewed once the ECO had been laid out, by a reviewer with no part in it,
+given the requirements, the interface notes, the change and the ECO plan:
+the patch's cells and the released nets they join, the scan chain and its
+position, the clock leaf, the nets routed again and what the sign-off holds
+frozen. The reviewer worked register-level cases in a testbench of its own,
+traced each released net that the patch names back to registers, proved the
+patched read-data and done inputs equal to the patched RTL on the ECO'd DEF,
+and compared the DEF with the release 1.1 top's. Its plan is the runs record
+"ECO of the routed top for STATUS.done".
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix                                                         covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+E1     Dwell A is stopped and drains; software clears done and    minor     Interface notes (STATUS): wait for busy 0, clear done and   ``dwell_stop`` and ``registers``: a start
+       writes CTRL 1, which is refused; A's end then sets done,             start_refused together (``0x18``) before a start, and       refused while a dwell drains shows busy
+       so STATUS reads busy 0 and done 1 although the new dwell             take busy 0, done 1 and start_refused 0 as the end of       and start_refused without done, and done
+       never ran. The notes called busy 0 and done 1 proof of               that dwell                                                  comes with the drain's end
+       the end, and busy 0 and done 0 the sign of a refused
+       start
+E2     The plan said that the ID select net ``_130_/B1`` also     minor     Runs record corrected, and ``net7795`` listed beside        none needed; the sign-off's electrical
+       feeds ID bits 1 to 3, 20 and 22 (bits 1 to 3 come from a             the scan enable net among the nets at the limit             check counts no fanout fault
+       net of their own), and named only the scan enable net as
+       reaching the library's fanout limit of 8, while
+       ``net7795`` goes from 6 to 8 loads as well
+=====  =========================================================  ========  ==========================================================  ===========================================
+
+Also raised without a failing case, and left as they are: ``dwell_end`` is
+driven by a ``nor2b_1`` over about 935 um (the reviewer's estimate of its slow
+rise transition, 1.5 ns, is under the 2.507 ns limit, and the sign-off's
+electrical check passes); the two antenna jumpers that global routing put in
+were not traced by the reviewer, and the sign-off's antenna check passes on
+the ECO'd top.
+
 Mutants that the lane's testbench cannot reach
 ----------------------------------------------
 

@@ -125,11 +125,14 @@ has no window, so busy falls a few cycles after the stop and done is set with
 no results. A refused start does not set done, and a new start does not clear
 it.
 
-Software should clear done before it starts a dwell. A STATUS read with busy
-0 and done 1 then confirms that the dwell has ended and that all its results
-have left. Busy 0 and done 0 after a start write means that no dwell ran,
-because the start was refused (start_refused is then set) or the write was cut
-by a port reset before the core took it.
+Software should wait for busy 0, then clear done and start_refused together
+(a STATUS write of ``0x18``) before it starts a dwell. A STATUS read with busy
+0, done 1 and start_refused 0 then confirms that this dwell has run to its end
+and that all its results have left. Busy 0 and done 0 after a start write mean
+that no dwell ran, because the write was cut by a port reset before the core
+took it. Done alone is not enough: a start refused while an earlier dwell
+drains sets start_refused, and the earlier dwell's end then sets done, so a
+read of busy 0 and done 1 follows although the new dwell never ran.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
