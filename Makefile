@@ -132,8 +132,8 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
 CI = $(BUILD)/ci
-CI_STEPS ?= model transforms function lane-function place-lane placed placed-bad-sdc equivalence place-top \
-  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes done-function done-bench-probes done-guard
+CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
+  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes done-bench-probes done-guard
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -162,7 +162,18 @@ ci-model:
 ci-transforms:
 	python3 tests/unit/check_transforms.py --build $(CI)/transforms --threads $(NUM_CORES)
 
+# The testbench checks of the top, the lane and the ECO variant run side by side, with five jobs each.
+CI_FUNCTION_JOBS ?= 5
+
 ci-function:
+	status=0; \
+	$(MAKE) --no-print-directory ci-top-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory ci-lane-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory ci-done-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_done.log 2>&1 & variant=$$!; \
+	wait $$top || status=1; wait $$lane || status=1; wait $$variant || status=1; \
+	grep -H "^SIGNOFF\|^FAIL\|^ERROR" $(CI)/function_top.log $(CI)/function_lane.log $(CI)/function_done.log; exit $$status
+
+ci-top-function:
 	signoff run signoff/kilkee_pc.toml --only $(FUNCTION_CHECKS) --out $(CI)/signoff_function -j $(SIGNOFF_JOBS)
 
 # The lane is signed off on its own testbench, at its own ports.

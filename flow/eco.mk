@@ -87,7 +87,9 @@ DONE_CELLS = u_dwell_control.eco_*
 $(DONE_ECO)/timing_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/eco/report.tcl
 	$(call layout_script,flow/eco/report.tcl,$@,ODB=$(DONE_ECO)/kilkee_pc.odb SDC=$(TOP_SDC) CORNER=$* \
 	  LIBERTY="$(TOP_VIEWS_$*)" FLOP='$(DONE_FLOP)' PATCH_CELLS='$(DONE_CELLS)')
-	grep "^leaf\|^worst" $@
+	awk '/^leaf/ { print } /^Startpoint:/ { from = $$2 } /^Endpoint:/ { to = $$2 } /^Path Type:/ { type = $$3 } \
+	  /slack \(/ { printf "%s %s -> %s slack %s\n", type == "max" ? "setup" : "hold", from, to, $$1 } /^worst/ { print }' $@ \
+	  | tee $(basename $@).txt
 
 eco-done-timing: $(DONE_ECO)/timing_slow.rpt $(DONE_ECO)/timing_fast.rpt
 .PHONY: eco-done-timing
@@ -183,3 +185,8 @@ $(DONE_ECO)/eco_region.png: $(DONE_ECO)/kilkee_pc.def scripts/eco_picture.py
 picture-done: $(DONE_ECO)/eco_region.png
 	cp $< doc/images/kilkee_pc_eco_done.png
 .PHONY: picture-done
+
+# The variant's rows of runs/signoff.csv, written from the same layouts by a run of their own.
+signoff-done-record: lane-views eco-done synth-done done-sources
+	signoff run signoff/kilkee_pc_done.toml --record -j $(SIGNOFF_JOBS) --out $(DONE_SIGNOFF)
+.PHONY: signoff-done-record
