@@ -371,7 +371,116 @@ foreach net $touched {
 }
 puts "ECO nets routed again: [llength $rerouted]: [join [lsort $rerouted] { }]"
 global_route -end_incremental
+
 detailed_route -output_drc $::env(OUT)_drc.rpt -verbose 1
+
+# METAL FILL
+
+# The release top's metal fill is in the database, and the detailed router does not keep clear of it. Fill
+# on Metal1 to Metal5 that comes within spacing of a wire near the new routes goes; the top two layers stay
+# frozen, and no rerouted net uses them.
+proc wire_boxes { wire margin } {
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  set layer ""
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op <= $odb::dbWireDecoder_VWIRE } {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif { $op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      if { $last ne "" } {
+        lassign $last x0 y0
+        lassign $point x1 y1
+        lappend boxes [list $layer [expr { min($x0, $x1) - $margin }] [expr { min($y0, $y1) - $margin }] \
+          [expr { max($x0, $x1) + $margin }] [expr { max($y0, $y1) + $margin }]]
+      }
+      set last $point
+    } elseif { $op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA } {
+      set via [expr { $op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia] }]
+      lassign $last x y
+      foreach end [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend boxes [list [$end getName] [expr { $x - $margin }] [expr { $y - $margin }] \
+          [expr { $x + $margin }] [expr { $y + $margin }]]
+      }
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  return $boxes
+}
+
+proc overlaps { a b } {
+  return [expr { [lindex $a 2] > [lindex $b 0] && [lindex $a 0] < [lindex $b 2] && \
+    [lindex $a 3] > [lindex $b 1] && [lindex $a 1] < [lindex $b 3] }]
+}
+
+set reach [expr { 5 * $dbu }]
+set regions {}
+foreach name $rerouted {
+  set box [[[$block findNet $name] getWire] getBBox]
+  lappend regions [list [expr { [$box xMin] - $reach }] [expr { [$box yMin] - $reach }] \
+    [expr { [$box xMax] + $reach }] [expr { [$box yMax] + $reach }]]
+}
+set near_boxes {}
+set margin [expr { 650 * $dbu / 1000 }]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire eq "NULL" } {
+    continue
+  }
+  set box [$wire getBBox]
+  set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach region $regions {
+    if { [overlaps $span $region] } {
+      lappend near_boxes {*}[wire_boxes $wire $margin]
+      break
+    }
+  }
+}
+
+set bin [expr { 20 * $dbu }]
+set binned {}
+foreach item $near_boxes {
+  lassign $item layer xl yl xh yh
+  for { set bx [expr { $xl / $bin }] } { $bx <= $xh / $bin } { incr bx } {
+    for { set by [expr { $yl / $bin }] } { $by <= $yh / $bin } { incr by } {
+      dict lappend binned "$layer,$bx,$by" [lrange $item 1 4]
+    }
+  }
+}
+set counts {}
+foreach fill [$block getFills] {
+  set layer [[$fill getTechLayer] getName]
+  if { [lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer] < 0 } {
+    continue
+  }
+  set rect [$fill getRect]
+  set span [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  set hit 0
+  for { set bx [expr { [$rect xMin] / $bin }] } { $bx <= [$rect xMax] / $bin && !$hit } { incr bx } {
+    for { set by [expr { [$rect yMin] / $bin }] } { $by <= [$rect yMax] / $bin && !$hit } { incr by } {
+      if { [dict exists $binned "$layer,$bx,$by"] } {
+        foreach box [dict get $binned "$layer,$bx,$by"] {
+          if { [overlaps $span $box] } {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+  }
+  if { $hit } {
+    dict incr counts $layer
+    odb::dbFill_destroy $fill
+  }
+}
+puts "ECO metal fill removed within spacing of wires near the new routes: $counts"
 
 set new_cells [expr { [llength [$block getInsts]] - [llength $start_cells] + [llength $covered] + [llength $swept] }]
 puts "ECO cells: [llength $added] from the patch, [llength $swept] swept, [llength $covered] fill removed"
