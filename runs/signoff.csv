@@ -36,3 +36,24 @@ kilkee_pc,setup_slack_ns,0.813903
 kilkee_pc,synth_cells,20201
 kilkee_pc,timed_endpoints,24941
 kilkee_pc,wire_length_um,1.53979e+06
+kilkee_pc-done,bench_burst_latency_cycles,1103
+kilkee_pc-done,bench_cycles,9291
+kilkee_pc-done,bench_dwell_end_ns,381783
+kilkee_pc-done,bench_dwell_start_ns,315251
+kilkee_pc-done,bench_latency_cycles,1103
+kilkee_pc-done,bench_readback_ack_cycles,9
+kilkee_pc-done,bench_register_ack_cycles,6
+kilkee_pc-done,bench_window_cycles,512
+kilkee_pc-done,cell_area_um2,443906
+kilkee_pc-done,core_area_um2,4.48287e+06
+kilkee_pc-done,die_area_um2,7.45825e+06
+kilkee_pc-done,excepted_endpoints,184
+kilkee_pc-done,exceptions,14
+kilkee_pc-done,hold_slack_ns,0.039895
+kilkee_pc-done,max_delays_ns,5
+kilkee_pc-done,period_ns,7.142
+kilkee_pc-done,power_mw,354.443
+kilkee_pc-done,setup_slack_ns,0.813918
+kilkee_pc-done,synth_cells,20091
+kilkee_pc-done,timed_endpoints,24948
+kilkee_pc-done,wire_length_um,1.5422e+06
