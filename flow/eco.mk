@@ -119,6 +119,7 @@ signoff-done-flat-timing:
 signoff-done-hold-buffers: eco-done
 	$(call hold_buffers,$(DONE_ECO)/kilkee_pc.odb,$(DONE_CHECKS)/hold_buffers_top.rpt,10)
 
+$(DONE)/clock_taps_%.rpt: export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
 $(DONE)/clock_taps_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/checks/clock_taps.tcl
 	$(call clock_report,$(DONE_ECO)/kilkee_pc.odb,$(TOP_SDC),$@,$*,$(TOP_VIEWS_$*))
 
