@@ -11,7 +11,38 @@ Figures come from the release run of release 1.1 (``make signoff`` from a
 clean checkout, commit 8bdbb62, runs record "Fourth release run"), unless
 another run is named beside them. Its routed DEFs equal those of the third
 release run (commit b69e4bc) to the byte, and its lane that of every release
-run.
+run. What release 1.2 changes is in its own section below; everything else
+holds for both releases.
+
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 top changed in place by a functional ECO:
+register interface version 2, with STATUS bit 4 ``done`` and ID version 2
+(Kilkee-PC interface, Register port and STATUS). Its views are written by ``make
+signoff`` (``make signoff-done-views``) into ``build/done/views/NAME``, in
+the same set and form as those of release 1.1 (Views). For the chip:
+
+* No port, pin, outline, supply pin or obstruction changes: the abstract
+  ``kilkee_pc.lef`` of release 1.2 equals that of release 1.1 to the byte
+  (fifth release run, commit d96c7b2). A chip floorplan, supply grid or clock entry made for
+  release 1.1 takes release 1.2 unchanged.
+* The top's GDS, simulation and LVS netlists, SPEF files and Liberty views
+  are new and replace release 1.1's. The lane and all its views do not
+  change.
+* The Liberty views change only in figures, by 19.7 ps at most: the
+  ``scan_en`` setup constraint rises from 11.296 to 11.315 ns at slow
+  (12.7 ps typical, 7.4 ps fast), since the scan enable net gained the new
+  register, and no other arc moves by more than 3.4 ps. The mean arrival
+  of ``clk`` at the registers moves by 0.2 ps or less (Port budgets).
+* Scan chain 1 is one flop longer, 1,969 flops: the ``done`` register
+  stands between ``overrun`` and ``start_refused``. Patterns made for
+  release 1.1 do not fit release 1.2.
+* The ID register reads ``0x4B50020E``; software tells the two releases
+  apart by bits 15:8 (1 or 2).
+* The budgets, clocks, resets, supply and metal density notes below are
+  unchanged; the timing and power of release 1.2 are in the runs record
+  "ECO of the routed top for STATUS.done" and the README.
 
 Block
 -----
@@ -263,8 +294,9 @@ placement (``flow/common/scan_stitch.tcl`` in a lane,
 chain   ports                            runs through                            flops           latch
 ======  ===============================  ======================================  ==============  ======
 0       ``scan_in[0]``, ``scan_out[0]``  top, west half of the ``clk`` branch    1,887           0
-1       ``scan_in[1]``, ``scan_out[1]``  top, east half of the ``clk`` branch,   1,968           1
-                                         then the register port's side
+1       ``scan_in[1]``, ``scan_out[1]``  top, east half of the ``clk`` branch,   1,968 (1,969    1
+                                         then the register port's side           in release
+                                                                                 1.2)
 2 + 2l  ``scan_in[2+2l]``,               lane ``l``, its ungated branch          2,237           0
         ``scan_out[2+2l]``
 3 + 2l  ``scan_in[3+2l]``,               lane ``l``, then the magnitude unit's   2,237           1

@@ -64,4 +64,13 @@ release run 4, lane          8bdbb62    sign-off, release,  +0.073      0.000   
                                         PASS                                          fast
 release run 4, top           8bdbb62    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Fourth release run
                                         PASS                                          fast
+ECO, STATUS.done             75d595b,   ECO of the routed   +0.814      0.000         +0.040   none      0      443,906                 ECO of the routed top for
+                             d96c7b2    top, sign-off,                                fast                                              STATUS.done
+                                        release, PASS
+release run 5, lane          d96c7b2    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Fifth release run
+                                        PASS                                          fast
+release run 5, top           d96c7b2    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Fifth release run
+                                        PASS                                          fast
+release run 5, top 1.2       d96c7b2    sign-off, release,  +0.814      0.000         +0.040   none      0      443,906                 Fifth release run
+                                        PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
