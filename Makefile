@@ -302,6 +302,7 @@ include tools/checks.mk
 include tools/views.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/compact.mk
 
 # PICTURES OF THE ROUTED LEVELS
 

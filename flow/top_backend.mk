@@ -1,6 +1,13 @@
 TOP_BACKEND = $(BUILD)/top_backend
 TOP_BACKEND_RESULTS = $(TOP_BACKEND)/results/ihp-sg13g2/kilkee_pc/base
 TOP_CONFIG = flow/kilkee_pc/config.mk
+TOP_NETLIST = $(TOP)/synth/kilkee_pc.v
+TOP_PLACE_SCRIPTS = flow/kilkee_pc/macros.tcl flow/kilkee_pc/pins.tcl flow/kilkee_pc/pdn.tcl flow/kilkee_pc/supply_pins.tcl \
+  flow/kilkee_pc/scan_stitch.tcl flow/kilkee_pc/port_rows.tcl
+TOP_CTS_SCRIPTS = flow/kilkee_pc/clock_trunk.tcl flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl \
+  flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl
+TOP_GRT_SCRIPTS = flow/kilkee_pc/global_route.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl \
+  flow/kilkee_pc/edge_blockages.tcl
 
 # The top's back end places the routed lane, so the lane is built first.
 LANE_VIEWS ?= $(LANE)/final
@@ -19,11 +26,10 @@ $(TOP_BACKEND_STAGES): export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
 # PLACEMENT
 
 $(TOP_BACKEND)/place.sha: FORCE $(LANE_VIEWS)/kilkee_lane_slow.lib
-	$(call fingerprint,$(OUTLINE) flow/common/*.tcl $(TOP_CONFIG) flow/kilkee_pc/macros.tcl flow/kilkee_pc/pins.tcl \
-	  flow/kilkee_pc/pdn.tcl flow/kilkee_pc/supply_pins.tcl flow/kilkee_pc/scan_stitch.tcl flow/kilkee_pc/port_rows.tcl $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
+	$(call fingerprint,$(OUTLINE) flow/common/*.tcl $(TOP_CONFIG) $(TOP_PLACE_SCRIPTS) $(TOP_SDC) $(LANE_VIEWS)/kilkee_lane.lef $(LANE_VIEWS)/kilkee_lane_*.lib)
 
-$(TOP_BACKEND)/placed.def: $(TOP)/synth/kilkee_pc.v $(TOP_BACKEND)/place.sha
-	$(call install_if_changed,$(TOP)/synth/kilkee_pc.v,$(TOP_BACKEND_RESULTS)/1_2_yosys.v)
+$(TOP_BACKEND)/placed.def: $(TOP_NETLIST) $(TOP_BACKEND)/place.sha
+	$(call install_if_changed,$(TOP_NETLIST),$(TOP_BACKEND_RESULTS)/1_2_yosys.v)
 	$(call install_if_changed,$(TOP_SDC),$(TOP_BACKEND_RESULTS)/1_2_yosys.sdc)
 	rm -f $(TOP_BACKEND_RESULTS)/1_synth.odb $(TOP_BACKEND_RESULTS)/1_synth.sdc
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_floorplan clean_place clean_cts clean_route clean_finish,$(TOP_SDC),kilkee_pc)
@@ -36,8 +42,7 @@ place-top-backend: $(TOP_BACKEND)/placed.def
 # CLOCK TREE AND TIMING REPAIR
 
 $(TOP_BACKEND)/cts.sha: FORCE
-	$(call fingerprint,flow/kilkee_pc/clock_trunk.tcl flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl \
-	  flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl)
+	$(call fingerprint,$(TOP_CTS_SCRIPTS))
 
 $(TOP_BACKEND)/cts.def: $(TOP_BACKEND)/placed.def $(TOP_BACKEND)/cts.sha
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_cts clean_route clean_finish,$(TOP_SDC),kilkee_pc)
@@ -50,8 +55,7 @@ cts-top: $(TOP_BACKEND)/cts.def
 # ROUTING
 
 $(TOP_BACKEND)/grt.sha: FORCE
-	$(call fingerprint,flow/kilkee_pc/global_route.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl \
-	  flow/kilkee_pc/edge_blockages.tcl)
+	$(call fingerprint,$(TOP_GRT_SCRIPTS))
 
 $(TOP_BACKEND)/grt.def: $(TOP_BACKEND)/cts.def $(TOP_BACKEND)/grt.sha
 	$(call layout,$(TOP_CONFIG),$(TOP_BACKEND),clean_route clean_finish,$(TOP_SDC),kilkee_pc)

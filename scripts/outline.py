@@ -65,13 +65,53 @@ def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def frozen_figures(path):
+    """Top cell and RAM areas and the lane's die from the header and settings of the frozen outline."""
+    text = open(path).read()
+    found = re.search(r"^# top: cells (\d+) um2 with (\d+) scan flops, RAMs (\d+) um2", text, re.M)
+    lane = re.search(r"^export LANE_DIE_AREA = 0 0 ([\d.]+) ([\d.]+)", text, re.M)
+    if not found or not lane:
+        raise SystemExit(f"{path}: no top figures or lane die")
+    return float(found.group(1)), int(found.group(2)), float(found.group(3)), float(lane.group(1)), float(lane.group(2))
+
+
+def compact(frozen, output):
+    """Lanes two by two, south and north, with the top's band across the middle between the pairs."""
+    top_cells, top_flops, top_macros, lane_width, lane_height = frozen_figures(frozen)
+    top_free_area = (top_cells + top_macros) / UTILIZATION
+    core_width = 2 * lane_width + CHANNEL_WIDTH
+    channels = 2 * CHANNEL_WIDTH * lane_height
+    band_height = snap_up((top_free_area - channels) / core_width, ROW_HEIGHT)
+    core_height = 2 * lane_height + band_height
+    top_width = core_width + 2 * TOP_MARGIN_X
+    top_height = core_height + 2 * TOP_MARGIN_Y
+    top_util = (top_cells + top_macros) / (core_width * band_height + channels)
+    with open(output, "w") as out:
+        out.write(f"# Written by scripts/outline.py --compact from the frozen figures of {frozen}\n")
+        out.write(f"# top: cells {top_cells:.0f} um2 with {top_flops} scan flops, RAMs {top_macros:.0f} um2, "
+                  f"utilization {top_util:.4f}\n")
+        out.write(f"# compact {top_width:.2f} x {top_height:.2f} um, {top_width * top_height / 1e6:.3f} mm2, "
+                  f"band {band_height:.2f} um\n")
+        out.write(f"export TOP_DIE_AREA = 0 0 {top_width:.2f} {top_height:.2f}\n")
+        out.write(f"export TOP_CORE_AREA = {TOP_MARGIN_X:.2f} {TOP_MARGIN_Y:.2f} "
+                  f"{top_width - TOP_MARGIN_X:.2f} {top_height - TOP_MARGIN_Y:.2f}\n")
+        out.write(f"export CHANNEL_WIDTH = {CHANNEL_WIDTH:.2f}\n")
+        out.write(f"export BAND_HEIGHT = {band_height:.2f}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", required=True)
-    parser.add_argument("--lane", required=True, help="cell usage report of the lane")
-    parser.add_argument("--top", required=True, help="cell usage report of the top")
+    parser.add_argument("--compact", metavar="OUTLINE", help="size the compact outline from this frozen outline")
+    parser.add_argument("--liberty")
+    parser.add_argument("--lane", help="cell usage report of the lane")
+    parser.add_argument("--top", help="cell usage report of the top")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
+    if args.compact:
+        compact(args.compact, args.output)
+        return
+    if not (args.liberty and args.lane and args.top):
+        parser.error("--liberty, --lane and --top are needed for the strip")
 
     areas = liberty_areas(args.liberty)
     lane_cells, lane_macros, lane_flops = level_area(args.lane, areas)

@@ -24,13 +24,17 @@ proc judge { condition text } {
   }
 }
 
+# A setting of the flow's configuration, or of the configuration that it includes from the flow's folder
 proc setting { file name } {
   set text [read [set channel [open $file]]]
   close $channel
-  if { ![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value] } {
-    error "$file sets no $name"
+  if { [regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(.*?)\\s*$" $text -> value] } {
+    return $value
   }
-  return $value
+  if { [regexp -line {^include \$\(LAYOUT_DIR\)/(\S+)$} $text -> included] } {
+    return [setting [file join [file dirname $file] .. $included] $name]
+  }
+  error "$file sets no $name"
 }
 
 # Gap between two boxes; negative where they overlap.
@@ -109,6 +113,19 @@ foreach inst $rams {
   }
 }
 
+# LANE ORIENTATION
+
+if { [dict exists $plan lanes] } {
+  dict for {name want} [dict get $plan lanes] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      judge 0 "lanes: no $name"
+    } else {
+      judge { [$inst getOrient] eq $want } "orientation: $name is [$inst getOrient], the plan $want"
+    }
+  }
+}
+
 # KEEP-OUTS
 
 set ram_gap [dict get $targets ram_gap]
@@ -129,11 +146,19 @@ set channels {}
 if { [llength $blocks] == 0 } {
   lappend channels [list [expr { [um [$die xMax]] - $channel }] [um [$die xMax]]]
 } else {
-  set lanes [lsort -real -index 0 [lmap inst $blocks { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
-  foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
-    set width [expr { [lindex $east 0] - [lindex $west 1] }]
-    if { $width <= $channel } {
-      lappend channels [list [lindex $west 1] [lindex $east 0]]
+  # lanes side by side, that is level with each other, face a channel across the gap between them
+  set lanes [lsort -real -index 0 [lmap inst $blocks { set box [$inst getBBox]; list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]] }]]
+  for { set i 0 } { $i < [llength $lanes] } { incr i } {
+    lassign [lindex $lanes $i] x0 x1 y0 y1
+    set next ""
+    foreach other [lrange $lanes $i+1 end] {
+      lassign $other ox0 ox1 oy0 oy1
+      if { $ox0 >= $x1 && $oy0 < $y1 && $oy1 > $y0 && ($next eq "" || $ox0 < [lindex $next 0]) } {
+        set next $other
+      }
+    }
+    if { $next ne "" && [lindex $next 0] - $x1 <= $channel } {
+      lappend channels [list $x1 [lindex $next 0] [expr { max($y0, [lindex $next 2]) }] [expr { min($y1, [lindex $next 3]) }]]
     }
   }
   judge { [llength $channels] == 2 } "channels: [llength $channels] channels of at most $channel um between the lanes, the plan 2"
@@ -142,7 +167,8 @@ set inside {}
 foreach inst $rams {
   set box [$inst getBBox]
   foreach span $channels {
-    if { [um [$box xMax]] > [lindex $span 0] && [um [$box xMin]] < [lindex $span 1] } {
+    lassign [concat $span [list 0 [um [$die yMax]]]] x0 x1 y0 y1
+    if { [um [$box xMax]] > $x0 && [um [$box xMin]] < $x1 && [um [$box yMax]] > $y0 && [um [$box yMin]] < $y1 } {
       lappend inside [$inst getName]
     }
   }

@@ -17,6 +17,7 @@ kilkee_pc {
     res_* north  scan_out* north
     clk_reg east  rst_reg_n south  reg_* east
   }
+  lanes {u_lane3 R0 u_lane2 MY u_lane1 R0 u_lane0 MY}
   rams {
     *u_window_ram0*  {orientation MX flush {south}}
     *u_window_ram1*  {orientation R0 flush {}}

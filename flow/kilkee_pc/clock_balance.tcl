@@ -91,7 +91,7 @@ while { $added < 40 } {
     lappend cells [add_delay [get_nets -of_objects $pin] $pin clk_branch_delay [expr { [$box xMax] / 1000.0 }] \
       [expr { [$box yMin] / 1000.0 }]] clk_branch_delay
   } else {
-    foreach side {west east} {
+    foreach side [expr { [info exists ::env(CLOCK_NODES)] ? $::env(CLOCK_NODES) : {west east} }] {
       set node [get_cells clk_node_$side]
       set box [[sta::sta_to_db_inst $node] getBBox]
       lappend cells [add_delay [get_nets -of_objects [get_pins -of_objects $node -filter "direction == output"]] {} \

@@ -1,0 +1,187 @@
+set ::block [ord::get_db_block]
+set ::dbu [$::block getDbUnitsPerMicron]
+set root_cell sg13g2_buf_16
+set node_cell sg13g2_buf_8
+set tap_cell sg13g2_buf_8
+set branch_cell sg13g2_buf_8
+
+proc um { value } {
+  return [expr { $value / double($::dbu) }]
+}
+
+proc pin_center { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc pin_offset { master pin } {
+  set box [[lindex [[$master findMTerm $pin] getMPins] 0] getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+proc row_at { x y } {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] <= $x && $x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax] } {
+      return $row
+    }
+  }
+  error "no row at ([um $x], [um $y]) um"
+}
+
+# Places a cell in the row at (x, y) so that the given pin's centre lies as near x as the sites allow.
+proc place_cell { inst pin x y mirror } {
+  set row [row_at $x $y]
+  set site [[$row getSite] getWidth]
+  set box [$row getBBox]
+  set master [$inst getMaster]
+  set offset [pin_offset $master $pin]
+  set orient [$row getOrient]
+  if { $mirror } {
+    set orient [dict get {R0 MY MX R180 MY R0 R180 MX} $orient]
+    set offset [expr { [$master getWidth] - $offset }]
+  }
+  set left [expr { [$box xMin] + round(($x - $offset - [$box xMin]) / double($site)) * $site }]
+  $inst setOrient $orient
+  $inst setLocation $left [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc add_cell { master name } {
+  return [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+}
+
+proc add_net { name } {
+  return [odb::dbNet_create $::block $name]
+}
+
+# LANES AND CLOCK
+
+set taps {}
+foreach inst [$::block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL" } {
+    lappend taps [$inst findITerm clk]
+  }
+}
+set clock [[lindex $taps 0] getNet]
+foreach tap $taps {
+  if { [$tap getNet] ne $clock } {
+    error "lane clock pins are on more than one net"
+  }
+}
+if { [llength [$clock getBTerms]] != 1 } {
+  error "the lanes' clock net [$clock getName] has no port"
+}
+
+# PLACES
+
+# The lanes' clock pins face each other in pairs across the channels, the south pair below the band and
+# the north pair above it. The root stands on the channels' line in the middle of the band, so both arms
+# are equally long.
+set ranked [lsort -integer -index 1 [lmap tap $taps { concat [pin_center $tap] [list $tap] }]]
+set pairs {}
+foreach {first second} $ranked {
+  lassign $first x0 y0 pin0
+  lassign $second x1 y1 pin1
+  if { $y0 != $y1 || abs($x1 - $x0) > 100 * $::dbu } {
+    error "lane clock pins at ([um $x0], [um $y0]) and ([um $x1], [um $y1]) um face no common channel"
+  }
+  lappend pairs [list [expr { ($x0 + $x1) / 2 }] $y0 [list $pin0 $pin1]]
+}
+if { [llength $pairs] != 2 } {
+  error "expected two pairs of lanes, found [llength $pairs]"
+}
+lassign [lindex $pairs 0] south_x south_y
+lassign [lindex $pairs 1] north_x north_y
+if { $south_x != $north_x } {
+  error "the channels are not on one line"
+}
+set middle_x $south_x
+set middle_y [expr { ($south_y + $north_y) / 2 }]
+set die [$::block getDieArea]
+puts [format "Clock trunk: root at (%.2f, %.2f) um, %.2f um from the die's vertical centre line, arms of %.2f um" \
+  [um $middle_x] [um $middle_y] [um [expr { $middle_x - ([$die xMin] + [$die xMax]) / 2 }]] [um [expr { $middle_y - $south_y }]]]
+
+# CELLS AND NETS
+
+set loads [lmap iterm [$clock getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+foreach iterm $loads {
+  $iterm disconnect
+}
+
+set root [add_cell $root_cell clk_root]
+[$root findITerm A] connect $clock
+set trunk [add_net clk_trunk]
+[$root findITerm X] connect $trunk
+place_cell $root X $middle_x $middle_y 0
+
+# A node in each channel level with its pair's clock pins, and a tap beside each lane's pin.
+set trunk_nets [list $clock $trunk]
+set trunk_cells [list $root]
+foreach pair $pairs side {south north} {
+  lassign $pair x y pins
+  set node [add_cell $node_cell clk_node_$side]
+  set node_net [add_net clk_node_net_$side]
+  [$node findITerm A] connect $trunk
+  [$node findITerm X] connect $node_net
+  place_cell $node X $x $y 0
+  lappend trunk_nets $node_net
+  lappend trunk_cells $node
+  foreach pin $pins {
+    set lane [[$pin getInst] getName]
+    set tap [add_cell $tap_cell clk_tap_$lane]
+    set tap_net [add_net clk_tap_net_$lane]
+    [$tap findITerm A] connect $node_net
+    [$tap findITerm X] connect $tap_net
+    $pin connect $tap_net
+    lassign [pin_center $pin] pin_x pin_y
+    # one row above the node for the west lane and one below for the east, each on its lane's side
+    set west [expr { $pin_x < $x }]
+    place_cell $tap X [expr { $west ? $x - 6 * $::dbu : $x + 6 * $::dbu }] [expr { $west ? $y + 4 * $::dbu : $y - 4 * $::dbu }] $west
+    lappend trunk_nets $tap_net
+    lappend trunk_cells $tap
+  }
+}
+
+# The top's own registers, RAMs and the clock mux's test leg hang on one branch beside the root.
+set branch [add_cell $branch_cell clk_branch_top]
+set top_net [add_net clk_top]
+[$branch findITerm A] connect $trunk
+[$branch findITerm X] connect $top_net
+set root_box [$root getBBox]
+place_cell $branch A [expr { [$root_box xMax] + [pin_offset [$branch getMaster] A] + 960 }] $middle_y 0
+foreach iterm $loads {
+  if { [lsearch -exact $taps $iterm] < 0 } {
+    $iterm connect $top_net
+  }
+}
+
+# RULES
+
+# Double width and spacing below the root; the port's climb and the trunk keep the top layers' own width.
+create_ndr -name CLK_TRUNK -width *2 -spacing *2
+foreach net [lrange $trunk_nets 2 end] {
+  assign_ndr -ndr CLK_TRUNK -net [$net getName]
+}
+source $::env(LAYOUT_DIR)/kilkee_pc/trunk_layers.tcl
+set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
+set_dont_touch [get_cells [lmap cell $trunk_cells { $cell getName }]]
+
+# TREE BUILDER
+
+# It builds the top's branch and the port side's tree behind the clock mux, and nothing above them.
+set branches [list [$top_net getName]]
+foreach inst [$::block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] || [$master isBlock] } {
+    continue
+  }
+  foreach pin {CLK GATE_N} {
+    set iterm [$inst findITerm $pin]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $branches [[$iterm getNet] getName]] < 0 } {
+      lappend branches [[$iterm getNet] getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $branches]]
+puts "Clock branches for the tree builder: $branches"

@@ -1,0 +1,26 @@
+# The compact top takes the strip's settings and replaces the steps whose geometry differs.
+export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# The build passes the strip's outline to every layout; the compact top replaces it.
+override OUTLINE := $(LAYOUT_DIR)/outline_compact.mk
+include $(LAYOUT_DIR)/kilkee_pc/config.mk
+
+# FLOORPLAN
+
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/pins.tcl
+export TAPCELL_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/rows.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/supply_pins.tcl
+
+# PLACEMENT
+
+# The register port stands at the band's east end and crosses no lane.
+export PRE_DETAIL_PLACE_TCL =
+
+# CLOCK TREE
+
+export PRE_CTS_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/clock_trunk.tcl
+export CLOCK_NODES = south north
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/global_route.tcl
