@@ -330,3 +330,222 @@ Routing layers
 The lanes route on Metal2 to Metal5 and the top on Metal2 to TopMetal2. The
 global router derates Metal2 by 0.65, Metal3 by 0.5 and the layers above by
 0.15, except TopMetal1 and TopMetal2 at the top, which it does not derate.
+
+Compact outline
+---------------
+
+The compact derivative fits a near-square slot. It keeps the version 2
+design, the release lane and the strip's constraints, and changes only the
+top's outline: two lanes in the south, two in the north, and the top's own
+logic with its five RAMs in a band across the middle.
+
+.. code-block:: text
+
+   +-----------------+--+-----------------+
+   | lane 2 (R0)     |ch| lane 3 (MY)     |   results and chains 6 to 9
+   |          pins ->|  |<- pins          |   leave at mid-north
+   +-----------------+--+-----------------+
+   | RAMs | band: logic, root, port side   |<- register port
+   +-----------------+--+-----------------+
+   | lane 1 (R0)     |ch| lane 0 (MY)     |
+   |          pins ->|  |<- pins          |   samples and chains 2 to 5
+   +-----------------+--+-----------------+   enter at mid-south
+
+The outline comes from the strip's frozen figures by the strip's own
+arithmetic (``scripts/outline.py --compact``, which writes
+``flow/outline_compact.mk``): the top's cells with scan flops (398,436 um2)
+and RAMs (481,333 um2) at 53% need 1,659,942 um2 of the top's core less the
+lanes, and the two channels count as the top's.
+
+=====================  ====================  =======================
+item                   width (um)            height (um)
+=====================  ====================  =======================
+lane die               1176.96               1209.60
+channel                39.84 (83 sites)      1209.60, each pair
+band                   2393.76               653.94 (173 rows)
+top core               2393.76               3073.14
+top die                2403.36               3088.26
+=====================  ====================  =======================
+
+The band needs (1,659,942 - 2 x 39.84 x 1209.60) / 2393.76 = 653.18 um,
+rounded up to whole rows. The die is 7.42 mm2, against the 7,458,251 um2
+that the die-area goal allows, and the starting utilization is 52.9%.
+
+Lanes
+~~~~~
+
+The lanes of a pair face their channel on the block's vertical centre line,
+so a pair's clock, broadcast and chain pins meet in its channel as they do
+in the strip, and each lane keeps its RAMs on the block's outer edge.
+
+=========  ========  ===========  ========================
+lane       place     orientation  lower left (um)
+=========  ========  ===========  ========================
+lane 0     south-east  MY         (1221.60, 7.56)
+lane 1     south-west  R0         (4.80, 7.56)
+lane 2     north-west  R0         (4.80, 1871.10)
+lane 3     north-east  MY         (1221.60, 1871.10)
+=========  ========  ===========  ========================
+
+The chain runs from lane 0 to lane 1 across the south channel, from lane 1
+up through the band to lane 2, from lane 2 to lane 3 across the north
+channel, and from lane 3 back down to ``result_merge`` in the band. Lanes 0
+and 1 take the east side register of ``broadcast`` and lanes 2 and 3 the
+west one, as in the strip.
+
+Band
+~~~~
+
+The five RAMs stand in two columns at the band's ends, clear of both
+channels' mouths, and two rows (7.56 um) from the lanes. Each RAM's pins
+face the logic between the RAMs of its column, as in the strip's centre.
+
+==========================  ===========  ============================
+RAM                         orientation  lower left (um)
+==========================  ===========  ============================
+``u_window_ram0``           MX           (4.80, 1224.72), flush west
+``u_window_ram1``           R0           (4.80, 1474.64), flush west
+``u_max_ram``               MX           (4.80, 1613.62), flush west
+``u_fft_delay128``          MX           (1695.36, 1224.72)
+``u_fft_delay64``           R0           (1695.36, 1726.57)
+==========================  ===========  ============================
+
+Between the columns the band is 988 um wide, and the logic of the windows,
+the forward transform, the broadcast registers, the merge and the port side
+fills it. The clock root stands in the middle of the band on the channels'
+line. Where a channel opens into the band, no cell stands within 20 um of
+its mouth, so that the channel's wires can spread into the band's rows.
+
+Pins
+~~~~
+
+=================================  ======  =======  =====================================
+pins                               edge    layer    place
+=================================  ======  =======  =====================================
+``smp_*``                          south   Metal2   centred on the south channel, 0.96 um
+``scan_in[5:2]``, ``scan_out[5:2]`` south   Metal4   centred on the south channel, 0.96 um
+``res_*``                          north   Metal2   centred on the north channel, 0.96 um
+``scan_in[9:6]``, ``scan_out[9:6]`` north   Metal4   centred on the north channel, 0.96 um
+``clk``                            west    TopMetal2  y = 1546 um, level with the root
+``rst_n``, ``test_mode``,          west    Metal3   between the first two RAMs of the west
+``scan_en``, chains 0 and 1                         column, 2.52 um
+``clk_reg``, ``rst_reg_n``,        east    Metal3   centred on the band, 2.52 um
+``reg_*``
+=================================  ======  =======  =====================================
+
+A lane's scan chains end at its pair's own edge, so that their wires share
+the channel only with the samples or the results, below or above the
+lanes' pins, and not with the broadcast and the chain. The register port
+crosses no lane, so it needs none of the strip's fixed tracks and rows.
+
+Channel track budget
+~~~~~~~~~~~~~~~~~~~~
+
+Over a lane the top has only TopMetal2, which runs east to west, so every
+wire between the band and a lane's pins runs along a channel, and so do the
+samples, the results and the lanes' scan chains. A channel is 39.84 um wide
+and holds 83 Metal2 tracks, 83 Metal4 tracks and 16 TopMetal1 tracks. Its
+``VSS`` and ``VDD`` straps take 7 of the TopMetal1 tracks, and the clock
+trunk, at double width and spacing, 2 more. Cells stand only beside the
+lanes' pins (300 um of each channel), because the taps, the lanes' antenna
+diodes and the ``lane_id`` ties must stand there. Rows elsewhere would only
+bring rails and supply vias into the wires' way, so the channel has none
+(``flow/kilkee_pc_compact/rows.tcl``). Where rows stand, the straps' vias
+down to the rails take about 7 Metal2 and 7 Metal4 tracks each.
+
+=========================================  =====  =====
+nets along the channel                     south  north
+=========================================  =====  =====
+samples (31 of 33 are read)                31
+results                                           25
+broadcast register of the pair             37     37
+chain from lane 1 to lane 2                25     25
+chain from lane 3 to the top                      25
+``rst_n``, ``test_mode``, ``scan_en``      3      3
+clock trunk (TopMetal1)                    1      1
+between the band and the pins              97     116
+between the pins and the edge              39     33
+=========================================  =====  =====
+
+=========================================  =====  =====
+free vertical tracks                       south  north
+=========================================  =====  =====
+away from the pins (Metal2, Metal4,        173    173
+TopMetal1)
+beside the pins                            145    145
+busiest section, share                     67%    80%
+=========================================  =====  =====
+
+The busiest section is the north channel beside the lanes' pins: all 116
+wires pass its lower end on their way to the pins above. The strip's
+derates (Metal2 0.65, Metal3 0.5, Metal4 0.15), which leave room for cells'
+pin access, would leave about 90 tracks there, fewer than the wires. The first
+global route of the compact top (record "Compact top, first passes") used
+them and overflowed by 6,466 tracks along both channels. The channels
+therefore carry no derate, and the band keeps the strip's
+(``flow/kilkee_pc_compact/global_route.tcl``). The chains from lane 0 to
+lane 1 and from lane 2 to lane 3 cross their channel on Metal3 and take no
+vertical track.
+
+Supply plan
+~~~~~~~~~~~
+
+The chip feeds the compact block along its south and north edges, as it
+feeds the strip. Every TopMetal1 strap that reaches those edges is
+continued to the edge as a supply pin: the lanes' straps at their outer
+ends and the channels' straps (100 pins on ``VDD`` and 106 on ``VSS``). The
+band's TopMetal1 straps stop a few rows short of the lanes, 4.8 um (west
+lanes) or 7.56 um (east lanes) beside the lanes' own straps, and each lane
+strap's inner end is joined to the nearest band strap of its net by a
+TopMetal1 jog (``flow/kilkee_pc_compact/supply_pins.tcl``). A lane strap, a
+band strap and the lane strap of the other pair thus form one column from
+the south edge to the north edge, fed at both ends. The TopMetal2 straps
+join the columns every 100 um, as in the strip.
+
+With the currents of the strip's plan (lane 74.95 mW at its own workload,
+62.5 mA per rail; the top's own logic 54.6 mW, 45.5 mA per rail over
+53 band straps), a column carries:
+
+======================================  ====================
+figure                                  column
+======================================  ====================
+lane strap, 1209.6 um                   2.50 mA
+band strap, 653.94 um                   0.86 mA
+lane strap of the other pair            2.50 mA
+fed from each edge                      2.93 mA
+strap, 0.021 ohm/sq at 3.2 um           6.56 mohm/um
+drop at the lane's inner end            13.3 mV, 1.11%
+drop at the band's middle               13.8 mV, 1.15%
+======================================  ====================
+
+The drop comes from the lane current travelling 1.2 mm along the lanes' own
+straps, since the band lies 1.2 mm from either edge. It stays inside the
+top's 1.5% share, and the lane's own figure (0.244%, its straps fed at both
+ends) comes on top of its inner end's 1.11% within the lane, about 1.4% in
+all against the 3% of both shares. A stub carries at most 2.93 mA, against
+48 mA for a 3.2 um TopMetal1 strap. The sign-off's analysis of the top
+takes every TopMetal2 strap as a source, as it does for the strip, so its
+figure does not test this edge feed: the column arithmetic above is the
+plan's only figure for it.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the west edge on TopMetal2, level with the band's
+middle, and runs 1197 um east to the root (``sg13g2_buf_16``) in the middle
+of the band on the channels' line. The root drives two arms of 931.77 um on
+TopMetal1, down the south channel and up the north one, between the
+channels' straps, to a node (``sg13g2_buf_8``) level with the pair's clock
+pins (y = 612.36 and 2475.90 um). Each node drives one tap
+(``sg13g2_buf_8``) for each lane, a row above or below the node and 6 um
+towards its lane, and each tap drives its lane's clock pin over about 10 um
+of Metal3 (``flow/kilkee_pc_compact/clock_trunk.tcl``). The two arms, the
+nodes and the taps are mirror images of each other in both axes, so the
+four taps arrive together by construction. The top's own branch hangs
+beside the root, and the strip's balance step adds delay after both nodes
+or at the head of the top's branch until the lanes' registers and the
+top's meet (``flow/kilkee_pc/clock_balance.tcl``).
+
+Against the strip, the arms are half as long (931.77 um against 1843.20 um),
+so the insertion that the root-shared hops do not share is smaller, and
+the hold budgets of ``doc/budgets.rst`` hold with more room.
