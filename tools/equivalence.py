@@ -62,6 +62,9 @@ def main():
     parser.add_argument("--lockups-as-buffers", action="store_true",
                         help="give the scan lockup latches as buffers; with scan_en held at 0 they feed only unread scan inputs")
     parser.add_argument("--key", action="append", default=[], help="KEY=VALUE, a further line of the job")
+    parser.add_argument("--allow-x", action="store_true",
+                        help="accept x constants in the reference: the job takes them as free (golden_x), so an x "
+                             "that reaches a compared point fails the proof instead of matching anything")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="seconds")
     parser.add_argument("--work", required=True)
@@ -87,7 +90,12 @@ def main():
         if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT) != 0:
             sys.exit("equivalence: gatesyn ref failed, see ref.log")
     findings = open(os.path.join(inputs, "ref.findings")).read().split("\n")
-    unknowns = [line for line in findings if line.split(" ")[0] in ("x", "z", "undriven", "full_case", "parallel_case", "stop")]
+    refused = ("z", "undriven", "full_case", "parallel_case", "stop") + (() if args.allow_x else ("x",))
+    unknowns = [line for line in findings if line.split(" ")[0] in refused]
+    if args.allow_x:
+        for line in findings:
+            if line.split(" ")[0] == "x":
+                print(f"equivalence: accepted as free in the reference: {line}")
     if unknowns:
         sys.exit(f"equivalence: the reference holds unknowns, which this job does not allow: {unknowns[:5]}")
 
