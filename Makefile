@@ -26,7 +26,7 @@ LIBERTY_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures pictures-routed ci FORCE
+.PHONY: synth-lane synth-top outline place-lane abstract-lane place-top pictures pictures-routed ci ci-step FORCE
 
 # A step is redone when the content of its inputs changes: each fingerprint file is rewritten only then.
 # $(call fingerprint,files)
@@ -130,10 +130,14 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 
 # CONTINUOUS INTEGRATION
 
-# Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones.
+# Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones. The
+# testbench checks, which take most of the time, run beside the others; the variant's sources are written first,
+# since steps of both groups read them.
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
-  early-lane early-top floorplan floorplan-wrong-targets xcheck bench-probes done-bench-probes done-guard
+  early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
+  compact-floorplan compact-equivalence xcheck bench-probes done-bench-probes done-guard
+CI_BESIDE ?= function
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -141,13 +145,17 @@ SCAN_OUTPUTS = scan_out
 
 ci:
 	@rm -rf $(CI)/steps.txt; mkdir -p $(CI)
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
-	  echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
-	  [ $$result = passed ] || tail -25 $(CI)/$$step.log | sed 's/^/    /'; \
-	done
+	@$(MAKE) --no-print-directory done-sources > $(CI)/sources.log 2>&1 || (tail -25 $(CI)/sources.log; exit 1)
+	@for step in $(filter $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step & done; \
+	for step in $(filter-out $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step; done; \
+	wait
 	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CI)/steps.txt
+
+ci-step:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-$(STEP) > $(CI)/$(STEP).log 2>&1; then result=passed; else result=failed; fi; \
+	echo "$(STEP) $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
+	[ $$result = passed ] || tail -25 $(CI)/$(STEP).log | sed 's/^/    /'
 
 # $(call expect_failure,command,message,log): the check has to fail, and say why
 define expect_failure
@@ -327,7 +335,8 @@ CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
-  $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views)
+  $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
+  $(addprefix compact-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef
@@ -345,11 +354,13 @@ signoff:
 	done
 	@awk '{ count[$$2]++ } END { printf "%d passed, %d failed\n", count["passed"], count["failed"]; exit (count["failed"] > 0) }' $(CHECKS)/steps.txt
 
-# The lane's sign-off runs beside the top's layout, which needs only the lane's views. The top's sign-off
-# waits for the lane's, since it takes the lane's power and its verdict on the lane's GDS from that run.
+# The lane's sign-off runs beside the layouts of the strip and the compact top, which need only the lane's
+# views; the compact top's own steps judge its layout. The top's sign-off waits for the lane's, since it takes
+# the lane's power and its verdict on the lane's GDS from that run.
 signoff-levels: lane-views
 	$(MAKE) --no-print-directory signoff-lane-run > $(CHECKS)/lane_run.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory eco-top; layout=$$?; \
+	$(MAKE) --no-print-directory compact-eco > $(CHECKS)/compact_layout.log 2>&1 || echo "compact layout failed: its own steps will fail"; \
 	wait $$lane; lane=$$?; cat $(CHECKS)/lane_run.log; \
 	[ $$layout = 0 ] && $(MAKE) --no-print-directory signoff-top-run; top=$$?; \
 	exit $$(( lane + layout + top ))

@@ -150,6 +150,47 @@ electrical check passes); the two antenna jumpers that global routing put in
 were not traced by the reviewer, and the sign-off's antenna check passes on
 the ECO'd top.
 
+Compact outline (release 1.3)
+-----------------------------
+
+The plan of the compact derivative (Kilkee-PC floorplan, Compact outline) was
+reviewed before its release layout by a reviewer with no part in it, given
+the requirements, the interface notes, the plan and the lane port budgets,
+with the lane's abstract and views, the RTL and the compact flow's scripts to
+read. The reviewer worked the channel tracks pin by pin from the lane's
+abstract, the hop from lane 1 to lane 2 at slow and fast, hold on the chain
+and the broadcast between taps, the supply currents and the die area.
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix                                                         covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+C1     With the north pair unflipped, its scan pins stood         moderate  Fixed. The north pair is flipped north to south (lane 2   ``scripts/channel_budget.py`` on the
+       nearest the band and the 8 scan wires from the north                 MX, lane 3 R180), which turns its scan pins towards the     routed compact top; floorplan targets
+       edge ran past every other pin: 124 wires beside the                  north edge and keeps the clock pin, at half the lane's      check (lane orientations)
+       pins, not 116, against about 144 free tracks (86%).                  height, where it was; track counts corrected
+       The plan also counted 83 tracks a layer (82 are usable)
+       and 2 TopMetal1 tracks for the trunk's arm (it keeps the
+       layer's own width, 1 track)
+C2     The 52.9% counts 74,270 um2 of channel with no rows, so    moderate  Stated in the plan. The outline keeps the strip's           floorplan targets check (channels counted
+       the utilization of the rows alone is 55.4%; 53% over                 arithmetic, which the die-area goal leaves no room to       as the top's area)
+       the rows would need 182 band rows and 7,503,963 um2,                 change
+       over the die-area goal
+C3     The plan gave 100 ``VDD`` supply pins, while a channel     minor     The count was right, but the plan did not say why: a        supply pin step's counts in the layout
+       ``VDD`` strap at full height would give 102                          channel's ``VDD`` strap stands only beside the pins and     log (100 and 106)
+                                                                            is tied to the grid by the TopMetal2 straps; the plan now
+                                                                            says so
+C4     The plan gave the shorter arms as more hold room; an       minor     Plan corrected: the budgets hold for the strip's reason     flat timing at fast in every mode
+       arm's wire delay is under 1 ps, so they give none                    (node, tap and lane tree uncommon, 0.23 ns of derate
+                                                                            at slow against 0.55 ns)
+=====  =========================================================  ========  ==========================================================  ===========================================
+
+The other cases checked out: the hop from lane 1 to lane 2 (about 1.9 mm,
+about 1.0 ns of repeated wire at slow against the route's 3.56 ns share),
+hold between taps (0.23 ns of derate penalty at slow and 0.13 ns at fast
+against -0.55 and -0.30 ns), the column currents (2.93 mA a stub against
+48 mA, 13.8 mV at the band's middle), the outline (7,422,201 um2) and the
+pin sides, orientations and channel widths.
+
 Mutants that the lane's testbench cannot reach
 ----------------------------------------------
 

@@ -342,7 +342,7 @@ logic with its five RAMs in a band across the middle.
 .. code-block:: text
 
    +-----------------+--+-----------------+
-   | lane 2 (R0)     |ch| lane 3 (MY)     |   results and chains 6 to 9
+   | lane 2 (MX)     |ch| lane 3 (R180)   |   results and chains 6 to 9
    |          pins ->|  |<- pins          |   leave at mid-north
    +-----------------+--+-----------------+
    | RAMs | band: logic, root, port side   |<- register port
@@ -371,20 +371,30 @@ The band needs (1,659,942 - 2 x 39.84 x 1209.60) / 2393.76 = 653.18 um,
 rounded up to whole rows. The die is 7.42 mm2, against the 7,458,251 um2
 that the die-area goal allows, and the starting utilization is 52.9%.
 
+The channels have rows only beside the lanes' pins (see the track budget
+below), so 74,270 um2 of the area that this arithmetic counts can take no
+cell, and the utilization of the rows alone is 55.4%. Holding 53% over the
+rows alone would need 182 band rows and a die of 7,503,963 um2, over the
+die-area goal, so the outline keeps the strip's arithmetic.
+
 Lanes
 ~~~~~
 
 The lanes of a pair face their channel on the block's vertical centre line,
 so a pair's clock, broadcast and chain pins meet in its channel as they do
-in the strip, and each lane keeps its RAMs on the block's outer edge.
+in the strip, and each lane keeps its RAMs on the block's outer edge. The
+north pair is also flipped north to south. A lane's clock pin stands at
+exactly half its height, so it stays level with the other lane's, and the
+flip turns the north pair's broadcast pins towards the band and its scan
+pins towards the north edge.
 
 =========  ========  ===========  ========================
 lane       place     orientation  lower left (um)
 =========  ========  ===========  ========================
 lane 0     south-east  MY         (1221.60, 7.56)
 lane 1     south-west  R0         (4.80, 7.56)
-lane 2     north-west  R0         (4.80, 1871.10)
-lane 3     north-east  MY         (1221.60, 1871.10)
+lane 2     north-west  MX         (4.80, 1871.10)
+lane 3     north-east  R180       (1221.60, 1871.10)
 =========  ========  ===========  ========================
 
 The chain runs from lane 0 to lane 1 across the south channel, from lane 1
@@ -433,9 +443,10 @@ pins                               edge    layer    place
 ``reg_*``
 =================================  ======  =======  =====================================
 
-A lane's scan chains end at its pair's own edge, so that their wires share
-the channel only with the samples or the results, below or above the
-lanes' pins, and not with the broadcast and the chain. The register port
+A lane's scan chains end at its pair's own edge, and its scan pins face
+that edge, so that their wires share the channel only with the samples or
+the results, below or above the lanes' other pins, and not with the
+broadcast and the chain. The register port
 crosses no lane, so it needs none of the strip's fixed tracks and rows.
 
 Channel track budget
@@ -444,14 +455,17 @@ Channel track budget
 Over a lane the top has only TopMetal2, which runs east to west, so every
 wire between the band and a lane's pins runs along a channel, and so do the
 samples, the results and the lanes' scan chains. A channel is 39.84 um wide
-and holds 83 Metal2 tracks, 83 Metal4 tracks and 16 TopMetal1 tracks. Its
-``VSS`` and ``VDD`` straps take 7 of the TopMetal1 tracks, and the clock
-trunk, at double width and spacing, 2 more. Cells stand only beside the
-lanes' pins (300 um of each channel), because the taps, the lanes' antenna
-diodes and the ``lane_id`` ties must stand there. Rows elsewhere would only
-bring rails and supply vias into the wires' way, so the channel has none
-(``flow/kilkee_pc_compact/rows.tcl``). Where rows stand, the straps' vias
-down to the rails take about 7 Metal2 and 7 Metal4 tracks each.
+and holds 82 usable Metal2 tracks, 82 Metal4 tracks (the tracks on the
+lanes' edges lie under the lanes' obstructions) and 16 TopMetal1 tracks.
+Cells stand only beside the lanes' pins (278 um of each channel), because
+the taps, the lanes' antenna diodes and the ``lane_id`` ties must stand
+there. Rows elsewhere would only bring rails and supply vias into the
+wires' way, so the channel has none (``flow/kilkee_pc_compact/rows.tcl``).
+The channel's ``VSS`` strap runs its whole length and takes 4 TopMetal1
+tracks, its ``VDD`` strap stands only beside the pins, where the rows are,
+and takes 3 more there, and the clock trunk's arm takes 1 at the layer's
+own width. Where rows stand, the straps' vias down to the rails take 7
+Metal2 and 7 Metal4 tracks each.
 
 =========================================  =====  =====
 nets along the channel                     south  north
@@ -470,14 +484,18 @@ between the pins and the edge              39     33
 =========================================  =====  =====
 free vertical tracks                       south  north
 =========================================  =====  =====
-away from the pins (Metal2, Metal4,        173    173
+away from the pins (Metal2, Metal4,        175    175
 TopMetal1)
-beside the pins                            145    145
-busiest section, share                     67%    80%
+beside the pins                            144    144
+busiest section, share                     67%    81%
 =========================================  =====  =====
 
-The busiest section is the north channel beside the lanes' pins: all 116
-wires pass its lower end on their way to the pins above. The strip's
+The busiest section is the north channel's stretch beside the lanes' pins
+nearest the band: all 116 wires pass it on their way to the pins above.
+Before the north pair was flipped, its scan pins stood nearest the band, and
+the 8 scan wires from the north edge ran past every other pin, 124 wires
+in all (86%); the router then used 123 tracks there (record "Compact top,
+first passes"). The strip's
 derates (Metal2 0.65, Metal3 0.5, Metal4 0.15), which leave room for cells'
 pin access, would leave about 90 tracks there, fewer than the wires. The first
 global route of the compact top (record "Compact top, first passes") used
@@ -493,7 +511,9 @@ Supply plan
 The chip feeds the compact block along its south and north edges, as it
 feeds the strip. Every TopMetal1 strap that reaches those edges is
 continued to the edge as a supply pin: the lanes' straps at their outer
-ends and the channels' straps (100 pins on ``VDD`` and 106 on ``VSS``). The
+ends and the channels' ``VSS`` straps (100 pins on ``VDD`` and 106 on
+``VSS``; a channel's ``VDD`` strap stands only beside the pins and is tied
+to the rest by the TopMetal2 straps). The
 band's TopMetal1 straps stop a few rows short of the lanes, 4.8 um (west
 lanes) or 7.56 um (east lanes) beside the lanes' own straps, and each lane
 strap's inner end is joined to the nearest band strap of its net by a
@@ -546,6 +566,8 @@ beside the root, and the strip's balance step adds delay after both nodes
 or at the head of the top's branch until the lanes' registers and the
 top's meet (``flow/kilkee_pc/clock_balance.tcl``).
 
-Against the strip, the arms are half as long (931.77 um against 1843.20 um),
-so the insertion that the root-shared hops do not share is smaller, and
-the hold budgets of ``doc/budgets.rst`` hold with more room.
+The arms are half as long as the strip's (931.77 um against 1843.20 um),
+but their wire delay is below 1 ps either way. The part of the tree that a
+root-shared hop does not share is the node, the tap and the lane's own
+tree, as in the strip, so the hold budgets of ``doc/budgets.rst`` apply
+unchanged.

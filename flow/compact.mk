@@ -36,3 +36,112 @@ compact-gds: compact-route
 
 compact-eco: compact-gds
 	$(MAKE) --no-print-directory eco-top $(COMPACT_OVERRIDES)
+
+# FLOORPLAN TARGETS
+
+compact-floorplan: private OUTLINE = $(COMPACT_OUTLINE)
+compact-floorplan: compact-place
+	mkdir -p $(COMPACT)/checks
+	$(call floorplan_targets,$(COMPACT_RESULTS)/3_place.odb,$(COMPACT_FLOW)/config.mk,flow/checks/targets_compact.tcl,$(COMPACT)/checks/floorplan.log)
+
+# SIGN-OFF OF THE COMPACT TOP
+
+# make signoff signs it off beside the release lane, then runs the project's own checks on it with the
+# release's recipes pointed at its files.
+COMPACT_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc_compact
+COMPACT_CHECKS = $(SIGNOFF_OUT)/checks_compact
+COMPACT_CHECK_OVERRIDES = TOP_SIGNOFF=$(COMPACT_SIGNOFF) CHECKS=$(COMPACT_CHECKS) TOP_ROUTED=$(COMPACT)/eco/kilkee_pc \
+  VIEWS=$(COMPACT)/views
+
+.PHONY: compact-floorplan signoff-compact-levels signoff-compact-run signoff-compact-flat-timing \
+  signoff-compact-hold-buffers signoff-compact-clock-taps signoff-compact-scan-shift signoff-compact-xcheck-final \
+  signoff-compact-views signoff-compact-floorplan signoff-compact-record
+
+signoff-compact-levels: lane-views compact-eco synth-done done-sources
+	$(MAKE) --no-print-directory signoff-compact-run
+
+signoff-compact-run:
+	mkdir -p $(COMPACT_CHECKS)
+	signoff run signoff/kilkee_pc_compact.toml --release -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) | tee $(COMPACT_CHECKS)/verdict.log
+	grep -q "^SIGNOFF PASS" $(COMPACT_CHECKS)/verdict.log
+
+# Flat timing with the lanes in their compact positions; the budget table is written as the compact block.
+signoff-compact-flat-timing:
+	$(MAKE) --no-print-directory signoff-flat-timing $(COMPACT_CHECK_OVERRIDES)
+	python3 scripts/budget_table.py --reports $(COMPACT_CHECKS) --block compact > $(COMPACT_CHECKS)/budget_table.rst
+
+signoff-compact-hold-buffers: compact-eco
+	mkdir -p $(COMPACT_CHECKS)
+	$(call hold_buffers,$(COMPACT)/eco/kilkee_pc.odb,$(COMPACT_CHECKS)/hold_buffers_top.rpt,10)
+
+signoff-compact-clock-taps: compact-eco
+	$(MAKE) --no-print-directory clock-taps-top $(COMPACT_OVERRIDES)
+	grep -h "tap spread\|^lane insertion\|^top registers" $(COMPACT)/clock_taps_slow.rpt $(COMPACT)/clock_taps_fast.rpt
+	awk '/^tap spread/ && $$3 > 80 { bad = 1 } END { exit bad }' $(COMPACT)/clock_taps_slow.rpt $(COMPACT)/clock_taps_fast.rpt
+
+signoff-compact-scan-shift:
+	$(MAKE) --no-print-directory signoff-scan-shift $(COMPACT_CHECK_OVERRIDES)
+
+signoff-compact-xcheck-final:
+	$(MAKE) --no-print-directory signoff-xcheck-final $(COMPACT_CHECK_OVERRIDES)
+
+signoff-compact-views: compact-eco
+	$(MAKE) --no-print-directory views $(COMPACT_CHECK_OVERRIDES)
+
+signoff-compact-floorplan: compact-floorplan
+
+# The compact top's rows of runs/signoff.csv, written from the same layouts by a run of their own.
+signoff-compact-record: lane-views compact-eco synth-done done-sources
+	signoff run signoff/kilkee_pc_compact.toml --record -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF)
+
+# CONTINUOUS INTEGRATION OF THE COMPACT TOP
+
+# CI places the compact top beside the placed lane's abstract, as it places the strip, and holds it to the
+# lane's placed checks, its early sign-off, the floorplan targets and a proof against the version 2 RTL.
+CI_COMPACT = $(CI)/compact
+CI_COMPACT_RESULTS = $(CI_COMPACT)/results/ihp-sg13g2/kilkee_pc/base
+CI_COMPACT_OVERRIDES = $(subst TOP_BACKEND=$(COMPACT),TOP_BACKEND=$(CI_COMPACT),$(COMPACT_OVERRIDES)) \
+  LANE_VIEWS=$(LANE)/abstract
+CI_COMPACT_LIBERTY = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE)/abstract/kilkee_lane_slow.lib
+TOP_MODE_SDC = constraints/kilkee_pc_func.sdc constraints/kilkee_pc_shift.sdc constraints/kilkee_pc_capture.sdc
+
+.PHONY: ci-compact-place ci-compact-placed ci-compact-early ci-compact-floorplan ci-compact-equivalence
+
+ci-compact-place: synth-done abstract-lane
+	$(MAKE) --no-print-directory place-top-backend $(CI_COMPACT_OVERRIDES)
+
+# rst_n enters each lane's own synchronizer and the port side's, where the crossings check it as a
+# synchronizer's input: at the top those pins are no endpoints of the reset's set_max_delay.
+ci-compact-placed: $(addprefix ci-compact-placed-sdc/,$(TOP_MODE_SDC))
+
+ci-compact-placed-sdc/%: export ALLOW_UNCONSTRAINED = u_lane*/rst_n u_register_port.u_core_reset_sync.first_stage*/D
+ci-compact-placed-sdc/%: ci-compact-place FORCE
+	$(call check_placed,$(CI_COMPACT_RESULTS)/3_place.odb,$*,$(CI_COMPACT)/placed,$(CI_COMPACT_LIBERTY))
+
+ci-compact-early: ci-compact-place done-sources
+	signoff run signoff/kilkee_pc_compact.toml --early $(CI_COMPACT_RESULTS)/3_place.def --out $(CI)/early_compact \
+	  > $(CI)/early_compact.txt; status=$$?; cat $(CI)/early_compact.txt; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CI)/early_compact.txt
+	! grep -q '^FAIL' $(CI)/early_compact.txt
+
+ci-compact-floorplan: private OUTLINE = $(COMPACT_OUTLINE)
+ci-compact-floorplan: ci-compact-place
+	mkdir -p $(CI_COMPACT)
+	$(call floorplan_targets,$(CI_COMPACT_RESULTS)/3_place.odb,$(COMPACT_FLOW)/config.mk,flow/checks/targets_compact.tcl,$(CI_COMPACT)/floorplan.log)
+
+# The placed netlist with both top chains stitched, against the version 2 RTL, in the functional mode and
+# without the scan outputs, whose two lowest bits the RTL ties low. The lanes and RAMs are compared at their pins.
+# The reference holds one x, the unused default of the port side's request update (request holds when neither
+# start nor finish); the proof takes it as free.
+ci-compact-equivalence: private RTL = $(DONE_RTL)
+ci-compact-equivalence: ci-compact-place
+	$(call write_netlist,$(CI_COMPACT_RESULTS)/3_place.odb,$(CI_COMPACT)/equivalence/kilkee_pc.v)
+	$(call equivalence,kilkee_pc,$(CI_COMPACT)/equivalence/kilkee_pc.v,$(DONE)/synth/stages,$(CI_COMPACT_LIBERTY),clk clk_reg,scan_en=0 test_mode=0,scan_out,$(CI_COMPACT)/equivalence/func,control_rule=off,--allow-x)
+
+# Placed slack at the slow corner with derates and uncertainty, before the tree, to judge the floorplan.
+$(COMPACT)/placed.rpt: compact-place
+	$(call report_placed,$(COMPACT_RESULTS),$(TOP_SDC),$@,$(TOP_VIEWS_slow))
+
+compact-placed-report: $(COMPACT)/placed.rpt
+.PHONY: compact-placed-report

@@ -30,9 +30,20 @@ check_setup -verbose -unconstrained_endpoints > $report
 set unstitched 0
 set unconstrained {}
 set file [open $report]
+set allowed [expr { [info exists ::env(ALLOW_UNCONSTRAINED)] ? $::env(ALLOW_UNCONSTRAINED) : {} }]
+set left_alone 0
 foreach line [split [read $file] "\n"] {
   set pin [string trim $line]
   if { $pin eq "" || [string match Warning:* $pin] } {
+    continue
+  }
+  # the tool's own messages in the report are shown, not taken for endpoints
+  if { [regexp {^\[(WARNING|INFO) [A-Z]+-[0-9]+\]} $pin] } {
+    puts "NOTE report: [string range $pin 0 160]"
+    continue
+  }
+  if { [llength [lmap pattern $allowed { expr { [string match $pattern $pin] ? 1 : [continue] } }]] > 0 } {
+    incr left_alone
     continue
   }
   set slash [string last / $pin]
@@ -45,7 +56,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-puts "unconstrained endpoints: [llength $unconstrained], scan data pins without a net: $unstitched"
+puts "unconstrained endpoints: [llength $unconstrained], scan data pins without a net: $unstitched, left untimed by design: $left_alone"
 if { [llength $unconstrained] > 0 } {
   fault "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
 }

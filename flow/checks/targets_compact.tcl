@@ -10,7 +10,7 @@ kilkee_pc {
     res_* north  {scan_in\[[6-9]\]} north  {scan_out\[[6-9]\]} north
     clk_reg east  rst_reg_n east  reg_* east
   }
-  lanes {u_lane0 MY u_lane1 R0 u_lane2 R0 u_lane3 MY}
+  lanes {u_lane0 MY u_lane1 R0 u_lane2 MX u_lane3 R180}
   rams {
     *u_window_ram0*  {orientation MX flush {west}}
     *u_window_ram1*  {orientation R0 flush {west}}

@@ -27,8 +27,9 @@ proc macro_size { inst } {
 
 # Two pairs, south and north of the band. The lanes of a pair face their channel on the vertical centre line:
 # the west lanes keep their interface edge east, the east lanes are mirrored, and every lane keeps its RAMs
-# on the block's outer edge. The chain runs 0 to 1 across the south channel, 1 to 2 through the band, and
-# 2 to 3 across the north channel.
+# on the block's outer edge. The north pair is also flipped north to south, which keeps the clock pin at
+# mid-height and turns the broadcast pins towards the band and the scan pins towards the north edge. The chain
+# runs 0 to 1 across the south channel, 1 to 2 through the band, and 2 to 3 across the north channel.
 lassign [macro_size [find_macro u_lane0]] lane_width lane_height
 set west_x $core_x0
 set east_x [expr { $core_x0 + $lane_width + $channel }]
@@ -39,7 +40,7 @@ if { abs($north_y + $lane_height - $core_y1) > 0.01 } {
 }
 
 foreach {lane x y orientation} [list u_lane0 $east_x $south_y MY u_lane1 $west_x $south_y R0 \
-    u_lane2 $west_x $north_y R0 u_lane3 $east_x $north_y MY] {
+    u_lane2 $west_x $north_y MX u_lane3 $east_x $north_y R180] {
   place_macro -macro_name $lane -location [list $x $y] -orientation $orientation -exact
 }
 

@@ -148,14 +148,19 @@ foreach name {VDD VSS} {
     }
     lassign $best - bx0 by0 bx1 by1
     set width [expr { $x1 - $x0 }]
+    # the jog keeps a spacing from the lane's edge, which only the strap's own end crosses
     if { $inner == [$box yMax] } {
-      odb::dbSBox_create $swire $top_metal1 $bx0 $inner $bx1 [expr { $by0 + $overlap }] STRIPE
-      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] [expr { $inner - $overlap }] \
-        [expr { max($x1, $bx1) }] [expr { $inner + $width }] STRIPE
+      set jog_y0 [expr { $inner + $spacing }]
+      set jog_y1 [expr { $jog_y0 + $width }]
+      odb::dbSBox_create $swire $top_metal1 $x0 [expr { $inner - $overlap }] $x1 $jog_y1 STRIPE
+      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] $jog_y0 [expr { max($x1, $bx1) }] $jog_y1 STRIPE
+      odb::dbSBox_create $swire $top_metal1 $bx0 $jog_y0 $bx1 [expr { $by0 + $overlap }] STRIPE
     } else {
-      odb::dbSBox_create $swire $top_metal1 $bx0 [expr { $by1 - $overlap }] $bx1 $inner STRIPE
-      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] [expr { $inner - $width }] \
-        [expr { max($x1, $bx1) }] [expr { $inner + $overlap }] STRIPE
+      set jog_y1 [expr { $inner - $spacing }]
+      set jog_y0 [expr { $jog_y1 - $width }]
+      odb::dbSBox_create $swire $top_metal1 $x0 $jog_y0 $x1 [expr { $inner + $overlap }] STRIPE
+      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] $jog_y0 [expr { max($x1, $bx1) }] $jog_y1 STRIPE
+      odb::dbSBox_create $swire $top_metal1 $bx0 [expr { $by1 - $overlap }] $bx1 $jog_y1 STRIPE
     }
     incr joined
   }
