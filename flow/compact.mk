@@ -9,8 +9,8 @@ COMPACT_OUTLINE = flow/outline_compact.mk
 COMPACT_FLOW = flow/kilkee_pc_compact
 COMPACT_OVERRIDES = TOP_BACKEND=$(COMPACT) TOP_CONFIG=$(COMPACT_FLOW)/config.mk \
   TOP_NETLIST=$(DONE)/synth/kilkee_pc.v \
-  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl flow/kilkee_pc/scan_stitch.tcl" \
-  TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl" \
+  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/scan_stitch.tcl flow/kilkee_pc/scan_stitch.tcl" \
+  TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl $(COMPACT_FLOW)/repair.sdc flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl" \
   TOP_GRT_SCRIPTS="$(COMPACT_FLOW)/global_route.tcl $(COMPACT_FLOW)/edge_blockages.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl"
 
 .PHONY: compact-outline compact-place compact-cts compact-grt compact-route compact-gds compact-eco
@@ -145,3 +145,14 @@ $(COMPACT)/placed.rpt: compact-place
 
 compact-placed-report: $(COMPACT)/placed.rpt
 .PHONY: compact-placed-report
+
+# PICTURE
+
+# doc/images/kilkee_pc_compact_routed.png is made by this target from the compact top of the release run.
+$(COMPACT)/routed.png: $(COMPACT)/eco/kilkee_pc.def scripts/picture.tcl
+	LEFS="$(SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(LANE_FINAL)/kilkee_lane.lef" \
+	DEF=$< IMAGE=$@ WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(COMPACT)/picture.log 2>&1
+
+picture-compact: $(COMPACT)/routed.png
+	cp $< doc/images/kilkee_pc_compact_routed.png
+.PHONY: picture-compact

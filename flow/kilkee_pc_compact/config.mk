@@ -14,12 +14,14 @@ export POST_PDN_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/supply_pins.tcl
 # PLACEMENT
 
 # The register port stands at the band's east end and crosses no lane.
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL =
 
 # CLOCK TREE
 
 export PRE_CTS_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/clock_trunk.tcl
 export CLOCK_NODES = south north
+export KILKEE_PC_SDC = $(LAYOUT_DIR)/kilkee_pc_compact/repair.sdc
 
 # ROUTING
 
