@@ -36,6 +36,27 @@ kilkee_pc,setup_slack_ns,0.813903
 kilkee_pc,synth_cells,20201
 kilkee_pc,timed_endpoints,24941
 kilkee_pc,wire_length_um,1.53979e+06
+kilkee_pc-compact,bench_burst_latency_cycles,1103
+kilkee_pc-compact,bench_cycles,9291
+kilkee_pc-compact,bench_dwell_end_ns,381783
+kilkee_pc-compact,bench_dwell_start_ns,315251
+kilkee_pc-compact,bench_latency_cycles,1103
+kilkee_pc-compact,bench_readback_ack_cycles,9
+kilkee_pc-compact,bench_register_ack_cycles,6
+kilkee_pc-compact,bench_window_cycles,512
+kilkee_pc-compact,cell_area_um2,451033
+kilkee_pc-compact,core_area_um2,5.29332e+06
+kilkee_pc-compact,die_area_um2,7.4222e+06
+kilkee_pc-compact,excepted_endpoints,184
+kilkee_pc-compact,exceptions,14
+kilkee_pc-compact,hold_slack_ns,0.053361
+kilkee_pc-compact,max_delays_ns,5
+kilkee_pc-compact,period_ns,7.142
+kilkee_pc-compact,power_mw,361.262
+kilkee_pc-compact,setup_slack_ns,0.432738
+kilkee_pc-compact,synth_cells,20091
+kilkee_pc-compact,timed_endpoints,24948
+kilkee_pc-compact,wire_length_um,1.25531e+06
 kilkee_pc-done,bench_burst_latency_cycles,1103
 kilkee_pc-done,bench_cycles,9291
 kilkee_pc-done,bench_dwell_end_ns,381783
