@@ -495,7 +495,11 @@ nearest the band: all 116 wires pass it on their way to the pins above.
 Before the north pair was flipped, its scan pins stood nearest the band, and
 the 8 scan wires from the north edge ran past every other pin, 124 wires
 in all (86%); the router then used 123 tracks there (record "Compact top,
-first passes"). The strip's
+first passes"). In the routed compact top of commit 890c85a the router used
+103 of the 144 free tracks at the busiest cut of the south channel (72%) and
+115 of 144 at the north one (80%), both beside the lanes' pins
+(``scripts/channel_budget.py`` on the routed DEF). Nothing runs over the
+lanes: the top's TopMetal2 over them carries only its supply straps. The strip's
 derates (Metal2 0.65, Metal3 0.5, Metal4 0.15), which leave room for cells'
 pin access, would leave about 90 tracks there, fewer than the wires. The first
 global route of the compact top (record "Compact top, first passes") used
@@ -553,7 +557,9 @@ Clock tree
 
 The clock enters at the west edge on TopMetal2, level with the band's
 middle, and runs 1197 um east to the root (``sg13g2_buf_16``) in the middle
-of the band on the channels' line. The root drives two arms of 931.77 um on
+of the band on the channels' line. Its net is given TopMetal1 and TopMetal2
+as its layers, but the router took Metal5 for the run (1208 um in the routed
+top of commit 890c85a); the run is common to every register and tap. The root drives two arms of 931.77 um on
 TopMetal1, down the south channel and up the north one, between the
 channels' straps, to a node (``sg13g2_buf_8``) level with the pair's clock
 pins (y = 612.36 and 2475.90 um). Each node drives one tap

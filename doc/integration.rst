@@ -44,6 +44,72 @@ the same set and form as those of release 1.1 (Views). For the chip:
   unchanged; the timing and power of release 1.2 are in the runs record
   "ECO of the routed top for STATUS.done" and the README.
 
+Compact derivative (release 1.3)
+--------------------------------
+
+The compact derivative holds the version 2 design of release 1.2 in a
+near-square outline: two lanes in the south, two in the north, and the top's
+own logic and RAMs in a band across the middle (Kilkee-PC floorplan, Compact
+outline). It is laid out fresh, not changed from the strip, and uses the
+release lane unchanged. Its views are written by ``make signoff``
+(``make signoff-compact-views``) into ``build/compact/views/NAME``, in the
+same set and form as the strip's (Views). Function, registers, ports,
+constraints and port budgets are those of release 1.2; this section gives
+what differs for the chip.
+
+=======================  ==================================================
+item                     value
+=======================  ==================================================
+outline                  2403.36 x 3088.26 um (7.422 mm2)
+core                     (4.80, 7.56) to (2398.56, 3080.70) um
+lanes                    lane 1 (R0) and lane 0 (MY) in the south, lane 2
+                         (MX) and lane 3 (R180) in the north, with a
+                         39.84 um channel on the vertical centre line
+band                     y = 1217.16 to 1871.10 um, with the five RAMs and
+                         the top's logic
+routing layers           Metal1 to TopMetal2
+supplies                 ``VDD`` and ``VSS``, 1.2 V, no ring
+clocks                   ``clk`` 140 MHz, ``clk_reg`` 40 MHz
+=======================  ==================================================
+
+Its abstract obstructs the whole outline on every layer, as the strip's
+does. It is laid out and signed off in R0 only.
+
+Pins are read from the routed compact top (pin centres, um):
+
+===================================  ======  ==========  ===================================
+pins                                 edge    layer       place
+===================================  ======  ==========  ===================================
+``smp_valid``, ``smp_i``, ``smp_q``  south   Metal2      x = 1186.56 to 1217.28, 0.96 apart
+``scan_in[5:2]``, ``scan_out[5:2]``  south   Metal4      x = 1198.56 to 1205.28, 0.96 apart
+``res_valid``, ``res_data``          north   Metal2      x = 1190.40 to 1213.44, 0.96 apart
+``scan_in[9:6]``, ``scan_out[9:6]``  north   Metal4      x = 1198.56 to 1205.28, 0.96 apart
+``clk``                              west    TopMetal2   y = 1546.00
+``rst_n``, ``test_mode``,            west    Metal3      y = 1410.78 to 1425.90, 2.52 apart
+``scan_en``, ``scan_in[1:0]``,
+``scan_out[1:0]``
+``clk_reg``, ``rst_reg_n``,          east    Metal3      y = 1438.50 to 1650.18, 2.52 apart
+``reg_*``
+===================================  ======  ==========  ===================================
+
+The samples enter and the results leave through the channels, so the
+down-converter and the detection processor meet the block at the middle of
+its south and north edges. A lane's scan chain enters and leaves at its
+pair's edge.
+
+The chip feeds the block along its south and north edges only, on
+TopMetal1: 100 ``VDD`` and 106 ``VSS`` pins, 3.2 um wide, each the end of a
+lane strap or of a channel's ``VSS`` strap, at the same x on both edges. The
+west and east edges carry no supply pin. The chip's TopMetal1 must reach
+every pin at both edges.
+
+``clk`` enters on TopMetal2 at the west edge, level with the band's middle,
+and runs 1197 um east to the root in the middle of the band, on Metal5 in
+the routed top; ``clk_reg``
+enters with the register port at the east edge. The budgets of Port budgets
+count, as for the strip, from the mean arrival of the clock at the block's
+registers, which the compact top's Liberty views give.
+
 Block
 -----
 
