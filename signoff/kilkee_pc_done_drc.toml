@@ -1,0 +1,31 @@
+include = "signoff/kilkee_pc.limits.toml"
+design = "build/done/design.json"
+name = "kilkee_pc_done_drc"
+patience = 8
+
+# -D eco=FOLDER points the run at a copy of the ECO's results, e.g. one kept while make eco-done rebuilds them.
+[vars]
+eco = "build/done/eco"
+
+# The ECO'd top (release 1.2) with the kit's extra rules, run alone, as signoff/kilkee_pc_drc.toml runs them on
+# release 1.1's top: signoff run signoff/kilkee_pc_done_drc.toml --only drc
+[decks]
+extra_rules = true
+
+[files]
+synth = "build/done/synth/kilkee_pc.v"
+def = "$eco/kilkee_pc.def"
+gds = "$eco/kilkee_pc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kilkee_pc_func.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "kilkee_lane"
+lef = "build/kilkee_lane/final/kilkee_lane.lef"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }
