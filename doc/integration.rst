@@ -164,17 +164,28 @@ but no run has measured that case.
 Metal density
 ~~~~~~~~~~~~~
 
-Both levels run the layout flow's metal-fill step (the top on Metal1 to
-TopMetal2, the lane below TopMetal2). The kit's density rules were run on
-the lane's GDS and on the release run's top GDS (runs record "Stricter
-antenna deck and the kit's density rules"): Activ and Metal1 to Metal5
-stand below the kit's global minima at both levels (top: Activ 31.3%,
-Metal1 27.5%, Metal2 21.8%, Metal3 27.0%, Metal4 29.1%, Metal5 33.7%,
-against 35%), with windowed minima missed on Metal1 to Metal4; TopMetal1
-(29.8%) and TopMetal2 (29.7%) meet their 25%, and no maximum is reached. The chip's fill and density checks
-must therefore run over the block's area on the merged GDS, and not skip it
-as the abstract's obstruction would suggest. Fill that the chip adds there
-raises the block's wire capacitance, which no run here includes.
+Both levels carry the layout flow's own metal fill, the finish stage's
+density fill with the platform's rules: the lane on Metal1 to TopMetal1
+(100,638 shapes), the top on Metal1 to TopMetal2 (132,940 shapes in release
+1.1, 132,850 in release 1.2's ECO'd top at commit d96c7b2). It stands in
+each routed DEF's FILLS section and in the merged GDS on datatype 22 of each
+metal layer (Metal1 8/22 to TopMetal2 134/22, in the cells
+``kilkee_lane_DEF_FILL`` and ``kilkee_pc_DEF_FILL``); there is no Activ or
+GatPoly fill. The kit's density rules, which read the drawing and that fill
+together, were run on the lane's GDS and on each top GDS (runs record
+"Stricter antenna deck and the kit's density rules", section "Fill in the
+layouts", counted at commit b7535ee): Activ and Metal1 to Metal5 stand below
+the kit's global minima at both levels even with the block's fill (top, both
+releases: Activ 31.3%, Metal1 27.5%, Metal2 21.8%, Metal3 27.0%, Metal4
+29.1%, Metal5 33.7%, against 35%), with windowed minima missed on Metal1 to
+Metal3 (and on Metal4 in one window of release 1.1's top); TopMetal1 (29.8%)
+and TopMetal2 (29.7%) meet their 25% only with it, and no maximum is
+reached. Without the fill, Metal2 to Metal5 of the top would stand at 12.8%,
+14.3%, 12.7% and 6.9%. The chip's fill and density checks must therefore run
+over the block's area on the merged GDS, and not skip it as the abstract's
+obstruction would suggest; the chip's fill has to keep the kit's spacing to
+the block's fill shapes too. Fill that the chip adds there raises the
+block's wire capacitance, which no run here includes.
 
 Clocks
 ------

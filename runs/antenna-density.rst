@@ -36,9 +36,11 @@ Density
 -------
 
 The kit's ``density.drc`` (global and windowed density of each layer) was run
-on the same GDS files. The block holds no fill of its own, so the rules that
-ask for a minimum density fail on most layers; none of the maxima is
-reached.
+on the same GDS files. It reads each metal layer's drawing together with its
+fill (datatype 22), and both levels carry the layout flow's own metal fill
+(section "Fill in the layouts" below), so the figures here include it. Even
+so, the rules that ask for a minimum density fail on most layers; none of
+the maxima is reached.
 
 =========  ==========  ==========  ============  ============================
 layer      lane        top         kit's range   windowed rules with markers
@@ -59,8 +61,10 @@ Markers: lane 16 (AFil.g, M1.j to M5.j, TM2.c, M2Fil.h 6, M3Fil.h 3), top
 3 min 51 s (lane) and 17 min 50 s (top). The lane's TopMetal2 is empty by
 design, since the top owns that layer over the lanes. The chip's fill step
 must bring Activ and Metal1 to Metal5 of the block's area to the kit's
-minima, as the integration notes ask; the block was not filled or checked
-with fill.
+minima, as the integration notes ask, beside the fill that the block already
+holds on Metal1 to TopMetal2. (This paragraph said at first that the block
+held no fill of its own and was not checked with fill; the fill count below
+shows that it holds the flow's fill and that these figures include it.)
 
 The top's new layout
 --------------------
@@ -81,3 +85,69 @@ kit's density       20 min 24   73 markers: AFil.g, M1.j to M5.j, M1Fil.h 4, M2F
 Global densities are within 0.1 point of the first layout's (Activ 31.34%,
 Metal2 21.83%, Metal3 26.98%, Metal4 29.06%, TopMetal2 29.68%); the minima
 stay unmet for the same reason, and the chip's fill must cover them.
+
+Fill in the layouts
+-------------------
+
+The records disagreed on fill: the density section above said that the block
+held no fill of its own, and the ECO's record ("ECO of the routed top for
+STATUS.done") that the release top's metal fill is in its database. Counted
+at commit b7535ee with ``flow/eco/fill_census.py``, on the layouts of the
+fifth release run (commit d96c7b2: lane 9f7f5bc3bd48013471c4923424a541be,
+release 1.1 top 2c6663225cb039eecf6d3e293e6ebc18, release 1.2 top
+c4e6ce64933c0787fe1cd31398903b52), the ECO's record is right. Each level's
+routed DEF has a FILLS section, the finish stage's density fill
+(``density_fill`` with the platform's ``fill.json``; the lane's own copy
+leaves out TopMetal2), and its merged GDS carries the same shapes on
+datatype 22 of each metal layer (Metal1 8/22, Metal2 10/22, Metal3 30/22,
+Metal4 50/22, Metal5 67/22, TopMetal1 126/22, TopMetal2 134/22), in a cell
+of their own (``kilkee_lane_DEF_FILL``, ``kilkee_pc_DEF_FILL``). Neither
+level has Activ or GatPoly fill (no 1/22 or 5/22). The shapes are 2 by 5 um
+on Metal1 to Metal5 and 5 by 10 um on the top two layers, and none overlaps
+the drawing.
+
+Fill shapes in each routed DEF, which the GDS of that level holds one for one:
+
+=========  ==========  ================  ==================
+layer      lane        top, release 1.1  top, release 1.2
+=========  ==========  ================  ==================
+Metal1     974         3,864             3,864
+Metal2     12,649      16,419            16,409
+Metal3     18,198      21,823            21,811
+Metal4     25,180      21,708            21,684
+Metal5     38,853      44,685            44,641
+TopMetal1  4,784       3,004             3,004
+TopMetal2  0           21,437            21,437
+all        100,638     132,940           132,850
+=========  ==========  ================  ==================
+
+The top's GDS holds its own fill and the four lanes' (535,492 shapes in all
+at release 1.1). Release 1.2's column is release 1.1's less the 90 shapes
+that the ECO took out beside its new routes (10 on Metal2, 12 on Metal3, 24
+on Metal4, 44 on Metal5); no other fill shape differs.
+
+Global density of each layer in percent, as the kit's deck takes it (drawing
+joined with fill, over the layout's extent; these equal the deck's own
+figures to 0.01 point) and of the drawing alone:
+
+=========  ===============  ================  ================  =========
+layer      lane, with /     top, release      top, release      kit's
+           without fill     1.1               1.2               minimum
+=========  ===============  ================  ================  =========
+Activ      31.90 / 31.90    31.34 / 31.34     31.34 / 31.34     35
+GatPoly    19.02 / 19.02    18.64 / 18.64     18.64 / 18.64     15
+Metal1     27.67 / 26.99    27.54 / 26.50     27.54 / 26.50     35
+Metal2     21.16 / 12.27    21.83 / 12.84     21.83 / 12.84     35
+Metal3     26.45 / 13.67    26.98 / 14.29     26.98 / 14.29     35
+Metal4     29.34 / 11.65    29.06 / 12.65     29.06 / 12.65     35
+Metal5     33.89 / 6.60     33.70 / 6.87      33.70 / 6.88      35
+TopMetal1  30.67 / 13.87    29.83 / 14.99     29.83 / 14.99     25
+TopMetal2  0.00 / 0.00      29.68 / 15.31     29.68 / 15.31     25
+=========  ===============  ================  ================  =========
+
+Every density figure in this record therefore includes the flow's fill. It
+adds 9 to 27 points on Metal2 to Metal5 and brings TopMetal1 and TopMetal2
+over their 25%, which they miss without it; with it, Metal1 to Metal5 still
+miss their 35%, as does Activ, which has no fill. The ECO's 90 shapes (900 um2) move no global
+figure by more than 0.01 point. How much more fill the chip's fill step can
+put between the block's own shapes was not measured.

@@ -82,8 +82,11 @@ changed (7 new, 13 existing) and the detailed router routes them; it moved
 the release top's, all on Metal1 to Metal5. The sign-off counts 25 nets
 rerouted. It counted 24 before the ECO stage removed fill, and the DEF's
 special nets are unchanged, so the 25th is taken to be the removed fill; the
-sign-off's report does not name the nets. The release top's metal fill stays in the
-database, and the detailed router does not keep clear of it: the first
+sign-off's report does not name the nets. The release top's metal fill, the
+finish stage's density fill (132,940 shapes in the DEF's FILLS section and on
+datatype 22 of the GDS, Metal1 to TopMetal2; runs record "Stricter antenna
+deck and the kit's density rules", section "Fill in the layouts"), stays in
+the database, and the detailed router does not keep clear of it: the first
 record run's DRC found 61 fill spacing faults (M2Fil.c to M5Fil.c) beside
 the new wires. The ECO stage now removes fill on Metal1 to Metal5 that comes
 within 0.65 um of a wire near the new routes (90 shapes: 10 on Metal2, 12 on Metal3, 24 on Metal4, 44 on Metal5), and DRC
