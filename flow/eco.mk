@@ -47,8 +47,13 @@ DONE_RESULTS = $(DONE_LAYOUT)/results/ihp-sg13g2/kilkee_pc/base
 DONE_PATCH = eco/done/patch.txt
 DONE_FLOP = u_dwell_control.done$$_DFF_PN0_
 DONE_REFERENCE = u_dwell_control.overrun$$_DFF_PN0_
+# Metal fill that the patch session takes out beside the new routes goes back in its windows, with the finish
+# stage's own fill rules (the platform's, as the top's config takes them) on Metal1 to Metal5 alone.
+DONE_FILL_CONFIG = $(IHP_PLATFORM)/fill.json
+DONE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 DONE_ENV = PATCH=$(DONE_PATCH) FLOP='$(DONE_FLOP)' REFERENCE='$(DONE_REFERENCE)' LAYOUT_DIR=$(abspath flow) \
-  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  FILL_WINDOWS=$(DONE_ECO)/fill_windows.txt FILL_RULES=$(DONE_ECO)/fill_rules/layers.txt
 
 .PHONY: eco-done eco-done-guard-bad
 
@@ -60,9 +65,10 @@ define eco_guard
 endef
 
 $(DONE_ECO)/kilkee_pc.def: export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
-$(DONE_ECO)/kilkee_pc.def: $(DONE_START).def $(DONE_PATCH) flow/eco/done.tcl flow/eco/fill.tcl
+$(DONE_ECO)/kilkee_pc.def: $(DONE_START).def $(DONE_PATCH) flow/eco/done.tcl flow/eco/fill.tcl flow/eco/fill_rules.py
 	$(call eco_guard,$(DONE_START).def,$(DONE_START_MD5))
 	rm -rf $(DONE_ECO) $(DONE_LAYOUT); mkdir -p $(DONE_ECO) $(DONE_RESULTS)
+	python3 flow/eco/fill_rules.py --rules $(DONE_FILL_CONFIG) --layers $(DONE_FILL_LAYERS) --out $(DONE_ECO)/fill_rules
 	$(call layout_script,flow/eco/done.tcl,$(DONE_ECO)/patch.log,ODB=$(DONE_START).odb OUT=$(DONE_ECO)/routed.odb $(DONE_ENV))
 	$(call layout_script,flow/eco/fill.tcl,$(DONE_ECO)/fill.log,ODB=$(DONE_ECO)/routed.odb OUT=$(DONE_RESULTS)/6_1_fill $(DONE_ENV))
 	grep "^ECO" $(DONE_ECO)/patch.log $(DONE_ECO)/fill.log

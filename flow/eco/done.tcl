@@ -455,6 +455,7 @@ foreach item $near_boxes {
   }
 }
 set counts {}
+set taken {}
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
   if { [lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer] < 0 } {
@@ -477,10 +478,18 @@ foreach fill [$block getFills] {
   }
   if { $hit } {
     dict incr counts $layer
+    lappend taken [list $layer {*}$span]
     odb::dbFill_destroy $fill
   }
 }
 puts "ECO metal fill removed within spacing of wires near the new routes: $counts"
+
+# The fill session puts the flow's density fill back into these windows: layer and box of each shape taken out.
+set windows [open $::env(FILL_WINDOWS) w]
+foreach item $taken {
+  puts $windows $item
+}
+close $windows
 
 set new_cells [expr { [llength [$block getInsts]] - [llength $start_cells] + [llength $covered] + [llength $swept] }]
 puts "ECO cells: [llength $added] from the patch, [llength $swept] swept, [llength $covered] fill removed"
