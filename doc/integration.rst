@@ -40,6 +40,9 @@ the same set and form as those of release 1.1 (Views). For the chip:
   release 1.1 do not fit release 1.2.
 * The ID register reads ``0x4B50020E``; software tells the two releases
   apart by bits 15:8 (1 or 2).
+* The top's metal fill loses 90 shapes on Metal2 to Metal5 beside the
+  ECO's new routes, and since commit ab4daa2 gets 8 back where the fill
+  rules leave room; no global density moves by 0.01 point (Metal density).
 * The budgets, clocks, resets, supply and metal density notes below are
   unchanged; the timing and power of release 1.2 are in the runs record
   "ECO of the routed top for STATUS.done" and the README.
@@ -167,25 +170,26 @@ Metal density
 Both levels carry the layout flow's own metal fill, the finish stage's
 density fill with the platform's rules: the lane on Metal1 to TopMetal1
 (100,638 shapes), the top on Metal1 to TopMetal2 (132,940 shapes in release
-1.1, 132,850 in release 1.2's ECO'd top at commit d96c7b2). It stands in
-each routed DEF's FILLS section and in the merged GDS on datatype 22 of each
-metal layer (Metal1 8/22 to TopMetal2 134/22, in the cells
-``kilkee_lane_DEF_FILL`` and ``kilkee_pc_DEF_FILL``); there is no Activ or
-GatPoly fill. The kit's density rules, which read the drawing and that fill
-together, were run on the lane's GDS and on each top GDS (runs record
-"Stricter antenna deck and the kit's density rules", section "Fill in the
-layouts", counted at commit b7535ee): Activ and Metal1 to Metal5 stand below
-the kit's global minima at both levels even with the block's fill (top, both
-releases: Activ 31.3%, Metal1 27.5%, Metal2 21.8%, Metal3 27.0%, Metal4
-29.1%, Metal5 33.7%, against 35%), with windowed minima missed on Metal1 to
-Metal3 (and on Metal4 in one window of release 1.1's top); TopMetal1 (29.8%)
-and TopMetal2 (29.7%) meet their 25% only with it, and no maximum is
-reached. Without the fill, Metal2 to Metal5 of the top would stand at 12.8%,
-14.3%, 12.7% and 6.9%. The chip's fill and density checks must therefore run
-over the block's area on the merged GDS, and not skip it as the abstract's
-obstruction would suggest; the chip's fill has to keep the kit's spacing to
-the block's fill shapes too. Fill that the chip adds there raises the
-block's wire capacitance, which no run here includes.
+1.1; 132,850 in release 1.2's ECO'd top at commit d96c7b2, 132,858 since
+commit ab4daa2, whose ECO puts 8 of the 90 shapes that it removes beside its
+new routes back). It stands in each routed DEF's FILLS section and in the
+merged GDS on datatype 22 of each metal layer (Metal1 8/22 to TopMetal2
+134/22, in the cells ``kilkee_lane_DEF_FILL`` and ``kilkee_pc_DEF_FILL``);
+there is no Activ or GatPoly fill. The kit's density rules, which read the
+drawing and that fill together, were run on the lane's GDS and on each top
+GDS (runs record "Stricter antenna deck and the kit's density rules",
+section "Fill in the layouts", counted at commit 247403d): Activ and Metal1
+to Metal5 stand below the kit's global minima at both levels even with the
+block's fill (top, both releases: Activ 31.3%, Metal1 27.5%, Metal2 21.8%,
+Metal3 27.0%, Metal4 29.1%, Metal5 33.7%, against 35%), with windowed minima
+missed on Metal1 to Metal3 (and on Metal4 in one window of release 1.1's
+top); TopMetal1 (29.8%) and TopMetal2 (29.7%) meet their 25% only with it,
+and no maximum is reached. Without the fill, Metal2 to Metal5 of the top
+would stand at 12.8%, 14.3%, 12.7% and 6.9%. The chip's fill and density
+checks must therefore run over the block's area on the merged GDS, and not
+skip it as the abstract's obstruction would suggest; the chip's fill has to
+keep the kit's spacing to the block's fill shapes too. Fill that the chip
+adds there raises the block's wire capacitance, which no run here includes.
 
 Clocks
 ------

@@ -92,7 +92,7 @@ Fill in the layouts
 The records disagreed on fill: the density section above said that the block
 held no fill of its own, and the ECO's record ("ECO of the routed top for
 STATUS.done") that the release top's metal fill is in its database. Counted
-at commit b7535ee with ``flow/eco/fill_census.py``, on the layouts of the
+with ``flow/eco/fill_census.py`` (commit 247403d) on the layouts of the
 fifth release run (commit d96c7b2: lane 9f7f5bc3bd48013471c4923424a541be,
 release 1.1 top 2c6663225cb039eecf6d3e293e6ebc18, release 1.2 top
 c4e6ce64933c0787fe1cd31398903b52), the ECO's record is right. Each level's
@@ -124,7 +124,10 @@ all        100,638     132,940           132,850
 The top's GDS holds its own fill and the four lanes' (535,492 shapes in all
 at release 1.1). Release 1.2's column is release 1.1's less the 90 shapes
 that the ECO took out beside its new routes (10 on Metal2, 12 on Metal3, 24
-on Metal4, 44 on Metal5); no other fill shape differs.
+on Metal4, 44 on Metal5); no other fill shape differs. Since commit ab4daa2
+the ECO puts 8 of them back (Metal3 21,812, Metal4 21,690, Metal5 44,642,
+132,858 in all; ECO'd DEF MD5 f6438d0db5376983fbea0d2d73471c7e), and its
+densities are those of the column below to 0.01 point.
 
 Global density of each layer in percent, as the kit's deck takes it (drawing
 joined with fill, over the layout's extent; these equal the deck's own

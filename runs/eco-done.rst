@@ -18,6 +18,13 @@ off release 1.1 and then the variant with its own configuration
 bars, unless another run is named. The run before it, at commit 75d595b,
 gave the same layouts and figures.
 
+Since commit ab4daa2 the ECO stage also puts metal fill back beside the new
+routes (section Routing). Its routed DEF then has the MD5
+f6438d0db5376983fbea0d2d73471c7e in place of the fifth release run's
+c4e6ce64933c0787fe1cd31398903b52, and differs from it in 8 fill shapes
+alone; cells, wires, parasitics and every figure below are the same, as the
+sign-off runs on the new top show (section "Fill put back").
+
 Logic patch
 -----------
 
@@ -89,14 +96,63 @@ deck and the kit's density rules", section "Fill in the layouts"), stays in
 the database, and the detailed router does not keep clear of it: the first
 record run's DRC found 61 fill spacing faults (M2Fil.c to M5Fil.c) beside
 the new wires. The ECO stage now removes fill on Metal1 to Metal5 that comes
-within 0.65 um of a wire near the new routes (90 shapes: 10 on Metal2, 12 on Metal3, 24 on Metal4, 44 on Metal5), and DRC
-passes.
+within 0.65 um of a wire near the new routes (90 shapes: 10 on Metal2, 12
+on Metal3, 24 on Metal4, 44 on Metal5), and DRC passes. Since commit ab4daa2
+it puts the finish stage's fill back in those places (next section).
 
 .. image:: ../doc/images/kilkee_pc_eco_done.png
    :alt: the four ECO regions, new cells in amber, the new nets in red
 
 The picture is made by ``make picture-done`` (``scripts/eco_picture.py``)
 from the ECO'd DEF.
+
+Fill put back
+-------------
+
+The patch session lists the 90 shapes that it takes out
+(``build/done/eco/fill_windows.txt``). The fill session, after the filler
+cells, runs the finish stage's ``density_fill`` once in each shape's box
+grown by the rules' fill-to-fill spacing of 1.2 um, with the platform's
+``fill.json`` (the one the top's finish stage reads) cut to that shape's
+layer by ``flow/eco/fill_rules.py``. Only Metal1 to Metal5 get a rules file,
+so TopMetal1 and TopMetal2 keep every shape. The fill keeps the rules' 1.0
+um to every wire, the new routes among them, and 1.2 um to the fill that
+stayed, and the session stops if any kept shape were lost.
+
+Of the 90 windows, 8 take a shape (1 on Metal3, 6 on Metal4, 1 on Metal5),
+each within 1.2 um of a removed shape's place and shifted away from the new
+wire; the other 82 leave no room for a 2 by 5 um shape at those spacings,
+since the new wire runs through them and the fill that stayed hems them in.
+(Trials on the same database: windows grown by 3 um take 9 shapes, by 6 um
+15, reaching into space that held no fill before the ECO.)
+
+======================================  =========  =========  =========  =========  ========
+fill shapes, routed DEF                 Metal2     Metal3     Metal4     Metal5     all
+======================================  =========  =========  =========  =========  ========
+release 1.1 top                         16,419     21,823     21,708     44,685     132,940
+removed beside the new routes           10         12         24         44         90
+put back                                0          1          6          1          8
+ECO'd top, f6438d0d (commit ab4daa2)    16,409     21,812     21,690     44,642     132,858
+======================================  =========  =========  =========  =========  ========
+
+Metal1 (3,864), TopMetal1 (3,004) and TopMetal2 (21,437) keep every shape.
+``make eco-done NUM_CORES=2`` took 24 s at commit ab4daa2; beside the fifth
+release run's DEF, the new one has the 8 shapes and the FILLS count, and no
+other line differs. The 80 um2 of fill move no global density by 0.01 point
+(``flow/eco/fill_census.py``: Metal3 26.98%, Metal4 29.06%, Metal5 33.70%
+with fill, as before).
+
+The sign-off of the new top (``signoff run signoff/kilkee_pc_done.toml
+--only frozen,placement,routing,antenna,drc,lvs,parasitics,slack,electrical,levels,goals
+-j 2``, 17 min 18 s) passed every check it ran but goals, where the two
+bench goals had no figure, since the bench was not run; the ECO's 9 goals
+passed. Frozen: all 11 items, cells_added 7, cells_removed 0, cells_resized
+0, cells_moved 0, nets_rerouted 25 as before; DRC (main deck) 0, LVS clean,
+router violations 0; setup at slow +0.813918 ns in ``func`` and +18.48251
+ns in ``shift`` and ``capture``, hold at fast +0.039895 ns (+0.03991 in
+``shift``), wire 1,542,201 um and 180,947 vias, each as in the table below.
+The extracted parasitics equal the fifth release run's line for line, so
+the sign-off's extraction does not see the fill.
 
 Timing of the new paths
 -----------------------
@@ -210,7 +266,8 @@ Not done or still weak
 
 * ``dwell_end`` is driven by a ``nor2b_1`` over about 935 um. The sign-off's
   electrical check passes; the cell was not upsized.
-* Metal fill was only removed, not added back, beside the new routes; the
+* Of the 90 fill shapes removed beside the new routes, 8 go back (commit
+  ab4daa2); the other windows have no room under the fill rules. The
   block's density rests on the chip's fill as before.
 * The collision checks run in test mode only; in functional mode the
   register port's crossing puts reads about 200 ns apart.
