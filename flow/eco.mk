@@ -100,6 +100,27 @@ $(DONE_ECO)/timing_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/eco/report.tcl
 eco-done-timing: $(DONE_ECO)/timing_slow.rpt $(DONE_ECO)/timing_fast.rpt
 .PHONY: eco-done-timing
 
+# Slew of dwell_end, the patch's longest net, beside the top's longest signal nets, one session a corner. It
+# reads the sign-off's extracted parasitics of the ECO'd top where they are (run it after that sign-off, or give
+# DONE_SLEW_PARASITICS), and extracts its own otherwise.
+DONE_SLEW_NET = u_dwell_control.dwell_end
+DONE_SLEW_PARASITICS ?= $(DONE_SIGNOFF)/parasitics
+DONE_SLEW_SPEF_slow = slow_1p08V_125C.spef
+DONE_SLEW_SPEF_typ = typ_1p20V_25C.spef
+DONE_SLEW_SPEF_fast = fast_1p32V_m40C.spef
+DONE_SLEW_VIEWS_slow = $(TOP_VIEWS_slow)
+DONE_SLEW_VIEWS_typ = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(LANE_VIEWS)/kilkee_lane_typ.lib
+DONE_SLEW_VIEWS_fast = $(TOP_VIEWS_fast)
+$(DONE_ECO)/slew_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/eco/net_slew.tcl
+	$(call layout_script,flow/eco/net_slew.tcl,$@,ODB=$(DONE_ECO)/kilkee_pc.odb SDC=$(TOP_SDC) CORNER=$* \
+	  LIBERTY="$(DONE_SLEW_VIEWS_$*)" SPEF=$(wildcard $(DONE_SLEW_PARASITICS)/$(DONE_SLEW_SPEF_$*)) NET=$(DONE_SLEW_NET) \
+	  ALSO='$(DONE_FLOP)/D' LONGEST=10 WHATIF="u_dwell_control.eco_dwell_end sg13g2_nor2b_2")
+	grep -E "^(corner|net|pin|top|band|what)" $@
+
+eco-done-slew: $(DONE_ECO)/slew_slow.rpt $(DONE_ECO)/slew_typ.rpt $(DONE_ECO)/slew_fast.rpt
+.PHONY: eco-done-slew
+
 # SIGN-OFF OF THE VARIANT
 
 # make signoff signs off release 1.1 first, then the ECO'd top beside the same lane, and runs the project's own

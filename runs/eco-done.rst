@@ -171,6 +171,70 @@ hold, done to ``start_refused`` (scan hop)               +1.244       +0.447
 hold, done to itself                                     +1.494       +0.552
 =======================================================  ===========  ===========
 
+Slew of dwell_end
+-----------------
+
+``dwell_end`` runs 936 um (routed) from ``eco_dwell_end``, a ``nor2b_1``
+beside its fan-in at (2804.16, 211.68), to its one load, ``eco_done_next``
+(``a21o_1``, B1) beside the ``done`` register at (3569.28, 113.40); wire
+capacitance 0.103 pF nominal. ``make eco-done-slew`` (``flow/eco/net_slew.tcl``,
+one laypnr session a corner, 2 s each) reads the ECO'd top with the
+sign-off's extracted parasitics (``parasitics/CORNER.spef`` of the sign-off
+of the new top at commit ab4daa2, equal line for line to the fifth release
+run's; they carry the sign-off's 1.12 and 0.88 capacitance scale at slow and
+fast) and the slew checks as timing makes them. The SDC sets no transition
+limit, so each pin's limit is the Liberty's, 2.5074 ns. Slews are the worse
+of rise and fall, in ns:
+
+==========  ==========  ==========  ==========  ================  ================  ==============
+corner      driver Y    load B1     limit       ``done`` D        other nets of     ``nor2b_2``
+                                                (after a21o)      749 to 1123 um:   instead, at B1
+                                                                  median, highest
+==========  ==========  ==========  ==========  ================  ================  ==============
+slow        1.5039      1.5062      2.5074      0.1677            0.674, 1.276      0.770
+typical     0.8695      0.8728      2.5074      0.0995            0.399, 0.761      0.451
+fast        0.4917      0.4963      2.5074      0.0584            0.235, 0.453      0.262
+==========  ==========  ==========  ==========  ================  ================  ==============
+
+The slew meets its limit at every corner (60% of it at slow), and the
+sign-off's electrical check passes. It is nevertheless out of line with the
+nets of its length: the top has 76 other signal nets within a fifth of its
+length (749 to 1123 um, clock nets aside), and every one of them has a
+smaller worst slew at every corner, with a median of under half of
+``dwell_end``'s. The nearest are ``u_dwell_control._025_`` (``nor2_2``,
+another net that the ECO rerouted, 1.276 ns at slow), ``net5255``
+(``buf_1``, 1.189 ns) and ``_151_`` (``sdfrbpq_1``, 1.124 ns); 47 of the 76
+have a driver of size 1. The ten longest signal nets of the top, 2.3 to 2.7
+mm, are driven by the flow's buffers and stay lower still:
+
+==========  ===========  ==================  ============================
+net         routed (um)  driver              worst slew, slow / typ / fast
+==========  ===========  ==================  ============================
+net5264     2,703.8      ``buf_4``, 4 loads  0.527 / 0.316 / 0.193
+net5420     2,637.1      ``buf_4``, 2 loads  0.643 / 0.407 / 0.273
+net5241     2,483.9      ``buf_4``, 4 loads  0.528 / 0.331 / 0.218
+net5414     2,483.9      ``buf_4``, 2 loads  0.458 / 0.285 / 0.186
+net5364     2,479.0      ``buf_4``, 4 loads  0.528 / 0.318 / 0.197
+net5234     2,448.6      ``buf_8``, 4 loads  0.308 / 0.198 / 0.137
+net5483     2,391.7      ``buf_8``, 1 load   0.233 / 0.142 / 0.091
+net5283     2,377.6      ``buf_4``, 4 loads  0.583 / 0.388 / 0.281
+net5220     2,334.6      ``buf_4``, 4 loads  0.584 / 0.380 / 0.265
+net5643     2,313.1      ``buf_2``, 1 load   1.271 / 0.760 / 0.463
+==========  ===========  ==================  ============================
+
+Proposed, not applied: make ``eco_dwell_end`` a ``sg13g2_nor2b_2`` in
+``eco/done/patch.txt``. On the same wire and parasitics (``replace_cell`` in
+the report's session, nothing written) its slew at B1 falls to 0.770 ns at
+slow, 0.451 typical and 0.262 fast, near the band's median. Placing the gate
+beside its load instead would move the 936 um onto its two inputs,
+``u_dwell_control._071_`` (driven by a ``nand3_1``, 14 um, its other load
+beside it) and ``_258_`` (``busy``'s output, which also feeds two buffers
+near it), so two weak drivers would take the long wire and more of release
+1.1's nets would be rerouted. Either change needs the ECO and the checks of section "Fill put
+back" run again; neither was made here. The slew reaches only the ``a21o_1``
+before the register, whose D pin sees 0.168 ns at slow, and the path through
+it keeps +3.247 ns of setup at slow.
+
 Frozen layout
 -------------
 
@@ -264,8 +328,10 @@ of the ``test_mode`` run, where the port runs on ``clk``.
 Not done or still weak
 ----------------------
 
-* ``dwell_end`` is driven by a ``nor2b_1`` over about 935 um. The sign-off's
-  electrical check passes; the cell was not upsized.
+* ``dwell_end`` is driven by a ``nor2b_1`` over 936 um. Its slew, 1.506 ns
+  at slow against a limit of 2.507 ns, passes the sign-off's electrical
+  check but is the highest of the top's signal nets of that length (section
+  "Slew of dwell_end"); a ``nor2b_2`` would halve it, and was not applied.
 * Of the 90 fill shapes removed beside the new routes, 8 go back (commit
   ab4daa2); the other windows have no room under the fill rules. The
   block's density rests on the chip's fill as before.
