@@ -86,6 +86,38 @@ Global densities are within 0.1 point of the first layout's (Activ 31.34%,
 Metal2 21.83%, Metal3 26.98%, Metal4 29.06%, TopMetal2 29.68%); the minima
 stay unmet for the same reason, and the chip's fill must cover them.
 
+The ECO'd top (release 1.2)
+---------------------------
+
+Both decks ran once on the ECO'd top of the fifth release run (commit
+d96c7b2; routed DEF MD5 c4e6ce64933c0787fe1cd31398903b52), from a copy of
+its GDS, at commit b7535ee, side by side with each other and the kit's extra
+DRC rules on the same GDS (runs record "Top DRC with the kit's extra
+rules"), while other sessions loaded the machine: the stricter antenna deck
+made at run time outside the repository as the machine's notes give it
+(``signoff help closing``, section ihp-sg13g2), each with ``-rd threads=1``.
+
+==================  ==============================  ============================================
+deck                time, memory                    result
+==================  ==============================  ============================================
+stricter antenna    03:19 to 03:35, 16 min 4 s,     0 markers in 31 rules
+                    3.0 GB
+kit's density       03:19 to 03:48, 29 min 22 s,    72 markers: AFil.g, M1.j to M5.j, M1Fil.h 4,
+                    1.7 GB                          M2Fil.h 39, M3Fil.h 23
+==================  ==============================  ============================================
+
+The density deck's global figures equal release 1.1's top to 0.01 point
+(Activ 31.34%, GatPoly 18.64%, Metal1 27.54%, Metal2 21.83%, Metal3 26.98%,
+Metal4 29.06%, Metal5 33.70%, TopMetal1 29.83%, TopMetal2 29.68%). The
+markers are those of release 1.1's top but its single M4Fil.h window
+(Metal4 under 25% in one 800 by 800 um window). The ECO changed Metal4 only
+by its new wires and 24 fill shapes out (240 um2), so that window must have
+stood within a hair of 25%, or this deck's windows differ from that run's;
+which, was not checked. The ECO of commit ab4daa2 (DEF MD5
+f6438d0db5376983fbea0d2d73471c7e) adds 8 fill shapes to this layout and
+changes nothing else; the decks were not run on it again, and its global
+densities stay the same to 0.01 point (section "Fill in the layouts").
+
 Fill in the layouts
 -------------------
 

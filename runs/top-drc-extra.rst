@@ -45,3 +45,35 @@ the main deck.
 
 It ran from 15:19 to 15:51 (32 minutes) beside other runs and found no
 marker.
+
+The ECO'd top (release 1.2)
+---------------------------
+
+Release 1.2's top, the release 1.1 top changed by ``make eco-done``, ran the
+extra rules once too, in a configuration of its own that points at the
+variant's files (``signoff/kilkee_pc_done_drc.toml``, commit b7535ee, with
+``patience = 8`` as above). The layout was the fifth release run's (commit
+d96c7b2; routed DEF MD5 c4e6ce64933c0787fe1cd31398903b52), from a copy of
+its GDS and DEF kept while the ECO was rebuilt (``signoff run
+signoff/kilkee_pc_done_drc.toml -D eco=build/signoff_h/eco_c4e6 --only drc
+-j 2``). The lane's GDS is the one checked with both decks above, and the
+top took the lane's verdict from the fifth release run.
+
+::
+
+   PASS  drc          3 of 3 items passed, 5439 s
+           note: black boxes, not checked inside: kilkee_lane (passed in build/signoff/kilkee_lane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: 862 KLayout rules (front 41, back 540, wells 9, extra 272); 0 markers in any
+
+It ran from 03:19 to 04:50 (90 min 40 s, against 32 min for release 1.1's
+top) beside the stricter antenna and density decks on the same GDS and a
+sign-off run of the new top, while other sessions kept the machine's load
+near 10. After 5 minutes of preparation the main deck's parts ran from
+03:24 to 03:35 and the extra rules, on one core, from 03:24 to 04:49. It
+found no marker. The ECO of commit ab4daa2 (DEF
+MD5 f6438d0db5376983fbea0d2d73471c7e) adds 8 fill shapes to this layout and
+nothing else; the main deck passes on it (runs record "ECO of the routed top
+for STATUS.done", section "Fill put back"), and the extra rules were not run
+on it again.
