@@ -154,6 +154,16 @@ ns in ``shift`` and ``capture``, hold at fast +0.039895 ns (+0.03991 in
 The extracted parasitics equal the fifth release run's line for line, so
 the sign-off's extraction does not see the fill.
 
+A whole sign-off of the new top with the release bars followed, at commit
+075a507 (``signoff run signoff/kilkee_pc_done.toml --release -j 3``, 04:08
+to 05:03, 54 min 32 s, beside the kit's extra DRC rules and other sessions'
+runs): SIGNOFF PASS for ``kilkee_pc-done``, 32 passed, rebuilt and faults
+not applicable; all 11 goals and the 23 record items pass. Its figures are
+the fifth release run's: setup +0.813918 ns (slow), +2.654296 (typical),
++2.865338 (fast) in ``func``, hold +0.039895 ns at fast, power 354.443 mW,
+IR drop 0.178%, lines and branches 99.848% and 99.639%, mutants 29 of 30 and
+20 of 20, 3,856 registers, nets_rerouted 25.
+
 Timing of the new paths
 -----------------------
 
