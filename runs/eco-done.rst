@@ -136,9 +136,11 @@ ECO'd top, f6438d0d (commit ab4daa2)    16,409     21,812     21,690     44,642 
 ======================================  =========  =========  =========  =========  ========
 
 Metal1 (3,864), TopMetal1 (3,004) and TopMetal2 (21,437) keep every shape.
-``make eco-done NUM_CORES=2`` took 24 s at commit ab4daa2; beside the fifth
-release run's DEF, the new one has the 8 shapes and the FILLS count, and no
-other line differs. The 80 um2 of fill move no global density by 0.01 point
+``make eco-done NUM_CORES=2`` took 24 s at commit ab4daa2, and a second
+build with ``NUM_CORES=4`` in another folder (20 s, at commit 525e8c8) gave
+the same DEF to the byte; beside the fifth release run's DEF (built on 8
+threads), the new one has the 8 shapes and the FILLS count, and no other
+line differs. The 80 um2 of fill move no global density by 0.01 point
 (``flow/eco/fill_census.py``: Metal3 26.98%, Metal4 29.06%, Metal5 33.70%
 with fill, as before).
 
