@@ -91,11 +91,12 @@ The ECO'd top (release 1.2)
 
 Both decks ran once on the ECO'd top of the fifth release run (commit
 d96c7b2; routed DEF MD5 c4e6ce64933c0787fe1cd31398903b52), from a copy of
-its GDS, at commit b7535ee, side by side with each other and the kit's extra
-DRC rules on the same GDS (runs record "Top DRC with the kit's extra
-rules"), while other sessions loaded the machine: the stricter antenna deck
-made at run time outside the repository as the machine's notes give it
-(``signoff help closing``, section ihp-sg13g2), each with ``-rd threads=1``.
+its GDS, from the checkout of commit b9d2b49 (no file of the repository
+enters these decks), side by side with each other and the kit's extra DRC
+rules on the same GDS (runs record "Top DRC with the kit's extra rules"),
+while other sessions loaded the machine: the stricter antenna deck made at
+run time outside the repository as the machine's notes give it (``signoff
+help closing``, section ihp-sg13g2), each with ``-rd threads=1``.
 
 ==================  ==============================  ============================================
 deck                time, memory                    result
@@ -186,6 +187,6 @@ TopMetal2  0.00 / 0.00      29.68 / 15.31     29.68 / 15.31     25
 Every density figure in this record therefore includes the flow's fill. It
 adds 9 to 27 points on Metal2 to Metal5 and brings TopMetal1 and TopMetal2
 over their 25%, which they miss without it; with it, Metal1 to Metal5 still
-miss their 35%, as does Activ, which has no fill. The ECO's 90 shapes (900 um2) move no global
-figure by more than 0.01 point. How much more fill the chip's fill step can
-put between the block's own shapes was not measured.
+miss their 35%, as does Activ, which has no fill. The ECO's 90 shapes (900
+um2) move no global figure by more than 0.01 point. How much more fill the
+chip's fill step can put between the block's own shapes was not measured.

@@ -136,13 +136,13 @@ ECO'd top, f6438d0d (commit ab4daa2)    16,409     21,812     21,690     44,642 
 ======================================  =========  =========  =========  =========  ========
 
 Metal1 (3,864), TopMetal1 (3,004) and TopMetal2 (21,437) keep every shape.
-``make eco-done NUM_CORES=2`` took 24 s at commit ab4daa2, and a second
-build with ``NUM_CORES=4`` in another folder (20 s, at commit 525e8c8) gave
-the same DEF to the byte; beside the fifth release run's DEF (built on 8
-threads), the new one has the 8 shapes and the FILLS count, and no other
-line differs. The 80 um2 of fill move no global density by 0.01 point
-(``flow/eco/fill_census.py``: Metal3 26.98%, Metal4 29.06%, Metal5 33.70%
-with fill, as before).
+``make eco-done NUM_CORES=2`` took 24 s with the code of commit ab4daa2, and
+a second build with ``NUM_CORES=4`` in another folder (20 s, at commit
+525e8c8) gave the same DEF to the byte; beside the fifth release run's DEF
+(built on 8 threads), the new one has the 8 shapes and the FILLS count, and
+no other line differs. The 80 um2 of fill move no global density by 0.01
+point (``flow/eco/fill_census.py``: Metal3 26.98%, Metal4 29.06%, Metal5
+33.70% with fill, as before).
 
 The sign-off of the new top (``signoff run signoff/kilkee_pc_done.toml
 --only frozen,placement,routing,antenna,drc,lvs,parasitics,slack,electrical,levels,goals
@@ -156,15 +156,15 @@ ns in ``shift`` and ``capture``, hold at fast +0.039895 ns (+0.03991 in
 The extracted parasitics equal the fifth release run's line for line, so
 the sign-off's extraction does not see the fill.
 
-A whole sign-off of the new top with the release bars followed, at commit
-075a507 (``signoff run signoff/kilkee_pc_done.toml --release -j 3``, 04:08
-to 05:03, 54 min 32 s, beside the kit's extra DRC rules and other sessions'
-runs): SIGNOFF PASS for ``kilkee_pc-done``, 32 passed, rebuilt and faults
-not applicable; all 11 goals and the 23 record items pass. Its figures are
-the fifth release run's: setup +0.813918 ns (slow), +2.654296 (typical),
-+2.865338 (fast) in ``func``, hold +0.039895 ns at fast, power 354.443 mW,
-IR drop 0.178%, lines and branches 99.848% and 99.639%, mutants 29 of 30 and
-20 of 20, 3,856 registers, nets_rerouted 25.
+A whole sign-off of the new top with the release bars followed, with the
+work tree of commit ab4daa2 (``signoff run signoff/kilkee_pc_done.toml
+--release -j 3``, 04:08 to 05:03, 54 min 32 s, beside the kit's extra DRC
+rules and other sessions' runs): SIGNOFF PASS for ``kilkee_pc-done``, 32
+passed, rebuilt and faults not applicable; all 11 goals and the 23 record
+items pass. Its figures are the fifth release run's: setup +0.813918 ns
+(slow), +2.654296 (typical), +2.865338 (fast) in ``func``, hold +0.039895 ns
+at fast, power 354.443 mW, IR drop 0.178%, lines and branches 99.848% and
+99.639%, mutants 29 of 30 and 20 of 20, 3,856 registers, nets_rerouted 25.
 
 Timing of the new paths
 -----------------------
@@ -189,14 +189,14 @@ Slew of dwell_end
 ``dwell_end`` runs 936 um (routed) from ``eco_dwell_end``, a ``nor2b_1``
 beside its fan-in at (2804.16, 211.68), to its one load, ``eco_done_next``
 (``a21o_1``, B1) beside the ``done`` register at (3569.28, 113.40); wire
-capacitance 0.103 pF nominal. ``make eco-done-slew`` (``flow/eco/net_slew.tcl``,
-one laypnr session a corner, 2 s each) reads the ECO'd top with the
-sign-off's extracted parasitics (``parasitics/CORNER.spef`` of the sign-off
-of the new top at commit ab4daa2, equal line for line to the fifth release
-run's; they carry the sign-off's 1.12 and 0.88 capacitance scale at slow and
-fast) and the slew checks as timing makes them. The SDC sets no transition
-limit, so each pin's limit is the Liberty's, 2.5074 ns. Slews are the worse
-of rise and fall, in ns:
+capacitance 0.103 pF nominal. ``make eco-done-slew``
+(``flow/eco/net_slew.tcl``, one laypnr session a corner, 2 s each) reads the
+ECO'd top with the sign-off's extracted parasitics
+(``parasitics/CORNER.spef`` of the sign-off of the new top, equal line for
+line to the fifth release run's; they carry the sign-off's 1.12 and 0.88
+capacitance scale at slow and fast) and the slew checks as timing makes
+them. The SDC sets no transition limit, so each pin's limit is the
+Liberty's, 2.5074 ns. Slews are the worse of rise and fall, in ns:
 
 ==========  ==========  ==========  ==========  ================  ================  ==============
 corner      driver Y    load B1     limit       ``done`` D        other nets of     ``nor2b_2``
@@ -242,10 +242,10 @@ beside its load instead would move the 936 um onto its two inputs,
 ``u_dwell_control._071_`` (driven by a ``nand3_1``, 14 um, its other load
 beside it) and ``_258_`` (``busy``'s output, which also feeds two buffers
 near it), so two weak drivers would take the long wire and more of release
-1.1's nets would be rerouted. Either change needs the ECO and the checks of section "Fill put
-back" run again; neither was made here. The slew reaches only the ``a21o_1``
-before the register, whose D pin sees 0.168 ns at slow, and the path through
-it keeps +3.247 ns of setup at slow.
+1.1's nets would be rerouted. Either change needs the ECO and the checks of
+section "Fill put back" run again; neither was made here. The slew reaches
+only the ``a21o_1`` before the register, whose D pin sees 0.168 ns at slow,
+and the path through it keeps +3.247 ns of setup at slow.
 
 Frozen layout
 -------------

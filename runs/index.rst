@@ -78,10 +78,10 @@ top                                     layout                                  
 fill count, three layouts    247403d    DEF and GDS fill,   n/a         n/a           n/a      n/a       n/a    n/a                     Stricter antenna deck and
                                         with and without,                                                                               the kit's density rules
                                         d96c7b2 layouts
-antenna and density, ECO'd   b7535ee    GDS, KLayout only,  n/a         n/a           n/a      n/a       0, 72  n/a                     Stricter antenna deck and
+antenna and density, ECO'd   b9d2b49    GDS, KLayout only,  n/a         n/a           n/a      n/a       0, 72  n/a                     Stricter antenna deck and
 top                                     d96c7b2 layout                                                                                  the kit's density rules
 ECO, fill put back           ab4daa2,   ECO of the routed   +0.814      0.000         +0.040   none      0      443,906                 ECO of the routed top for
-                             075a507    top, sign-off,                                fast                                              STATUS.done
+                                        top, sign-off,                                fast                                              STATUS.done
                                         release, PASS
 dwell_end slew               075a507    slew, 3 corners     n/a         n/a           n/a      n/a       n/a    n/a                     ECO of the routed top for
                                                                                                                                         STATUS.done
