@@ -43,9 +43,10 @@ the same set and form as those of release 1.1 (Views). For the chip:
 * The top's metal fill loses 90 shapes on Metal2 to Metal5 beside the
   ECO's new routes, and since commit ab4daa2 gets 8 back where the fill
   rules leave room; no global density moves by 0.01 point (Metal density).
-* The budgets, clocks, resets, supply and metal density notes below are
-  unchanged; the timing and power of release 1.2 are in the runs record
-  "ECO of the routed top for STATUS.done" and the README.
+* The budgets, clocks, resets and supply notes below are unchanged, and
+  the metal density notes give both releases; the timing and power of
+  release 1.2 are in the runs record "ECO of the routed top for
+  STATUS.done" and the README.
 
 Block
 -----
