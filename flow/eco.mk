@@ -47,8 +47,13 @@ DONE_RESULTS = $(DONE_LAYOUT)/results/ihp-sg13g2/kilkee_pc/base
 DONE_PATCH = eco/done/patch.txt
 DONE_FLOP = u_dwell_control.done$$_DFF_PN0_
 DONE_REFERENCE = u_dwell_control.overrun$$_DFF_PN0_
+# Metal fill that the patch session takes out beside the new routes goes back in its windows, with the finish
+# stage's own fill rules (the platform's, as the top's config takes them) on Metal1 to Metal5 alone.
+DONE_FILL_CONFIG = $(IHP_PLATFORM)/fill.json
+DONE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 DONE_ENV = PATCH=$(DONE_PATCH) FLOP='$(DONE_FLOP)' REFERENCE='$(DONE_REFERENCE)' LAYOUT_DIR=$(abspath flow) \
-  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal2 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  FILL_WINDOWS=$(DONE_ECO)/fill_windows.txt FILL_RULES=$(DONE_ECO)/fill_rules/layers.txt
 
 .PHONY: eco-done eco-done-guard-bad
 
@@ -60,9 +65,10 @@ define eco_guard
 endef
 
 $(DONE_ECO)/kilkee_pc.def: export LANE_ABSTRACT = $(abspath $(LANE_VIEWS))
-$(DONE_ECO)/kilkee_pc.def: $(DONE_START).def $(DONE_PATCH) flow/eco/done.tcl flow/eco/fill.tcl
+$(DONE_ECO)/kilkee_pc.def: $(DONE_START).def $(DONE_PATCH) flow/eco/done.tcl flow/eco/fill.tcl flow/eco/fill_rules.py
 	$(call eco_guard,$(DONE_START).def,$(DONE_START_MD5))
 	rm -rf $(DONE_ECO) $(DONE_LAYOUT); mkdir -p $(DONE_ECO) $(DONE_RESULTS)
+	python3 flow/eco/fill_rules.py --rules $(DONE_FILL_CONFIG) --layers $(DONE_FILL_LAYERS) --out $(DONE_ECO)/fill_rules
 	$(call layout_script,flow/eco/done.tcl,$(DONE_ECO)/patch.log,ODB=$(DONE_START).odb OUT=$(DONE_ECO)/routed.odb $(DONE_ENV))
 	$(call layout_script,flow/eco/fill.tcl,$(DONE_ECO)/fill.log,ODB=$(DONE_ECO)/routed.odb OUT=$(DONE_RESULTS)/6_1_fill $(DONE_ENV))
 	grep "^ECO" $(DONE_ECO)/patch.log $(DONE_ECO)/fill.log
@@ -93,6 +99,27 @@ $(DONE_ECO)/timing_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/eco/report.tcl
 
 eco-done-timing: $(DONE_ECO)/timing_slow.rpt $(DONE_ECO)/timing_fast.rpt
 .PHONY: eco-done-timing
+
+# Slew of dwell_end, the patch's longest net, beside the top's longest signal nets, one session a corner. It
+# reads the sign-off's extracted parasitics of the ECO'd top where they are (run it after that sign-off, or give
+# DONE_SLEW_PARASITICS), and extracts its own otherwise.
+DONE_SLEW_NET = u_dwell_control.dwell_end
+DONE_SLEW_PARASITICS ?= $(DONE_SIGNOFF)/parasitics
+DONE_SLEW_SPEF_slow = slow_1p08V_125C.spef
+DONE_SLEW_SPEF_typ = typ_1p20V_25C.spef
+DONE_SLEW_SPEF_fast = fast_1p32V_m40C.spef
+DONE_SLEW_VIEWS_slow = $(TOP_VIEWS_slow)
+DONE_SLEW_VIEWS_typ = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib $(LANE_VIEWS)/kilkee_lane_typ.lib
+DONE_SLEW_VIEWS_fast = $(TOP_VIEWS_fast)
+$(DONE_ECO)/slew_%.rpt: $(DONE_ECO)/kilkee_pc.def flow/eco/net_slew.tcl
+	$(call layout_script,flow/eco/net_slew.tcl,$@,ODB=$(DONE_ECO)/kilkee_pc.odb SDC=$(TOP_SDC) CORNER=$* \
+	  LIBERTY="$(DONE_SLEW_VIEWS_$*)" SPEF=$(wildcard $(DONE_SLEW_PARASITICS)/$(DONE_SLEW_SPEF_$*)) NET=$(DONE_SLEW_NET) \
+	  ALSO='$(DONE_FLOP)/D' LONGEST=10 WHATIF="u_dwell_control.eco_dwell_end sg13g2_nor2b_2")
+	grep -E "^(corner|net|pin|top|band|what)" $@
+
+eco-done-slew: $(DONE_ECO)/slew_slow.rpt $(DONE_ECO)/slew_typ.rpt $(DONE_ECO)/slew_fast.rpt
+.PHONY: eco-done-slew
 
 # SIGN-OFF OF THE VARIANT
 
