@@ -190,7 +190,7 @@ Slew of dwell_end
 beside its fan-in at (2804.16, 211.68), to its one load, ``eco_done_next``
 (``a21o_1``, B1) beside the ``done`` register at (3569.28, 113.40); wire
 capacitance 0.103 pF nominal. ``make eco-done-slew``
-(``flow/eco/net_slew.tcl``, one laypnr session a corner, 2 s each) reads the
+(``flow/eco/net_slew.tcl``, one session of the layout tool a corner, 2 s each) reads the
 ECO'd top with the sign-off's extracted parasitics
 (``parasitics/CORNER.spef`` of the sign-off of the new top, equal line for
 line to the fifth release run's; they carry the sign-off's 1.12 and 0.88
