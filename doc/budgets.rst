@@ -268,9 +268,9 @@ broadcast, east     east side register    lanes 0 and 1          from the band d
 broadcast, west     west side register    lanes 2 and 3          from the band up the north    root
                                                                  channel, about 0.6 mm
 chain 0 to 1        lane 0                lane 1                 across the south channel      south node
-chain 1 to 2        lane 1                lane 2                 up the south channel, through root
-                                                                 the band and up the north
-                                                                 channel, about 1.9 mm
+chain 1 to 2        lane 1                lane 2                 up the south channel,         root
+                                                                 through the band and up the
+                                                                 north channel, about 1.9 mm
 chain 2 to 3        lane 2                lane 3                 across the north channel      north node
 chain 3 to top      lane 3                ``result_merge``       down the north channel into   root
                                                                  the band

@@ -164,24 +164,24 @@ and the broadcast between taps, the supply currents and the die area.
 =====  =========================================================  ========  ==========================================================  ===========================================
 ref    failing case                                               severity  fix                                                         covered by
 =====  =========================================================  ========  ==========================================================  ===========================================
-C1     With the north pair unflipped, its scan pins stood         moderate  Fixed. The north pair is flipped north to south (lane 2   ``scripts/channel_budget.py`` on the
-       nearest the band and the 8 scan wires from the north                 MX, lane 3 R180), which turns its scan pins towards the     routed compact top; floorplan targets
-       edge ran past every other pin: 124 wires beside the                  north edge and keeps the clock pin, at half the lane's      check (lane orientations)
-       pins, not 116, against about 144 free tracks (86%).                  height, where it was; track counts corrected
-       The plan also counted 83 tracks a layer (82 are usable)
-       and 2 TopMetal1 tracks for the trunk's arm (it keeps the
-       layer's own width, 1 track)
+C1     With the north pair unflipped, its scan pins stood         moderate  Fixed. The north pair is flipped north to south (lane 2     ``scripts/channel_budget.py`` on the routed
+       nearest the band and the 8 scan wires from the north edge            MX, lane 3 R180), which turns its scan pins towards the     compact top; floorplan targets check (lane
+       ran past every other pin: 124 wires beside the pins, not             north edge and keeps the clock pin, at half the lane's      orientations)
+       116, against about 144 free tracks (86%). The plan also              height, where it was; track counts corrected
+       counted 83 tracks a layer (82 are usable) and 2 TopMetal1
+       tracks for the trunk's arm (it keeps the layer's own
+       width, 1 track)
 C2     The 52.9% counts 74,270 um2 of channel with no rows, so    moderate  Stated in the plan. The outline keeps the strip's           floorplan targets check (channels counted
-       the utilization of the rows alone is 55.4%; 53% over                 arithmetic, which the die-area goal leaves no room to       as the top's area)
-       the rows would need 182 band rows and 7,503,963 um2,                 change
-       over the die-area goal
-C3     The plan gave 100 ``VDD`` supply pins, while a channel     minor     The count was right, but the plan did not say why: a        supply pin step's counts in the layout
-       ``VDD`` strap at full height would give 102                          channel's ``VDD`` strap stands only beside the pins and     log (100 and 106)
-                                                                            is tied to the grid by the TopMetal2 straps; the plan now
+       the utilization of the rows alone is 55.4%; 53% over the             arithmetic, which the die-area goal leaves no room to       as the top's area)
+       rows would need 182 band rows and 7,503,963 um2, over the            change
+       die-area goal
+C3     The plan gave 100 ``VDD`` supply pins, while a channel     minor     The count was right, but the plan did not say why: a        supply pin step's counts in the layout log
+       ``VDD`` strap at full height would give 102                          channel's ``VDD`` strap stands only beside the pins and is  (100 and 106)
+                                                                            tied to the grid by the TopMetal2 straps; the plan now
                                                                             says so
 C4     The plan gave the shorter arms as more hold room; an       minor     Plan corrected: the budgets hold for the strip's reason     flat timing at fast in every mode
-       arm's wire delay is under 1 ps, so they give none                    (node, tap and lane tree uncommon, 0.23 ns of derate
-                                                                            at slow against 0.55 ns)
+       arm's wire delay is under 1 ps, so they give none                    (node, tap and lane tree uncommon, 0.23 ns of derate at
+                                                                            slow against 0.55 ns)
 =====  =========================================================  ========  ==========================================================  ===========================================
 
 The other cases checked out: the hop from lane 1 to lane 2 (about 1.9 mm,

@@ -342,13 +342,13 @@ logic with its five RAMs in a band across the middle.
 .. code-block:: text
 
    +-----------------+--+-----------------+
-   | lane 2 (MX)     |ch| lane 3 (R180)   |   results and chains 6 to 9
+   | lane 2 (MX)     |ch| lane 3 (R180)   |   results and scan chains 6 to 9
    |          pins ->|  |<- pins          |   leave at mid-north
    +-----------------+--+-----------------+
    | RAMs | band: logic, root, port side   |<- register port
    +-----------------+--+-----------------+
    | lane 1 (R0)     |ch| lane 0 (MY)     |
-   |          pins ->|  |<- pins          |   samples and chains 2 to 5
+   |          pins ->|  |<- pins          |   samples and scan chains 2 to 5
    +-----------------+--+-----------------+   enter at mid-south
 
 The outline comes from the strip's frozen figures by the strip's own
@@ -388,14 +388,14 @@ exactly half its height, so it stays level with the other lane's, and the
 flip turns the north pair's broadcast pins towards the band and its scan
 pins towards the north edge.
 
-=========  ========  ===========  ========================
-lane       place     orientation  lower left (um)
-=========  ========  ===========  ========================
-lane 0     south-east  MY         (1221.60, 7.56)
-lane 1     south-west  R0         (4.80, 7.56)
-lane 2     north-west  MX         (4.80, 1871.10)
-lane 3     north-east  R180       (1221.60, 1871.10)
-=========  ========  ===========  ========================
+=========  ==========  ===========  ========================
+lane       place       orientation  lower left (um)
+=========  ==========  ===========  ========================
+lane 0     south-east  MY           (1221.60, 7.56)
+lane 1     south-west  R0           (4.80, 7.56)
+lane 2     north-west  MX           (4.80, 1871.10)
+lane 3     north-east  R180         (1221.60, 1871.10)
+=========  ==========  ===========  ========================
 
 The chain runs from lane 0 to lane 1 across the south channel, from lane 1
 up through the band to lane 2, from lane 2 to lane 3 across the north
@@ -429,19 +429,18 @@ its mouth, so that the channel's wires can spread into the band's rows.
 Pins
 ~~~~
 
-=================================  ======  =======  =====================================
-pins                               edge    layer    place
-=================================  ======  =======  =====================================
-``smp_*``                          south   Metal2   centred on the south channel, 0.96 um
-``scan_in[5:2]``, ``scan_out[5:2]`` south   Metal4   centred on the south channel, 0.96 um
-``res_*``                          north   Metal2   centred on the north channel, 0.96 um
-``scan_in[9:6]``, ``scan_out[9:6]`` north   Metal4   centred on the north channel, 0.96 um
-``clk``                            west    TopMetal2  y = 1546 um, level with the root
-``rst_n``, ``test_mode``,          west    Metal3   between the first two RAMs of the west
-``scan_en``, chains 0 and 1                         column, 2.52 um
-``clk_reg``, ``rst_reg_n``,        east    Metal3   centred on the band, 2.52 um
-``reg_*``
-=================================  ======  =======  =====================================
+======================================  ======  =========  ========================================
+pins                                    edge    layer      place
+======================================  ======  =========  ========================================
+``smp_*``                               south   Metal2     centred on the south channel, 0.96 um
+``scan_in[5:2]``, ``scan_out[5:2]``     south   Metal4     centred on the south channel, 0.96 um
+``res_*``                               north   Metal2     centred on the north channel, 0.96 um
+``scan_in[9:6]``, ``scan_out[9:6]``     north   Metal4     centred on the north channel, 0.96 um
+``clk``                                 west    TopMetal2  y = 1546 um, level with the root
+``rst_n``, ``test_mode``, ``scan_en``,  west    Metal3     between the first two RAMs of the west
+chains 0 and 1                                             column, 2.52 um
+``clk_reg``, ``rst_reg_n``, ``reg_*``   east    Metal3     centred on the band, 2.52 um
+======================================  ======  =========  ========================================
 
 A lane's scan chains end at its pair's own edge, and its scan pins face
 that edge, so that their wires share the channel only with the samples or

@@ -90,7 +90,6 @@ compact, global route 1      b9d2b49+   global route        n/a         n/a     
 compact, global route 2 to   b9d2b49+   global route        n/a         n/a           n/a      228, 180  n/a    n/a                     Compact top, first passes
 3                                                                                              tracks
 compact, pass 4              b9d2b49+   routed, GDS         +0.468      0.000         +0.069   1 track   204    n/a                     Compact top, first passes
-                                                                                                         shorts
 compact, pass 5              8a3ae6c    routed, sign-off    -0.740      n/a           n/a      4 tracks  0      n/a                     Compact top, first passes
                                         record, FAIL (2)
 compact, pass 6              890c85a    routed, sign-off    +0.433      0.000         +0.053   5 tracks  0      451,033                 Compact top, first passes
