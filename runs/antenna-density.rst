@@ -110,17 +110,19 @@ kit's density       03:19 to 03:48, 29 min 22 s,    72 markers: AFil.g, M1.j to 
 The density deck's global figures equal release 1.1's top to 0.01 point
 (Activ 31.34%, GatPoly 18.64%, Metal1 27.54%, Metal2 21.83%, Metal3 26.98%,
 Metal4 29.06%, Metal5 33.70%, TopMetal1 29.83%, TopMetal2 29.68%). The
-markers are those of release 1.1's top but its single M4Fil.h window
-(Metal4 under 25% in one 800 by 800 um window). That window is the one from
-(3200, 0) to (4000, 800) um, over the ECO's new routes: a count of Metal4
-with its fill in the deck's windows (a KLayout script kept with the runs'
-files, not committed) gives it 24.989% on release 1.1's top and 25.012% on
-the ECO'd top, whose new Metal4 wires raise it past 25%; the Metal4 fill
-that the ECO took out lies outside it. Every other window is at 25.095% or
-more on both. The ECO of commit ab4daa2 (DEF MD5
-f6438d0db5376983fbea0d2d73471c7e) adds 8 fill shapes to this layout and
-changes nothing else; the decks were not run on it again, and its global
-densities stay the same to 0.01 point (section "Fill in the layouts").
+markers are those of release 1.1's top but its single M4Fil.h window (Metal4
+under 25% in one 800 by 800 um window). That window is the one from (3200,
+0) to (4000, 800) um, over the ECO's new routes: a count of Metal4 with its
+fill in the deck's windows (a KLayout script kept with the runs' files, not
+committed) gives it 24.989% on release 1.1's top and 25.012% on the ECO'd
+top, whose new Metal4 wires raise it past 25%; the Metal4 fill that the ECO
+took out lies outside it. Every other window is at 25.095% or more on both.
+The ECO of commit ab4daa2 (DEF MD5 f6438d0db5376983fbea0d2d73471c7e) adds 8
+fill shapes to this layout and changes nothing else. Both decks ran on its
+GDS as well, the same way, from 05:10 beside the kit's extra DRC rules: the
+stricter antenna deck found 0 markers in 31 rules (18 min 9 s, 3.0 GB), and
+the density deck the same 72 markers and the same global figures as above
+(29 min 5 s, 1.7 GB).
 
 Fill in the layouts
 -------------------

@@ -80,6 +80,8 @@ fill count, three layouts    247403d    DEF and GDS fill,   n/a         n/a     
                                         d96c7b2 layouts
 antenna and density, ECO'd   b9d2b49    GDS, KLayout only,  n/a         n/a           n/a      n/a       0, 72  n/a                     Stricter antenna deck and
 top                                     d96c7b2 layout                                                                                  the kit's density rules
+antenna and density, ECO'd   d9d8373    GDS, KLayout only,  n/a         n/a           n/a      n/a       0, 72  n/a                     Stricter antenna deck and
+top with fill put back                  ab4daa2 layout                                                                                  the kit's density rules
 ECO, fill put back           ab4daa2,   ECO of the routed   +0.814      0.000         +0.040   none      0      443,906                 ECO of the routed top for
                                         top, sign-off,                                fast                                              STATUS.done
                                         release, PASS
