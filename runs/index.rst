@@ -99,4 +99,12 @@ compact, pass 6              890c85a    routed, sign-off    +0.433      0.000   
 compact decks                890c85a    GDS, KLayout only   n/a         n/a           n/a      n/a       0, 64  n/a                     Compact top: the kit's
                                                                                                                                         extra DRC rules, stricter
                                                                                                                                         antenna deck and density
+release run 6, lane          147b24e    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Sixth release run
+                                        PASS                                          fast
+release run 6, top           147b24e    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Sixth release run
+                                        PASS                                          fast
+release run 6, top 1.2       147b24e    sign-off, release,  +0.814      0.000         +0.040   none      0      443,906                 Sixth release run
+                                        PASS                                          fast
+release run 6, compact       147b24e    sign-off, release,  +0.433      0.000         +0.053   5 tracks  0      451,033                 Sixth release run
+                                        PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
