@@ -9,9 +9,22 @@ antenna deck and the kit's density rules"). None of them is part of ``make
 signoff``. A first run of the two KLayout decks on the layout of commit
 8a3ae6c gave the same markers (0 and 64).
 
+The extra rules ran as a sign-off run of a DRC-only configuration
+(``signoff run signoff/kilkee_pc_compact_drc.toml --only drc -j 1``), as on
+the strip. The extra rules alone took 104 minutes on one core, beside the
+other two decks, a sign-off record run and, later, the release run::
+
+   PASS  drc          3 of 3 items passed, 7204 s
+           note: black boxes, not checked inside: kilkee_lane (passed in build/signoff/kilkee_lane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; 0 markers
+
 ==================  ==========  =============  ===================================================
 deck                time        memory         result
 ==================  ==========  =============  ===================================================
+kit's extra rules   120 min 6   4.9 GB         0 markers in 862 rules (the kit's main deck and
+                                               its extra rules, sign-off command at ``-j 1``)
 stricter antenna    16 min 2    3.2 GB         0 markers (31 rules)
 kit's density       21 min 35   2.9 GB         64 markers: AFil.g, M1.j to M5.j, M1Fil.h 1,
                                                M2Fil.h 36, M3Fil.h 19, M4Fil.h 2

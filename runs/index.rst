@@ -96,8 +96,8 @@ compact, pass 5              8a3ae6c    routed, sign-off    -0.740      n/a     
                                         record, FAIL (2)
 compact, pass 6              890c85a    routed, sign-off    +0.433      0.000         +0.053   5 tracks  0      451,033                 Compact top, first passes
                                         record, PASS                                  fast
-compact decks                890c85a    GDS, KLayout only   n/a         n/a           n/a      n/a       0, 64  n/a                     Compact top: the kit's
-                                                                                                                                        extra DRC rules, stricter
+compact decks                890c85a    DRC only, GDS,      n/a         n/a           n/a      n/a       0, 0,  n/a                     Compact top: the kit's
+                                        KLayout only                                                     64                             extra DRC rules, stricter
                                                                                                                                         antenna deck and density
 release run 6, lane          147b24e    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Sixth release run
                                         PASS                                          fast
