@@ -113,9 +113,10 @@ Metal4 29.06%, Metal5 33.70%, TopMetal1 29.83%, TopMetal2 29.68%). The
 markers are those of release 1.1's top but its single M4Fil.h window (Metal4
 under 25% in one 800 by 800 um window). That window is the one from (3200,
 0) to (4000, 800) um, over the ECO's new routes: a count of Metal4 with its
-fill in the deck's windows (a KLayout script kept with the runs' files, not
-committed) gives it 24.989% on release 1.1's top and 25.012% on the ECO'd
-top, whose new Metal4 wires raise it past 25%; the Metal4 fill that the ECO
+fill in the deck's windows (``scripts/density_windows.py --layer 50``, run
+again on the sixth release run's GDS of both tops) gives it 24.989% on
+release 1.1's top and 25.012% on the ECO'd top, whose new Metal4 wires raise
+it past 25%; the Metal4 fill that the ECO
 took out lies outside it. Every other window is at 25.095% or more on both.
 The ECO of commit ab4daa2 (DEF MD5 f6438d0db5376983fbea0d2d73471c7e) adds 8
 fill shapes to this layout and changes nothing else. Both decks ran on its
