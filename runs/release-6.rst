@@ -122,7 +122,8 @@ goals                                512 cycles a window, 1,103 cycles latency,
 
 Release 1.1's and 1.2's figures equal the fifth release run's. ``make ci``
 passed on a clean clone of commit 660a351, with an empty home folder, in
-965 s beside this run (21 steps, the testbench checks 963 s of it).
+965 s beside this run (21 steps, the testbench checks 963 s of it), and on
+a clean clone of commit 90ab79b alone in 788 s.
 
 Not run here
 ------------
