@@ -90,8 +90,17 @@ address             name    access  content
 Reset values: CTRL 0, STATUS 0. Filter contents are undefined after every core
 reset.
 
-This is version 2 of the register interface (release 1.2). Version 1 (release
-1.1, ID version 1) has no done bit, and its STATUS bit 4 reads 0.
+The table above and the sections up to Resets give version 2 of the register
+interface (release 1.2). The version is read from ID bits 15:8.
+
+=======  ============  ==============  ====================================================
+version  release       ID at W = 14    change from the version before
+=======  ============  ==============  ====================================================
+1        1.1           ``0x4B50010E``  none, STATUS bit 4 reads 0
+2        1.2           ``0x4B50020E``  STATUS bit 4 ``done``
+3        ECO on 1.2    ``0x4B50030E``  a start while a dwell drains is held, STATUS bit 5
+                                       ``start_held`` (Register interface version 3)
+=======  ============  ==============  ====================================================
 
 CTRL.enable
 ~~~~~~~~~~~
@@ -101,6 +110,9 @@ sets busy. Writing 1 while enable is 0 and busy is 1 is refused: enable stays
 0 and STATUS.start_refused is set. Writing 1 while enable is 1 changes nothing.
 Writing 0 stops capture at once; a partial block is completed with zeros and
 processed, and busy stays set until its last result has left.
+
+Version 3 holds a start written while enable is 0 and busy is 1 instead of
+refusing it (Register interface version 3).
 
 STATUS
 ~~~~~~
@@ -181,6 +193,148 @@ both                        Both of the above. Minimum length 400 ns.
 After ``rst_n`` rises the first access may start in the next ``clk_reg``
 cycle; it is acknowledged once the core has left reset. After ``rst_reg_n``
 rises the same holds for the port side.
+
+Register interface version 3
+----------------------------
+
+Version 3 lets software queue the next dwell behind the one that drains. A
+start (CTRL.enable written 1) while enable is 0 and busy is 1 is held instead
+of refused, and it starts the next dwell as soon as the block is idle. At most
+one start is held. Everything that this section does not change is as in
+version 2.
+
+=================================================  ===========================  ===============================
+item                                               version 2                    version 3
+=================================================  ===========================  ===============================
+ID bits 15:8                                       2                            3
+STATUS bit 5                                       reads 0                      ``start_held`` (RO)
+CTRL.enable written 1 while enable is 0 and busy   refused, sets                held, sets ``start_held``
+is 1, no start held                                ``start_refused``
+CTRL.enable written 1 while a start is held        does not arise               refused, sets
+                                                                                ``start_refused``, the held
+                                                                                start stays
+CTRL.enable written 0                              stops capture                stops capture and cancels a
+                                                                                held start
+FILTER write or read                               refused while enable or      refused while enable, busy or
+                                                   busy is 1                    ``start_held`` is 1
+=================================================  ===========================  ===============================
+
+=====  ==============  ==============================================  ====================================
+bit    name            set                                             cleared
+=====  ==============  ==============================================  ====================================
+5      ``start_held``  by a start while enable is 0, busy is 1 and no  when the held start takes effect,
+                       start is held                                   by CTRL.enable written 0, ``rst_n``
+=====  ==============  ==============================================  ====================================
+
+Bit 5 is read only, and a STATUS write leaves it as it is. Bits 31:6 read 0.
+A start is held only while enable is 0, so ``start_held`` and enable are
+never read as 1 together.
+
+Between two dwells
+~~~~~~~~~~~~~~~~~~
+
+A register access acts in the core in one ``clk`` cycle. A read returns the
+values that stand in that cycle, and a write takes effect at the edge that
+ends it. Let cycle ``n`` be the cycle in which the last result of the draining
+dwell (cell 127 of its last window) is on the result port, with a start held
+since before cycle ``n``. A read in each cycle then returns:
+
+=========  ===============  ======  ====  =========  ==============  =====================================
+cycle      ``res_valid``    enable  busy  done       ``start_held``  at the edge that ends the cycle
+=========  ===============  ======  ====  =========  ==============  =====================================
+``n``      1 (cell 127)     0       1     unchanged  1               the last window is counted out
+``n + 1``  0                0       1     unchanged  1               busy falls and done is set
+``n + 2``  0                0       0     1          1               the held start takes effect, so
+                                                                     enable and busy are set and
+                                                                     ``start_held`` is cleared
+``n + 3``  0                1       1     1          0               the new dwell runs
+=========  ===============  ======  ====  =========  ==============  =====================================
+
+Cycle ``n + 1`` is the cycle in which busy falls in version 2's terms. A
+dwell stopped before it took a sample has no results and no cycle ``n``, and
+its end is cycle ``n + 1`` all the same. A held start thus leaves exactly one
+idle cycle between two dwells, and busy reads 0 in that cycle alone. Done is
+set by the first dwell's end, stays set through the new dwell, because a start
+never clears it, and is set again when the new dwell ends.
+
+The new dwell starts as a dwell started while idle does. Its first window has
+zeros as its previous block, and it takes samples from cycle ``n + 3`` on. A
+sample in cycle ``n + 2`` or before is not taken.
+
+Software can write the next start as soon as it has stopped a dwell. A STATUS
+read then shows ``start_held`` 1 while the start waits, or ``start_refused``
+1 if a start was already held. Once ``start_held`` reads 0 with busy 1, the
+held start has taken effect and done belongs to the dwell before it. Software
+clears done at that point (a STATUS write of ``0x10``) and checks the new
+dwell's end as in version 2. Software that starts a dwell only at busy 0, as
+version 2 asks, sees no difference but the ID.
+
+Where requests meet in version 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows of version 2 hold, except that a start is now held where version 2
+refuses it. The cycles are those of the table above.
+
+===================================================  ==================================================
+case                                                 outcome
+===================================================  ==================================================
+CTRL.enable written 1 in cycle ``n + 1``, no start   the write sees busy 1, so the start is held. Busy
+held                                                 falls and done is set at the same edge, and the
+                                                     start takes effect in cycle ``n + 2``
+CTRL.enable written 1 in cycle ``n + 1``, a start    refused, ``start_refused`` is set. The held start
+held                                                 stays and takes effect in cycle ``n + 2``
+CTRL.enable written 0 in cycle ``n + 1``             the held start is cancelled. Busy falls and done
+                                                     is set, and no dwell starts
+CTRL.enable written 1 in cycle ``n + 2``             the write sees ``start_held`` 1, so it is refused
+                                                     and sets ``start_refused``. The held start takes
+                                                     effect, and exactly one dwell starts
+CTRL.enable written 0 in cycle ``n + 2``             the write wins. The held start is cancelled, no
+                                                     dwell starts, enable and busy stay 0 and done
+                                                     stays set
+CTRL.enable written 1 while a start is held, in any  refused, ``start_refused`` is set, ``start_held``
+cycle                                                stays 1
+CTRL.enable written 0 while a start is held, in any  ``start_held`` is cleared and enable stays 0. The
+cycle                                                drain goes on and its end sets done
+STATUS read in cycle ``n + 1``, ``n + 2`` or         the values in the table above
+``n + 3``
+STATUS write with bit 5 set                          ``start_held`` is unchanged
+STATUS.done written 1 in cycle ``n + 1``             done stays set, as in version 2
+FILTER write or read while a start is held, cycle    no change, reads 0, sets ``access_error``
+``n + 2`` included
+===================================================  ==================================================
+
+The filter access in cycle ``n + 2`` is refused although busy reads 0 there. A
+read let through would be answered while the new dwell runs, when the result
+port drops readback words, so it would return 0 with no error.
+
+Resets in version 3
+~~~~~~~~~~~~~~~~~~~
+
+The resets act as in version 2. A held start is core state, so ``rst_n``
+clears it and ``rst_reg_n`` alone does not.
+
+=========================================  ===============================================================
+event                                      what happens
+=========================================  ===============================================================
+``rst_n`` alone while a start is held,     The held start is lost with CTRL and STATUS, and no dwell
+in any cycle up to ``n + 2``               starts. STATUS then reads 0 (``start_held``, busy and done 0).
+``rst_n`` alone in the middle of a         As in version 2, a request still high when the core leaves
+CTRL write of 1                            reset is carried out once, or twice if its acknowledge had been
+                                           given. The block is then idle with no start held, so the first
+                                           carries out a start at once and a second finds enable 1 and
+                                           changes nothing.
+first cycle after ``rst_n`` rises          ``start_held`` is 0 and nothing starts by itself. A start is
+                                           held only when one is written while busy is 1.
+``rst_reg_n`` alone while a start is held  The core keeps the held start, which takes effect in cycle
+                                           ``n + 2`` as without the reset.
+``rst_reg_n`` alone in the middle of a     A write that the core has already taken takes effect (held,
+CTRL write                                 refused, started or cancelled, as the state decides), and its
+                                           acknowledge is not given. A write that the core has not taken
+                                           has no effect. CTRL and STATUS read after the reset tell which.
+first cycle after ``rst_reg_n`` rises      The core side is as before the reset, so a held start stays
+                                           held. The next request is accepted as in version 2.
+both                                       As ``rst_n`` alone.
+=========================================  ===============================================================
 
 Test ports
 ----------
