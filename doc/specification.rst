@@ -387,6 +387,15 @@ Control
   restart after a partial block would queue the new dwell's first window
   behind the zero-padded block, break the latency bound for the whole dwell
   and, after a second restart, overflow the ring.
+* In version 3 of the register interface (ID version 3) such a start is held
+  instead, and the read-only status bit ``start_held`` shows it. The held start
+  takes effect in the cycle after busy falls, so the new dwell begins on an
+  idle block exactly as a start written then would, and the reasons above
+  still hold. One start can be held. A further start is refused as before,
+  and clearing CTRL.enable cancels the held one. Filter accesses are refused
+  while a start is held, because a readback answered after the held start
+  took effect would be dropped. ``rst_n`` clears a held start and
+  ``rst_reg_n`` alone does not.
 * Clearing CTRL.enable stops capture at once. A partial block is completed
   with zeros and processed, so no sample is lost and the next dwell starts on
   a block boundary with a zero history. A dwell stopped on a block boundary

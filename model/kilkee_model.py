@@ -226,7 +226,9 @@ STATUS_OVERRUN = 1 << 1
 STATUS_ACCESS_ERROR = 1 << 2
 STATUS_START_REFUSED = 1 << 3
 STATUS_DONE = 1 << 4
-STATUS_POSITIONS = {"busy": 0, "overrun": 1, "access_error": 2, "start_refused": 3, "done": 4}
+STATUS_START_HELD = 1 << 5
+STATUS_POSITIONS = {"busy": 0, "overrun": 1, "access_error": 2, "start_refused": 3, "done": 4,
+                    "start_held": 5}
 
 
 class ControlRegisters:
@@ -234,7 +236,7 @@ class ControlRegisters:
     # a register access in the next clock cycle sees.
 
     def __init__(self, version=2, width=DESIGN_WIDTH):
-        if version not in (1, 2):
+        if version not in (1, 2, 3):
             raise ValueError(f"register interface version {version} does not exist")
         self.version = version
         self.width = width
@@ -246,20 +248,39 @@ class ControlRegisters:
         self.access_error = False
         self.start_refused = False
         self.done = False
+        self.start_held = False
 
+    # start_write is a CTRL write of 1 that the core takes while enable is 0,
+    # and stop_write a CTRL write of 0. The model then works out the start,
+    # hold or refusal itself.
     def cycle(self, dwell_start=False, dwell_end=False, overrun_event=False,
               access_error_event=False, start_refused_event=False,
-              status_write=None, core_reset=False, port_reset=False):
+              status_write=None, start_write=False, stop_write=False,
+              core_reset=False, port_reset=False):
         if core_reset:
             self.clear()
             return
 
+        if sum((start_write, stop_write, status_write is not None)) > 1:
+            raise ValueError("the core takes one register access a cycle")
         if dwell_start and self.busy:
             raise ValueError("a dwell cannot start while busy")
         if dwell_end and not self.busy:
             raise ValueError("a dwell cannot end while idle")
-        if start_refused_event and not self.busy:
-            raise ValueError("a start is refused only while busy")
+        if start_refused_event and not self.busy and not self.start_held:
+            raise ValueError("a start is refused only while busy or while one is held")
+
+        # CTRL
+        held_start = self.start_held and not self.busy and not stop_write
+        hold = False
+        if start_write:
+            refused = self.start_held if self.version >= 3 else self.busy
+            hold = self.version >= 3 and self.busy and not self.start_held
+            start_refused_event = start_refused_event or refused
+            dwell_start = dwell_start or not (refused or hold)
+        dwell_start = dwell_start or held_start
+        if dwell_start and self.busy:
+            raise ValueError("a dwell cannot start while busy")
 
         # Port reset acts on the port side only. An access that the core has
         # taken still completes, so status_write stays in force with it.
@@ -275,7 +296,14 @@ class ControlRegisters:
             # the event wins over a clear in the same cycle
             setattr(self, name, (getattr(self, name) and not cleared) or event)
 
+        # The held start waits out the cycle in which busy falls and takes
+        # effect in the idle cycle after it.
+        self.start_held = self.busy and not stop_write and (self.start_held or hold)
         self.busy = dwell_start or (self.busy and not dwell_end)
+
+    def filter_access_refused(self):
+        # enable 1 always comes with busy 1
+        return self.busy or self.start_held
 
     def read_status(self):
         return sum(int(getattr(self, name)) << position

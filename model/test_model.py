@@ -472,7 +472,9 @@ def test_model_rejects_impossible_events():
     with pytest.raises(ValueError):
         registers.cycle(dwell_start=True)
     with pytest.raises(ValueError):
-        km.ControlRegisters(version=3)
+        km.ControlRegisters(version=4)
+    with pytest.raises(ValueError):
+        registers.cycle(start_write=True, status_write=0)
 
 
 def test_done_write_one_to_clear():
@@ -552,6 +554,154 @@ def test_version1_has_no_done():
     (1, 14, 0x4B50010E),
     (2, 14, 0x4B50020E),
     (2, 16, 0x4B500210),
-), ids=("v1-w14", "v2-w14", "v2-w16"))
+    (3, 14, 0x4B50030E),
+), ids=("v1-w14", "v2-w14", "v2-w16", "v3-w14"))
 def test_id_value(version, width, value):
     assert km.ControlRegisters(version, width).read_id() == value
+
+
+# VERSION 3 HELD START
+
+BUSY_HELD = km.STATUS_BUSY | km.STATUS_START_HELD
+
+
+def draining(version=3):
+    registers = km.ControlRegisters(version)
+    registers.cycle(start_write=True)
+    registers.cycle()
+    return registers
+
+
+def test_start_while_draining_is_held():
+    registers = draining()
+    registers.cycle(start_write=True)
+    assert registers.read_status() == BUSY_HELD
+    registers.cycle()
+    assert registers.read_status() == BUSY_HELD
+
+    # cycle n + 1: busy falls and done is set
+    registers.cycle(dwell_end=True)
+    assert registers.read_status() == km.STATUS_DONE | km.STATUS_START_HELD
+    assert registers.filter_access_refused()
+
+    # cycle n + 2: the held start takes effect
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_DONE
+    assert registers.filter_access_refused()
+
+
+def test_start_in_cycle_busy_falls_is_held():
+    registers = draining()
+    registers.cycle(start_write=True, dwell_end=True)
+    assert registers.read_status() == km.STATUS_DONE | km.STATUS_START_HELD
+
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_DONE
+
+
+def test_version2_refuses_the_same_start():
+    registers = draining(version=2)
+    registers.cycle(start_write=True)
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_START_REFUSED
+    registers.cycle(dwell_end=True)
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_START_REFUSED | km.STATUS_DONE
+
+
+def test_second_start_while_held_is_refused():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(start_write=True)
+    assert registers.read_status() == BUSY_HELD | km.STATUS_START_REFUSED
+
+    # and in the cycle in which busy falls
+    registers.cycle(start_write=True, dwell_end=True)
+    assert registers.read_status() == (km.STATUS_START_HELD | km.STATUS_START_REFUSED
+                                       | km.STATUS_DONE)
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_START_REFUSED | km.STATUS_DONE
+
+
+def test_start_in_idle_cycle_of_held_start_is_refused():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(dwell_end=True)
+    registers.cycle(start_write=True)
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_START_REFUSED | km.STATUS_DONE
+
+    # exactly one dwell started, so one end leaves the block idle
+    registers.cycle(dwell_end=True)
+    registers.cycle()
+    assert not registers.read_status() & km.STATUS_BUSY
+
+
+def test_stop_cancels_held_start():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(stop_write=True)
+    assert registers.read_status() == km.STATUS_BUSY
+    registers.cycle(dwell_end=True)
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_DONE
+
+
+def test_stop_in_cycle_busy_falls_cancels_held_start():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(stop_write=True, dwell_end=True)
+    assert registers.read_status() == km.STATUS_DONE
+    registers.cycle()
+    assert registers.read_status() == km.STATUS_DONE
+
+
+def test_stop_in_idle_cycle_of_held_start_wins():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(dwell_end=True)
+    registers.cycle(stop_write=True)
+    assert registers.read_status() == km.STATUS_DONE
+    assert not registers.filter_access_refused()
+
+
+def test_status_write_leaves_start_held():
+    registers = draining()
+    registers.cycle(start_write=True)
+    registers.cycle(status_write=0xFFFFFFFF)
+    assert registers.read_status() == BUSY_HELD
+
+
+@pytest.mark.parametrize("cycle_name", ("draining", "busy falls", "idle cycle"))
+def test_core_reset_clears_held_start(cycle_name):
+    registers = draining()
+    registers.cycle(start_write=True)
+    if cycle_name != "draining":
+        registers.cycle(dwell_end=True)
+    if cycle_name == "idle cycle":
+        assert registers.read_status() == km.STATUS_DONE | km.STATUS_START_HELD
+    registers.cycle(core_reset=True)
+    assert registers.read_status() == 0
+
+    # nothing starts after the reset
+    registers.cycle()
+    assert registers.read_status() == 0
+
+    # a repeated start finds the block idle and starts at once
+    registers.cycle(start_write=True)
+    assert registers.read_status() == km.STATUS_BUSY
+
+
+def test_port_reset_keeps_held_start():
+    registers = draining()
+    registers.cycle(start_write=True, port_reset=True)
+    assert registers.read_status() == BUSY_HELD
+    registers.cycle(port_reset=True)
+    registers.cycle(dwell_end=True)
+    registers.cycle(port_reset=True)
+    assert registers.read_status() == km.STATUS_BUSY | km.STATUS_DONE
+
+
+def test_filter_refused_only_while_busy_before_version3():
+    registers = draining(version=2)
+    assert registers.filter_access_refused()
+    registers.cycle(dwell_end=True)
+    assert not registers.filter_access_refused()
