@@ -310,6 +310,7 @@ include tools/checks.mk
 include tools/views.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/v3.mk
 include flow/compact.mk
 
 # PICTURES OF THE ROUTED LEVELS

@@ -1,0 +1,47 @@
+# REGISTER INTERFACE VERSION 3
+
+# Version 3 is a patch on top of the done variant's, applied to copies as there. The testbench patch is
+# applied once it is in eco/v3.
+V3 = $(BUILD)/v3
+V3_PATCHED = $(V3)/src
+V3_RTL_PATCH = eco/v3/rtl.patch
+V3_TB_PATCH = $(wildcard eco/v3/tb.patch)
+V3_PATCHES = $(DONE_PATCHES) $(V3_RTL_PATCH) $(V3_TB_PATCH)
+V3_TOUCHED := $(sort $(DONE_TOUCHED) $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(V3_RTL_PATCH)))
+V3_RTL := $(filter-out $(V3_TOUCHED),$(wildcard rtl/*.sv)) $(addprefix $(V3_PATCHED)/,$(V3_TOUCHED))
+
+.PHONY: v3-sources synth-v3
+
+# PATCHED SOURCES
+
+$(V3)/sources.sha: FORCE
+	$(call fingerprint,$(V3_PATCHES) $(wildcard rtl/*) tb/kilkee_pc_tb.sv design.json scripts/eco_design.py)
+
+$(V3)/design.json: $(V3)/sources.sha
+	rm -rf $(V3_PATCHED); mkdir -p $(V3_PATCHED)
+	cp -r rtl tb $(V3_PATCHED)/
+	for patch in $(V3_PATCHES); do (cd $(V3_PATCHED) && patch -p1 --no-backup-if-mismatch -s) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --design design.json $(addprefix --patch ,$(V3_PATCHES)) --patched $(V3_PATCHED) --output $@
+
+v3-sources: $(V3)/design.json
+
+# SYNTHESIS, with the top's own settings
+
+$(V3)/synth/inputs.sha: $(V3)/design.json FORCE
+	$(call fingerprint,$(V3_RTL) $(TOP_SDC) constraints/kilkee_pc_drivers.sdc constraints/kilkee_pc_common.sdc tools/synth.tcl)
+
+$(V3)/synth/kilkee_pc.v: RTL = $(V3_RTL)
+$(V3)/synth/kilkee_pc.v: $(V3)/synth/inputs.sha
+	$(call synthesize,kilkee_pc,$(TOP_SDC),$(TOP_UNITS),kilkee_lane,$(V3)/synth)
+
+synth-v3: $(V3)/synth/kilkee_pc.v
+
+# EQUIVALENCE OF THE NETLIST WITH THE VERSION 3 RTL
+
+V3_LIBERTY = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(LANE_VIEWS)/kilkee_lane_slow.lib
+
+v3-equivalence: private RTL = $(V3_RTL)
+v3-equivalence: $(V3)/synth/kilkee_pc.v
+	$(call equivalence,kilkee_pc,$(V3)/synth/kilkee_pc.v,$(V3)/synth/stages,$(V3_LIBERTY),clk clk_reg,scan_en=0 test_mode=0,scan_out,$(V3)/equivalence,control_rule=off,--allow-x)
+.PHONY: v3-equivalence
