@@ -1,101 +1,3 @@
-include = ["signoff/kilkee_lane.limits.toml", "signoff/kilkee_lane.sources.toml"]
-# The supplies are fed only at the ends of the TopMetal1 straps, where the top's stubs meet them
+include = ["signoff/kilkee_lane.limits.toml", "signoff/kilkee_lane.sources.toml", "signoff/kilkee_lane.common.toml"]
+# In the strip the supplies are fed only at both ends of the TopMetal1 straps, where the top's stubs meet them
 # (Kilkee-PC floorplan, Supply plan); the sources file is written by make lane-sources.
-design = "designs/kilkee_lane.json"
-
-[files]
-synth = "build/kilkee_lane/synth/kilkee_lane.v"
-def = "build/kilkee_lane/final/kilkee_lane.def"
-gds = "build/kilkee_lane/final/kilkee_lane.gds"
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kilkee_lane_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kilkee_lane_shift.sdc"]
-
-# PORT BUDGETS
-
-# Sized for the worst of the four positions (Lane port budgets).
-[[timing.port]]
-name = ["bc_*"]
-input_ns = [-0.30, 5.0]
-
-[[timing.port]]
-name = ["lane_id*"]
-input_ns = [-0.30, 1.0]
-
-[[timing.port]]
-name = ["chain_in_*"]
-input_ns = [-0.30, 5.4]
-
-[[timing.port]]
-name = ["chain_out_*"]
-output_ns = [0.0, 5.7]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [-0.30, 3.571]
-
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [-0.30, 20.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 3.571]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 20.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# MACROS
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-# CROSSINGS
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the lane's own two-flop reset synchronizer"
-
-# INSERTED LOGIC
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added by the layout flow"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "lockup latches where a scan chain passes between branches of the clock tree"
-
-# POWER
-
-# The lane's own workload run: the whole dwell of the workload case as lane 3 sees it at the top, from its
-# first spectrum point to its last chain word.
-[power]
-workload = "test=workload"
-from_ns = "dwell_start_ns"
-to_ns = "dwell_end_ns"
