@@ -9,7 +9,7 @@ COMPACT_OUTLINE = flow/outline_compact.mk
 COMPACT_FLOW = flow/kilkee_pc_compact
 COMPACT_OVERRIDES = TOP_BACKEND=$(COMPACT) TOP_CONFIG=$(COMPACT_FLOW)/config.mk \
   TOP_NETLIST=$(DONE)/synth/kilkee_pc.v \
-  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/scan_stitch.tcl flow/kilkee_pc/scan_stitch.tcl" \
+  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/spares.tcl $(COMPACT_FLOW)/scan_stitch.tcl flow/kilkee_pc/scan_stitch.tcl" \
   TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl $(COMPACT_FLOW)/repair.sdc flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl" \
   TOP_GRT_SCRIPTS="$(COMPACT_FLOW)/global_route.tcl $(COMPACT_FLOW)/edge_blockages.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl"
 
@@ -60,10 +60,42 @@ COMPACT_CHECK_OVERRIDES = TOP_SIGNOFF=$(COMPACT_SIGNOFF) CHECKS=$(COMPACT_CHECKS
 signoff-compact-levels: lane-views compact-eco synth-done done-sources
 	$(MAKE) --no-print-directory signoff-compact-run
 
-signoff-compact-run:
+signoff-compact-run: compact-sources-current
 	mkdir -p $(COMPACT_CHECKS)
 	signoff run signoff/kilkee_pc_compact.toml --release -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) | tee $(COMPACT_CHECKS)/verdict.log
 	grep -q "^SIGNOFF PASS" $(COMPACT_CHECKS)/verdict.log
+
+# SUPPLY FEED
+
+# The chip feeds the compact top at every supply pin, so its sign-off takes them all as feed points
+# (signoff/kilkee_pc_compact.sources.toml), and the lane's drop in the compact positions is measured by the
+# lane's own configuration with each strap fed at its south end alone. make compact-sources writes both
+# files from the routed layouts; compact-sources-current fails when a committed file no longer matches.
+COMPACT_SOURCES = signoff/kilkee_pc_compact.sources.toml
+COMPACT_LANE_SOURCES = signoff/kilkee_lane_compact.sources.toml
+
+.PHONY: compact-sources compact-sources-current signoff-compact-lane-drop
+
+compact-sources: compact-eco lane-views
+	python3 scripts/compact_supply_sources.py --def $(COMPACT)/eco/kilkee_pc.def --output $(COMPACT_SOURCES)
+	python3 scripts/lane_supply_sources.py --def $(LANE_FINAL)/kilkee_lane.def --output $(COMPACT_LANE_SOURCES) --ends south
+
+compact-sources-current: compact-eco lane-views
+	mkdir -p $(COMPACT_CHECKS)
+	python3 scripts/compact_supply_sources.py --def $(COMPACT)/eco/kilkee_pc.def --output $(COMPACT_CHECKS)/compact_sources.toml
+	python3 scripts/lane_supply_sources.py --def $(LANE_FINAL)/kilkee_lane.def --output $(COMPACT_CHECKS)/lane_sources.toml --ends south
+	diff $(COMPACT_SOURCES) $(COMPACT_CHECKS)/compact_sources.toml
+	diff $(COMPACT_LANE_SOURCES) $(COMPACT_CHECKS)/lane_sources.toml
+	@echo "PASS the committed feed points match the routed compact top and lane"
+
+# The release lane's static drop with its straps fed at their south ends, as the compact top feeds all four.
+COMPACT_LANE_DROP = $(SIGNOFF_OUT)/kilkee_lane_compact
+
+signoff-compact-lane-drop: compact-sources-current
+	signoff run signoff/kilkee_lane_compact.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(COMPACT_LANE_DROP) \
+	  | tee $(COMPACT_CHECKS)/lane_drop.log
+	grep -q "^PASS  ir" $(COMPACT_CHECKS)/lane_drop.log
+	grep -q "^SIGNOFF PARTIAL" $(COMPACT_CHECKS)/lane_drop.log
 
 # Flat timing with the lanes in their compact positions; the budget table is written as the compact block.
 signoff-compact-flat-timing:

@@ -1,7 +1,9 @@
 # The compact derivative: the version 2 design (the ECO variant's patched RTL and testbench), synthesized with
 # the top's own settings and laid out fresh with the lanes two by two around the top's band, beside the
-# release lane. Modes, ports, macros and crossings are the strip's.
-include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.common.toml"]
+# release lane. Modes, ports, macros and crossings are the strip's. The supplies are fed at every supply pin,
+# the lanes' stubs on the south and north edges and the band's straps on the west and east edges
+# (Kilkee-PC floorplan, Compact outline, Supply plan); make compact-sources writes the feed points.
+include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.common.toml", "signoff/kilkee_pc_compact.sources.toml"]
 name = "kilkee_pc-compact"
 design = "build/done/design.json"
 

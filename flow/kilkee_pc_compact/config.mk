@@ -10,10 +10,14 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/macros.tcl
 export POST_MACRO_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/pins.tcl
 export TAPCELL_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/rows.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/supply_pins.tcl
+# The band's TopMetal2 straps carry the band's whole current to the west and east edges.
+export TOP_STRAP_WIDTH = 10.0
+export TOP_STRAP_SPACING = 40.0
 
 # PLACEMENT
 
-# The register port stands at the band's east end and crosses no lane.
+# Spare cells are placed, then the chains stitched. The register port stands at the band's east end and
+# crosses no lane.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL =
 

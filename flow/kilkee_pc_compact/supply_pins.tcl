@@ -1,8 +1,9 @@
-# SUPPLY PINS ON THE SOUTH AND NORTH EDGES
+# SUPPLY PINS
 
-# The chip feeds the compact block along its south and north edges. Every TopMetal1 strap that ends at the
-# core's south or north edge, the lanes' outer ends and the channels' straps, is continued across the die's
-# margin, and that stub is a supply pin. The lanes' inner ends are joined to the band's grid.
+# The chip feeds each lane at the outer ends of its TopMetal1 straps, on the south and north edges, and the
+# band at the ends of its TopMetal2 straps, on the west and east edges (Kilkee-PC floorplan, Compact outline,
+# Supply plan). No wire of the top joins a lane anywhere else, so no current of one level passes through the
+# other. The channels' straps, which serve the channels' own rows, are fed from the nearer edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -51,7 +52,9 @@ proc supply_straps { block net layer least } {
   return $straps
 }
 
-# TopMetal1 shapes of signal pins near the edges, which a stub must keep clear of
+set top_metal2 [$tech findLayer TopMetal2]
+
+# Signal pins on the top two layers, which a supply pin must keep clear of
 set keepouts {}
 foreach bterm [$block getBTerms] {
   if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
@@ -59,9 +62,33 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if { [$box getTechLayer] eq $top_metal1 } {
-        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { [$box getTechLayer] in [list $top_metal1 $top_metal2] } {
+        lappend keepouts [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+    }
+  }
+}
+
+proc clear_of { keepouts layer x0 y0 x1 y1 spacing } {
+  foreach keepout $keepouts {
+    lassign $keepout k_layer k0 k1 k2 k3
+    if { $k_layer eq $layer && $x0 < $k2 + $spacing && $x1 > $k0 - $spacing && $y0 < $k3 + $spacing && $y1 > $k1 - $spacing } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The band lies between the south and the north pair of lanes.
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL" } {
+    set box [$inst getBBox]
+    if { [$box yMin] <= [$core yMin] } {
+      set band_y0 [expr { max($band_y0, [$box yMax]) }]
+    } else {
+      set band_y1 [expr { min($band_y1, [$box yMin]) }]
     }
   }
 }
@@ -77,7 +104,60 @@ foreach name {VDD VSS} {
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
+
+  # TOPMETAL2 ONLY OVER THE BAND
+
+  # Over a lane, TopMetal2 straps would join the lane's straps to each other and to the channels, and carry
+  # current between the levels: they and their vias go.
+  set doomed {}
+  set band_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set middle_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set outside [expr { $middle_y < $band_y0 || $middle_y > $band_y1 }]
+      if { [$box isVia] } {
+        set via [$box getBlockVia]
+        set upper [expr { $via eq "NULL" ? [[$box getTechVia] getTopLayer] : [$via getTopLayer] }]
+        if { $outside && $upper eq $top_metal2 } {
+          lappend doomed $box
+        }
+      } elseif { [$box getTechLayer] eq $top_metal2 } {
+        if { $outside } {
+          lappend doomed $box
+        } else {
+          lappend band_straps [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+  }
+  set removed [llength $doomed]
+
+  # BAND PINS ON THE WEST AND EAST EDGES
+
   set swire [odb::dbSWire_create $net ROUTED]
+  set band_pins 0
+  set band_skipped 0
+  foreach strap [lsort -unique $band_straps] {
+    lassign $strap y0 y1
+    odb::dbSBox_create $swire $top_metal2 [$die xMin] $y0 [$die xMax] $y1 STRIPE
+    foreach {pin_x0 pin_x1} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
+      if { ![clear_of $keepouts $top_metal2 $pin_x0 $y0 $pin_x1 $y1 $spacing] } {
+        incr band_skipped
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $top_metal2 $pin_x0 $y0 $pin_x1 $y1
+      $bpin setPlacementStatus FIRM
+      incr band_pins
+    }
+  }
+  puts "Supply pins of $name on TopMetal2 at the west and east edges: $band_pins, $band_skipped left out beside a signal pin; $removed TopMetal2 shapes and vias over the lanes removed"
+
+  # LANE AND CHANNEL PINS ON THE SOUTH AND NORTH EDGES
+
   set pins 0
   set skipped 0
   set unfed {}
@@ -85,11 +165,32 @@ foreach name {VDD VSS} {
   foreach strap [lsort -unique [supply_straps $block $net $top_metal1 $least]] {
     lassign $strap x0 y0 x1 y1 owner
     set stubs {}
-    if { $y0 <= [$core yMin] + $reach } {
+    # a channel's strap stands below or above the band, and is continued to the nearer edge
+    if { $y0 <= [$core yMin] + $reach || ($owner eq "top" && $y1 <= $band_y0) } {
       lappend stubs [list [$die yMin] [expr { $y0 + $overlap }]]
     }
-    if { $y1 >= [$core yMax] - $reach } {
+    if { $y1 >= [$core yMax] - $reach || ($owner eq "top" && $y0 >= $band_y1) } {
       lappend stubs [list [expr { $y1 - $overlap }] [$die yMax]]
+    }
+    # and is joined to the band's piece of the same strap, so that the net stays in one piece
+    if { $owner eq "top" && ($y1 <= $band_y0 || $y0 >= $band_y1) } {
+      set toward [expr { $y1 <= $band_y0 }]
+      set join ""
+      foreach other [supply_straps $block $net $top_metal1 0] {
+        lassign $other ox0 oy0 ox1 oy1 other_owner
+        if { $other_owner eq "top" && $ox0 == $x0 && $ox1 == $x1 && ($toward ? $oy0 > $y1 : $oy1 < $y0) } {
+          set gap [expr { $toward ? $oy0 - $y1 : $y0 - $oy1 }]
+          if { $join eq "" || $gap < [lindex $join 0] } {
+            set join [list $gap [expr { $toward ? $oy0 : $oy1 }]]
+          }
+        }
+      }
+      if { $join eq "" } {
+        error [format "the channel strap of %s at x %.2f um finds no piece in the band to join" $name [expr { $x0 / double($dbu) }]]
+      }
+      set end [lindex $join 1]
+      odb::dbSBox_create $swire $top_metal1 $x0 [expr { $toward ? $y1 - $overlap : $end - $overlap }] $x1 \
+        [expr { $toward ? $end + $overlap : $y0 + $overlap }] STRIPE
     }
     if { $owner ne "top" && [llength $stubs] == 0 } {
       lappend unfed [format "%s at x %.2f um" $owner [expr { $x0 / double($dbu) }]]
@@ -100,75 +201,50 @@ foreach name {VDD VSS} {
         continue
       }
       lappend made [list $x0 $x1 $stub_y0] [list $x0 $x1 $stub_y1]
-      set clear 1
-      foreach keepout $keepouts {
-        lassign $keepout k0 k1 k2 k3
-        if { $x0 < $k2 + $spacing && $x1 > $k0 - $spacing && $stub_y0 < $k3 + $spacing && $stub_y1 > $k1 - $spacing } {
-          set clear 0
-        }
-      }
-      if { !$clear } {
+      if { ![clear_of $keepouts $top_metal1 $x0 $stub_y0 $x1 $stub_y1 $spacing] } {
         incr skipped
         continue
       }
       odb::dbSBox_create $swire $top_metal1 $x0 $stub_y0 $x1 $stub_y1 STRIPE
+      # the pin is the part of the stub in the die's margin
+      set pin_y0 [expr { $stub_y0 == [$die yMin] ? $stub_y0 : max($stub_y0, [$core yMax]) }]
+      set pin_y1 [expr { $stub_y0 == [$die yMin] ? min($stub_y1, [$core yMin]) : $stub_y1 }]
       set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $top_metal1 $x0 $stub_y0 $x1 $stub_y1
+      odb::dbBox_create $bpin $top_metal1 $x0 $pin_y0 $x1 $pin_y1
       $bpin setPlacementStatus FIRM
       incr pins
     }
   }
   puts "Supply pins of $name on TopMetal1 at the south and north edges: $pins, $skipped left out beside a signal pin"
 
-  # Each lane strap's inner end is joined to the nearest band strap of the net, which stops a few rows short
-  # of the lane: the band strap is continued to the lane's edge and a jog across both closes the gap.
-  set straps [lsort -unique [supply_straps $block $net $top_metal1 $least]]
-  set band_straps [lmap strap $straps { expr { [lindex $strap 4] eq "top" ? $strap : [continue] } }]
-  set joined 0
-  set loose {}
-  foreach strap $straps {
-    lassign $strap x0 y0 x1 y1 owner
-    if { $owner eq "top" } {
-      continue
-    }
-    set box [[$block findInst $owner] getBBox]
-    set inner [expr { [$box yMin] <= [$core yMin] ? [$box yMax] : [$box yMin] }]
-    set best ""
-    foreach band $band_straps {
-      lassign $band bx0 by0 bx1 by1
-      set reach_y [expr { $inner == [$box yMax] ? $by0 - $inner : $inner - $by1 }]
-      set offset [expr { abs(($bx0 + $bx1) / 2 - ($x0 + $x1) / 2) }]
-      if { $reach_y >= 0 && $reach_y < 40 * $dbu && $offset < 10 * $dbu && ($best eq "" || $offset < [lindex $best 0]) } {
-        set best [list $offset $bx0 $by0 $bx1 $by1]
+  # EDGE RAILS
+
+  # A TopMetal2 rail in the die's margin joins the stubs of each edge, so that the net is one piece. The chip
+  # holds every stub at its own supply, so the rails carry no current of either level.
+  set rail_width [expr { round(2.8 * $dbu) }]
+  set rail_offset [expr { $name eq "VDD" ? round(0.6 * $dbu) : round(4.2 * $dbu) }]
+  set via [$tech findVia TopVia2EWNS]
+  foreach edge {south north} {
+    set rail_y0 [expr { $edge eq "south" ? [$die yMin] + $rail_offset : [$die yMax] - $rail_offset - $rail_width }]
+    set rail_y1 [expr { $rail_y0 + $rail_width }]
+    set centres {}
+    foreach stub $made {
+      lassign $stub sx0 sx1 sy
+      if { ($edge eq "south" && $sy == [$die yMin]) || ($edge eq "north" && $sy == [$die yMax]) } {
+        lappend centres [expr { ($sx0 + $sx1) / 2 }]
       }
     }
-    if { $best eq "" } {
-      lappend loose [format "%s at x %.2f um" $owner [expr { $x0 / double($dbu) }]]
-      continue
+    set centres [lsort -integer -unique $centres]
+    if { [llength $centres] < 2 } {
+      error "$name has [llength $centres] stubs on the $edge edge to join"
     }
-    lassign $best - bx0 by0 bx1 by1
-    set width [expr { $x1 - $x0 }]
-    # the jog keeps a spacing from the lane's edge, which only the strap's own end crosses
-    if { $inner == [$box yMax] } {
-      set jog_y0 [expr { $inner + $spacing }]
-      set jog_y1 [expr { $jog_y0 + $width }]
-      odb::dbSBox_create $swire $top_metal1 $x0 [expr { $inner - $overlap }] $x1 $jog_y1 STRIPE
-      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] $jog_y0 [expr { max($x1, $bx1) }] $jog_y1 STRIPE
-      odb::dbSBox_create $swire $top_metal1 $bx0 $jog_y0 $bx1 [expr { $by0 + $overlap }] STRIPE
-    } else {
-      set jog_y1 [expr { $inner - $spacing }]
-      set jog_y0 [expr { $jog_y1 - $width }]
-      odb::dbSBox_create $swire $top_metal1 $x0 $jog_y0 $x1 [expr { $inner + $overlap }] STRIPE
-      odb::dbSBox_create $swire $top_metal1 [expr { min($x0, $bx0) }] $jog_y0 [expr { max($x1, $bx1) }] $jog_y1 STRIPE
-      odb::dbSBox_create $swire $top_metal1 $bx0 [expr { $by1 - $overlap }] $bx1 $jog_y1 STRIPE
+    odb::dbSBox_create $swire $top_metal2 [expr { [lindex $centres 0] - $rail_width }] $rail_y0 \
+      [expr { [lindex $centres end] + $rail_width }] $rail_y1 STRIPE
+    foreach x $centres {
+      odb::dbSBox_create $swire $via $x [expr { ($rail_y0 + $rail_y1) / 2 }] STRIPE
     }
-    incr joined
   }
-  puts "Lane straps of $name joined to the band's grid at their inner ends: $joined"
-  if { [llength $loose] > 0 } {
-    error "[llength $loose] lane straps of $name find no band strap to join: [lrange $loose 0 4]"
-  }
-  if { $pins == 0 || $skipped > 0 || [llength $unfed] > 0 } {
-    error "$name has $pins supply pins, $skipped straps left out and lane straps without an edge feed: [lrange $unfed 0 4]"
+  if { $pins == 0 || $skipped > 0 || [llength $unfed] > 0 || $band_pins == 0 } {
+    error "$name has $pins edge pins, $band_pins band pins, $skipped straps left out and lane straps without an edge feed: [lrange $unfed 0 4]"
   }
 }
