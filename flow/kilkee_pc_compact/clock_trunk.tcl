@@ -115,6 +115,83 @@ set trunk [add_net clk_trunk]
 [$root findITerm X] connect $trunk
 place_cell $root X $middle_x $middle_y 0
 
+# CLOCK ENTRY
+
+# The router left the entry's TopMetal2 for Metal5 wherever the root's own climb and the supply straps
+# crowded its way down, so the entry is laid by hand and fixed: TopMetal2 from the pin to a free TopMetal1
+# track west of the root, and from there straight down to the root's input, with the last few microns on
+# Metal5 and Metal4.
+set tech [[ord::get_db] getTech]
+proc supply_clear { layer x0 y0 x1 y1 } {
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [$box getTechLayer] eq $layer && $x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin] } {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+set entry_pin [lindex [[lindex [$clock getBTerms] 0] getBPins] 0]
+set entry_box [lindex [$entry_pin getBoxes] 0]
+if { [[$entry_box getTechLayer] getName] ne "TopMetal2" } {
+  error "the clock pin is not on TopMetal2"
+}
+set entry_x [expr { ([$entry_box xMin] + [$entry_box xMax]) / 2 }]
+set entry_y [expr { ([$entry_box yMin] + [$entry_box yMax]) / 2 }]
+set input_box [[$root findITerm A] getBBox]
+set input_x [expr { ([$input_box xMin] + [$input_box xMax]) / 2 / 480 * 480 }]
+set input_y [expr { (([$input_box yMin] + [$input_box yMax]) / 2 - 420) / 420 * 420 + 420 }]
+set top_metal1 [$tech findLayer TopMetal1]
+set metal5 [$tech findLayer Metal5]
+set drop_x ""
+for { set track [expr { ($input_x - 4 * $::dbu - 1460) / 2280 }] } { $track > 0 } { incr track -1 } {
+  set x [expr { 1460 + 2280 * $track }]
+  set clearance [expr { 950 + 1640 + 200 }]
+  if { abs($x - $middle_x) >= 4 * $::dbu && [supply_clear $top_metal1 [expr { $x - $clearance }] [expr { $entry_y - 5 * $::dbu }] \
+      [expr { $x + $clearance }] [expr { $entry_y + 5 * $::dbu }]] } {
+    set drop_x $x
+    break
+  }
+}
+set metal5_y ""
+foreach step {3 4 2 5 6 -3 -4 -5 -6} {
+  set y [expr { ($entry_y - 420) / 420 * 420 + 420 + 420 * $step }]
+  if { [supply_clear $metal5 [expr { $drop_x - 1000 }] [expr { $y - 800 }] [expr { $input_x + 1000 }] [expr { $y + 800 }]] } {
+    set metal5_y $y
+    break
+  }
+}
+if { $drop_x eq "" || $metal5_y eq "" } {
+  error "no free way down from the clock's TopMetal2 to the root"
+}
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $clock]
+$encoder newPath [$tech findLayer TopMetal2] FIXED
+$encoder addPoint $entry_x $entry_y
+$encoder addPoint $drop_x $entry_y
+$encoder addTechVia [$tech findVia TopVia2EWNS]
+$encoder addPoint $drop_x $metal5_y
+$encoder addTechVia [$tech findVia TopVia1EWNS]
+$encoder addPoint $input_x $metal5_y
+$encoder addTechVia [$tech findVia Via4_XY]
+$encoder addPoint $input_x $input_y
+$encoder addTechVia [$tech findVia Via3_XY]
+$encoder addTechVia [$tech findVia Via2_XY]
+$encoder addTechVia [$tech findVia Via1_XY]
+$encoder end
+# A fixed wire keeps any antenna fault that it has, and the entry's 1.2 mm of TopMetal2 ends on the root's
+# input alone, so a diode stands beside that input.
+set diode [add_cell sg13g2_antennanp clk_entry_diode]
+[$diode findITerm A] connect $clock
+set root_box [$root getBBox]
+$diode setLocation [expr { [$root_box xMin] - 2400 }] [$root_box yMin]
+$diode setPlacementStatus PLACED
+puts [format "Clock entry: TopMetal2 %.2f um to x %.2f um, then Metal5 %.2f um and Metal4 %.2f um to the root's input" \
+  [um [expr { abs($drop_x - $entry_x) }]] [um $drop_x] [um [expr { abs($input_x - $drop_x) }]] [um [expr { abs($metal5_y - $input_y) }]]]
+
 # A node in each channel level with its pair's clock pins, and a tap beside each lane's pin.
 set trunk_nets [list $clock $trunk]
 set trunk_cells [list $root]
