@@ -25,13 +25,26 @@ set mouth_x1 [expr { [tcl::mathfunc::max {*}[lmap lane $lanes { expr { [lindex $
 set mouth [expr { round(20.0 * $dbu) }]
 set channel_x0 [expr { min($mouth_x0, $mouth_x1) - $mouth }]
 set channel_x1 [expr { max($mouth_x0, $mouth_x1) + $mouth }]
+# The pieces' edges stand on the global router's grid of 7.2 um squares: a square that two pieces share takes
+# both derates at once, and the one on the east edge of the channels' line ended global routing a few tracks
+# over (record "Compact base, first passes").
+set square [expr { round(7.2 * $dbu) }]
+proc on_grid { value square up } {
+  return [expr { $up ? ($value + $square - 1) / $square * $square : $value / $square * $square }]
+}
+set channel_x0 [on_grid $channel_x0 $square 0]
+set channel_x1 [on_grid $channel_x1 $square 1]
+set band_y0 [on_grid $band_y0 $square 1]
+set band_y1 [on_grid $band_y1 $square 0]
+set mouth [on_grid $mouth $square 1]
 set pieces [list \
   [list [$core xMin] $band_y0 $channel_x0 $band_y1] \
-  [list $channel_x1 $band_y0 [$core xMax] $band_y1] \
-  [list $channel_x0 [expr { $band_y0 + $mouth }] $channel_x1 [expr { $band_y1 - $mouth }]]]
+  [list $channel_x1 $band_y0 [$core xMax] $band_y1]]
 set_global_routing_layer_adjustment Metal2-Metal5 0.0
 foreach piece $pieces {
-  set region [lmap value $piece { expr { $value / double($dbu) } }]
+  # a region takes in the square that its upper edges touch, so they stop just short of it
+  lassign $piece x0 y0 x1 y1
+  set region [lmap value [list $x0 $y0 [expr { $x1 - 1 }] [expr { $y1 - 1 }]] { expr { $value / double($dbu) } }]
   foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
   }
