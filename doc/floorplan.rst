@@ -511,54 +511,70 @@ vertical track.
 Supply plan
 ~~~~~~~~~~~
 
-The chip feeds the compact block along its south and north edges, as it
-feeds the strip. Every TopMetal1 strap that reaches those edges is
-continued to the edge as a supply pin: the lanes' straps at their outer
-ends and the channels' ``VSS`` straps (100 pins on ``VDD`` and 106 on
-``VSS``; a channel's ``VDD`` strap stands only beside the pins and is tied
-to the rest by the TopMetal2 straps). The
-band's TopMetal1 straps stop a few rows short of the lanes, 4.8 um (west
-lanes) or 7.56 um (east lanes) beside the lanes' own straps, and each lane
-strap's inner end is joined to the nearest band strap of its net by a
-TopMetal1 jog (``flow/kilkee_pc_compact/supply_pins.tcl``). A lane strap, a
-band strap and the lane strap of the other pair thus form one column from
-the south edge to the north edge, fed at both ends. The TopMetal2 straps
-join the columns every 100 um, as in the strip.
+Each level is fed on its own, so that no current of one level passes
+through the other and each level's drop can be measured against its own
+share of 1.5%.
 
-With the currents of the strip's plan (lane 74.95 mW at its own workload,
-62.5 mA per rail; the top's own logic 54.6 mW, 45.5 mA per rail over
-53 band straps), a column carries:
+* Lanes. The chip feeds each lane strap at its outer end: the south pair's
+  straps at the south edge and the north pair's at the north edge, which
+  is the lane's own south edge in all four positions. Every such strap is
+  continued across the die's margin as a TopMetal1 stub, and the stub is a
+  supply pin (100 on ``VDD``, 100 on ``VSS``). The lanes' inner ends,
+  which face the band, are left apart, and no wire of the top runs over a
+  lane (``flow/kilkee_pc_compact/supply_pins.tcl`` removes the grid's
+  TopMetal2 straps and their vias there).
+* Band. Its TopMetal2 straps are 10 um wide, one of each net in every
+  100 um, and run across the die to supply pins on the west and east edges
+  (6 straps and 12 pins on ``VDD``, 7 straps and 14 pins on ``VSS``). The
+  band's TopMetal1 straps join them by via, as in the strip.
+* Channels. A channel's ``VSS`` strap runs from edge to edge through the
+  band, and its ``VDD`` strap, which stands beside the lanes' pins, is
+  continued to the nearer edge and to the band, so both rails of the
+  channel's rows are fed as the band's are (2 more ``VDD`` pins, 6 more
+  ``VSS`` pins).
+* Edge rails. A TopMetal2 rail in the die's margin joins the stubs of each
+  net along the south edge and along the north edge, so that each supply
+  net is one piece in the block. The chip holds every stub at its supply,
+  so the rails carry no current of either level.
 
-======================================  ====================
-figure                                  column
-======================================  ====================
-lane strap, 1209.6 um                   2.50 mA
-band strap, 653.94 um                   0.86 mA
-lane strap of the other pair            2.50 mA
-fed from each edge                      2.93 mA
-strap, 0.021 ohm/sq at 3.2 um           6.56 mohm/um
-drop at the lane's inner end            13.3 mV, 1.11%
-drop at the band's middle               13.8 mV, 1.15%
-======================================  ====================
+With the feed split this way, the lane's own run with its straps fed at
+their south ends alone measures the lane's drop in every position
+(configuration ``kilkee_lane-compact``, its feed points written by
+``scripts/lane_supply_sources.py --ends south``), and the top's run, fed at
+every supply pin of the compact top (``scripts/compact_supply_sources.py``),
+measures the band's and the channels' drop. The lanes' current enters the
+top's analysis at the stubs, which are feed points themselves.
 
-The drop comes from the lane current travelling 1.2 mm along the lanes' own
-straps, since the band lies 1.2 mm from either edge. It stays inside the
-top's 1.5% share, and the lane's own figure (0.244%, its straps fed at both
-ends) comes on top of its inner end's 1.11% within the lane, about 1.4% in
-all against the 3% of both shares. A stub carries at most 2.93 mA, against
-48 mA for a 3.2 um TopMetal1 strap. The sign-off's analysis of the top
-takes every TopMetal2 strap as a source, as it does for the strip, so its
-figure does not test this edge feed: the column arithmetic above is the
-plan's only figure for it.
+The band's current, 51 mA per rail at the release run's 61.5 mW for the
+top's own cells and RAMs, spread evenly over 6 straps of 1.45 mohm/um fed
+at both ends over 2394 um, drops 3.7 mV (0.31%) in TopMetal2. A lane strap
+fed at one end carries the lane's 62.5 mA over 25 straps (2.5 mA each)
+along 1209.6 um at 6.56 mohm/um, about 9.9 mV (0.83%) for an even load.
+
+Release 1.3 joined each lane strap's inner end to the band's grid and fed
+the whole block from the south and north edges. The sign-off's analysis of
+that top fed its supply pins, which were all TopMetal1 stubs at those edges
+(its note: "static, with ideal supplies: VDD over its 100 pin shapes on
+TopMetal1; VSS over its 106 pin shapes on TopMetal1"), but took each
+lane's current in at one point, so the band's current on its way through
+the lanes' straps was counted by neither level's run. Release 1.3's
+records said wrongly that the analysis fed every TopMetal2 strap. Its only
+figure for that path was the column arithmetic of 1.15%, which the split
+feed replaces with measured drops (record "Compact base: split supply
+feed").
 
 Clock tree
 ~~~~~~~~~~
 
 The clock enters at the west edge on TopMetal2, level with the band's
-middle, and runs 1197 um east to the root (``sg13g2_buf_16``) in the middle
-of the band on the channels' line. Its net is given TopMetal1 and TopMetal2
-as its layers, but the router took Metal5 for the run (1208 um in the routed
-top of commit 890c85a); the run is common to every register and tap. The root drives two arms of 931.77 um on
+middle, and runs east to the root (``sg13g2_buf_16``) in the middle of the
+band on the channels' line. The router took Metal5 for that run in release
+1.3 (1208 um), since the root's own climb to the arms and the supply straps
+crowded its way down beside the root. The entry is therefore laid by the
+tree's script as a fixed wire: TopMetal2 from the pin to the first free
+TopMetal1 track west of the root, clear of the supply straps, and from
+there down to the root's input, with about 18 um of Metal5 and 3 um of
+Metal4 at its end (``flow/kilkee_pc_compact/clock_trunk.tcl``). The root drives two arms of 931.77 um on
 TopMetal1, down the south channel and up the north one, between the
 channels' straps, to a node (``sg13g2_buf_8``) level with the pair's clock
 pins (y = 612.36 and 2475.90 um). Each node drives one tap
@@ -576,3 +592,82 @@ but their wire delay is below 1 ps either way. The part of the tree that a
 root-shared hop does not share is the node, the tap and the lane's own
 tree, as in the strip, so the hold budgets of ``doc/budgets.rst`` apply
 unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact base carries spare cells, so that a late fix can be made on
+the metal and via layers alone while the base layers stay as they are. The
+spares stand in groups of 16 cells, each group with the same mix:
+
+==========================  =====  =============================================
+cell                        count  use in a fix
+==========================  =====  =============================================
+``sg13g2_sdfrbpq_1``        2      a new state bit, scan flip-flop with reset
+``sg13g2_nand2_1``          2      two-input logic, either polarity
+``sg13g2_nor2_1``           2
+``sg13g2_inv_1``            2      inversion
+``sg13g2_a21oi_1``          1      AND-OR, a set or clear term
+``sg13g2_o21ai_1``          1      OR-AND, a gated enable
+``sg13g2_mux2_1``           1      a 2 to 1 select
+``sg13g2_buf_2``            1      a long new wire
+``sg13g2_tiehi``            1      a constant 1
+``sg13g2_tielo``            3      the group's tied inputs, 8 each
+==========================  =====  =============================================
+
+A fix that adds a register or two with a few gates of logic, the usual
+late change to a control unit, fits one group, and a larger one takes the
+next group's cells as well.
+
+Count and places
+^^^^^^^^^^^^^^^^
+
+We place 21 groups, 336 cells, which is 1.37% of the 24,547 placed cells of
+release 1.3's top, within the 1 to 2% that a chip team plans. The groups
+stand where late fixes are most likely and where none of the band is far
+from one:
+
+* 5 groups at the centre of the cells of ``register_port``,
+  ``dwell_control``, ``result_merge``, ``broadcast`` and
+  ``window_reader``, as the first global placement puts them, since the
+  register map, the dwell's control, the merge, the broadcast registers and
+  the window control are where a change of function lands;
+* 10 groups on a grid of 5 by 2 over the band's logic between the RAM
+  columns;
+* 6 groups in the logic beside the RAM columns, two across each stretch of
+  free rows at least 40 um tall (between the window RAMs and north of the
+  maxima RAM in the west column, between the transform's RAMs in the east
+  column).
+
+Every cell of the band must lie within 250 um of a group. Every group has
+every kind of cell, so that is also the distance to a spare of each kind.
+At 250 um each way, a fix's new wire is about 500 um at most, which the
+group's ``sg13g2_buf_2`` drives well within a cycle of 7.142 ns at the slow
+corner. ``flow/kilkee_pc_compact/spares.tcl`` places the groups after the
+first global placement, and detailed placement legalizes them.
+
+Clock, reset, scan and ties
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The spare flip-flops are on the core clock before the tree is built, so
+  the tree builder balances them with every other register of the top's
+  branch, and a fix never changes the tree.
+* Their reset pin is on the core's synchronized reset, the net of the dwell
+  control's registers, so a fix that uses one has a reset register without
+  a new wire.
+* Their scan enable is on ``scan_en``, and the chain stitch takes them by
+  place like every other flip-flop, so a spare in use is on a chain from
+  the start. Each top chain gains 21 flip-flops.
+* Every data input and gate input is tied low by the group's own tie cells.
+  A fix cuts a used input from its tie net and wires it to its new net, and
+  leaves an unused output open.
+* The gates are kept from the flow's repairs by ``dont_touch``, so that no
+  repair removes or resizes them. The flip-flops are not, since the tree
+  builder stops on a ``dont_touch`` clock sink, but they have loads (the
+  chain) and no repair removes them.
+
+The floorplan targets check (``flow/checks/floorplan_targets.tcl``) holds
+the placed top to this plan: the count and share, the mix of every group,
+the ties, the flip-flops' clock, reset, scan enable and chain, and the
+greatest distance from a band cell to a group. The plan was written before
+any particular fix was known and is not shaped to one.

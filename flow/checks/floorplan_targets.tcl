@@ -262,6 +262,109 @@ foreach bterm [$block getBTerms] {
 }
 puts "NOTE scan: $stitched of $chains chains stitched; chains are stitched after the first global placement"
 
+# SPARE CELLS
+
+# Spare groups: their count against the top's other cells, the mix of each group, ties, clock, reset and scan
+# of the flip-flops, and the greatest distance from a band cell to the nearest group.
+if { [dict exists $plan spares] } {
+  set want [dict get $plan spares]
+  set spares {}
+  set others 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || [$master isBlock] || [string match *tap* [$master getName]] } {
+      continue
+    }
+    if { [regexp {^spare_(\d+)_} [$inst getName] -> group] } {
+      dict lappend spares $group $inst
+    } else {
+      incr others
+    }
+  }
+  set count [llength [concat {*}[dict values $spares]]]
+  set share [expr { $others > 0 ? 100.0 * $count / $others : 0 }]
+  lassign [dict get $want share] low high
+  judge { [dict size $spares] >= [dict get $want groups] && $share >= $low && $share <= $high } \
+    [format "spares: %d groups, %d cells, %.2f%% of the top's %d other cells, the plan %d groups and %.1f%% to %.1f%%" \
+    [dict size $spares] $count $share $others [dict get $want groups] $low $high]
+  set short {}
+  set untied {}
+  set reset [[[$block findInst [dict get $want reference]] findITerm RESET_B] getNet]
+  dict for {group insts} $spares {
+    set masters [lsort [lmap inst $insts { [$inst getMaster] getName }]]
+    if { $masters ne [lsort [dict get $want mix]] } {
+      lappend short "group $group: $masters"
+    }
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set driver ""
+        if { $net ne "NULL" } {
+          foreach other [$net getITerms] {
+            if { [$other isOutputSignal] } {
+              set driver [[[$other getInst] getMaster] getName]
+            }
+          }
+        }
+        set ok [expr { $driver eq "sg13g2_tielo" }]
+        if { $pin eq "CLK" } {
+          set ok [expr { $net ne "NULL" && [string match -nocase *clk* [$net getName]] }]
+        } elseif { $pin eq "RESET_B" } {
+          set ok [expr { $net eq $reset }]
+        } elseif { $pin in {SCD SCE} } {
+          set ok [expr { $net ne "NULL" }]
+        }
+        if { !$ok } {
+          lappend untied "[$inst getName]/$pin"
+        }
+      }
+    }
+  }
+  judge { [llength $short] == 0 } "spares: every group holds [llength [dict get $want mix]] cells of the plan's mix [lrange $short 0 2]"
+  judge { [llength $untied] == 0 } "spares: every gate input tied low, every flip-flop on a clock, the core reset, the scan enable and a chain [lrange $untied 0 4]"
+  set centres [lmap group [dict keys $spares] { set box [[lindex [dict get $spares $group] 0] getBBox]; list [$box xMin] [$box yMin] }]
+  set worst 0
+  set worst_name ""
+  set band_y0 [$core yMin]
+  set band_y1 [$core yMax]
+  foreach lane $blocks {
+    set box [$lane getBBox]
+    if { [$box yMin] <= [$core yMin] } {
+      set band_y0 [expr { max($band_y0, [$box yMax]) }]
+    } else {
+      set band_y1 [expr { min($band_y1, [$box yMin]) }]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || [$master isBlock] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box yMin] < $band_y0 || [$box yMax] > $band_y1 } {
+      continue
+    }
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre x y
+      set distance [expr { hypot([$box xMin] - $x, [$box yMin] - $y) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $worst } {
+      set worst $nearest
+      set worst_name [$inst getName]
+    }
+  }
+  judge { [um $worst] <= [dict get $want distance] } [format "spares: every band cell within %.1f um of a group (%s), the plan %.0f um" \
+    [um $worst] $worst_name [dict get $want distance]]
+}
+
 if { $failed > 0 } {
   puts "FLOORPLAN TARGETS FAIL: $design, $failed of [expr { $passed + $failed }] failed"
   exit 1

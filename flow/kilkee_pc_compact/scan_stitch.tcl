@@ -1,3 +1,4 @@
+source $::env(LAYOUT_DIR)/kilkee_pc_compact/spares.tcl
 source $::env(LAYOUT_DIR)/kilkee_pc/scan_stitch.tcl
 
 # SCAN INPUT BUFFERS
