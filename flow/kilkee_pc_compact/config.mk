@@ -19,7 +19,7 @@ export TOP_STRAP_SPACING = 40.0
 # Spare cells are placed, then the chains stitched. The register port stands at the band's east end and
 # crosses no lane.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL =
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/kilkee_pc_compact/detail_place.tcl
 
 # CLOCK TREE
 
