@@ -221,8 +221,9 @@ foreach name {VDD VSS} {
 
   # A TopMetal2 rail in the die's margin joins the stubs of each edge, so that the net is one piece. The chip
   # holds every stub at its own supply, so the rails carry no current of either level.
-  set rail_width [expr { round(2.8 * $dbu) }]
-  set rail_offset [expr { $name eq "VDD" ? round(0.6 * $dbu) : round(4.2 * $dbu) }]
+  # two rails of 2.3 um, 2.4 um apart, in the 7.56 um margin (TopMetal2's width and spacing are 2 um)
+  set rail_width [expr { round(2.3 * $dbu) }]
+  set rail_offset [expr { $name eq "VDD" ? round(0.3 * $dbu) : round(5.0 * $dbu) }]
   set via [$tech findVia TopVia2EWNS]
   foreach edge {south north} {
     set rail_y0 [expr { $edge eq "south" ? [$die yMin] + $rail_offset : [$die yMax] - $rail_offset - $rail_width }]
