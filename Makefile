@@ -131,12 +131,12 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 # CONTINUOUS INTEGRATION
 
 # Each step runs as make ci-STEP, with its log in build/ci; a failed step does not stop the later ones. The
-# testbench checks, which take most of the time, run beside the others; the variant's sources are written first,
+# testbench checks, which take most of the time, run beside the others; the variants' sources are written first,
 # since steps of both groups read them.
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
-  compact-floorplan compact-equivalence xcheck bench-probes done-bench-probes done-guard
+  compact-floorplan compact-equivalence xcheck bench-probes done-bench-probes done-guard v3-bench-probes v3-guard
 CI_BESIDE ?= function
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
@@ -145,7 +145,7 @@ SCAN_OUTPUTS = scan_out
 
 ci:
 	@rm -rf $(CI)/steps.txt; mkdir -p $(CI)
-	@$(MAKE) --no-print-directory done-sources > $(CI)/sources.log 2>&1 || (tail -25 $(CI)/sources.log; exit 1)
+	@$(MAKE) --no-print-directory done-sources v3-sources > $(CI)/sources.log 2>&1 || (tail -25 $(CI)/sources.log; exit 1)
 	@for step in $(filter $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step & done; \
 	for step in $(filter-out $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step; done; \
 	wait
@@ -170,16 +170,19 @@ ci-model:
 ci-transforms:
 	python3 tests/unit/check_transforms.py --build $(CI)/transforms --threads $(NUM_CORES)
 
-# The testbench checks of the top, the lane and the ECO variant run side by side, with five jobs each.
-CI_FUNCTION_JOBS ?= 5
+# The testbench checks of the top, the lane, the ECO variant and the metal revision run side by side, with
+# four jobs each.
+CI_FUNCTION_JOBS ?= 4
 
 ci-function:
 	status=0; \
 	$(MAKE) --no-print-directory ci-top-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_top.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory ci-lane-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) --no-print-directory ci-done-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_done.log 2>&1 & variant=$$!; \
-	wait $$top || status=1; wait $$lane || status=1; wait $$variant || status=1; \
-	grep -H "^SIGNOFF\|^FAIL\|^ERROR" $(CI)/function_top.log $(CI)/function_lane.log $(CI)/function_done.log; exit $$status
+	$(MAKE) --no-print-directory ci-v3-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_v3.log 2>&1 & revision=$$!; \
+	wait $$top || status=1; wait $$lane || status=1; wait $$variant || status=1; wait $$revision || status=1; \
+	grep -H "^SIGNOFF\|^FAIL\|^ERROR" $(CI)/function_top.log $(CI)/function_lane.log $(CI)/function_done.log \
+	  $(CI)/function_v3.log; exit $$status
 
 ci-top-function:
 	signoff run signoff/kilkee_pc.toml --only $(FUNCTION_CHECKS) --out $(CI)/signoff_function -j $(SIGNOFF_JOBS)
@@ -312,6 +315,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/v3.mk
 include flow/compact.mk
+include flow/v3_eco.mk
 
 # PICTURES OF THE ROUTED LEVELS
 
@@ -337,7 +341,8 @@ LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
   $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
-  $(addprefix compact-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan)
+  $(addprefix compact-,levels lane-drop flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
+  $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef

@@ -9,3 +9,26 @@ design = "build/v3/design.json"
 synth = "build/v3/synth/kilkee_pc.v"
 def = "build/v3/eco/kilkee_pc.def"
 gds = "build/v3/eco/kilkee_pc.gds"
+
+# FROZEN
+
+# A metal-only revision: every cell, filler and tap of the base stays where it was, and the tree, pins and
+# outline with it. The patch uses spare flip-flops that were sinks of the tree from the start.
+[frozen]
+start = "build/compact/eco/kilkee_pc.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+# GOALS OF THE REVISION
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The plan allows 40 nets routed again (Kilkee-PC integration notes, Metal revision).
+[[goal]]
+figure = "nets_rerouted"
+max = 40
