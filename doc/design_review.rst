@@ -191,6 +191,56 @@ against -0.55 and -0.30 ns), the column currents (2.93 mA a stub against
 48 mA, 13.8 mV at the band's middle), the outline (7,422,201 um2) and the
 pin sides, orientations and channel widths.
 
+Spare cells of the compact base (release 1.4)
+---------------------------------------------
+
+The spare-cell plan (Kilkee-PC floorplan, Compact outline, Spare cells) was
+reviewed in its first form, groups of 16 with one multiplexer and a
+Euclidean distance of 250 um, by a reviewer with no part in it, given the
+requirements, the interface notes with version 3, the plan, the version 3
+RTL change and a placed and routed base with the spares. The reviewer
+mapped version 3 and two other late fixes onto the nearest groups, timed
+their paths on the base at slow, and checked the tree, the chains, the
+hold-buffer share, the utilization and the ties.
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix                                                         covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+SP1    Version 3 needs 1 flip-flop and 10 gates, two of them      moderate  Fixed. A group holds an ``and2``, an ``or2`` and a second   ECO record (spares used by kind), frozen
+       multiplexers (STATUS bit 5 and ID bit 8), against one                multiplexer as well (20 cells, 4 tie cells). The text no    and goals of ``kilkee_pc-compact-v3``
+       multiplexer a group; the mix has no AND or OR cell, so               longer says that a register and a few gates fit one group
+       every AND or OR costs two cells
+SP2    Measured as the check measured it, one band cell stood     moderate  Fixed. Distances run along x and y to a group's centre,     floorplan targets check (distance)
+       255.1 um from a group, over the plan's 250 um; measured              the bound is 300 um, and the east column between the
+       along x and y it was 346 um, 795 cells were over 250 um,             transform's RAMs takes four groups
+       and a fix's wire could reach about 720 um
+SP3    Four groups in the west column stood among the RAMs'       moderate  Kept. The distance rule covers every cell of the band, the  floorplan targets check (distance)
+       tie cells and repair buffers, where no functional logic              RAMs' tie cells and repair buffers too, and one group in
+       is; one clock leaf there drove 3 spare flip-flops alone              the middle of each west stretch left cells 409 um away;
+                                                                            a leaf that drives spares alone costs a buffer, not skew
+SP4    The plan gave 21 more flip-flops for each top chain; the   minor     Fixed. The text gives the 42 spare flip-flops for both      scan shift of all ten chains
+       stitch by place gave 28 and 14                                       chains together; the record gives the lengths
+SP5    The plan put the spare flip-flops on the dwell control's   minor     Fixed. They are on the core reset's tree; the check         floorplan targets check (reset)
+       reset net; after repair they are on 24 buffered nets of              follows the reset through its buffers
+       the core reset's tree
+SP6    The tie nets had the tie cells' names, and the router's    minor     Fixed. The tie nets are ``spare_NN_KIND_tie_N``; the ECO    ``make eco-v3`` (patch log)
+       write-out renamed all 63, so a fix script naming a tie               script finds a tied input by its driver, not by a name
+       net found the cell
+SP7    The share counted the tie cells: 1.37% by count, 1.13%     minor     Fixed. The plan gives the usable spares apart from the      floorplan targets check (share)
+       by area, and 1.03% by count without them                             tie cells
+=====  =========================================================  ========  ==========================================================  ===========================================
+
+The other cases checked out: every new connection of version 3 on the first
+base was 2 to 86 um, with estimated slack after the change of 2.7 to 3.3 ns
+on the paths it touches; a sticky STATUS bit for a timed-out readback
+(1 flip-flop, 7 gates) and a one-cycle delay on the result valid each fit
+one group, with wires of 92 to 186 um; every spare flip-flop sat on a clock
+leaf at the depth of the other registers, with 1.940 to 1.971 ns of latency
+inside the top's 1.675 to 1.990 ns, so the balance of lanes and top was
+unchanged; no new lockup latch was needed; hold buffers were 0.69% of cell
+area; the utilization by synthesis area went from 52.94% to 53.25%; every
+tie cell drove 8 inputs or fewer.
+
 Mutants that the lane's testbench cannot reach
 ----------------------------------------------
 

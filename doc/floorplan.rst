@@ -598,7 +598,7 @@ Spare cells
 
 The compact base carries spare cells, so that a late fix can be made on
 the metal and via layers alone while the base layers stay as they are. The
-spares stand in groups of 16 cells, each group with the same mix:
+spares stand in groups of 20 cells, each group with the same mix:
 
 ==========================  =====  =============================================
 cell                        count  use in a fix
@@ -606,26 +606,31 @@ cell                        count  use in a fix
 ``sg13g2_sdfrbpq_1``        2      a new state bit, scan flip-flop with reset
 ``sg13g2_nand2_1``          2      two-input logic, either polarity
 ``sg13g2_nor2_1``           2
+``sg13g2_and2_1``           1
+``sg13g2_or2_1``            1
 ``sg13g2_inv_1``            2      inversion
 ``sg13g2_a21oi_1``          1      AND-OR, a set or clear term
 ``sg13g2_o21ai_1``          1      OR-AND, a gated enable
-``sg13g2_mux2_1``           1      a 2 to 1 select
+``sg13g2_mux2_1``           2      a 2 to 1 select, a read data bit
 ``sg13g2_buf_2``            1      a long new wire
 ``sg13g2_tiehi``            1      a constant 1
-``sg13g2_tielo``            3      the group's tied inputs, 8 each
+``sg13g2_tielo``            4      the group's tied inputs, 8 each
 ==========================  =====  =============================================
 
-A fix that adds a register or two with a few gates of logic, the usual
+A fix that adds a register or two with about ten gates of logic, the usual
 late change to a control unit, fits one group, and a larger one takes the
-next group's cells as well.
+next group's cells as well. The AND and OR gates save the second cell that
+an AND or OR would cost in inverting gates, and the second multiplexer
+serves a fix that changes two read data bits.
 
 Count and places
 ^^^^^^^^^^^^^^^^
 
-We place 21 groups, 336 cells, which is 1.37% of the 24,547 placed cells of
-release 1.3's top, within the 1 to 2% that a chip team plans. The groups
-stand where late fixes are most likely and where none of the band is far
-from one:
+We place 23 groups, 460 cells, of which 368 are usable (without the tie
+cells that hold their inputs). Against the 24,547 placed cells of release
+1.3's top, the usable spares are 1.50% of the cells, within the 1 to 2%
+that a chip team plans. The groups stand where late fixes are most likely
+and where none of the band is far from one:
 
 * 5 groups at the centre of the cells of ``register_port``,
   ``dwell_control``, ``result_merge``, ``broadcast`` and
@@ -634,17 +639,20 @@ from one:
   the window control are where a change of function lands;
 * 10 groups on a grid of 5 by 2 over the band's logic between the RAM
   columns;
-* 6 groups in the logic beside the RAM columns, two across each stretch of
-  free rows at least 40 um tall (between the window RAMs and north of the
-  maxima RAM in the west column, between the transform's RAMs in the east
-  column).
+* 8 groups in the logic beside the RAM columns: two across the middle of
+  each stretch of free rows at least 40 um tall, and two rows of two in a
+  stretch over 200 um tall. That gives two between the window RAMs and two
+  north of the maxima RAM in the west column, where mostly the RAMs' tie
+  cells and repair buffers stand, and four between the transform's RAMs in
+  the east column, where about 7,000 cells of the forward transform stand.
 
-Every cell of the band must lie within 250 um of a group. Every group has
-every kind of cell, so that is also the distance to a spare of each kind.
-At 250 um each way, a fix's new wire is about 500 um at most, which the
-group's ``sg13g2_buf_2`` drives well within a cycle of 7.142 ns at the slow
-corner. ``flow/kilkee_pc_compact/spares.tcl`` places the groups after the
-first global placement, and detailed placement legalizes them.
+Every cell of the band must lie within 300 um of a group's centre,
+measured along x and y as a wire runs. Every group has every kind of cell,
+so that is also the distance to a spare of each kind. A fix's new wire is
+then about 600 um at most, which the group's ``sg13g2_buf_2`` drives well
+within a cycle of 7.142 ns at the slow corner.
+``flow/kilkee_pc_compact/spares.tcl`` places the groups after the first
+global placement, and detailed placement legalizes them.
 
 Clock, reset, scan and ties
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -652,15 +660,17 @@ Clock, reset, scan and ties
 * The spare flip-flops are on the core clock before the tree is built, so
   the tree builder balances them with every other register of the top's
   branch, and a fix never changes the tree.
-* Their reset pin is on the core's synchronized reset, the net of the dwell
-  control's registers, so a fix that uses one has a reset register without
-  a new wire.
+* Their reset pin is on the core reset, the net of the dwell control's
+  registers before repair buffers it, so they end on the core reset's tree
+  and a fix that uses one has a reset register without a new wire.
 * Their scan enable is on ``scan_en``, and the chain stitch takes them by
   place like every other flip-flop, so a spare in use is on a chain from
-  the start. Each top chain gains 21 flip-flops.
-* Every data input and gate input is tied low by the group's own tie cells.
-  A fix cuts a used input from its tie net and wires it to its new net, and
-  leaves an unused output open.
+  the start. The two top chains gain the 42 spare flip-flops between them,
+  in the share that their places give.
+* Every data input and gate input is tied low by the group's own tie cells,
+  whose nets have names of their own (``spare_NN_KIND_tie_N``). A fix cuts
+  a used input from its tie net and wires it to its new net, and leaves an
+  unused output open.
 * The gates are kept from the flow's repairs by ``dont_touch``, so that no
   repair removes or resizes them. The flip-flops are not, since the tree
   builder stops on a ``dont_touch`` clock sink, but they have loads (the
@@ -668,6 +678,8 @@ Clock, reset, scan and ties
 
 The floorplan targets check (``flow/checks/floorplan_targets.tcl``) holds
 the placed top to this plan: the count and share, the mix of every group,
-the ties, the flip-flops' clock, reset, scan enable and chain, and the
-greatest distance from a band cell to a group. The plan was written before
-any particular fix was known and is not shaped to one.
+the ties, the flip-flops' clock, reset tree, scan enable and chain, and the
+greatest distance from a band cell to a group's centre. The plan was
+written before any particular fix was known. Its first form, with groups of
+16 and one multiplexer, was changed after its review (review table, SP1
+to SP7).

@@ -3,7 +3,7 @@
 # The routed compact base of release 1.4 changes on metal and via layers alone: the patch rewires spare cells
 # and existing pins, every cell, filler and tap stays, and the rewired nets are routed again.
 V3_START = $(COMPACT)/eco/kilkee_pc
-V3_START_MD5 = 706979bd520a7882f580a5a487727d20
+V3_START_MD5 = ddb14f2c1a7cfd628dfa20e247ce460d
 V3_ECO = $(V3)/eco
 V3_LAYOUT = $(V3)/layout
 V3_RESULTS = $(V3_LAYOUT)/results/ihp-sg13g2/kilkee_pc/base
@@ -93,3 +93,16 @@ signoff-v3-views: eco-v3
 # The revision's rows of runs/signoff.csv, written from the same layouts by a run of their own.
 signoff-v3-record: lane-views eco-v3 synth-v3 v3-sources
 	signoff run signoff/kilkee_pc_compact_v3.toml --record -j $(SIGNOFF_JOBS) --out $(V3_SIGNOFF)
+
+# PICTURE OF THE SPARES IN USE
+
+# doc/images/kilkee_pc_eco_v3.png is made by this target from the revised compact top: the spare cells in use
+# and the nets that the revision routed again.
+$(V3_ECO)/eco_region.png: $(V3_ECO)/kilkee_pc.def scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --def $(V3_ECO)/kilkee_pc.def --start $(V3_START).def \
+	  --lef $(DONE_PICTURE_LEFS) --new $(shell sed -n 's/^use \([^ ]*\) .*/\1/p' $(V3_PATCH)) \
+	  --marked "spare cell in use" "spare cells in use" --nets-from-log $(V3_ECO)/patch.log --margin 15 --output $@
+
+picture-v3: $(V3_ECO)/eco_region.png
+	cp $< doc/images/kilkee_pc_eco_v3.png
+.PHONY: picture-v3

@@ -494,6 +494,8 @@ def main():
     parser.add_argument("--margin", type=float, default=15.0)
     parser.add_argument("--group", type=float, default=40.0)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--marked", nargs=2, default=["new cell", "new cells"],
+                        help="what the marked cells are, one and many")
     arguments = parser.parse_args()
     started = time.time()
 
@@ -663,10 +665,10 @@ def main():
         lowest = min(lowest, placed.bottom)
 
     # heading and legend
-    heading = (f"{design['name']}: {len(new_cells)} new cells, {len(net_names)} nets routed again"
+    heading = (f"{design['name']}: {len(new_cells)} {arguments.marked[1]}, {len(net_names)} nets routed again"
                + (f", {len(new_names)} of them new" if arguments.start else ""))
     picture.text(heading, title_size, 0, round(title_size * 4.5))
-    entries = [("new cell", "new cell, mark at its origin"), ("cell", "cell"), ("filler", "filler")]
+    entries = [("new cell", f"{arguments.marked[0]}, mark at its origin"), ("cell", "cell"), ("filler", "filler")]
     entries += [(layer, f"{layer}, rerouted net") for layer in used_layers]
     if new_names:
         entries.append(("new net", "net new in the ECO"))

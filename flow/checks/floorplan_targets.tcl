@@ -282,14 +282,32 @@ if { [dict exists $plan spares] } {
     }
   }
   set count [llength [concat {*}[dict values $spares]]]
-  set share [expr { $others > 0 ? 100.0 * $count / $others : 0 }]
+  # the tie cells that hold the spares' inputs are no spares themselves
+  set usable [llength [lmap inst [concat {*}[dict values $spares]] { expr { [string match sg13g2_tielo [[$inst getMaster] getName]] ? [continue] : $inst } }]]
+  set share [expr { $others > 0 ? 100.0 * $usable / $others : 0 }]
   lassign [dict get $want share] low high
   judge { [dict size $spares] >= [dict get $want groups] && $share >= $low && $share <= $high } \
-    [format "spares: %d groups, %d cells, %.2f%% of the top's %d other cells, the plan %d groups and %.1f%% to %.1f%%" \
-    [dict size $spares] $count $share $others [dict get $want groups] $low $high]
+    [format "spares: %d groups, %d cells, %d usable, %.2f%% of the top's %d other cells, the plan %d groups and %.1f%% to %.1f%%" \
+    [dict size $spares] $count $usable $share $others [dict get $want groups] $low $high]
   set short {}
   set untied {}
-  set reset [[[$block findInst [dict get $want reference]] findITerm RESET_B] getNet]
+  # the core reset's net ahead of the buffers that repair puts into its tree
+  proc reset_root { net } {
+    for { set hops 0 } { $hops < 50 && $net ne "NULL" } { incr hops } {
+      set from ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set from [$iterm getInst]
+        }
+      }
+      if { $from eq "" || ![string match sg13g2_buf_* [[$from getMaster] getName]] } {
+        return $net
+      }
+      set net [[$from findITerm A] getNet]
+    }
+    return $net
+  }
+  set reset [reset_root [[[$block findInst [dict get $want reference]] findITerm RESET_B] getNet]]
   dict for {group insts} $spares {
     set masters [lsort [lmap inst $insts { [$inst getMaster] getName }]]
     if { $masters ne [lsort [dict get $want mix]] } {
@@ -314,7 +332,7 @@ if { [dict exists $plan spares] } {
         if { $pin eq "CLK" } {
           set ok [expr { $net ne "NULL" && [string match -nocase *clk* [$net getName]] }]
         } elseif { $pin eq "RESET_B" } {
-          set ok [expr { $net eq $reset }]
+          set ok [expr { $net ne "NULL" && [reset_root $net] eq $reset }]
         } elseif { $pin in {SCD SCE} } {
           set ok [expr { $net ne "NULL" }]
         }
@@ -326,7 +344,18 @@ if { [dict exists $plan spares] } {
   }
   judge { [llength $short] == 0 } "spares: every group holds [llength [dict get $want mix]] cells of the plan's mix [lrange $short 0 2]"
   judge { [llength $untied] == 0 } "spares: every gate input tied low, every flip-flop on a clock, the core reset, the scan enable and a chain [lrange $untied 0 4]"
-  set centres [lmap group [dict keys $spares] { set box [[lindex [dict get $spares $group] 0] getBBox]; list [$box xMin] [$box yMin] }]
+  # a group's centre is the mean of its cells' centres, and distances run along the routing grid
+  set centres {}
+  dict for {group insts} $spares {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      set box [$inst getBBox]
+      incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    }
+    lappend centres [list [expr { $sum_x / [llength $insts] }] [expr { $sum_y / [llength $insts] }]]
+  }
   set worst 0
   set worst_name ""
   set band_y0 [$core yMin]
@@ -351,7 +380,7 @@ if { [dict exists $plan spares] } {
     set nearest ""
     foreach centre $centres {
       lassign $centre x y
-      set distance [expr { hypot([$box xMin] - $x, [$box yMin] - $y) }]
+      set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
       if { $nearest eq "" || $distance < $nearest } {
         set nearest $distance
       }
@@ -361,7 +390,7 @@ if { [dict exists $plan spares] } {
       set worst_name [$inst getName]
     }
   }
-  judge { [um $worst] <= [dict get $want distance] } [format "spares: every band cell within %.1f um of a group (%s), the plan %.0f um" \
+  judge { [um $worst] <= [dict get $want distance] } [format "spares: every band cell within %.1f um of a group's centre along x and y (%s), the plan %.0f um" \
     [um $worst] $worst_name [dict get $want distance]]
 }
 

@@ -19,12 +19,12 @@ kilkee_pc {
     *u_fft_delay64*  {orientation R0 flush {}}
   }
   spares {
-    groups 21
+    groups 23
     share {1.0 2.0}
-    distance 250
+    distance 300
     reference {u_dwell_control.overrun$_DFF_PN0_}
     mix {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
-      sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_tiehi
-      sg13g2_tielo sg13g2_tielo sg13g2_tielo}
+      sg13g2_inv_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
+      sg13g2_mux2_1 sg13g2_buf_2 sg13g2_tiehi sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo}
   }
 }

@@ -161,7 +161,9 @@ close $patch
 # Every input of a spare in use must have left its tie net.
 foreach inst $used {
   foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_low_* [[$iterm getNet] getName]] } {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net ne "NULL" && [driver $net] ne "NULL" && \
+        [[[[driver $net] getInst] getMaster] getName] eq "sg13g2_tielo" } {
       error "[$inst getName]/[[$iterm getMTerm] getName] is still tied low"
     }
   }
@@ -177,6 +179,29 @@ foreach inst [$block getInsts] {
 if { !$unchanged } {
   error "the patch moved or changed a cell of the base"
 }
+
+# FILL OVER THE SPARES
+
+# The base's metal fill may stand over a spare's pins, which no wire kept clear. Fill within 2 um of a spare
+# in use goes before routing, and the fill session puts fill back in those windows where no new wire runs.
+set spare_taken {}
+set reach_fill [expr { 2 * $dbu }]
+foreach inst $used {
+  set box [$inst getBBox]
+  set window [list [expr { [$box xMin] - $reach_fill }] [expr { [$box yMin] - $reach_fill }] \
+    [expr { [$box xMax] + $reach_fill }] [expr { [$box yMax] + $reach_fill }]]
+  foreach fill [$block getFills] {
+    set layer [[$fill getTechLayer] getName]
+    set rect [$fill getRect]
+    set span [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if { $layer in {Metal1 Metal2 Metal3 Metal4 Metal5} && [lindex $span 2] > [lindex $window 0] && \
+        [lindex $span 0] < [lindex $window 2] && [lindex $span 3] > [lindex $window 1] && [lindex $span 1] < [lindex $window 3] } {
+      lappend spare_taken [list $layer {*}$span]
+      odb::dbFill_destroy $fill
+    }
+  }
+}
+puts "ECO metal fill removed over the spares in use: [llength $spare_taken] shapes"
 
 # ROUTING
 
@@ -279,7 +304,7 @@ foreach item $near_boxes {
   }
 }
 set counts {}
-set taken {}
+set taken $spare_taken
 foreach fill [$block getFills] {
   set layer [[$fill getTechLayer] getName]
   if { [lsearch -exact {Metal1 Metal2 Metal3 Metal4 Metal5} $layer] < 0 } {

@@ -2,7 +2,7 @@
 
 # Groups of spare cells stand beside the units that late fixes touch most and on a grid through the band
 # (Kilkee-PC floorplan, Compact outline, Spare cells). Every input is tied low. The flip-flops take the core
-# clock, reset and scan enable from the start, so that the tree, the reset tree and the chains hold them, and
+# clock, the core reset's tree and scan enable from the start, so that the tree, the reset tree and the chains hold them, and
 # a metal fix never changes any of the three. The gates are kept from repair by dont_touch; the flip-flops
 # are not, since the tree builder stops on a dont_touch sink.
 set block [ord::get_db_block]
@@ -19,14 +19,17 @@ set group_cells {
   nor_1 sg13g2_nor2_1
   inv_0 sg13g2_inv_1
   inv_1 sg13g2_inv_1
+  and sg13g2_and2_1
+  or sg13g2_or2_1
   and_or sg13g2_a21oi_1
   or_and sg13g2_o21ai_1
-  mux sg13g2_mux2_1
+  mux_0 sg13g2_mux2_1
+  mux_1 sg13g2_mux2_1
   buf sg13g2_buf_2
   high sg13g2_tiehi
 }
-# Liberty allows a fanout of 8, so the tied inputs share three tie cells.
-set ties_per_group 3
+# Liberty allows a fanout of 8, so the tied inputs share four tie cells.
+set ties_per_group 4
 set ties_fanout 8
 
 # REFERENCES
@@ -90,7 +93,8 @@ for { set column 0 } { $column < $columns } { incr column } {
       [expr { round($band_y0 + ($band_y1 - $band_y0) * ($row + 0.5) / $rows) }]]
   }
 }
-# Beside the RAMs: the rows of the band that a RAM column leaves free, two groups across each
+# Beside the RAMs: each stretch of free rows at least 40 um tall takes two groups across its middle, and a
+# stretch over 200 um tall two rows of two.
 set step [expr { round(3.78 * $dbu) }]
 foreach {x0 x1} [list [$core xMin] $ram_x0 $ram_x1 [$core xMax]] {
   set free {}
@@ -99,14 +103,13 @@ foreach {x0 x1} [list [$core xMin] $ram_x0 $ram_x1 [$core xMax]] {
       lappend free $y
     }
   }
-  # runs of free rows, each at least 40 um tall, take two groups at their middle
   set runs {}
   set start ""
   set previous ""
   foreach y [concat $free [list ""]] {
     if { $start ne "" && ($y eq "" || $y - $previous > $step) } {
       if { $previous - $start >= 40 * $dbu } {
-        lappend runs [expr { ($start + $previous) / 2 }]
+        lappend runs [list $start $previous]
       }
       set start ""
     }
@@ -115,9 +118,18 @@ foreach {x0 x1} [list [$core xMin] $ram_x0 $ram_x1 [$core xMax]] {
     }
     set previous $y
   }
-  foreach y $runs {
-    foreach share {0.25 0.75} {
-      lappend places [list grid [expr { round($x0 + ($x1 - $x0) * $share) }] $y]
+  foreach run $runs {
+    lassign $run y0 y1
+    if { $y1 - $y0 > 200 * $dbu } {
+      foreach share_y {0.25 0.75} {
+        foreach share_x {0.25 0.75} {
+          lappend places [list grid [expr { round($x0 + ($x1 - $x0) * $share_x) }] [expr { round($y0 + ($y1 - $y0) * $share_y) }]]
+        }
+      }
+    } else {
+      foreach share_x {0.25 0.75} {
+        lappend places [list grid [expr { round($x0 + ($x1 - $x0) * $share_x) }] [expr { ($y0 + $y1) / 2 }]]
+      }
     }
   }
 }
@@ -166,7 +178,7 @@ foreach place $places {
   set ties {}
   for { set index 0 } { $index < $ties_per_group } { incr index } {
     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${prefix}_low_$index"]
-    set net [spare_net "${prefix}_low_$index"]
+    set net [spare_net "${prefix}_tie_$index"]
     [$tie findITerm L_LO] connect $net
     lappend ties $tie
   }
