@@ -136,7 +136,8 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
-  compact-floorplan compact-equivalence xcheck bench-probes done-bench-probes done-guard v3-bench-probes v3-guard
+  compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
+  v3-guard
 CI_BESIDE ?= function
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
@@ -341,7 +342,7 @@ LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
   $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
-  $(addprefix compact-,levels lane-drop flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
+  $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
   $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast

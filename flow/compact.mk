@@ -188,3 +188,28 @@ $(COMPACT)/routed.png: $(COMPACT)/eco/kilkee_pc.def scripts/picture.tcl
 picture-compact: $(COMPACT)/routed.png
 	cp $< doc/images/kilkee_pc_compact_routed.png
 .PHONY: picture-compact
+
+# CLOCK ENTRY
+
+# Slew of the clock's entry, from its pin over 1.2 mm of TopMetal2 to the root, against the limits that
+# timing applies at the root's input, one session a corner, on the sign-off's extracted parasitics.
+COMPACT_SLEW_PARASITICS ?= $(COMPACT_SIGNOFF)/parasitics
+$(COMPACT)/entry_slew_%.rpt: $(COMPACT)/eco/kilkee_pc.def flow/eco/net_slew.tcl
+	$(call layout_script,flow/eco/net_slew.tcl,$@,ODB=$(COMPACT)/eco/kilkee_pc.odb SDC=$(TOP_SDC) CORNER=$* \
+	  LIBERTY="$(DONE_SLEW_VIEWS_$*)" SPEF=$(wildcard $(COMPACT_SLEW_PARASITICS)/$(DONE_SLEW_SPEF_$*)) NET=clk \
+	  ALSO='clk_root/A' LONGEST=0)
+	grep -E "^(corner|net|pin)" $@
+
+# $(call entry_slews,reports): every pin read, none over its limit
+define entry_slews
+	awk '/^pin / { pins++; for (i = 1; i < NF; i++) if ($$i == "slack" && $$(i + 1) + 0 < 0) bad = 1 } \
+	  END { printf "%d pins of the clock entry read\n", pins; if (bad) print "SLEW OVER ITS LIMIT"; exit (bad || pins < 6) }' $(1)
+endef
+
+signoff-compact-clock-entry: $(COMPACT)/entry_slew_slow.rpt $(COMPACT)/entry_slew_typ.rpt $(COMPACT)/entry_slew_fast.rpt
+	$(call entry_slews,$^)
+
+# The check has to fail on a report with a pin over its limit.
+ci-clock-entry-bad:
+	$(call expect_failure,$(call entry_slews,tests/cases/entry_slew_over.rpt),SLEW OVER ITS LIMIT,$(CI)/clock_entry_bad.log)
+.PHONY: signoff-compact-clock-entry ci-clock-entry-bad

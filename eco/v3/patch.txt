@@ -36,7 +36,6 @@ move u_dwell_control._105_/A u_dwell_control.eco_filter_locked
 # bit 5 is start_held behind the STATUS select of bits 1 to 4 (_113_/Y), the readback word otherwise
 loads u_dwell_control._131_/Y u_dwell_control.eco_rdata5
 use spare_19_dwell_control_mux_0 A0=u_dwell_control._131_/Y A1=spare_19_dwell_control_flop_0/Q S=u_dwell_control._113_/Y X=u_dwell_control.eco_rdata5
-# bit 8 is set behind the ID select (_120_/Y), for version 3
-use spare_19_dwell_control_high L_HI=u_dwell_control.eco_version_bit
+# bit 8 is set behind the ID select (_120_/Y), for version 3, as bit 9 is in version 2
 loads u_dwell_control._134_/Y u_dwell_control.eco_rdata8
-use spare_19_dwell_control_mux_1 A0=u_dwell_control._134_/Y A1=u_dwell_control.eco_version_bit S=u_dwell_control._120_/Y X=u_dwell_control.eco_rdata8
+use spare_19_dwell_control_or A=u_dwell_control._134_/Y B=u_dwell_control._120_/Y X=u_dwell_control.eco_rdata8

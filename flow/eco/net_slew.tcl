@@ -103,7 +103,8 @@ if { $net eq "NULL" } {
 lassign [net_pins $net] driver loads
 puts [format "net %s: %.1f um routed, driver %s (%s)" [$net getName] [routed_length $net] [lindex $driver 0] [lindex $driver 1]]
 report_net -digits 4 [$net getName]
-foreach item [concat [list $driver] $loads] {
+# a net that a port drives has no driving pin to report
+foreach item [concat [expr { $driver eq "" ? {} : [list $driver] }] $loads] {
   lassign [pin_slew [lindex $item 0]] slew limit slack
   puts [format "pin %-44s %-20s slew %.4f ns  limit %.4f ns  slack %.4f ns" [lindex $item 0] [lindex $item 1] $slew $limit $slack]
 }
