@@ -48,8 +48,8 @@ the same set and form as those of release 1.1 (Views). For the chip:
   release 1.2 are in the runs record "ECO of the routed top for
   STATUS.done" and the README.
 
-Compact derivative (release 1.3)
---------------------------------
+Compact derivative (releases 1.3 and 1.4)
+-----------------------------------------
 
 The compact derivative holds the version 2 design of release 1.2 in a
 near-square outline: two lanes in the south, two in the north, and the top's
@@ -59,7 +59,10 @@ release lane unchanged. Its views are written by ``make signoff``
 (``make signoff-compact-views``) into ``build/compact/views/NAME``, in the
 same set and form as the strip's (Views). Function, registers, ports,
 constraints and port budgets are those of release 1.2; this section gives
-what differs for the chip.
+what differs for the chip. Release 1.4 is the compact base: the same
+outline, pins and function, laid out again with spare cells, its own supply
+feed for each level and a fixed clock entry. Release 1.3's compact top stays
+buildable from its release commit, 147b24e.
 
 =======================  ==================================================
 item                     value
@@ -101,18 +104,35 @@ down-converter and the detection processor meet the block at the middle of
 its south and north edges. A lane's scan chain enters and leaves at its
 pair's edge.
 
-The chip feeds the block along its south and north edges only, on
-TopMetal1: 100 ``VDD`` and 106 ``VSS`` pins, 3.2 um wide, each the end of a
-lane strap or of a channel's ``VSS`` strap, at the same x on both edges. The
-west and east edges carry no supply pin. The chip's TopMetal1 must reach
-every pin at both edges.
+The chip feeds each level of the compact base on its own (Kilkee-PC
+floorplan, Compact outline, Supply plan):
+
+=========================  ==========  ===========================================================
+pins                       layer       place
+=========================  ==========  ===========================================================
+lanes' straps, 100         TopMetal1   the outer end of every lane strap, on the south edge for
+``VDD`` and 100 ``VSS``                lanes 0 and 1 and on the north edge for lanes 2 and 3,
+                                       3.2 um wide
+channels' straps, 2        TopMetal1   the channels' straps, at the same x on the south and north
+``VDD`` and 6 ``VSS``                  edges
+band, 12 ``VDD`` and 14    TopMetal2   both ends of the band's 10 um straps, on the west and east
+``VSS``                                edges, between y = 1221 and 1831 um
+=========================  ==========  ===========================================================
+
+The chip must hold every pin at its supply. A TopMetal2 rail in the die's
+margin joins the stubs of each net along the south and north edges, so
+each net is one piece in the block, but the rails are not sized to carry a
+level's current: the chip's own grid must reach every pin. No wire of the
+top runs over a lane, so the chip may route over the lanes on TopMetal2
+only where its own grid allows, as for the strip (Block).
 
 ``clk`` enters on TopMetal2 at the west edge, level with the band's middle,
-and runs 1197 um east to the root in the middle of the band, on Metal5 in
-the routed top; ``clk_reg``
-enters with the register port at the east edge. The budgets of Port budgets
-count, as for the strip, from the mean arrival of the clock at the block's
-registers, which the compact top's Liberty views give.
+and runs 1188 um east on TopMetal2 to a free TopMetal1 track beside the
+root, then down to the root's input; the last 21 um are on Metal5 and
+Metal4. ``clk_reg`` enters with the register port at the east edge. The
+budgets of Port budgets count, as for the strip, from the mean arrival of
+the clock at the block's registers, which the compact top's Liberty views
+give.
 
 Figures of the compact top, from its sign-off and the project's checks on
 the layout of commit 890c85a (the release run's are in the README):

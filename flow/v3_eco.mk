@@ -3,7 +3,7 @@
 # The routed compact base of release 1.4 changes on metal and via layers alone: the patch rewires spare cells
 # and existing pins, every cell, filler and tap stays, and the rewired nets are routed again.
 V3_START = $(COMPACT)/eco/kilkee_pc
-V3_START_MD5 = ddb14f2c1a7cfd628dfa20e247ce460d
+V3_START_MD5 = 230b720692bcc2df4d5847bb13451ab1
 V3_ECO = $(V3)/eco
 V3_LAYOUT = $(V3)/layout
 V3_RESULTS = $(V3_LAYOUT)/results/ihp-sg13g2/kilkee_pc/base

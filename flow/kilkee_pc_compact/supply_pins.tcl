@@ -140,9 +140,14 @@ foreach name {VDD VSS} {
   set swire [odb::dbSWire_create $net ROUTED]
   set band_pins 0
   set band_skipped 0
+  # a TopMetal2 line wider than 2.5 um keeps other lines 5 um away over a parallel run of 50 um (TM2.bR),
+  # which the technology LEF does not give the router: the straps' sides are closed to it
+  set wide_spacing [expr { round(5.0 * $dbu) }]
   foreach strap [lsort -unique $band_straps] {
     lassign $strap y0 y1
     odb::dbSBox_create $swire $top_metal2 [$die xMin] $y0 [$die xMax] $y1 STRIPE
+    odb::dbObstruction_create $block $top_metal2 [$die xMin] [expr { $y0 - $wide_spacing }] [$die xMax] $y0
+    odb::dbObstruction_create $block $top_metal2 [$die xMin] $y1 [$die xMax] [expr { $y1 + $wide_spacing }]
     foreach {pin_x0 pin_x1} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
       if { ![clear_of $keepouts $top_metal2 $pin_x0 $y0 $pin_x1 $y1 $spacing] } {
         incr band_skipped
