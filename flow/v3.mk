@@ -45,3 +45,37 @@ v3-equivalence: private RTL = $(V3_RTL)
 v3-equivalence: $(V3)/synth/kilkee_pc.v
 	$(call equivalence,kilkee_pc,$(V3)/synth/kilkee_pc.v,$(V3)/synth/stages,$(V3_LIBERTY),clk clk_reg,scan_en=0 test_mode=0,scan_out,$(V3)/equivalence,control_rule=off,--allow-x)
 .PHONY: v3-equivalence
+
+# CONTINUOUS INTEGRATION OF VERSION 3
+
+V3_PROBES = $(V3)/probes
+V3_PROBE_LIST = tests/cases/v3_bench_probes.json
+V3_PROBE_WRONG = tests/cases/v3_bench_probes_wrong.json
+V3_PROBE_JOBS ?= 2
+
+.PHONY: ci-v3-function v3-bench-probes v3-bench-probe-run v3-bench-probes-wrong ci-v3-bench-probes
+
+ci-v3-function: v3-sources
+	signoff run signoff/kilkee_pc_compact_v3.toml --only $(FUNCTION_CHECKS) --out $(CI)/v3_function -j $(SIGNOFF_JOBS)
+
+# The version 3 testbench on faulty copies of the version 3 RTL, and on the version 2 dwell control, which it
+# must fail. Each simulation takes two threads, so probes run V3_PROBE_JOBS at a time.
+v3-bench-probes: v3-sources done-sources
+	rm -rf $(V3_PROBES); mkdir -p $(V3_PROBES)
+	python3 scripts/bench_probes.py prepare --design $(V3)/design.json --probes $(V3_PROBE_LIST) --out $(V3_PROBES) \
+	  $(foreach model,$(KIT_MODELS),--model $(model)) > $(V3_PROBES)/names.txt
+	tr ' ' '\n' < $(V3_PROBES)/names.txt | \
+	  xargs -P $(V3_PROBE_JOBS) -I {} $(MAKE) --no-print-directory v3-bench-probe-run PROBE={}
+	python3 scripts/bench_probes.py judge --design $(V3)/design.json --probes $(V3_PROBE_LIST) --out $(V3_PROBES) \
+	  > $(V3_PROBES)/summary.txt; status=$$?; cat $(V3_PROBES)/summary.txt; exit $$status
+
+v3-bench-probe-run:
+	$(call bench_probe,$(realpath $(V3_PROBES))/$(PROBE),$(V3_PROBES)/runs.txt)
+
+# The judge must fail on a wrong listing, read from the same runs.
+v3-bench-probes-wrong:
+	$(call expect_failure,python3 scripts/bench_probes.py judge --design $(V3)/design.json --out $(V3_PROBES) \
+	  --probes $(V3_PROBE_WRONG),NOT AS LISTED,$(V3_PROBES)/wrong.log)
+
+ci-v3-bench-probes: v3-bench-probes
+	$(MAKE) --no-print-directory v3-bench-probes-wrong
