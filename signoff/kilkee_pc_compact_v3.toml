@@ -32,3 +32,36 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 40
+
+# Worst setup at the slow corner and hold at the fast one, in every mode, within 10 ps of the compact base
+# (its sign-off's slack run on the base of commit d6178d9: func setup +0.334 ns, shift and capture +18.538 ns,
+# hold +0.056 ns in every mode).
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.324
+max = 0.344
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 18.528
+max = 18.548
+
+[[goal]]
+figure = "setup_slack_capture_slow_1p08V_125C_ns"
+min = 18.528
+max = 18.548
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.046
+max = 0.066
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.046
+max = 0.066
+
+[[goal]]
+figure = "hold_slack_capture_fast_1p32V_m40C_ns"
+min = 0.046
+max = 0.066
