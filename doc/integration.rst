@@ -123,8 +123,8 @@ The chip must hold every pin at its supply. A TopMetal2 rail in the die's
 margin joins the stubs of each net along the south and north edges, so
 each net is one piece in the block, but the rails are not sized to carry a
 level's current: the chip's own grid must reach every pin. No wire of the
-top runs over a lane, so the chip may route over the lanes on TopMetal2
-only where its own grid allows, as for the strip (Block).
+top runs over a lane, but the abstract still obstructs the whole outline,
+as the strip's does (Block).
 
 ``clk`` enters on TopMetal2 at the west edge, level with the band's middle,
 and runs 1188 um east on TopMetal2 to a free TopMetal1 track beside the
@@ -157,6 +157,34 @@ The compact top runs the strip's finish stage, so its GDS carries the same
 metal fill on datatype 22, and the chip's fill and density checks must
 cover its area as they cover the strip's (runs record "Compact top: the
 kit's extra DRC rules, stricter antenna deck and density").
+
+Metal revision (release 1.4, version 3)
+---------------------------------------
+
+Register interface version 3 (Kilkee-PC interface, Register interface
+version 3) is made on the compact base by a metal revision: ``make eco-v3``
+rewires 9 spare cells of the group beside the dwell control and routes 22
+nets again, and no cell, filler or tap moves (``eco/v3/patch.txt``, runs
+record "Metal revision to register interface version 3"). For the chip:
+
+* Only metal and via masks change: Metal2 to Metal5 and Via1 to Via4,
+  where the rewired nets run, and the metal fill beside them on Metal2,
+  Metal3 and Metal5. The base layers (Activ, GatPoly and the implant and
+  well layers), Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are
+  those of the compact base. Its sign-off holds ports, pins, pin order,
+  outline, placement, base layers and the clock tree unchanged against
+  the base (``kilkee_pc-compact-v3``, ``[frozen]``).
+* Its views are written by ``make signoff`` (``make signoff-v3-views``)
+  into ``build/v3/views/NAME``, in the same set and form as the base's. The
+  abstract, the pins and the supply feed are those of the compact base; a
+  chip floorplan made for release 1.4 takes the revision unchanged. The
+  GDS, netlists, SPEF and Liberty views are new.
+* The spare flip-flop that holds ``start_held`` was on scan chain 0 from
+  the start, so every chain keeps the base's length and patterns made for
+  the base's chains fit; its value in them now means ``start_held``.
+* The ID register reads ``0x4B50030E``: software tells version 3 from the
+  base (``0x4B50020E``) by bits 15:8.
+
 
 Block
 -----

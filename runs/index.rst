@@ -107,4 +107,17 @@ release run 6, top 1.2       147b24e    sign-off, release,  +0.814      0.000   
                                         PASS                                          fast
 release run 6, compact       147b24e    sign-off, release,  +0.433      0.000         +0.053   5 tracks  0      451,033                 Sixth release run
                                         PASS                                          fast
+lane, compact feed           2e6430f    power and IR only   n/a         n/a           n/a      n/a       n/a    n/a                     Compact base: split supply
+                                                                                                                                        feed
+compact base, global         da3c78e+   global route        n/a         n/a           n/a      6, 10,    n/a    n/a                     Compact base, first passes
+route 1 to 7                                                                                   452, 6,
+                                                                                               71, 14,
+                                                                                               1 track
+compact base, pass 12        61dacef    routed, sign-off,   +0.378      0.000         +0.038   1 track   3      445,780                 Compact base, first passes
+                                        release, FAIL                                 fast
+                                        (drc, TM2.bR)
+compact base, pass 13        d6178d9    routed, slack and   +0.334      0.000         +0.056   1 track   0      n/a                     Compact base, first passes
+                                        DRC only, PASS                                fast
+metal revision v3            d6178d9    ECO, sign-off of    +0.334      0.000         +0.056   none      0      453,504                 Metal revision to register
+                                        the layout, PASS                              fast                                              interface version 3
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
