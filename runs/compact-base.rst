@@ -24,8 +24,9 @@ current crosses between them, so no own check is needed for it:
   DEF (9f7f5bc3..., commit 2e6430f).
 * The top: ``kilkee_pc-compact`` fed at every supply pin, the lanes' and
   channels' stubs and the band's pins (``scripts/compact_supply_sources.py``,
-  114 ``VDD`` and 120 ``VSS`` points), on pass 12 of the compact base
-  below (commit cf91e12), whose supply is that of the release.
+  114 ``VDD`` and 120 ``VSS`` points), in the record run of the compact
+  base as released (``make signoff-compact-record``, pass 13 below, commit
+  d6178d9); pass 12 read 0.235% and 0.226%.
 
 ===============================  ===================  ===================  ==========
 level and feed                   ``VDD``              ``VSS``              share
@@ -34,14 +35,14 @@ lane, both strap ends (strip)    0.244%               0.232%               1.5%
 lane, outer ends only (compact)  0.824%, 9.89 mV      0.780%, 9.35 mV      1.5%
 top, release 1.3 (joined         0.109%, not the      0.115%, not the      1.5%
 levels, stubs only)              real split           real split
-top, compact base (every pin)    0.235%, 2.82 mV      0.226%, 2.71 mV      1.5%
+top, compact base (every pin)    0.258%, 3.09 mV      0.236%, 2.83 mV      1.5%
 ===============================  ===================  ===================  ==========
 
 The lane's worst point is at its delay-128 RAM, the far end from the feed
 (356.2, 1164.0 um in the lane's frame), close to the plan's 9.9 mV for an
 even load. The top's worst point is at the clock's branch cells beside the
 root in the band's middle, 1.2 mm from either feed edge. Both levels add to
-about 1.06% per rail at most, against 3%.
+about 1.08% per rail at most, against 3%.
 
 Compact base, first passes
 ==========================

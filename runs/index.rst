@@ -116,8 +116,8 @@ route 1 to 7                                                                    
 compact base, pass 12        61dacef    routed, sign-off,   +0.378      0.000         +0.038   1 track   3      445,780                 Compact base, first passes
                                         release, FAIL                                 fast
                                         (drc, TM2.bR)
-compact base, pass 13        d6178d9    routed, slack and   +0.334      0.000         +0.056   1 track   0      n/a                     Compact base, first passes
-                                        DRC only, PASS                                fast
+compact base, pass 13        d6178d9    routed, sign-off    +0.334      0.000         +0.056   1 track   0      453,504                 Compact base, first passes
+                                        record, PASS                                  fast
 metal revision v3            d6178d9    ECO, sign-off of    +0.334      0.000         +0.056   none      0      453,504                 Metal revision to register
                                         the layout, PASS                              fast                                              interface version 3
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================

@@ -44,19 +44,19 @@ kilkee_pc-compact,bench_latency_cycles,1103
 kilkee_pc-compact,bench_readback_ack_cycles,9
 kilkee_pc-compact,bench_register_ack_cycles,6
 kilkee_pc-compact,bench_window_cycles,512
-kilkee_pc-compact,cell_area_um2,451033
+kilkee_pc-compact,cell_area_um2,453504
 kilkee_pc-compact,core_area_um2,5.29332e+06
 kilkee_pc-compact,die_area_um2,7.4222e+06
 kilkee_pc-compact,excepted_endpoints,184
 kilkee_pc-compact,exceptions,14
-kilkee_pc-compact,hold_slack_ns,0.053361
+kilkee_pc-compact,hold_slack_ns,0.056329
 kilkee_pc-compact,max_delays_ns,5
 kilkee_pc-compact,period_ns,7.142
-kilkee_pc-compact,power_mw,361.262
-kilkee_pc-compact,setup_slack_ns,0.432738
+kilkee_pc-compact,power_mw,359.374
+kilkee_pc-compact,setup_slack_ns,0.33431
 kilkee_pc-compact,synth_cells,20091
-kilkee_pc-compact,timed_endpoints,24948
-kilkee_pc-compact,wire_length_um,1.25531e+06
+kilkee_pc-compact,timed_endpoints,25132
+kilkee_pc-compact,wire_length_um,1.26452e+06
 kilkee_pc-done,bench_burst_latency_cycles,1103
 kilkee_pc-done,bench_cycles,9291
 kilkee_pc-done,bench_dwell_end_ns,381783
