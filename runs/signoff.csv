@@ -57,6 +57,27 @@ kilkee_pc-compact,setup_slack_ns,0.33431
 kilkee_pc-compact,synth_cells,20091
 kilkee_pc-compact,timed_endpoints,25132
 kilkee_pc-compact,wire_length_um,1.26452e+06
+kilkee_pc-compact-v3,bench_burst_latency_cycles,1103
+kilkee_pc-compact-v3,bench_cycles,9291
+kilkee_pc-compact-v3,bench_dwell_end_ns,381783
+kilkee_pc-compact-v3,bench_dwell_start_ns,315251
+kilkee_pc-compact-v3,bench_latency_cycles,1103
+kilkee_pc-compact-v3,bench_readback_ack_cycles,9
+kilkee_pc-compact-v3,bench_register_ack_cycles,6
+kilkee_pc-compact-v3,bench_window_cycles,512
+kilkee_pc-compact-v3,cell_area_um2,453504
+kilkee_pc-compact-v3,core_area_um2,5.29332e+06
+kilkee_pc-compact-v3,die_area_um2,7.4222e+06
+kilkee_pc-compact-v3,excepted_endpoints,184
+kilkee_pc-compact-v3,exceptions,14
+kilkee_pc-compact-v3,hold_slack_ns,0.056329
+kilkee_pc-compact-v3,max_delays_ns,5
+kilkee_pc-compact-v3,period_ns,7.142
+kilkee_pc-compact-v3,power_mw,359.375
+kilkee_pc-compact-v3,setup_slack_ns,0.334311
+kilkee_pc-compact-v3,synth_cells,20152
+kilkee_pc-compact-v3,timed_endpoints,25135
+kilkee_pc-compact-v3,wire_length_um,1.26521e+06
 kilkee_pc-done,bench_burst_latency_cycles,1103
 kilkee_pc-done,bench_cycles,9291
 kilkee_pc-done,bench_dwell_end_ns,381783
