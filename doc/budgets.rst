@@ -294,17 +294,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.55  +3.444 / +2.026      +3.444 / +2.024      +3.877 / +1.851      +3.911 / +1.851
+``bc_*``          5.000 / -0.55  +3.154 / +2.024      +3.153 / +2.024      +3.677 / +1.841      +3.676 / +1.842
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.55  constant             +4.797 / +1.383      +1.931 / +2.730      +4.797 / +1.382
-``chain_out_*``   5.700 / 0.00   +4.797 / +1.383      +1.931 / +2.730      +4.797 / +1.382      +4.761 / +0.691
+``chain_in_*``    5.400 / -0.55  constant             +4.796 / +1.386      +2.315 / +2.758      +4.798 / +1.382
+``chain_out_*``   5.700 / 0.00   +4.796 / +1.386      +2.315 / +2.758      +4.798 / +1.382      +4.710 / +0.735
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.55  +2.860 / +1.328      +2.855 / +1.339      +2.784 / +1.334      +2.779 / +1.385
-``scan_out``      3.571 / 0.00   +3.204 / +1.046      +3.099 / +0.884      +2.839 / +0.904      +2.841 / +0.947
-``rst_n``         2.5 (bound)    +2.497 / false path  +2.497 / false path  +2.493 / false path  +2.492 / false path
-worst in shift                   +27.503 / +1.004     +27.499 / +0.927     +27.428 / +0.905     +27.423 / +0.691
-worst in capture                 +27.503 / +1.004     +27.499 / +0.927     +27.428 / +0.905     +27.423 / +0.691
+``scan_in``       3.571 / -0.55  +2.866 / +1.341      +2.887 / +1.314      +2.752 / +1.380      +2.746 / +1.416
+``scan_out``      3.571 / 0.00   +2.980 / +1.097      +3.134 / +1.008      +2.830 / +1.080      +3.165 / +0.963
+``rst_n``         2.5 (bound)    +2.797 / false path  +2.797 / false path  +2.630 / false path  +2.630 / false path
+worst in shift                   +27.510 / +1.140     +27.531 / +0.898     +27.396 / +1.081     +27.390 / +0.735
+worst in capture                 +27.510 / +1.140     +27.531 / +0.898     +27.396 / +1.081     +27.390 / +0.735
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -312,17 +312,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.30  +5.587 / +0.793      +5.588 / +0.791      +5.731 / +0.735      +5.743 / +0.736
+``bc_*``          5.000 / -0.30  +5.507 / +0.780      +5.506 / +0.779      +5.678 / +0.728      +5.677 / +0.729
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.30  constant             +6.071 / +0.537      +5.144 / +1.009      +6.071 / +0.539
-``chain_out_*``   5.700 / 0.00   +6.071 / +0.537      +5.144 / +1.009      +6.071 / +0.539      +6.168 / +0.205
+``chain_in_*``    5.400 / -0.30  constant             +6.071 / +0.538      +5.235 / +0.990      +6.071 / +0.538
+``chain_out_*``   5.700 / 0.00   +6.071 / +0.538      +5.235 / +0.990      +6.071 / +0.538      +6.154 / +0.218
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.30  +4.264 / +0.483      +4.263 / +0.486      +4.238 / +0.484      +4.238 / +0.501
-``scan_out``      3.571 / 0.00   +4.447 / +0.352      +4.430 / +0.314      +4.358 / +0.334      +4.390 / +0.367
-``rst_n``         2.5 (bound)    +4.015 / false path  +4.015 / false path  +3.954 / false path  +3.954 / false path
-worst in shift                   +28.907 / +0.360     +28.907 / +0.341     +28.882 / +0.327     +28.881 / +0.205
-worst in capture                 +28.907 / +0.360     +28.907 / +0.341     +28.882 / +0.327     +28.881 / +0.205
+``scan_in``       3.571 / -0.30  +4.270 / +0.486      +4.277 / +0.477      +4.230 / +0.500      +4.228 / +0.512
+``scan_out``      3.571 / 0.00   +4.388 / +0.385      +4.424 / +0.320      +4.385 / +0.413      +4.464 / +0.355
+``rst_n``         2.5 (bound)    +4.109 / false path  +4.109 / false path  +4.009 / false path  +4.009 / false path
+worst in shift                   +28.914 / +0.394     +28.920 / +0.348     +28.874 / +0.385     +28.872 / +0.218
+worst in capture                 +28.914 / +0.394     +28.920 / +0.348     +28.874 / +0.385     +28.872 / +0.218
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -330,14 +330,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    5.000 / -0.55  +1.787 / +0.700  +1.787 / +0.699  +1.454 / +0.596  +1.274 / +0.596  +1.146
-``bc_*``        fast    5.000 / -0.30  +0.659 / +0.276  +0.659 / +0.275  +0.560 / +0.246  +0.488 / +0.247  +0.546
-``chain_in_*``  slow    5.400 / -0.55  constant         +0.768 / +0.372  +3.359 / +1.540  +0.767 / +0.374  +0.922
-``chain_in_*``  fast    5.400 / -0.30  constant         +0.294 / +0.142  +1.150 / +0.564  +0.296 / +0.144  +0.442
-``scan_in``     slow    3.571 / -0.55  +2.145 / +0.106  +2.169 / +0.110  +2.221 / +0.121  +2.224 / +0.167  +0.656
-``scan_in``     fast    3.571 / -0.30  +1.925 / +0.036  +1.933 / +0.037  +1.950 / +0.040  +1.951 / +0.056  +0.336
-``rst_n``       slow    2.500 (top)    +1.929           +1.930           +2.047           +2.047           +0.453
-``rst_n``       fast    2.500 (top)    +0.776           +0.776           +0.871           +0.871           +1.629
+``bc_*``        slow    5.000 / -0.55  +2.008 / +0.708  +2.009 / +0.708  +1.709 / +0.572  +1.709 / +0.573  +1.122
+``bc_*``        fast    5.000 / -0.30  +0.721 / +0.281  +0.721 / +0.281  +0.614 / +0.236  +0.615 / +0.236  +0.536
+``chain_in_*``  slow    5.400 / -0.55  constant         +0.767 / +0.373  +3.093 / +1.572  +0.765 / +0.375  +0.923
+``chain_in_*``  fast    5.400 / -0.30  constant         +0.294 / +0.143  +1.077 / +0.534  +0.295 / +0.145  +0.443
+``scan_in``     slow    3.571 / -0.55  +2.167 / +0.103  +2.130 / +0.086  +2.253 / +0.164  +2.261 / +0.198  +0.636
+``scan_in``     fast    3.571 / -0.30  +1.929 / +0.033  +1.916 / +0.028  +1.959 / +0.054  +1.962 / +0.065  +0.328
+``rst_n``       slow    2.500 (top)    +1.671           +1.671           +1.943           +1.943           +0.557
+``rst_n``       fast    2.500 (top)    +0.690           +0.690           +0.828           +0.828           +1.672
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py (compact)

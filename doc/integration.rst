@@ -134,26 +134,25 @@ budgets of Port budgets count, as for the strip, from the mean arrival of
 the clock at the block's registers, which the compact top's Liberty views
 give.
 
-Figures of the compact top, from its sign-off and the project's checks on
-the layout of commit 890c85a (the release run's are in the README):
+Figures of the compact base, from its record run and the project's checks
+on the layout of commit d6178d9, which the release run repeats (the release
+run's are in the README):
 
 =====================================  ==================================
 figure                                 value
 =====================================  ==================================
-insertion to the registers, flat,      2.032 to 2.268 ns slow, 0.847 to
-both levels                            0.967 ns fast
-lane taps, flat                        0.7201 to 0.7209 ns slow, 0.2918 to
-                                       0.2927 ns fast
-power at the workload, typical         361.3 mW
-static drop, fed at every TopMetal2    0.109% ``VDD``, 0.115% ``VSS``
-strap
-static drop, fed at the south and      1.15% at the band's middle, by the
-north edges                            floorplan's arithmetic; not run
-scan chains                            chain 0 1,887 flops, chain 1 1,969,
+insertion to the registers, flat,      2.030 to 2.245 ns slow
+both levels
+lane taps, flat                        0.6958 to 0.6972 ns slow
+power at the workload, typical         359.4 mW
+static drop, top, fed at every pin     0.258% ``VDD``, 0.236% ``VSS``
+static drop, lane, fed at its outer    0.824% ``VDD``, 0.780% ``VSS``
+ends
+scan chains                            chain 0 1,910 flops, chain 1 1,992,
                                        chains 2 to 9 2,237 each
 =====================================  ==================================
 
-The compact top runs the strip's finish stage, so its GDS carries the same
+The compact base runs the strip's finish stage, so its GDS carries the same
 metal fill on datatype 22, and the chip's fill and density checks must
 cover its area as they cover the strip's (runs record "Compact top: the
 kit's extra DRC rules, stricter antenna deck and density").

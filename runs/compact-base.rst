@@ -132,5 +132,5 @@ from Euclidean to x and y. Pass 11 took one group from each west stretch,
 which left a RAM's tie cell 409.3 um from a group, so pass 12 kept two
 there and placed 23 groups (460 cells, 368 usable,
 1.59% of the placed top's 23,153 other cells) with every band cell within
-261.4 um of a group's centre. Each top chain grew by the spare flip-flops
+261.4 um of a group's centre (261.3 um in pass 13). Each top chain grew by the spare flip-flops
 that the stitch put on it (chains 0 and 1: 1,910 and 1,992 flip-flops).
