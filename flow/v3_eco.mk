@@ -106,3 +106,13 @@ $(V3_ECO)/eco_region.png: $(V3_ECO)/kilkee_pc.def scripts/eco_picture.py
 picture-v3: $(V3_ECO)/eco_region.png
 	cp $< doc/images/kilkee_pc_eco_v3.png
 .PHONY: picture-v3
+
+# The ECO script has to stop on a patch that leaves an input of a spare in use on its tie net.
+eco-v3-tied-bad: compact-eco
+	$(call expect_failure,$(MAKE) --no-print-directory eco-v3-tied-run,is still tied low,$(V3)/tied_bad/check.log)
+
+eco-v3-tied-run:
+	mkdir -p $(V3)/tied_bad
+	ODB=$(V3_START).odb OUT=$(V3)/tied_bad/routed.odb $(subst PATCH=$(V3_PATCH),PATCH=tests/cases/v3_patch_tied_input.txt,$(V3_ENV)) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/eco/v3.tcl
+.PHONY: eco-v3-tied-bad eco-v3-tied-run

@@ -38,7 +38,9 @@ levels, stubs only)              real split           real split
 top, compact base (every pin)    0.258%, 3.09 mV      0.236%, 2.83 mV      1.5%
 ===============================  ===================  ===================  ==========
 
-The lane's worst point is at its delay-128 RAM, the far end from the feed
+``make compact-sources-current`` holds both committed feed-point files to
+the routed layouts before each sign-off; it was seen to fail on a copy with
+one band pin moved by 1 um. The lane's worst point is at its delay-128 RAM, the far end from the feed
 (356.2, 1164.0 um in the lane's frame), close to the plan's 9.9 mV for an
 even load. The top's worst point is at the clock's branch cells beside the
 root in the band's middle, 1.2 mm from either feed edge. Both levels add to

@@ -105,7 +105,11 @@ usable spares                   368     9            359
 All nine are cells of group 19, beside the dwell control, which keeps a
 flip-flop, a nand2, an and2, an o21ai, a multiplexer, a buffer and a
 tie-high for the next fix. The ECO script refuses a spare that is used
-twice or an input of a used spare that stays on its tie net.
+twice or an input of a used spare that stays on its tie net; ``make
+eco-v3-tied-bad`` sees it stop on ``tests/cases/v3_patch_tied_input.txt``,
+the patch with the bit 5 multiplexer's select left out (``S`` of
+``spare_19_dwell_control_mux_0`` "is still tied low"). It also stops if any cell of the base
+moved or changed its master; that check was not seen to fail.
 
 Routing
 -------
