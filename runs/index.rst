@@ -120,4 +120,8 @@ compact base, pass 13        d6178d9    routed, sign-off    +0.334      0.000   
                                         record, PASS                                  fast
 metal revision v3            d6178d9    ECO, sign-off of    +0.334      0.000         +0.056   none      0      453,504                 Metal revision to register
                                         the layout, PASS                              fast                                              interface version 3
+compact base and             d6178d9    DRC only, GDS,      n/a         n/a           n/a      n/a       0, 0,  n/a                     Compact base and metal
+revision decks                          KLayout only                                                     64                             revision: the kit's extra
+                                                                                                                                        DRC rules, stricter
+                                                                                                                                        antenna deck and density
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
