@@ -124,4 +124,14 @@ compact base and             d6178d9    DRC only, GDS,      n/a         n/a     
 revision decks                          KLayout only                                                     64                             revision: the kit's extra
                                                                                                                                         DRC rules, stricter
                                                                                                                                         antenna deck and density
+release run 7, lane          abd9d25    sign-off, release,  +0.073      0.000         +0.032   none      0      517,735                 Seventh release run
+                                        PASS                                          fast
+release run 7, top           abd9d25    sign-off, release,  +0.814      0.000         +0.040   none      0      443,782                 Seventh release run
+                                        PASS                                          fast
+release run 7, top 1.2       abd9d25    sign-off, release,  +0.814      0.000         +0.040   none      0      443,906                 Seventh release run
+                                        PASS                                          fast
+release run 7, compact       abd9d25    sign-off, release,  +0.334      0.000         +0.056   1 track   0      453,504                 Seventh release run
+base                                    PASS                                          fast
+release run 7, metal         abd9d25    sign-off, release,  +0.334      0.000         +0.056   none      0      453,504                 Seventh release run
+revision                                PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
