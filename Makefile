@@ -139,6 +139,7 @@ CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalen
   compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
   v3-guard
 CI_BESIDE ?= function
+CI_SOURCES ?= done-sources v3-sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -146,7 +147,7 @@ SCAN_OUTPUTS = scan_out
 
 ci:
 	@rm -rf $(CI)/steps.txt; mkdir -p $(CI)
-	@$(MAKE) --no-print-directory done-sources v3-sources > $(CI)/sources.log 2>&1 || (tail -25 $(CI)/sources.log; exit 1)
+	@$(MAKE) --no-print-directory $(CI_SOURCES) > $(CI)/sources.log 2>&1 || (tail -25 $(CI)/sources.log; exit 1)
 	@for step in $(filter $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step & done; \
 	for step in $(filter-out $(CI_BESIDE),$(CI_STEPS)); do $(MAKE) --no-print-directory ci-step STEP=$$step; done; \
 	wait
@@ -171,26 +172,46 @@ ci-model:
 ci-transforms:
 	python3 tests/unit/check_transforms.py --build $(CI)/transforms --threads $(NUM_CORES)
 
-# The testbench checks of the top, the lane, the ECO variant and the metal revision run side by side, with
-# four jobs each.
+# TESTBENCH CHECKS
+
+# The sign-off runs of every configuration go side by side, at most CI_FUNCTION_PARALLEL at once. The version
+# 3 testbench takes 13 to 15 minutes to build, and one sign-off run builds it for bench, coverage and mutants in
+# turn at four jobs, so its configurations run the three as sign-off runs of their own whose builds overlap.
+# The other testbenches build in a few minutes and run whole.
+CI_FUNCTION ?= v3-function top-function lane-function done-function
+CI_FUNCTION_PARALLEL ?= 16
 CI_FUNCTION_JOBS ?= 4
+FUNCTION_PARTS = mutants coverage bench
+PART_CHECKS_bench = lock,design,bench
+PART_CHECKS_coverage = coverage
+PART_CHECKS_mutants = mutants
+
+# $(call function_run,configuration,checks,name): reports in build/ci/NAME, output in build/ci/NAME.log
+define function_run
+	signoff run $(1) --only $(2) --out $(CI)/$(3) -j $(CI_FUNCTION_JOBS) > $(CI)/$(3).log 2>&1; \
+	  status=$$?; grep -H "^SIGNOFF\|^FAIL\|^ERROR" $(CI)/$(3).log; exit $$status
+endef
 
 ci-function:
-	status=0; \
-	$(MAKE) --no-print-directory ci-top-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_top.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory ci-lane-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_lane.log 2>&1 & lane=$$!; \
-	$(MAKE) --no-print-directory ci-done-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_done.log 2>&1 & variant=$$!; \
-	$(MAKE) --no-print-directory ci-v3-function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > $(CI)/function_v3.log 2>&1 & revision=$$!; \
-	wait $$top || status=1; wait $$lane || status=1; wait $$variant || status=1; wait $$revision || status=1; \
-	grep -H "^SIGNOFF\|^FAIL\|^ERROR" $(CI)/function_top.log $(CI)/function_lane.log $(CI)/function_done.log \
-	  $(CI)/function_v3.log; exit $$status
+	mkdir -p $(CI)
+	$(MAKE) --no-print-directory -k -O -j $(CI_FUNCTION_PARALLEL) $(addprefix ci-,$(CI_FUNCTION))
 
 ci-top-function:
-	signoff run signoff/kilkee_pc.toml --only $(FUNCTION_CHECKS) --out $(CI)/signoff_function -j $(SIGNOFF_JOBS)
+	$(call function_run,signoff/kilkee_pc.toml,$(FUNCTION_CHECKS),signoff_function)
 
 # The lane is signed off on its own testbench, at its own ports.
 ci-lane-function:
-	signoff run signoff/kilkee_lane.toml --only $(FUNCTION_CHECKS) --out $(CI)/lane_function -j $(SIGNOFF_JOBS)
+	$(call function_run,signoff/kilkee_lane.toml,$(FUNCTION_CHECKS),lane_function)
+
+ci-lp-lane-function: lp-sources
+	$(call function_run,signoff/kilkee_lane_low_power.toml,$(FUNCTION_CHECKS),lp_lane_function)
+
+ci-lp-function: $(addprefix ci-lp-function/,$(FUNCTION_PARTS))
+
+ci-lp-function/%: lp-sources FORCE
+	$(call function_run,signoff/kilkee_pc_compact_low_power.toml,$(PART_CHECKS_$*),lp_function_$*)
+
+.PHONY: ci-function ci-top-function ci-lane-function ci-lp-lane-function ci-lp-function
 
 ci-place-lane: place-lane
 

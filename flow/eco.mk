@@ -172,14 +172,14 @@ signoff-done-views: eco-done
 # CONTINUOUS INTEGRATION OF THE VARIANT
 
 # The variant's RTL and testbench checks; its layout is built by make signoff only.
-DONE_FUNCTION_CHECKS ?= design,bench,coverage,mutants
+DONE_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 DONE_PROBES = $(DONE)/probes
 DONE_PROBE_LIST = tests/cases/done_bench_probes.json
 
 .PHONY: ci-done-function ci-done-guard done-bench-probes done-bench-probe-run ci-done-bench-probes
 
 ci-done-function: done-sources
-	signoff run signoff/kilkee_pc_done.toml --only $(DONE_FUNCTION_CHECKS) --out $(CI)/done_function -j $(SIGNOFF_JOBS)
+	$(call function_run,signoff/kilkee_pc_done.toml,$(DONE_FUNCTION_CHECKS),done_function)
 
 ci-done-guard: eco-done-guard-bad
 

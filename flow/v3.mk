@@ -55,8 +55,10 @@ V3_PROBE_JOBS ?= 2
 
 .PHONY: ci-v3-function v3-bench-probes v3-bench-probe-run v3-bench-probes-wrong ci-v3-bench-probes
 
-ci-v3-function: v3-sources
-	signoff run signoff/kilkee_pc_compact_v3.toml --only $(FUNCTION_CHECKS) --out $(CI)/v3_function -j $(SIGNOFF_JOBS)
+ci-v3-function: $(addprefix ci-v3-function/,$(FUNCTION_PARTS))
+
+ci-v3-function/%: v3-sources FORCE
+	$(call function_run,signoff/kilkee_pc_compact_v3.toml,$(PART_CHECKS_$*),v3_function_$*)
 
 # The version 3 testbench on faulty copies of the version 3 RTL, and on the version 2 dwell control, which it
 # must fail. Each simulation takes two threads, so probes run V3_PROBE_JOBS at a time.
