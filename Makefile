@@ -238,14 +238,14 @@ ci-place-top: place-top
 
 # signoff exits 0 on a partial verdict, so the verdict line and the absence of a failed check are read too.
 ci-early-lane: place-lane
-	signoff run signoff/kilkee_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(CI)/early_lane > $(CI)/early_lane.txt; \
-	  status=$$?; cat $(CI)/early_lane.txt; exit $$status
+	signoff run signoff/kilkee_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(CI)/early_lane -j $(SIGNOFF_JOBS) \
+	  > $(CI)/early_lane.txt; status=$$?; cat $(CI)/early_lane.txt; exit $$status
 	grep -q '^SIGNOFF PARTIAL' $(CI)/early_lane.txt
 	! grep -q '^FAIL' $(CI)/early_lane.txt
 
 ci-early-top: synth-top
-	signoff run signoff/kilkee_pc.toml --early $(TOP)/synth/kilkee_pc.v --out $(CI)/early_top > $(CI)/early_top.txt; \
-	  status=$$?; cat $(CI)/early_top.txt; exit $$status
+	signoff run signoff/kilkee_pc.toml --early $(TOP)/synth/kilkee_pc.v --out $(CI)/early_top -j $(SIGNOFF_JOBS) \
+	  > $(CI)/early_top.txt; status=$$?; cat $(CI)/early_top.txt; exit $$status
 	grep -q '^SIGNOFF PARTIAL' $(CI)/early_top.txt
 	! grep -q '^FAIL' $(CI)/early_top.txt
 
@@ -303,14 +303,14 @@ ci-xcheck: xcheck
 # Faults put into copies of the RTL (tests/cases/bench_probes.json) show which runs of the top-level testbench
 # catch them; the check fails unless the unchanged RTL passes every run and each probe fails the runs it lists.
 PROBES = $(BUILD)/probes
+PROBE_JOBS ?= 8
 
 bench-probes:
 	rm -rf $(PROBES); mkdir -p $(PROBES)
 	python3 scripts/bench_probes.py prepare --out $(PROBES) $(foreach model,$(KIT_MODELS),--model $(model)) \
 	  > $(PROBES)/names.txt
-	for name in $$(cat $(PROBES)/names.txt); do \
-	  $(MAKE) --no-print-directory bench-probe-run PROBE=$$name & \
-	done; wait
+	tr ' ' '\n' < $(PROBES)/names.txt | \
+	  xargs -P $(PROBE_JOBS) -I {} $(MAKE) --no-print-directory bench-probe-run PROBE={}
 	python3 scripts/bench_probes.py judge --out $(PROBES) > $(PROBES)/summary.txt; status=$$?; \
 	  cat $(PROBES)/summary.txt; exit $$status
 

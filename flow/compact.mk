@@ -153,7 +153,7 @@ ci-compact-placed-sdc/%: ci-compact-place FORCE
 
 ci-compact-early: ci-compact-place done-sources
 	signoff run signoff/kilkee_pc_compact.toml --early $(CI_COMPACT_RESULTS)/3_place.def --out $(CI)/early_compact \
-	  > $(CI)/early_compact.txt; status=$$?; cat $(CI)/early_compact.txt; exit $$status
+	  -j $(SIGNOFF_JOBS) > $(CI)/early_compact.txt; status=$$?; cat $(CI)/early_compact.txt; exit $$status
 	grep -q '^SIGNOFF PARTIAL' $(CI)/early_compact.txt
 	! grep -q '^FAIL' $(CI)/early_compact.txt
 

@@ -188,9 +188,8 @@ done-bench-probes: done-sources
 	rm -rf $(DONE_PROBES); mkdir -p $(DONE_PROBES)
 	python3 scripts/bench_probes.py prepare --design $(DONE)/design.json --probes $(DONE_PROBE_LIST) --out $(DONE_PROBES) \
 	  $(foreach model,$(KIT_MODELS),--model $(model)) > $(DONE_PROBES)/names.txt
-	for name in $$(cat $(DONE_PROBES)/names.txt); do \
-	  $(MAKE) --no-print-directory done-bench-probe-run PROBE=$$name & \
-	done; wait
+	tr ' ' '\n' < $(DONE_PROBES)/names.txt | \
+	  xargs -P $(PROBE_JOBS) -I {} $(MAKE) --no-print-directory done-bench-probe-run PROBE={}
 	python3 scripts/bench_probes.py judge --design $(DONE)/design.json --probes $(DONE_PROBE_LIST) --out $(DONE_PROBES) \
 	  > $(DONE_PROBES)/summary.txt; status=$$?; cat $(DONE_PROBES)/summary.txt; exit $$status
 
