@@ -171,8 +171,10 @@ signoff-done-views: eco-done
 
 # CONTINUOUS INTEGRATION OF THE VARIANT
 
-# The variant's RTL and testbench checks; its layout is built by make signoff only.
-DONE_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+# The variant's RTL and testbench checks; its layout is built by make signoff only. Its mutants run in make
+# signoff alone, in the release run of signoff-done-levels: their build of the testbench, a third at about five
+# minutes, took the variant's run in CI to about 20 minutes, and version 3 carries the same patch.
+DONE_FUNCTION_CHECKS ?= lock,design,bench,coverage
 DONE_PROBES = $(DONE)/probes
 DONE_PROBE_LIST = tests/cases/done_bench_probes.json
 
