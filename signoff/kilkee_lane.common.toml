@@ -1,10 +1,3 @@
-design = "designs/kilkee_lane.json"
-
-[files]
-synth = "build/kilkee_lane/synth/kilkee_lane.v"
-def = "build/kilkee_lane/final/kilkee_lane.def"
-gds = "build/kilkee_lane/final/kilkee_lane.gds"
-
 # MODES
 
 [[mode]]

@@ -83,12 +83,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-[[macro]]
-name = "kilkee_lane"
-lef = "build/kilkee_lane/final/kilkee_lane.lef"
-gds = "build/kilkee_lane/final/kilkee_lane.gds"
-lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }
-
 # CROSSINGS
 
 [[crossing]]

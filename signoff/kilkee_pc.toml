@@ -7,3 +7,11 @@ design = "design.json"
 synth = "build/kilkee_pc/synth/kilkee_pc.v"
 def = "build/top_backend/eco/kilkee_pc.def"
 gds = "build/top_backend/eco/kilkee_pc.gds"
+
+# THE RELEASE LANE
+
+[[macro]]
+name = "kilkee_lane"
+lef = "build/kilkee_lane/final/kilkee_lane.lef"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }

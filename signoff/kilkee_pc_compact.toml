@@ -11,3 +11,11 @@ design = "build/done/design.json"
 synth = "build/done/synth/kilkee_pc.v"
 def = "build/compact/eco/kilkee_pc.def"
 gds = "build/compact/eco/kilkee_pc.gds"
+
+# THE RELEASE LANE
+
+[[macro]]
+name = "kilkee_lane"
+lef = "build/kilkee_lane/final/kilkee_lane.lef"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }

@@ -55,3 +55,11 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_capture_fast_1p32V_m40C_ns"
 min = 0.020
+
+# THE RELEASE LANE
+
+[[macro]]
+name = "kilkee_lane"
+lef = "build/kilkee_lane/final/kilkee_lane.lef"
+gds = "build/kilkee_lane/final/kilkee_lane.gds"
+lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/kilkee_lane/final/kilkee_lane_fast.lib" }
