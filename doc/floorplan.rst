@@ -683,3 +683,113 @@ greatest distance from a band cell to a group's centre. The plan was
 written before any particular fix was known. Its first form, with groups of
 16 and one multiplexer, was changed after its review (review table, SP1
 to SP7).
+
+Power plan
+----------
+
+Release 1.5 keeps every floorplan, grid and tree of release 1.4 and saves
+power in the RTL and in the tree below it. This section gives the breakdown
+that the plan starts from, the measure that it takes and the flow's part in
+it. The measure itself is described in the Kilkee-PC specification, Power.
+
+Breakdown of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off measures power at the typical corner with the activity of the
+workload run, over the dwell of the workload case: the lane on its own
+testbench, as lane 3 sees that dwell at the top, and the top on the
+top-level testbench. ``scripts/power_breakdown.py`` sums the sign-off's
+per-instance table by group and by unit (release lane and compact base, both
+from their sign-off runs of the seventh release run's layouts):
+
+=========================  =========  =========  ===================
+group (mW)                 lane       compact    what it holds
+                                      top's own
+=========================  =========  =========  ===================
+clock tree                 9.234      13.005     tree buffers, and
+                                                 the switching of
+                                                 the clock wires and
+                                                 clock pins
+clock gates                0.005      0          ``sg13g2_slgcp_1``
+registers                  33.334     25.375     scan flip-flops and
+                                                 lockup latches
+combinational              9.996      4.335      logic, repair and
+                                                 hold buffers
+RAM macros                 22.384     16.849     three and five RAMs
+leakage (in the above)     0.007      0.006
+total                      74.952     59.564
+=========================  =========  =========  ===================
+
+The top's ``power_mw`` of 359.374 mW is its own 59.564 mW plus each of the
+four lanes at the power of the lane's own sign-off run (4 x 74.952 mW). The
+lanes carry no power in the top's own table, since they stand there as
+macros. So the block's figure counts the lanes at the lane's workload, which
+is the dwell of the same workload case.
+
+By unit, the largest consumers of the lane are its two delay RAMs (8.43 mW
+each), the filter RAM (5.52 mW), the flip-flop delay lines of the inverse
+transform's stages 6, 5 and 4 (6.83, 3.48 and 1.80 mW), the three rotators'
+pipeline registers (2.32, 2.16 and 2.07 mW) and the tree (9.23 mW). The
+top's are its two transform RAMs (8.35 mW each), the tree (13.01 mW), and the
+forward transform's delay lines of stages 3, 4 and 5 (5.68, 2.84 and
+1.43 mW). In both levels the delay lines in flip-flops shift in every cycle
+and hold a new sample in each of their flip-flops each time, so a gate on
+valid data would save little, while a line that writes only one of its
+banks a cycle saves most of their clock power.
+
+Measures and estimates
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ==================  ==========  ==========
+measure                        groups reduced      lane (mW)   top (mW)
+=============================  ==================  ==========  ==========
+banked delay lines: 7 of 8     registers           -10.6       -8.7
+banks idle each cycle
+new gates, phase counters and  clock gates,        +0.8        +0.7
+read multiplexers              combinational
+gated subtrees below the       clock tree          -1.7        -1.5
+banks' gates
+total                                              -11.5       -9.5
+=============================  ==================  ==========  ==========
+
+The register figure is seven eighths of the registers of the six lines
+(12.10 mW in the lane, 9.95 mW at the top). The overhead counts 24 gates at
+about a flip-flop's clock power each, 9 phase flip-flops, and 588 two-way
+multiplexer equivalents whose selects change every cycle. The tree figure
+takes the leaf share of the tree that drives the 1,568 gated flip-flops
+(35% of the lane's registers, 40% of the top's) and seven eighths of it.
+The estimate is therefore a lane of about 63.5 mW and a top of about
+50 mW, a block of about 304 mW, against goals of 67.4 mW and 323.4 mW.
+
+Risks and the flow's part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup. The read multiplexer adds about three gate delays between a
+  bank's last flip-flop and the stage's butterfly. Those paths end in the
+  stage's output and feedback registers within the transform, and the
+  lane's release slack at the slow corner leaves room for it. No port path
+  of either level passes through a delay line.
+* Hold. A bank is written from the stage's feedback register, on the
+  ungated clock, and read into the stage's registers, so each gated
+  register has ungated neighbours on both sides. The tree builder balances
+  the gated sinks with the others through the gate's delay, and repair
+  fixes what remains at the fast corner, counted in the hold-buffer figure.
+* Clock latency at the ports. The gates are placed by the placer beside
+  their banks, below the level of the tree that reaches the port
+  registers, so the port registers keep the insertion that the lane port
+  budgets were written from. Flat timing in the four positions of both
+  outlines checks it, with the lane's new timing views.
+* Gate enables. The enable is a decode of the phase register, timed by
+  the sign-off's clock-gating checks at the slow corner in every mode. It
+  takes no exception.
+* Scan. Each gate's test enable is ``scan_en``, so in mode ``shift`` every
+  bank shifts. The chain stitch takes the gated flip-flops by place, like
+  every other flip-flop. The scan shift of the ten chains covers it.
+* IR drop. The saving lowers the static current of both levels, so the
+  drops of release 1.4 are upper bounds. Both are measured again in the
+  split feed.
+
+The low-power lane is laid out fresh by the lane's own stages, pins and
+grid, so its abstract must equal the release lane's (outline, pins, pin
+order, obstructions and supply shapes), which ``scripts/abstract_compare.py``
+checks against the release lane's LEF. Either outline takes it unchanged.

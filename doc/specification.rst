@@ -482,6 +482,68 @@ and chains ``2 + 2l`` and ``3 + 2l`` run through lane ``l``. A lockup latch
 stands wherever a chain passes between branches of the tree. No chain ends on
 a synchronizer's first stage.
 
+Power
+-----
+
+Both transforms keep their short delay lines in flip-flops, and in the
+released design every one of them shifts on every clock. At the workload
+(typical corner) the lane spends 33.3 of its 75.0 mW in registers, and the
+delay lines of spans 32, 16 and 8 alone take 12.1 mW of it. The top's forward
+transform has the same three lines, 9.9 mW of the top's own 59.6 mW. We cut
+this with one measure at the RTL level, in both levels, and leave the rest of
+the design as released. The figures and their breakdown are in the Kilkee-PC
+floorplan notes, Power plan.
+
+Banked delay lines
+~~~~~~~~~~~~~~~~~~
+
+A delay line of span ``N >= 8`` is built as eight banks of ``N/8``
+flip-flops per bit. A three-bit phase counter, cleared by the level's core
+reset and counting every clock, picks one bank a cycle. That bank alone is
+clocked, through its own ``clock_gate`` whose enable is the phase decode, and
+shifts the line's input in. The line's output is the last stage of the bank
+that the phase picks, read through an eight-way multiplexer before that bank
+shifts. Sample ``t`` therefore lands in bank ``t mod 8`` and leaves exactly
+``N`` cycles later, as from the shift register, because ``N`` is a multiple of
+8. Spans 4, 2 and 1 stay plain shift registers.
+
+* The line shifts in every cycle, valid or not, as before, so the stages'
+  control is unchanged and the phase needs no valid input.
+* From the ``N``-th clock after a core reset on, the line's output equals
+  the shift register's in every cycle. Before that both give contents that
+  no reset clears, as in the released design.
+* The gates' test enable is ``scan_en``, so every bank shifts its scan chain
+  in mode ``shift``. In capture the phase counter, itself a scan flip-flop,
+  picks the bank that captures.
+* Each gate's enable comes straight from the phase register through a
+  three-input decode and is timed at the slow corner in every mode. No path
+  of the measure is a multicycle or false path.
+
+The lines concerned are stages 4, 5 and 6 of the inverse transform (spans 8,
+16 and 32) and stages 3, 4 and 5 of the forward transform (spans 32, 16 and
+8): 24 clock gates and 1,568 flip-flops in each level. The change is the
+patch ``eco/low_power/rtl.patch`` to the released RTL, applied to a copy on
+top of the version 2 and 3 patches, as for the other variants.
+
+Measures not taken
+~~~~~~~~~~~~~~~~~~
+
+* RAM enables. The four delay RAMs are read and written in every cycle of a
+  frame, because a delay line must advance each cycle, and the filter RAM is
+  read for every spectrum point. At the workload a spectrum point arrives in
+  96% of the dwell's cycles, so holding the enables low in the rest would
+  save at most about 0.9 mW of the lane's 22.4 mW of RAM power, for a change
+  of the access rules that the RAM wrappers assert.
+* The rotators' pipeline registers (6.5 mW in a lane) carry valid data in
+  the same 96% of cycles, so a valid-driven gate saves little.
+* The tree's buffer sizes and levels. The lane's tree takes 9.2 mW, of which
+  5.2 mW is the switching of its wires and the clock pins it drives. Smaller
+  or fewer buffers would mainly move insertion and skew, which the lane port
+  budgets and the tap spread rest on, for a saving that the gated banks
+  already take in part.
+* Downsizing at the slow corner. Combinational logic is 10.0 mW of the lane,
+  so even a broad downsizing would save well under 1 mW.
+
 Floorplan
 ---------
 
