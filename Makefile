@@ -317,6 +317,7 @@ include flow/eco.mk
 include flow/v3.mk
 include flow/compact.mk
 include flow/v3_eco.mk
+include flow/low_power.mk
 
 # PICTURES OF THE ROUTED LEVELS
 

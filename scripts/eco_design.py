@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--patch", action="append", required=True)
     parser.add_argument("--patched", required=True, help="folder that holds the patched copies")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--listed-only", action="store_true",
+                        help="take only the patched files that the design lists, as a lane takes a patch of both levels")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
@@ -45,7 +47,7 @@ def main():
     design["files"] = swap(design["files"])
     design["bench"]["files"] = swap(design["bench"]["files"])
     unused = sorted(set(replaced) - used)
-    if unused:
+    if unused and not args.listed_only:
         sys.exit(f"patched files that the design does not list: {', '.join(unused)}")
     with open(args.output, "w") as out:
         json.dump(design, out, indent=2)
