@@ -305,8 +305,8 @@ either.
 Known weaknesses of the testbench
 ---------------------------------
 
-Each weakness that the README lists was read again for a legal sequence at the
-top's ports that shows it. Where a fault could be put into the RTL, a copy of
+Each weakness that the release notes list (Known weaknesses) was read again
+for a legal sequence at the top's ports that shows it. Where a fault could be put into the RTL, a copy of
 the RTL with the fault was run through all twelve runs of the top-level
 testbench (``make bench-probes``, faults listed in
 ``tests/cases/bench_probes.json``, checked in ``make ci``); the design itself

@@ -49,8 +49,8 @@ project's own steps.
    31 passed, 0 failed
 
 The metal revision's sign-off (``v3-levels``) is the longest step: the
-version 3 testbench's build and runs take most of its 48 minutes (Known
-weaknesses in the README).
+version 3 testbench's build and runs take most of its 48 minutes (Release
+notes, Known weaknesses).
 
 Layouts
 -------

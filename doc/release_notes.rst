@@ -1,0 +1,548 @@
+Release notes
+=============
+
+Release 1.4 adds two hand-offs to release 1.3's: the compact base
+(``kilkee_pc-compact``), the version 2 design in the near-square outline of
+2403.36 by 3088.26 um, laid out fresh with spare cells, its own supply feed
+for each level and a fixed clock entry; and its metal revision
+(``kilkee_pc-compact-v3``), register interface version 3 made on the base's
+metal and via layers alone, on its spare cells. Its release run (``make
+signoff`` from a clean checkout, commit abd9d25) signs off the lane,
+release 1.1, the ECO'd top of release 1.2, the compact base and its metal
+revision, each with the release bars, and runs the project's own checks
+(flat timing, hold-buffer share, tap spread, scan shift, four-state check,
+hand-off views, and the compact base's floorplan targets, supply drop and
+clock entry) on each top. Release 1.1 stays buildable from this checkout as
+it was: ``rtl/`` and ``tb/`` are release 1.1's, and versions 2 and 3 live in
+``eco/done`` and ``eco/v3`` as patches. Release 1.3's compact top is built
+from its release commit, 147b24e. The lane is signed off on its own
+testbench at its own ports, over the port contract in the interface notes,
+and the top-level testbench checks the four copies in place.
+
+.. image:: images/kilkee_pc_routed.png
+   :alt: routed top level: lanes 3 and 2, the center with its RAM column, lanes 1 and 0
+
+.. image:: images/kilkee_pc_compact_routed.png
+   :alt: routed compact top: lanes 1 and 0 in the south, lanes 2 and 3 in the north, the band with its RAMs between
+
+Figures
+-------
+
+The strip's column of the targets table (Kilkee-PC, Targets) comes from the
+release run at commit 147b24e (runs record "Sixth release run"), whose build
+the seventh release run repeats unchanged; it holds for releases 1.1 and
+1.2: the ECO moved none of the top's figures in that table by more than
+0.1 ps or 0.01%, except its cells and scan chain 1 (runs record "ECO of the
+routed top for STATUS.done"). The compact base's and the metal revision's
+columns come from the release run at commit abd9d25 (runs record "Seventh
+release run"): their sign-off and the project's checks on them. Both share
+the release lane, so the lane's rows hold for them, and the lane's drop in
+the compact column is its own run with each strap fed at its outer end.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates unless a corner
+is named. Runs are recorded in ``runs/``.
+
+The cell counts are above the plan at every allowed component width, so the
+design is built with ``DATA_WIDTH`` 14, the nearest, and the planned sizes
+are corrected to the synthesis (runs record "First synthesis and the choice
+of DATA_WIDTH"). The top's figures are timed with the lane's Liberty views;
+the flat row reads both levels' routed netlists and parasitics together. The
+top's IR figure takes each lane's current in at one point; the lane's own run
+feeds its straps only at their ends, where the top's stubs meet them, so the
+two figures add up to the block's drop, about 0.42%. The lane's figures,
+power 74.95 mW among them, come from its own testbench's workload run, a
+whole dwell at lane 3's position.
+
+The compact base feeds each level on its own: the lanes at their straps'
+outer ends, the band at its TopMetal2 straps' ends on the west and east
+edges, and no top wire over a lane, so each level's sign-off measures its
+own drop with the real feed, and the two add to about 1.08% (runs record
+"Compact base: split supply feed"). Release 1.3's records said that its
+compact top's analysis fed every TopMetal2 strap; the sign-off's note says
+it fed the 100 and 106 TopMetal1 pins, and the band's current through the
+lanes' straps was counted by neither level's run.
+
+Release 1.4
+-----------
+
+Signed off: SIGNOFF PASS for ``kilkee_pc-compact`` (31 checks) and
+``kilkee_pc-compact-v3`` (32 checks, frozen 7 of 7) with the release bars,
+levels included with the release lane, beside the lane, release 1.1 and
+release 1.2, all five in one run (runs record "Seventh release run",
+commit abd9d25, 31 of 31 steps). Since release 1.3:
+
+* The compact base (Kilkee-PC floorplan, Compact outline): the version 2
+  design in release 1.3's outline, laid out fresh with spare cells, its own
+  supply feed for each level and a fixed clock entry. Release 1.3's compact
+  top stays buildable from its release commit, 147b24e.
+* Supply: the lanes are fed at their straps' outer ends and the band on
+  10 um TopMetal2 straps to the west and east edges, no top wire runs over
+  a lane, and TopMetal2 rails in the die's margin join the stubs at the
+  feed. The sign-off measures both levels with the real feed: the lane's
+  configuration ``kilkee_lane-compact`` feeds each strap at its south end,
+  its outer end in all four positions (0.824% ``VDD``, 0.780% ``VSS``), and
+  the compact top's sign-off feeds every supply pin (runs record "Compact
+  base: split supply feed"). Release 1.3's records said that its top's
+  analysis fed every TopMetal2 strap; its note says it fed the 100 and 106
+  TopMetal1 pins, and the band's current through the lanes' straps was
+  counted by neither run.
+* Clock entry: ``clk`` runs 1188 um on TopMetal2 from its pin to a free
+  TopMetal1 track beside the root, as a fixed wire laid by the tree's
+  script, with the last 21 um on Metal5 and Metal4 and a diode at the root's
+  input; its slew is read at slow, typical and fast against the limit at
+  the root's input (``make signoff-compact-clock-entry``).
+* Global route: release 1.3's 4 to 5 tracks over came from a gcell square
+  that two derate regions shared, which took both derates; the regions now
+  stand on the router's grid. One track over on one gcell edge remains,
+  which moves between passes (runs record "Compact base, first passes").
+* Spares: 23 groups of 20 cells (368 usable, 1.59% of the placed top's
+  cells), beside the units that late fixes touch and on a grid through the
+  band, every band cell within 261.3 um of a group along x and y; the
+  flip-flops on the tree, the core reset's tree and the chains from the
+  start, every input tied (Kilkee-PC floorplan, Spare cells). The plan was
+  reviewed before version 3 was mapped (review section SP1 to SP7), and
+  the group's mix gained an ``and2``, an ``or2`` and a second multiplexer.
+* Register interface version 3 (interface notes, Register interface
+  version 3): a start written while a dwell drains is held, shown in STATUS
+  bit 5 ``start_held``, and starts the next dwell in the cycle after busy
+  falls; a second start is refused and sets ``start_refused``; CTRL.enable
+  written 0 cancels it; ID reads ``0x4B50030E``. The specification's
+  control section and the model (15 more test cases) follow.
+  ``eco/v3/rtl.patch`` changes ``rtl/dwell_control.sv`` on top of version
+  2, and ``eco/v3/tb.patch`` gives the top-level testbench the version 3
+  checks in its twelve runs; ``make v3-bench-probes`` sees it fail the
+  version 2 dwell control and nine faulty copies of the version 3 one, each
+  in the runs listed for it.
+* The metal revision (``make eco-v3``, guarded by the base DEF's MD5):
+  9 spare cells of the group beside the dwell control, 22 nets routed
+  again, no cell added, moved or removed, TopVia1 to TopMetal2 and the base
+  layers unchanged; its configuration ``kilkee_pc-compact-v3`` holds the
+  base's ports, pins, pin order, outline, placement, base layers and clock
+  tree frozen, with setup and hold within 10 ps of the base's (runs record
+  "Metal revision to register interface version 3").
+* ``make signoff`` signs off the lane, release 1.1, the ECO'd top, the
+  compact base and its metal revision, each with its own scripts; ``make
+  ci`` adds version 3's function checks, its probes and its ECO's start
+  guard.
+* The strip's build is unchanged.
+
+Release 1.3
+-----------
+
+Signed off: SIGNOFF PASS for ``kilkee_pc-compact`` and ``kilkee_pc-done``
+with the release bars, levels included with the release lane (runs record
+"Sixth release run", commit 147b24e). Since release 1.2:
+
+* The compact derivative (Kilkee-PC floorplan, Compact outline): lanes 1
+  and 0 in the south, lanes 2 and 3 in the north (flipped north to south),
+  the top's logic and its five RAMs in a 653.94 um band between, 39.84 um
+  channels on the vertical centre line, samples in at mid-south, results out
+  at mid-north, the register port on the east edge, the clock in at the west
+  edge, and one tap for each lane below a node in each channel. The plan was
+  reviewed before its release layout (review section C1 to C4), and the
+  runs that decided it are recorded (runs record "Compact top, first
+  passes"). It is the version 2 design, synthesized with the top's own
+  settings and laid out fresh by the top's own stages, with its own
+  floorplan, pin, row, supply, tree and routing scripts
+  (``flow/kilkee_pc_compact``); the lane is the release lane's routed
+  database and views, unchanged. Its integration notes and port budgets are
+  in the integration notes (Compact derivative) and the budgets (Compact
+  positions).
+* The strip's build is unchanged: the release run's routed DEFs of the lane
+  and of release 1.1 equal those of the fifth release run.
+* Release 1.2's hand-off gaps: the ECO'd top's GDS passed the kit's extra
+  DRC rules (0 markers in 862 rules) and the stricter antenna deck
+  (0 markers), and the density deck gives release 1.1's markers but one
+  (runs records "Top DRC with the kit's extra rules", "Stricter antenna
+  deck and the kit's density rules"). Both levels carry the finish stage's
+  metal fill (datatype 22 of the merged GDS), which the density figures
+  include; the records and the integration notes now say so. The ECO stage
+  puts fill back in the windows where it takes fill out, 8 of 90 shapes on
+  Metal3 to Metal5 (ECO'd DEF MD5 f6438d0db5376983fbea0d2d73471c7e), and
+  its frozen, DRC and goal checks pass as before. ``dwell_end``'s slew is
+  1.506 ns at slow against 2.507 ns (``make eco-done-slew``).
+* ``make signoff`` signs off the lane, release 1.1, the ECO'd top and the
+  compact top, each with its own scripts; ``make ci`` adds the compact top
+  through placement with its checks and runs the testbench checks beside
+  the other steps.
+
+Release 1.2
+-----------
+
+Signed off: SIGNOFF PASS for ``kilkee_pc-done`` with the release bars,
+levels included with the release 1.1 lane (runs record "Fifth release run",
+commit d96c7b2). Since release 1.1:
+
+* Register interface version 2 (interface notes, STATUS): STATUS bit 4
+  ``done`` is set in the cycle in which busy falls, sticky, cleared by a
+  write of 1 and by ``rst_n`` but not by ``rst_reg_n``, and not set by a
+  refused start; ID reads ``0x4B50020E``. The specification's control
+  section and the model's register model (20 more test cases) follow.
+* ``eco/done/rtl.patch`` changes ``rtl/dwell_control.sv`` only, and
+  ``eco/done/tb.patch`` gives the top-level testbench checks of ``done`` from
+  the interface notes in the runs that drive those events; on the released
+  RTL all twelve runs fail (``make done-bench-probes``).
+* ``make eco-done`` changes the routed release 1.1 top in place and refuses
+  any other start (an MD5 guard, seen to stop on another DEF): seven cells
+  from the readable patch netlist ``eco/done/patch.txt``, placed beside their
+  fan-in with every start cell locked, the new register on the nearest leaf
+  of ``clk`` (skew 0.2 ps to the leaf's other sinks) and in scan chain 1,
+  which grows to 1,969 flops, and an incremental global and detailed route
+  of the 20 touched nets, 26 s in all. Floorplan, placement, clock tree and
+  full routing do not run again.
+* Frozen against release 1.1's routed top: ports, pins, pin order, outline,
+  placement (no cell moved), clock tree (one sink added) and every shape on
+  TopVia1 to TopMetal2 are unchanged. The configuration's goals pass: 7 cells
+  added (50 at most), 25 nets rerouted (150 at most), setup at slow +0.8139
+  ns in ``func`` and +18.4825 ns in ``shift`` and ``capture`` (release 1.1:
+  +0.8139 and +18.4825), hold at fast +0.0399 ns in every mode (+0.0399).
+  ``equiv`` proves the ECO'd netlist equal to the patched RTL's synthesis.
+* Flat timing, hold-buffer share, tap spread, scan shift, the four-state
+  check and the views pass on the ECO'd top with release 1.1's figures:
+  +0.172 ns and +0.040 ns flat, 1.16%, 0.1 ps. Power 354.44 mW and IR drop
+  0.178% are unchanged. The abstract is release 1.1's to the byte; the top's
+  Liberty views move by 19.7 ps at most (the ``scan_en`` setup at slow).
+* ``make ci`` runs the variant's design, bench, coverage and mutant checks
+  beside the top's and the lane's, its bench probes and the ECO's guard;
+  nothing of the variant's function checks is left out of CI.
+
+Release 1.1
+-----------
+
+Signed off: SIGNOFF PASS at both levels with the release bars (runs record
+"Fourth release run"). The layouts, the RTL and the constraints are those of
+release 1.0. Since release 1.0 (commit b69e4bc):
+
+* The lane is judged by its own testbench at its own ports, which drives
+  every wait from 0 to 5 cycles between its own result and the neighbour's
+  word, every position, resets in mid-traffic followed by traffic in the
+  first cycle taken, test mode, filter writes and reads between dwells,
+  frames back to back and the clipped windows. Alone it catches 26 of 30
+  and 17 of 20 of the lane's mutants, every one that the top-level
+  testbench catches and M28 besides; the pending row for the lane's mutants
+  is gone (runs record "Lane signed off on its own testbench").
+* The lane's port contract is written in the interface notes (Lane ports)
+  and in the specification's Chain section.
+* The lane's power comes from its own workload run, a whole dwell at lane
+  3's position: 74.95 mW, against 55.22 mW over the top's whole workload
+  run, most of which loads the filters (72.80 mW over that run's dwell
+  alone). The lane's static drop rose from 0.170% to 0.244%, the top's
+  stayed at 0.178%, and the top's power is 354.4 mW (was 275.5 mW).
+* The lane's design, bench, coverage and mutant checks run in ``make ci``.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit b69e4bc) was not signed off: the lane missed its mutant
+bar at a release by one (25 of 30 with the top-level testbench alone), and
+the top's levels check failed with it (runs record "Third release run").
+
+* The top is fed at 528 TopMetal1 pins along its north and south edges; its
+  static drop fell from 2.37% (feed at the strip's ends) to 0.195%, and is
+  0.178% in the present layout.
+* The top's layout rebuilds exactly: two builds from empty folders gave the
+  same routed DEF, with no global route overflow and no router violation
+  (runs record "Repeatable top layout").
+* The register port's tracks over lanes 0 and 1 are fixed by the pin and
+  placement scripts, and the margins beside the lanes are closed below
+  TopMetal2.
+* The testbench shows a request carried out again after a core reset, and a
+  filter write cut by a port reset in every quarter cycle.
+* ``make views`` writes and reads back the hand-off views, and
+  the integration notes give the chip what it needs to place the block.
+* Flat timing lists every lane port group in each of the four positions
+  against its budget.
+* Since the first release run (commit f21d2c4): the lane's sign-off feeds
+  its supplies only where the top's stubs meet its straps, which measures
+  the drop along them (0.170%, once an estimate of 0.15%); faults put into
+  copies of the RTL show which testbench runs catch them
+  (``make bench-probes``); the stricter antenna deck and the kit's density
+  rules ran once on the release layouts; and the reading of lane mutant M14
+  was corrected. The layouts did not change then.
+* Since the second release run (commit c470c79): ``rst_reg_n`` enters at the
+  south edge in the channel between lanes 1 and 0 rather than across lane 0
+  on TopMetal2, where the repair after routing estimated that coupling could
+  move it by 0.65 of the supply; and the tree nets that cross a lane keep
+  the default width, so that global routing converges with no rule given
+  up. The top's setup slack rose to +0.814 ns and its hold to +0.040 ns
+  (runs record "Third release run").
+
+Open items
+----------
+
+* The kit's extra DRC rules at the top: they ran on the first release
+  layout (33 minutes, 862 rules) and again on the present one (32 minutes)
+  and found nothing, but the release run leaves them out, as a release does
+  above 10,000 cells (runs record "Top DRC with the kit's extra rules").
+* Density is not part of the sign-off. The kit's density rules, run on
+  the lane's layout and on both top layouts, find Activ and Metal1 to
+  Metal5 below their minima at both levels, since the block holds only the
+  flow's metal fill; the chip's fill must cover the block (runs record
+  "Stricter antenna deck and the kit's density rules", integration notes).
+  A stricter antenna deck, run on the same layouts, found nothing at either
+  level.
+* The sign-off has no crosstalk check. Moving ``rst_reg_n`` off lane 0
+  rests on the router's repair step's own coupling estimate, which no
+  sign-off check confirms.
+* The SPEF views carry nominal parasitics at every corner, since the kit
+  has one RC rule set; sign-off scales it by 0.88 and 1.12 itself.
+* The top's static drop did not move when each lane's power rose from
+  55.22 to 74.95 mW (0.178% in both runs). Its analysis takes each lane's
+  current in at one point, which reads 1.199999 V in both runs, so the
+  lanes' current does not show in the top's figure. The drop along a lane's
+  straps is measured in the lane's own run, and the block's drop is taken
+  as the sum of both levels' figures.
+* The lane's survivors under its own testbench, four of the main draw
+  (M14, M17, M22, M30) and three of the control draw (M94, M109, M112),
+  are read in the review table. Six are equivalent by that reading, though
+  the sign-off's bounded proof leaves them undecided, and M14 changes only
+  ``chain_out_data`` while it is not valid.
+
+* Release 1.2 (runs record "ECO of the routed top for STATUS.done"):
+  ``dwell_end`` is driven by a ``nor2b_1`` over 936 um, and the scan
+  enable net ``net6353`` and the ID select net ``net7795`` are at the
+  library's fanout limit of 8; the sign-off's electrical check passes on
+  all three, and none was resized or buffered. ``dwell_end``'s slew, 1.506
+  ns at slow, 0.873 typical and 0.496 fast against the limit of 2.507 ns
+  (``make eco-done-slew``), is the highest of the top's 77 signal nets of
+  749 to 1123 um, whose median is 0.674 ns at slow; a ``nor2b_2`` would
+  bring it to 0.770 ns and is proposed, not applied.
+* Release 1.2: the ECO stage removes the release top's metal fill within
+  spacing of the wires near the new routes (90 shapes on Metal2 to Metal5)
+  and puts the finish stage's fill back there where its rules leave room,
+  8 shapes (commit ab4daa2; the ECO'd DEF's MD5 becomes
+  f6438d0db5376983fbea0d2d73471c7e, c4e6ce64933c0787fe1cd31398903b52 in the
+  fifth release run, and its sign-off with the release bars passes with the
+  same figures); density stays the chip fill's task (see above).
+* Release 1.2: the sign-off counts 25 nets rerouted where 24 signal nets of
+  the DEF differ from release 1.1's; the 25th is taken to be the removed
+  fill, since the count was 24 before the fill removal, but the sign-off's
+  report does not name it.
+* Release 1.2: the logic patch is a readable netlist on release 1.1's nets,
+  whose meaning was traced by hand to registers, not derived by a script
+  from the resynthesized netlist's cones. The ``equiv`` and ``rtl`` checks
+  prove the ECO'd top equal to the patched RTL and its synthesis.
+* Release 1.2 exists in this checkout as patches: ``rtl/`` and ``tb/`` are
+  release 1.1's, and the patched copies are made in ``build/done/src``.
+
+* Compact base: global routing ends 1 track over on 1 gcell edge, which
+  moves between passes (the broadcast's column, or a supply strap beside the
+  forward transform's densest gates); the router reports free tracks there
+  and the detailed router closes it with no violation. Release 1.3's
+  overflow of 4 to 5 tracks came from a gcell square that two derate
+  regions shared and is gone; three further attempts (no derate in a
+  centre column, half derates past the channels' mouths, padding beside
+  the broadcast's cells) left one or two tracks (runs record "Compact base,
+  first passes").
+* Compact base: the clock entry's last 21 um run on Metal5 and Metal4 from
+  its TopMetal1 drop to the root's input pin; the 1188 um before them are on
+  TopMetal2.
+* Compact base: the TopMetal2 rails that join the stubs along the south
+  and north edges carry no current in the sign-off's analysis, where every
+  pin is an ideal source; the chip must reach every pin with its own grid.
+* Compact base: the band's 10 um TopMetal2 straps keep 5 um of obstruction
+  on each side for the kit's TM2.bR rule, which the technology LEF does not
+  give the router; no other wide-metal rule of the kit is carried into the
+  routing.
+* Compact top: the channels have rows only beside the lanes' pins, so the
+  utilization of the rows alone is 55.4% against the outline's 52.9%
+  (review C2); the die-area goal leaves no room for a taller band.
+* Compact base and metal revision: the kit's extra DRC rules, the stricter
+  antenna deck and the density deck ran once on each, outside ``make
+  signoff`` (runs record "Compact base and metal revision: the kit's extra
+  DRC rules, stricter antenna deck and density"); only R0 was laid out.
+* Metal revision: a spare tie-high cell has no pin connected in the base,
+  and the sign-off's netlist comparison counts it as added once a fix uses
+  it (seen in a trial); version 3 uses none. The sign-off counts 23 nets
+  rerouted where 22 nets' routing differs, and its report does not name the
+  23rd.
+* Compact top: before the tree its placed slack at slow is -0.483 ns on
+  paths inside the forward transform's rotators, which the repair after the
+  tree closes; the strip's placement met them.
+* The strip's first scan input meets its first flop through a hold buffer
+  alone, which the port buffer check happens to accept; the compact flow
+  buffers each top chain's input after stitching, the strip's flow does not.
+
+Known weaknesses
+----------------
+
+The top-level testbench's weaknesses are read in the review table (Known
+weaknesses of the testbench), where faults put into copies of the RTL show
+which runs catch them (``make bench-probes``, part of ``make ci``). The
+lane's testbench has its own, at the end of this list (runs record "Lane
+signed off on its own testbench").
+
+* The bench cannot make the filter RAM lose its contents on a core reset,
+  because it must not reach inside the design, so a missing filter reload
+  after a reset would not show in simulation.
+* The port side's rule of raising a request only with the synchronized done
+  level low is exercised only in test mode, where the port runs on ``clk``;
+  at 40 MHz the done level falls before the next port clock edge. Without
+  the rule only the ``test_mode`` run fails.
+* Port-side holding registers that reload in every cycle are caught only by
+  the filter write that a port reset cuts in test mode; at 40 MHz the core
+  copies them before the next port clock edge.
+* The core's copies of the holding registers could reload in every cycle and
+  no run would fail: no legal sequence changes the holding registers while
+  the core is in an access (found by a probe).
+* A register-port access cut by a core reset after its acknowledge is
+  carried out again, and the bench shows that it is. Whether it ran once or
+  twice cannot be seen, because every register write is idempotent from the
+  state that the reset leaves.
+* The equivalence and rtl checks rest 290 (top) and 417 (lane) compare points
+  of the 16-point rotators on 20,000 random cycles rather than a proof.
+* The lane's testbench drives nothing outside the lane's contract (waits
+  over 5 cycles, decreasing waits, reads that meet chain traffic), so the
+  lane's behaviour there is untested; the contract leaves it unspecified.
+* The lane's testbench does not judge ``chain_out_data`` while
+  ``chain_out_valid`` is low, where the contract leaves it unspecified,
+  which is why M14 survives.
+* In the lane's single-frame runs the neighbour's words are drawn near the
+  lane's own magnitude rather than taken from the lanes before; only the
+  workload run uses the words that lanes 0 to 2 give at the top.
+* ``make bench-probes``, ``make done-bench-probes`` and
+  ``make v3-bench-probes`` cover the top-level testbench only, released,
+  version 2 and version 3.
+* The version 3 testbench checks the held start's cycles (busy 0 in the idle
+  cycle alone, a cancel or filter access in that cycle) only in the
+  ``test_mode`` run, where the register port runs on ``clk``. The sweep finds
+  the idle cycle with reads and judges the writes from it, which assumes
+  that a write reaches the core in the same cycle as a read started at the
+  same time. The timing probes (held start taken a cycle early or late,
+  filter accesses locked on busy alone) are caught by that run alone.
+* The version 2 dwell control passes the ``workload``, ``clipped``,
+  ``bursts`` and ``overrun`` runs of the version 3 testbench, which read no
+  ID and hold no start.
+* The version 3 testbench's build is about 40 % larger than version 2's
+  (16.8 MB of C++ against 11.8 MB), because the simulator inlines the
+  held-start model at each of the bench's STATUS reads. It takes about 15
+  minutes to build and its runs several times as long as version 2's, so
+  ``make ci`` takes about 47 minutes against the aim of about 20. Moving
+  the model into one function that the simulator compiles once would cut
+  that; nothing is left out of CI.
+* The version 2 testbench reaches a write of 1 to ``done`` in the cycle in
+  which the core sets it only in the ``test_mode`` run's cycle-exact sweep,
+  where the register port runs on ``clk``; in functional mode the port's
+  crossing puts accesses about 200 ns apart.
+
+Building and checking
+---------------------
+
+Everything is built from this checkout and the installed tools. The layout
+flow is OpenROAD-flow-scripts with the project's own hooks, and
+the Tools document in ``tools/`` (Versions) names the programs that run
+synthesis, placement and routing, simulation and equivalence, with their
+versions. The sign-off is the
+machine's ``signoff`` command, which the project needs installed; only its
+verdict SIGNOFF PASS counts as signed off.
+
+==================================  ==========================================================
+command                             what it does
+==================================  ==========================================================
+``make ci``                         the test command: model tests, transform checks, sign-off
+                                    of the design, bench, coverage and mutants of each level
+                                    on its own testbench, both levels through placement with
+                                    their checks, equivalence, the early sign-off of both
+                                    levels, the floorplan targets, the four-state check and
+                                    the testbench probes; for the release 1.2 variant its
+                                    design, bench, coverage and mutant checks (beside the
+                                    top's and the lane's), its testbench probes and the ECO's
+                                    start guard; the same for version 3 (design, bench,
+                                    coverage and mutants, its probes, its ECO's start
+                                    guard); the compact top through placement with the
+                                    placed checks, its early sign-off, its floorplan targets
+                                    and the proof of its placed netlist; the clock entry
+                                    check on a bad report. The testbench checks run beside
+                                    the other steps
+``make signoff``                    both levels from a clean checkout to GDS, the sign-off
+                                    command on each with the release bars (the lane's beside
+                                    the top's layout, the top's after it), then flat timing
+                                    with the port budgets in every lane position, the
+                                    hold-buffer share, the tap spread, the scan shift of all
+                                    ten chains, the four-state check on the routed netlists
+                                    and the hand-off views (release 1.1); then the ECO of
+                                    that top, the sign-off of the variant with the release
+                                    bars and the same own checks on it (release 1.2); then
+                                    the compact base from its floorplan to GDS (laid out
+                                    beside the lane's sign-off), its sign-off with the
+                                    release bars, the lane's drop in the compact feed, the
+                                    clock entry's slew, the same own checks and its
+                                    floorplan targets with the spares; then the metal
+                                    revision to version 3 on it, its sign-off with the
+                                    release bars and the same own checks (release 1.4)
+``make signoff-record``             a sign-off run of each level without the release bars,
+                                    which writes ``runs/signoff.csv``
+``make views``                      the hand-off views of both levels in ``build/views``
+``make bench-probes``               faults in copies of the RTL through every run of the
+                                    top-level testbench, against the runs listed to catch them
+``make lane-sources``               the lane's supply feed points for its sign-off, from the
+                                    routed lane
+``make lane-views``, ``eco-top``    the lane, or the top with its ECO stage, to GDS
+``make eco-done``                   the release 1.2 top: the functional ECO of the routed
+                                    release 1.1 top, in ``build/done/eco``
+``make signoff-done-record``        a sign-off run of the release 1.2 top without the release
+                                    bars, which writes its rows of ``runs/signoff.csv``
+``make done-bench-probes``          the version 2 testbench on the released dwell control and
+                                    on faulty copies of the patched one
+``make v3-bench-probes``            the version 3 testbench on the version 2 dwell control and
+                                    on faulty copies of the version 3 one
+``make picture-done``               the picture of the ECO's regions
+``make compact-eco``                the compact top to GDS, in ``build/compact``; also
+                                    ``compact-place``, ``compact-cts``, ``compact-grt``,
+                                    ``compact-route``
+``make compact-floorplan``          the floorplan targets check on the placed compact top
+``make signoff-compact-record``     a sign-off run of the compact top without the release
+                                    bars, which writes its rows of ``runs/signoff.csv``
+``make compact-outline``            the compact outline from the strip's frozen figures
+``make picture-compact``            the picture of the routed compact top
+``make compact-sources``            the feed points of the compact top's and the lane's
+                                    sign-off in the compact feed, from the routed layouts
+``signoff-compact-clock-entry``     the clock entry's slew at slow, typical and fast (make)
+``make eco-v3``                     the metal revision to register interface version 3 on the
+                                    routed compact base, in ``build/v3/eco``
+``make signoff-v3-record``          a sign-off run of the revision without the release bars,
+                                    which writes its rows of ``runs/signoff.csv``
+``make v3-bench-probes``            the version 3 testbench on the version 2 dwell control and
+                                    on faulty copies of the version 3 one
+``make picture-v3``                 the picture of the spare cells that the revision uses
+==================================  ==========================================================
+
+The ``build/`` folder holds every result and is never committed. At 8
+threads the release run took 128 minutes (25 for release 1.1, 25 for the
+ECO and release 1.2, 28 for the compact base, whose layout runs beside the
+lane's sign-off, and 49 for the metal revision), most of it in the sign-off
+command's DRC, mutants and the version 3 testbench. ``make ci`` took about
+2,800 s on a clean clone of commit c208a2a with an empty home folder,
+beside two sign-off record runs, the DRC decks and the release run; its
+testbench checks (2,791 s) run beside the other steps, which take about
+seven minutes one after another. Version 3's testbench checks set that
+time (Known weaknesses).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d42ef6b, the last change to ``rtl/``. Its
+synthesis sized the outline at 53% for each level (commit db0d49e): a lane
+is 1176.96 by 1209.60 um, and the strip is 6089.76 by 1224.72 um (4.97:1).
+Both outlines are goals of the locked limits. The compact outline, 2403.36
+by 3088.26 um, follows from the same figures (``scripts/outline.py
+--compact``).
+
+Documents
+---------
+
+* Kilkee-PC specification: the design, its arithmetic, schedule, units,
+  resets, floorplan and clocking, with the tree scripts.
+* Kilkee-PC interface: ports, registers, the outcome wherever requests
+  meet, and the lane's own port contract.
+* Kilkee-PC integration: what the chip needs to place the block: outline,
+  pins, supply feed, clock entry, budgets, resets, scan and views.
+* Lane port budgets: the lane port budgets, and flat timing against them in
+  all four positions of the strip and of the compact top.
+* Floorplan: the outline, macro positions, supply plan and
+  TopMetal2 track budget, and the compact outline's plan with its channel
+  track budget.
+* Design review: review findings, the supply plan's, the ECO's
+  and the compact outline's reviews, and the mutants that no legal input
+  reaches.
+* Runs (``runs/``): the table of runs and a record of each run that decided
+  something.
