@@ -170,3 +170,17 @@ frozen                          n/a                  7 of 7
 
 No path through the patch sets the worst slack at either corner, and power
 and drop do not move.
+
+Picture
+-------
+
+.. image:: ../doc/images/kilkee_pc_eco_v3.png
+   :alt: the nine spare cells of group 19 in use, amber, and the 21 nets routed again
+
+``make picture-v3`` (``scripts/eco_picture.py``) draws the revision from its
+routed DEF. The picture of release 1.4 showed an earlier trial (10 spare
+cells, 22 nets, a tie-high of group 16 and cells of group 17). It is now
+drawn from the released revision's routed DEF, whose MD5
+``472c2bc61c70fba472442ac6fe1b3f90`` is that of the seventh release run's
+revision: 9 cells of group 19, 21 nets, 8 of them new. Labels drop the
+group's prefix ``spare_19_dwell_control_``.

@@ -463,6 +463,11 @@ def label_place(string, size, cell, panel, taken, wires):
         (cell.left - pad - width, cell.top + pad + size // 4),
         (cell.left - pad - width, cell.bottom - pad - size),
     ]
+    # further rows above and below, for a cluster of small cells
+    for row in (1, 2):
+        step = round(1.5 * size * row)
+        corners += [(centre.x - width // 2, cell.top + pad + size // 4 + step),
+                    (centre.x - width // 2, cell.bottom - pad - size - step)]
     best = None
     for order, (x, y) in enumerate(corners):
         box = text_box(string, size, x, y)
@@ -668,7 +673,8 @@ def main():
     heading = (f"{design['name']}: {len(new_cells)} {arguments.marked[1]}, {len(net_names)} nets routed again"
                + (f", {len(new_names)} of them new" if arguments.start else ""))
     picture.text(heading, title_size, 0, round(title_size * 4.5))
-    entries = [("new cell", f"{arguments.marked[0]}, mark at its origin"), ("cell", "cell"), ("filler", "filler")]
+    entries = [("new cell", f"{arguments.marked[0]}, mark at its origin"
+                            + (f", labels after {prefix}" if prefix else "")), ("cell", "cell"), ("filler", "filler")]
     entries += [(layer, f"{layer}, rerouted net") for layer in used_layers]
     if new_names:
         entries.append(("new net", "net new in the ECO"))
@@ -711,7 +717,8 @@ def common_prefix(names):
         length += 1
     if len(names) == 1:
         length = len(first)
-    return first[:first.rfind(".", 0, length) + 1]
+    # Hierarchical names are cut at a dot, spare cells' names after their group (spare_19_dwell_control_).
+    return first[:max(first.rfind(".", 0, length), first.rfind("_", 0, length)) + 1]
 
 
 if __name__ == "__main__":
