@@ -21,3 +21,13 @@ define bench_probe
 	    > $(1)/$$tag.log 2>&1; echo $$? > $(1)/$$tag.status; \
 	done < $(2)
 endef
+
+# UNIT BENCHES
+
+# $(call unit_bench,file list,top,log,line that a pass prints)
+define unit_bench
+	mkdir -p $(dir $(3))
+	$(POPPY) sim -f $(1) +define+FUNCTIONAL -nospecify --top $(2) --seed 1 --timescale 1ns/1ps > $(3) 2>&1 || \
+	  (grep -v "warning" $(3) | tail -10; exit 1)
+	grep "^$(4)" $(3)
+endef
