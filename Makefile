@@ -3,6 +3,7 @@ include tools/tools.mk
 BUILD = build
 COMMA = ,
 RTL = $(wildcard rtl/*.sv)
+LANE_RTL = $(wildcard rtl/*.sv)
 LANE_SDC ?= constraints/kilkee_lane.sdc
 LANE_VIEW_SDC ?= constraints/kilkee_lane_views.sdc
 TOP_SDC ?= constraints/kilkee_pc.sdc
@@ -46,8 +47,9 @@ endef
 # SYNTHESIS
 
 $(LANE)/synth/inputs.sha: FORCE
-	$(call fingerprint,$(RTL) $(wildcard constraints/kilkee_lane*.sdc) tools/synth.tcl)
+	$(call fingerprint,$(LANE_RTL) $(wildcard constraints/kilkee_lane*.sdc) tools/synth.tcl)
 
+$(LANE)/synth/kilkee_lane.v: RTL = $(LANE_RTL)
 $(LANE)/synth/kilkee_lane.v: $(LANE)/synth/inputs.sha
 	$(call synthesize,kilkee_lane,$(LANE_SDC),$(LANE_UNITS),,$(LANE)/synth)
 
@@ -344,7 +346,9 @@ TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
   $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
-  $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views)
+  $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
+  $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
+  views floorplan breakdown)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef

@@ -11,7 +11,7 @@ LIBERTY_typ = $(IHP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 .PHONY: lane-placed lane-cts lane-grt lane-route lane-views lane-signoff
 
 $(LANE_BACKEND)/flow.sha: FORCE
-	$(call fingerprint,$(OUTLINE) $(wildcard constraints/kilkee_lane*.sdc) flow/common/*.tcl flow/kilkee_lane/*)
+	$(call fingerprint,$(OUTLINE) $(wildcard constraints/kilkee_lane*.sdc) flow/common/*.tcl flow/kilkee_lane/* $(LANE_FLOW_HOOKS))
 
 # PLACEMENT, WITH THE SCAN CHAINS
 

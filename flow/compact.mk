@@ -7,8 +7,11 @@ COMPACT = $(BUILD)/compact
 COMPACT_RESULTS = $(COMPACT)/results/ihp-sg13g2/kilkee_pc/base
 COMPACT_OUTLINE = flow/outline_compact.mk
 COMPACT_FLOW = flow/kilkee_pc_compact
+COMPACT_NETLIST = $(DONE)/synth/kilkee_pc.v
+COMPACT_DESIGN = $(DONE)/design.json
+COMPACT_CONFIG = signoff/kilkee_pc_compact.toml
 COMPACT_OVERRIDES = TOP_BACKEND=$(COMPACT) TOP_CONFIG=$(COMPACT_FLOW)/config.mk \
-  TOP_NETLIST=$(DONE)/synth/kilkee_pc.v \
+  TOP_NETLIST=$(COMPACT_NETLIST) \
   TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/spares.tcl $(COMPACT_FLOW)/scan_stitch.tcl $(COMPACT_FLOW)/detail_place.tcl flow/kilkee_pc/scan_stitch.tcl" \
   TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl $(COMPACT_FLOW)/repair.sdc flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl" \
   TOP_GRT_SCRIPTS="$(COMPACT_FLOW)/global_route.tcl $(COMPACT_FLOW)/edge_blockages.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl"
@@ -19,7 +22,7 @@ COMPACT_OVERRIDES = TOP_BACKEND=$(COMPACT) TOP_CONFIG=$(COMPACT_FLOW)/config.mk 
 compact-outline:
 	python3 scripts/outline.py --compact $(OUTLINE) --output $(COMPACT_OUTLINE)
 
-compact-place: synth-done lane-views
+compact-place: $(COMPACT_NETLIST) lane-views
 	$(MAKE) --no-print-directory place-top-backend $(COMPACT_OVERRIDES)
 
 compact-cts: compact-place
@@ -57,12 +60,12 @@ COMPACT_CHECK_OVERRIDES = TOP_SIGNOFF=$(COMPACT_SIGNOFF) CHECKS=$(COMPACT_CHECKS
   signoff-compact-hold-buffers signoff-compact-clock-taps signoff-compact-scan-shift signoff-compact-xcheck-final \
   signoff-compact-views signoff-compact-floorplan signoff-compact-record
 
-signoff-compact-levels: lane-views compact-eco synth-done done-sources
+signoff-compact-levels: lane-views compact-eco $(COMPACT_NETLIST) $(COMPACT_DESIGN)
 	$(MAKE) --no-print-directory signoff-compact-run
 
 signoff-compact-run: compact-sources-current
 	mkdir -p $(COMPACT_CHECKS)
-	signoff run signoff/kilkee_pc_compact.toml --release -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) | tee $(COMPACT_CHECKS)/verdict.log
+	signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF) | tee $(COMPACT_CHECKS)/verdict.log
 	grep -q "^SIGNOFF PASS" $(COMPACT_CHECKS)/verdict.log
 
 # SUPPLY FEED
@@ -90,9 +93,10 @@ compact-sources-current: compact-eco lane-views
 
 # The release lane's static drop with its straps fed at their south ends, as the compact top feeds all four.
 COMPACT_LANE_DROP = $(SIGNOFF_OUT)/kilkee_lane_compact
+COMPACT_LANE_CONFIG = signoff/kilkee_lane_compact.toml
 
 signoff-compact-lane-drop: compact-sources-current
-	signoff run signoff/kilkee_lane_compact.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(COMPACT_LANE_DROP) \
+	signoff run $(COMPACT_LANE_CONFIG) --only power,ir -j $(SIGNOFF_JOBS) --out $(COMPACT_LANE_DROP) \
 	  | tee $(COMPACT_CHECKS)/lane_drop.log
 	grep -q "^PASS  ir" $(COMPACT_CHECKS)/lane_drop.log
 	grep -q "^SIGNOFF PARTIAL" $(COMPACT_CHECKS)/lane_drop.log
@@ -123,8 +127,8 @@ signoff-compact-views: compact-eco
 signoff-compact-floorplan: compact-floorplan
 
 # The compact top's rows of runs/signoff.csv, written from the same layouts by a run of their own.
-signoff-compact-record: lane-views compact-eco synth-done done-sources
-	signoff run signoff/kilkee_pc_compact.toml --record -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF)
+signoff-compact-record: lane-views compact-eco $(COMPACT_NETLIST) $(COMPACT_DESIGN)
+	signoff run $(COMPACT_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF)
 
 # CONTINUOUS INTEGRATION OF THE COMPACT TOP
 
