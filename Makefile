@@ -141,7 +141,7 @@ CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalen
   compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
   v3-guard
 CI_BESIDE ?= function
-CI_SOURCES ?= done-sources v3-sources
+CI_SOURCES ?= done-sources v3-sources lp-sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -180,7 +180,7 @@ ci-transforms:
 # 3 testbench takes 13 to 15 minutes to build, and one sign-off run builds it for bench, coverage and mutants in
 # turn at four jobs, so its configurations run the three as sign-off runs of their own whose builds overlap.
 # The other testbenches build in a few minutes and run whole.
-CI_FUNCTION ?= v3-function top-function lane-function done-function
+CI_FUNCTION ?= v3-function lp-function top-function done-function lane-function lp-lane-function
 CI_FUNCTION_PARALLEL ?= 16
 CI_FUNCTION_JOBS ?= 4
 FUNCTION_PARTS = mutants coverage bench
