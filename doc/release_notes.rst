@@ -414,11 +414,14 @@ signed off on its own testbench").
   ID and hold no start.
 * The version 3 testbench's build is about 40 % larger than version 2's
   (16.8 MB of C++ against 11.8 MB), because the simulator inlines the
-  held-start model at each of the bench's STATUS reads. It takes about 15
-  minutes to build and its runs several times as long as version 2's, so
-  ``make ci`` takes about 47 minutes against the aim of about 20. Moving
-  the model into one function that the simulator compiles once would cut
-  that; nothing is left out of CI.
+  held-start model at each of the bench's STATUS reads. The sign-off builds
+  it once for each of bench, coverage and mutants, and one C++ file takes
+  almost all of each build: 13 to 15 minutes against about 5 for version 2.
+  Its runs are as short as version 2's (0.08 to 0.73 s each, against 0.08
+  to 0.83 s, in the seventh release run's bench logs). CI therefore runs
+  the three checks of version 3 and of the low-power block as separate
+  sign-off runs (Building and checking). Moving the model into one function
+  that the simulator compiles once would cut the build.
 * The version 2 testbench reaches a write of 1 to ``done`` in the cycle in
   which the core sets it only in the ``test_mode`` run's cycle-exact sweep,
   where the register port runs on ``clk``; in functional mode the port's
@@ -444,15 +447,16 @@ command                             what it does
                                     their checks, equivalence, the early sign-off of both
                                     levels, the floorplan targets, the four-state check and
                                     the testbench probes; for the release 1.2 variant its
-                                    design, bench, coverage and mutant checks (beside the
-                                    top's and the lane's), its testbench probes and the ECO's
-                                    start guard; the same for version 3 (design, bench,
-                                    coverage and mutants, its probes, its ECO's start
-                                    guard); the compact top through placement with the
-                                    placed checks, its early sign-off, its floorplan targets
-                                    and the proof of its placed netlist; the clock entry
-                                    check on a bad report. The testbench checks run beside
-                                    the other steps
+                                    design, bench and coverage checks (beside the top's and
+                                    the lane's), its testbench probes and the ECO's start
+                                    guard; for version 3 its design, bench, coverage and
+                                    mutants, its probes and its ECO's start guard; the
+                                    design, bench, coverage and mutants of the low-power
+                                    lane and compact block; the compact top through
+                                    placement with the placed checks, its early sign-off,
+                                    its floorplan targets and the proof of its placed
+                                    netlist; the clock entry check on a bad report. The
+                                    testbench checks run beside the other steps
 ``make signoff``                    both levels from a clean checkout to GDS, the sign-off
                                     command on each with the release bars (the lane's beside
                                     the top's layout, the top's after it), then flat timing
@@ -510,12 +514,16 @@ The ``build/`` folder holds every result and is never committed. At 8
 threads the release run took 128 minutes (25 for release 1.1, 25 for the
 ECO and release 1.2, 28 for the compact base, whose layout runs beside the
 lane's sign-off, and 49 for the metal revision), most of it in the sign-off
-command's DRC, mutants and the version 3 testbench. ``make ci`` took about
-2,800 s on a clean clone of commit c208a2a with an empty home folder,
-beside two sign-off record runs, the DRC decks and the release run; its
-testbench checks (2,791 s) run beside the other steps, which take about
-seven minutes one after another. Version 3's testbench checks set that
-time (Known weaknesses).
+command's DRC, mutants and the version 3 testbench. ``make ci`` runs its
+testbench checks beside the other steps, which take about seven minutes one
+after another. It took about 2,800 s on a clean clone of commit c208a2a,
+most of it in version 3's testbench checks (Known weaknesses). Those checks
+now run as three sign-off runs side by side, and CI no longer runs the
+release 1.2 variant's mutants, which run in ``make signoff`` with the
+variant's release bars. Limited to six threads, a clean clone of commit
+8728f2b took 1,948 s, and we expect 19 to 21 minutes on 15 free cores with
+the low-power configurations (runs record "CI time of the function
+checks").
 
 RTL freeze
 ----------

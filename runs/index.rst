@@ -134,4 +134,6 @@ release run 7, compact       abd9d25    sign-off, release,  +0.334      0.000   
 base                                    PASS                                          fast
 release run 7, metal         abd9d25    sign-off, release,  +0.334      0.000         +0.056   none      0      453,504                 Seventh release run
 revision                                PASS                                          fast
+CI time, six threads         8728f2b    make ci, 24 of 24   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
+                                        passed, 1,948 s                                                                                 checks
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
