@@ -203,5 +203,26 @@ foreach point [lsort -real -index 0 $points] {
 lassign $best reach net
 hang_leg $leg_cell $net
 set_dont_touch [list [get_cells clk_mux_leg] [get_nets clk_mux_leg_net]]
+
+# Where the top's registers lie deeper than any point of that path can reach, as behind the gated trees of the
+# low-power top, the leg waits behind delay buffers of its own until it comes within 0.1 ns.
+set leg_delays 0
+set leg_pin [get_pins [$mux getName]/[[$leg getMTerm] getName]]
+while { $target - $reach > 0.1 && $leg_delays < 20 } {
+  set box [[sta::sta_to_db_inst [get_cells clk_mux_leg]] getBBox]
+  set cell [add_delay [get_nets -of_objects $leg_pin] $leg_pin clk_leg_delay [expr { [$box xMax] / 1000.0 }] [expr { [$box yMin] / 1000.0 }]]
+  estimate_parasitics -placement
+  set next [expr { [rise_arrival $leg_pin [scene_of slow]] + $port_tree }]
+  if { abs($next - $target) >= abs($reach - $target) } {
+    remove_delay $cell clk_leg_delay
+    estimate_parasitics -placement
+    break
+  }
+  set reach $next
+  incr leg_delays
+}
+if { $leg_delays > 0 } {
+  puts [format "Clock mux test leg: %d delay buffers of its own" $leg_delays]
+}
 puts [format "Clock mux test leg: behind %s; port side's registers at %.3f ns in the test modes, the top's at %.3f ns (slow)" \
   [$net getName] $reach $target]

@@ -154,9 +154,26 @@ foreach inst $flops {
     lappend east $inst
   }
 }
+# A branch behind a clock gate joins the shorter chain instead, largest first, so that gated banks do not
+# all land on one chain.
+proc gated_branch { name } {
+  foreach iterm [[$::block findNet $name] getITerms] {
+    if { [$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chains [list [list [snake $west $stripe]] [list [snake $east $stripe]]]
+set lengths [list [llength $west] [llength $east]]
 foreach item [lrange $ranked 1 end] {
-  lset chains 1 end+1 [snake [dict get $branches [lindex $item 0]] $stripe]
+  set chain 1
+  if { [gated_branch [lindex $item 0]] && [lindex $lengths 0] < [lindex $lengths 1] } {
+    set chain 0
+  }
+  lset chains $chain end+1 [snake [dict get $branches [lindex $item 0]] $stripe]
+  lset lengths $chain [expr { [lindex $lengths $chain] + [lindex $item 1] }]
 }
 
 # STITCH

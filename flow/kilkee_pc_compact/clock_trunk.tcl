@@ -246,7 +246,18 @@ set_dont_touch [get_cells [lmap cell $trunk_cells { $cell getName }]]
 
 # TREE BUILDER
 
-# It builds the top's branch and the port side's tree behind the clock mux, and nothing above them.
+# It builds the top's branch and the port side's tree behind the clock mux, and nothing above them. A tree
+# behind a clock gate is built first on its own, and the top's branch is then built around it and balanced
+# with the time behind the gates, so that the gated registers meet the rest of their branch.
+proc gated_net { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] && [string match *lgcp* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set branches [list [$top_net getName]]
 foreach inst [$::block getInsts] {
   set master [$inst getMaster]
@@ -255,10 +266,35 @@ foreach inst [$::block getInsts] {
   }
   foreach pin {CLK GATE_N} {
     set iterm [$inst findITerm $pin]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $branches [[$iterm getNet] getName]] < 0 } {
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [gated_net [$iterm getNet]] } {
+      continue
+    }
+    if { [lsearch -exact $branches [[$iterm getNet] getName]] < 0 } {
       lappend branches [[$iterm getNet] getName]
     }
   }
+}
+set gated {}
+foreach net [$::block getNets] {
+  if { [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [gated_net $net] } {
+    lappend gated [$net getName]
+  }
+}
+if { [llength $gated] > 0 } {
+  puts "Clock gate trees for the tree builder: [llength $gated] nets"
+  set before [lsort [lmap inst [$::block getInsts] { $inst getName }]]
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated
+  # The branch's own build would otherwise copy the buffers of those trees to even their loads, beyond
+  # their drivers' fanout, so they are kept as built.
+  set kept {}
+  foreach inst [$::block getInsts] {
+    if { [lsearch -sorted -exact $before [$inst getName]] < 0 } {
+      lappend kept [$inst getName]
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $kept] -filter "direction == output"]]
+  puts "Clock gate trees kept as built: [llength $kept] buffers"
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $branches]]
 puts "Clock branches for the tree builder: $branches"
