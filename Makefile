@@ -348,7 +348,7 @@ SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-fi
   $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
   $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
-  views floorplan breakdown)
+  views floorplan strip-flat-timing breakdown)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef

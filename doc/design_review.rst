@@ -241,6 +241,59 @@ unchanged; no new lockup latch was needed; hold buffers were 0.69% of cell
 area; the utilization by synthesis area went from 52.94% to 53.25%; every
 tie cell drove 8 inputs or fewer.
 
+Power plan (release 1.5)
+------------------------
+
+The power plan (Kilkee-PC floorplan, Power plan, and the specification's
+Power saving) was reviewed by a reviewer with no part in it, given the
+requirements, the specification, the plan, the power patch and the first
+layouts of the low-power lane and compact top with the lane's first
+sign-off. The reviewer simulated the banked lines against shift registers
+(spans 8, 16 and 32, 20,000 cycles, resets at random points), read the
+trees, chains and sign-off reports of those layouts, and recomputed the
+estimates.
+
+=====  =========================================================  ========  ==========================================================  ===========================================
+ref    failing case                                               severity  fix                                                         covered by
+=====  =========================================================  ========  ==========================================================  ===========================================
+PW1    The gates moved the lane's tree (1,182 to 1,238 buffers)   serious   Fixed. The low-power lane's stages repair hold once more    low-power lane sign-off (hold at fast in
+       and its insertion in the views (1.413 to 1.460 ns slow);             on the routed wires; the plan gives the measured            every mode), flat timing in both outlines
+       three ``chain_in_data`` inputs missed hold at fast by                insertion instead of the claim that the gates stand below
+       5 ps, and the plan's claim that the gates stand below the            the port registers' tree
+       port registers' tree was wrong
+PW2    The compact top handed each gated net to the tree builder  serious   Fixed. The gated trees are built first, kept as built, and  flat timing (register skew), compact
+       as a tree of its own, so the 24 gated trees hung 0.34 to             the top's branch is then built around them, balanced with   low-power sign-off (hold, fanout), clock
+       0.60 ns late below the top's branch: top registers 1.788             the time behind the gates; the clock mux's test leg takes   taps
+       to 2.610 ns, a span over the 0.8 ns skew target; and the             delay buffers of its own where the branch lies deeper than
+       bank's feedback is combinational from the read                       any point of its path (the strip and the base keep theirs,
+       multiplexer, so banks talk to banks across gate branches,            since they need none)
+       against the plan's hold argument
+PW3    The strip is not checked with the low-power lane, though   moderate  Fixed. Flat timing of release 1.2's strip with four         ``make signoff`` step lp-strip-flat-timing
+       the plan says both outlines take it                                  low-power lanes in its positions, from both sign-off runs
+PW4    Mutant 93 (bit 1 of a span-16 line's phase inverted)       moderate  Kept as listed. The lane's testbench is locked, and the     mutants (listed survivor), unit bench of
+       survives: any phase that visits each bank once in eight              mutant changes no output. A unit bench of the banked        the banked lines in CI (seen to fail on
+       cycles only relabels the banks, and the testbenches hold             lines checks the phase schedule and scan shift against      a phase reset of 5 and on gates that ignore
+       ``scan_en`` low, so no gate's test enable is exercised               shift registers                                             ``scan_en``)
+PW5    The register saving was about 1.6 mW too optimistic        minor     Fixed. The plan gives the measured figures beside the       power breakdown of the sign-off runs
+       (lane 64.7 mW measured against 63.5 estimated): every                estimates
+       bank's first flip-flop sees the line's input change in
+       every cycle, and in span 8 every flip-flop is a first one
+PW6    The top's stitch appended every other branch to chain 1,   minor     Fixed. A branch behind a clock gate joins the shorter       scan chain lengths, scan shift of ten
+       so the gated banks made chains of 1,131 and 2,781                    chain; the chains are 1,943 and 1,969 (strip and base keep  chains
+                                                                            their chains, having no gated branch)
+PW7    Two titles "Power" in the specification; gate enables      minor     Fixed. The section is Power saving; the enables are         document
+       said to be timed at slow only                                        timed by the clock-gating checks at both corners
+=====  =========================================================  ========  ==========================================================  ===========================================
+
+The other cases checked out: the gate's alignment with the phase (the
+enable latched while ``clk`` is low pulses the bank that the phase picked,
+whose last flip-flop the multiplexer reads before it shifts), frame edges
+and gaps, the phase wrap, a core reset in mid-window (no output differs
+after the reset), scan shift and capture with the gates, the counts (24
+gates and 1,568 flip-flops in each level), the gate-enable timing, the
+hold-buffer share (lane 1.08%), the lane's drop (0.217% against 0.244%),
+equivalence, structure, coverage and gate-level simulation of the lane.
+
 Mutants that the lane's testbench cannot reach
 ----------------------------------------------
 

@@ -690,7 +690,7 @@ Power plan
 Release 1.5 keeps every floorplan, grid and tree of release 1.4 and saves
 power in the RTL and in the tree below it. This section gives the breakdown
 that the plan starts from, the measure that it takes and the flow's part in
-it. The measure itself is described in the Kilkee-PC specification, Power.
+it. The measure itself is described in the Kilkee-PC specification, Power saving.
 
 Breakdown of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -766,25 +766,40 @@ Risks and the flow's part
 
 * Setup. The read multiplexer adds about three gate delays between a
   bank's last flip-flop and the stage's butterfly. Those paths end in the
-  stage's output and feedback registers within the transform, and the
-  lane's release slack at the slow corner leaves room for it. No port path
-  of either level passes through a delay line.
-* Hold. A bank is written from the stage's feedback register, on the
-  ungated clock, and read into the stage's registers, so each gated
-  register has ungated neighbours on both sides. The tree builder balances
-  the gated sinks with the others through the gate's delay, and repair
-  fixes what remains at the fast corner, counted in the hold-buffer figure.
-* Clock latency at the ports. The gates are placed by the placer beside
-  their banks, below the level of the tree that reaches the port
-  registers, so the port registers keep the insertion that the lane port
-  budgets were written from. Flat timing in the four positions of both
-  outlines checks it, with the lane's new timing views.
-* Gate enables. The enable is a decode of the phase register, timed by
-  the sign-off's clock-gating checks at the slow corner in every mode. It
-  takes no exception.
+  stage's output registers and, through the butterfly, in the banks' first
+  flip-flops, all within the transform. No port path of either level passes
+  through a delay line.
+* Hold. A bank's input is the stage's feedback, which is combinational
+  from the read multiplexer, so every bank's last flip-flop drives every
+  bank's first one across the gates' branches. The tree builder balances
+  the gated trees with the rest through the gates' delay, and repair fixes
+  what remains at the fast corner, counted in the hold-buffer figure.
+* The lane's tree and its ports. The gates change the lane's tree (1,182 to
+  1,238 buffers in the first layout) and move its insertion in the timing
+  views from 1.413 to 1.460 ns at slow and from 0.599 to 0.627 ns at fast.
+  The lane port budgets stay as they are and the lane's sign-off holds its
+  ports to them. The first layout missed hold at three ``chain_in_data``
+  inputs by 5 ps at fast, so the low-power lane's stages repair hold once
+  more on the routed wires. Flat timing checks both outlines with the new
+  views: the compact block in its four positions, and release 1.2's strip
+  with four low-power lanes.
+* The top's tree. The compact top's tree script hands the tree builder the
+  top's branch and the port side's tree by name. The 24 gated trees are
+  built first and kept as built, and the top's branch is then built around
+  them, balanced with the time behind the gates. Built as trees of their
+  own beside the branch, they stood 0.34 to 0.60 ns late, a span of the
+  top's registers over the 0.8 ns skew target. The clock mux's test leg
+  takes delay buffers of its own where the branch lies deeper than any
+  point of its path from the root.
+* Gate enables. The enable is a decode of the phase register, timed by the
+  sign-off's clock-gating setup and hold checks at both corners in every
+  mode. It takes no exception.
 * Scan. Each gate's test enable is ``scan_en``, so in mode ``shift`` every
-  bank shifts. The chain stitch takes the gated flip-flops by place, like
-  every other flip-flop. The scan shift of the ten chains covers it.
+  bank shifts. The lane's stitch balances its two chains by itself. The
+  top's stitch cuts the main branch at its median and gives each gated
+  branch to the shorter chain, so the top's chains stay near equal. The
+  scan shift of the ten chains covers it, and a unit bench of the banked
+  lines drives ``scan_en`` high, which neither level's testbench does.
 * IR drop. The saving lowers the static current of both levels, so the
   drops of release 1.4 are upper bounds. Both are measured again in the
   split feed.

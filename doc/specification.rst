@@ -482,8 +482,8 @@ and chains ``2 + 2l`` and ``3 + 2l`` run through lane ``l``. A lockup latch
 stands wherever a chain passes between branches of the tree. No chain ends on
 a synchronizer's first stage.
 
-Power
------
+Power saving
+------------
 
 Both transforms keep their short delay lines in flip-flops, and in the
 released design every one of them shifts on every clock. At the workload
@@ -516,8 +516,9 @@ shifts. Sample ``t`` therefore lands in bank ``t mod 8`` and leaves exactly
   in mode ``shift``. In capture the phase counter, itself a scan flip-flop,
   picks the bank that captures.
 * Each gate's enable comes straight from the phase register through a
-  three-input decode and is timed at the slow corner in every mode. No path
-  of the measure is a multicycle or false path.
+  three-input decode. The sign-off times it by the clock-gating setup and
+  hold checks at both corners in every mode. No path of the measure is a
+  multicycle or false path.
 
 The lines concerned are stages 4, 5 and 6 of the inverse transform (spans 8,
 16 and 32) and stages 3, 4 and 5 of the forward transform (spans 32, 16 and

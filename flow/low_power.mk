@@ -100,6 +100,12 @@ LP_COMPACT_STEPS = lane-drop clock-entry flat-timing hold-buffers clock-taps sca
 $(addprefix signoff-lp-,$(LP_COMPACT_STEPS)): signoff-lp-%: lp-sources
 	$(MAKE) --no-print-directory signoff-compact-$* $(LP_AS_COMPACT)
 
+# The strip of release 1.2 with four low-power lanes in its positions: flat timing across both levels from the
+# strip top's and the low-power lane's sign-off runs, as the strip's own step times it.
+signoff-lp-strip-flat-timing:
+	$(MAKE) --no-print-directory signoff-flat-timing LANE_SIGNOFF=$(LP_LANE_SIGNOFF) TOP_SIGNOFF=$(DONE_SIGNOFF) \
+	  CHECKS=$(SIGNOFF_OUT)/checks_low_power_strip
+
 # Power by group and unit of the release layouts and the low-power ones, from their sign-off runs
 signoff-lp-breakdown:
 	mkdir -p $(LP_CHECKS)
@@ -113,7 +119,7 @@ signoff-lp-breakdown:
 	  > $(LP_CHECKS)/breakdown_lp_compact.txt
 	head -12 $(LP_CHECKS)/breakdown_*.txt
 
-.PHONY: signoff-lp-levels signoff-lp-abstract signoff-lp-breakdown $(addprefix signoff-lp-,$(LP_COMPACT_STEPS))
+.PHONY: signoff-lp-levels signoff-lp-abstract signoff-lp-strip-flat-timing signoff-lp-breakdown $(addprefix signoff-lp-,$(LP_COMPACT_STEPS))
 
 # BANKED DELAY LINES
 
