@@ -15,6 +15,22 @@ kilkee_lane,setup_slack_ns,0.073241
 kilkee_lane,synth_cells,24799
 kilkee_lane,timed_endpoints,18523
 kilkee_lane,wire_length_um,1.02486e+06
+kilkee_lane-low_power,bench_cycles,8499
+kilkee_lane-low_power,bench_dwell_end_ns,75548
+kilkee_lane-low_power,bench_dwell_start_ns,14848
+kilkee_lane-low_power,cell_area_um2,533374
+kilkee_lane-low_power,core_area_um2,1.40321e+06
+kilkee_lane-low_power,die_area_um2,1.42365e+06
+kilkee_lane-low_power,excepted_endpoints,8
+kilkee_lane-low_power,exceptions,7
+kilkee_lane-low_power,hold_slack_ns,0.030618
+kilkee_lane-low_power,max_delays_ns,2.5
+kilkee_lane-low_power,period_ns,7.142
+kilkee_lane-low_power,power_mw,64.6832
+kilkee_lane-low_power,setup_slack_ns,0.073909
+kilkee_lane-low_power,synth_cells,25466
+kilkee_lane-low_power,timed_endpoints,18664
+kilkee_lane-low_power,wire_length_um,1.15239e+06
 kilkee_pc,bench_burst_latency_cycles,1103
 kilkee_pc,bench_cycles,9291
 kilkee_pc,bench_dwell_end_ns,381783
