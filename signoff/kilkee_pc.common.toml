@@ -108,14 +108,6 @@ from = ["rst_n"]
 to = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 reason = "raw core reset into each lane's own two-flop reset synchronizer, checked by the lane's crossings"
 
-# Top chain 1 ends on a port-side read data register, which the stitch picks by place; its scan_out carries
-# data only while shifting, when that side runs on clk.
-[[crossing]]
-scheme = "other"
-from = ["u_register_port.reg_rdata"]
-to = ["scan_out"]
-reason = "end of scan chain 1, read by the tester only in shift, where the port side is on clk"
-
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_reg_n"]

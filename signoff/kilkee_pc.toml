@@ -8,6 +8,16 @@ synth = "build/kilkee_pc/synth/kilkee_pc.v"
 def = "build/top_backend/eco/kilkee_pc.def"
 gds = "build/top_backend/eco/kilkee_pc.gds"
 
+# CHAIN END
+
+# Top chain 1 ends on a port-side read data register, which the stitch picks by place; its scan_out carries
+# data only while shifting, when that side runs on clk.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.reg_rdata"]
+to = ["scan_out"]
+reason = "end of scan chain 1, read by the tester only in shift, where the port side is on clk"
+
 # THE RELEASE LANE
 
 [[macro]]

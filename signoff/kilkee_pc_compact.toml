@@ -12,6 +12,16 @@ synth = "build/done/synth/kilkee_pc.v"
 def = "build/compact/eco/kilkee_pc.def"
 gds = "build/compact/eco/kilkee_pc.gds"
 
+# CHAIN END
+
+# Top chain 1 ends on a port-side read data register, which the stitch picks by place; its scan_out carries
+# data only while shifting, when that side runs on clk.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.reg_rdata"]
+to = ["scan_out"]
+reason = "end of scan chain 1, read by the tester only in shift, where the port side is on clk"
+
 # THE RELEASE LANE
 
 [[macro]]

@@ -11,6 +11,11 @@ synth = "build/low_power/synth/kilkee_pc.v"
 def = "build/low_power/compact/eco/kilkee_pc.def"
 gds = "build/low_power/compact/eco/kilkee_pc.gds"
 
+# CHAIN END
+
+# Both top chains end on banks of the forward transform, on clk, where the gated branches join them, so the
+# other tops' crossing from a port-side register to scan_out does not arise here.
+
 # THE LOW-POWER LANE
 
 [[macro]]

@@ -66,6 +66,16 @@ figure = "hold_slack_capture_fast_1p32V_m40C_ns"
 min = 0.046
 max = 0.066
 
+# CHAIN END
+
+# Top chain 1 ends on a port-side read data register, which the stitch picks by place; its scan_out carries
+# data only while shifting, when that side runs on clk.
+[[crossing]]
+scheme = "other"
+from = ["u_register_port.reg_rdata"]
+to = ["scan_out"]
+reason = "end of scan chain 1, read by the tester only in shift, where the port side is on clk"
+
 # THE RELEASE LANE
 
 [[macro]]
