@@ -139,7 +139,7 @@ CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
   compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
-  v3-guard
+  v3-guard lp-delay-line lp-compact-place lp-compact-placed lp-compact-early lp-compact-floorplan
 CI_BESIDE ?= function
 CI_SOURCES ?= done-sources v3-sources lp-sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants

@@ -144,7 +144,7 @@ TOP_MODE_SDC = constraints/kilkee_pc_func.sdc constraints/kilkee_pc_shift.sdc co
 
 .PHONY: ci-compact-place ci-compact-placed ci-compact-early ci-compact-floorplan ci-compact-equivalence
 
-ci-compact-place: synth-done abstract-lane
+ci-compact-place: $(COMPACT_NETLIST) abstract-lane
 	$(MAKE) --no-print-directory place-top-backend $(CI_COMPACT_OVERRIDES)
 
 # rst_n enters each lane's own synchronizer and the port side's, where the crossings check it as a
@@ -155,11 +155,11 @@ ci-compact-placed-sdc/%: export ALLOW_UNCONSTRAINED = u_lane*/rst_n u_register_p
 ci-compact-placed-sdc/%: ci-compact-place FORCE
 	$(call check_placed,$(CI_COMPACT_RESULTS)/3_place.odb,$*,$(CI_COMPACT)/placed,$(CI_COMPACT_LIBERTY))
 
-ci-compact-early: ci-compact-place done-sources
-	signoff run signoff/kilkee_pc_compact.toml --early $(CI_COMPACT_RESULTS)/3_place.def --out $(CI)/early_compact \
-	  -j $(SIGNOFF_JOBS) > $(CI)/early_compact.txt; status=$$?; cat $(CI)/early_compact.txt; exit $$status
-	grep -q '^SIGNOFF PARTIAL' $(CI)/early_compact.txt
-	! grep -q '^FAIL' $(CI)/early_compact.txt
+ci-compact-early: ci-compact-place $(COMPACT_DESIGN)
+	signoff run $(COMPACT_CONFIG) --early $(CI_COMPACT_RESULTS)/3_place.def --out $(CI_COMPACT)/early \
+	  -j $(SIGNOFF_JOBS) > $(CI_COMPACT)/early.txt; status=$$?; cat $(CI_COMPACT)/early.txt; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CI_COMPACT)/early.txt
+	! grep -q '^FAIL' $(CI_COMPACT)/early.txt
 
 ci-compact-floorplan: private OUTLINE = $(COMPACT_OUTLINE)
 ci-compact-floorplan: ci-compact-place

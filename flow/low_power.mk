@@ -95,10 +95,15 @@ signoff-lp-abstract: lp-lane-views lane-views
 	  --lef $(LP_CHECKS)/kilkee_lane_moved_pin.lef,FAIL PIN $(LP_MOVED_PIN),$(LP_CHECKS)/abstract_moved_pin.log)
 
 # The release 1.4 checks of the compact top, on the low-power layouts
-LP_COMPACT_STEPS = lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan
+LP_COMPACT_STEPS = lane-drop clock-entry flat-timing clock-taps scan-shift xcheck-final views floorplan
 
 $(addprefix signoff-lp-,$(LP_COMPACT_STEPS)): signoff-lp-%: lp-sources
 	$(MAKE) --no-print-directory signoff-compact-$* $(LP_AS_COMPACT)
+
+# Hold buffers of both levels, the low-power lane's included
+signoff-lp-hold-buffers: lp-sources
+	$(MAKE) --no-print-directory signoff-compact-hold-buffers $(LP_AS_COMPACT)
+	$(call hold_buffers,$(LP_LANE_FINAL)/kilkee_lane.odb,$(LP_CHECKS)/hold_buffers_lane.rpt,10)
 
 # The strip of release 1.2 with four low-power lanes in its positions: flat timing across both levels from the
 # strip top's and the low-power lane's sign-off runs, as the strip's own step times it.
@@ -119,7 +124,7 @@ signoff-lp-breakdown:
 	  > $(LP_CHECKS)/breakdown_lp_compact.txt
 	head -12 $(LP_CHECKS)/breakdown_*.txt
 
-.PHONY: signoff-lp-levels signoff-lp-abstract signoff-lp-strip-flat-timing signoff-lp-breakdown $(addprefix signoff-lp-,$(LP_COMPACT_STEPS))
+.PHONY: signoff-lp-levels signoff-lp-hold-buffers signoff-lp-abstract signoff-lp-strip-flat-timing signoff-lp-breakdown $(addprefix signoff-lp-,$(LP_COMPACT_STEPS))
 
 # BANKED DELAY LINES
 
@@ -148,3 +153,13 @@ lp-delay-line-copy:
 
 ci-lp-delay-line: lp-delay-line
 .PHONY: lp-delay-line lp-delay-line-copy ci-lp-delay-line
+
+# CONTINUOUS INTEGRATION OF THE LOW-POWER COMPACT BLOCK
+
+# CI places the low-power compact top beside the placed low-power lane's abstract and holds it to the compact
+# base's placed checks, early sign-off and floorplan targets.
+LP_CI_AS_COMPACT = $(LP_AS_COMPACT) CI_COMPACT=$(CI)/lp_compact
+
+ci-lp-compact-place ci-lp-compact-placed ci-lp-compact-early ci-lp-compact-floorplan: ci-lp-compact-%: lp-sources
+	$(MAKE) --no-print-directory ci-compact-$* $(LP_CI_AS_COMPACT)
+.PHONY: ci-lp-compact-place ci-lp-compact-placed ci-lp-compact-early ci-lp-compact-floorplan
