@@ -73,6 +73,27 @@ kilkee_pc-compact,setup_slack_ns,0.33431
 kilkee_pc-compact,synth_cells,20091
 kilkee_pc-compact,timed_endpoints,25132
 kilkee_pc-compact,wire_length_um,1.26452e+06
+kilkee_pc-compact-low_power,bench_burst_latency_cycles,1103
+kilkee_pc-compact-low_power,bench_cycles,9291
+kilkee_pc-compact-low_power,bench_dwell_end_ns,381783
+kilkee_pc-compact-low_power,bench_dwell_start_ns,315251
+kilkee_pc-compact-low_power,bench_latency_cycles,1103
+kilkee_pc-compact-low_power,bench_readback_ack_cycles,9
+kilkee_pc-compact-low_power,bench_register_ack_cycles,6
+kilkee_pc-compact-low_power,bench_window_cycles,512
+kilkee_pc-compact-low_power,cell_area_um2,461295
+kilkee_pc-compact-low_power,core_area_um2,5.29332e+06
+kilkee_pc-compact-low_power,die_area_um2,7.4222e+06
+kilkee_pc-compact-low_power,excepted_endpoints,184
+kilkee_pc-compact-low_power,exceptions,14
+kilkee_pc-compact-low_power,hold_slack_ns,0.071406
+kilkee_pc-compact-low_power,max_delays_ns,5
+kilkee_pc-compact-low_power,period_ns,7.142
+kilkee_pc-compact-low_power,power_mw,304.038
+kilkee_pc-compact-low_power,setup_slack_ns,0.645948
+kilkee_pc-compact-low_power,synth_cells,20770
+kilkee_pc-compact-low_power,timed_endpoints,25346
+kilkee_pc-compact-low_power,wire_length_um,1.37693e+06
 kilkee_pc-compact-v3,bench_burst_latency_cycles,1103
 kilkee_pc-compact-v3,bench_cycles,9291
 kilkee_pc-compact-v3,bench_dwell_end_ns,381783
