@@ -113,10 +113,26 @@ steps take most of the rest for the first seven minutes, so we expect
 ``make ci`` to take 19 to 21 minutes with the low-power configurations on.
 This figure is an estimate and was not measured on free cores.
 
+Clean clone with the low-power configurations
+---------------------------------------------
+
+``make ci`` through ``.ci/run`` on a clean clone of commit 37b458e, with an
+empty environment and ``HOME``, passed 29 steps of 29 in 1,352 s (22 min
+32 s). The function step, with both low-power configurations on, took
+1,350 s and set the end. The serial steps took 663 s together, the longest
+being v3-bench-probes (197 s), lp-compact-place (113 s), done-bench-probes
+(53 s) and transforms (44 s). The machine was not free: a sign-off record
+run of the compact low-power block (eight jobs), the three layout decks
+(three threads) and, from its 20th minute, the release run (eight threads)
+ran beside it, so the time is an upper bound for free cores, near the aim of
+about 20 minutes.
+
 Not checked
 -----------
 
 * The lock check reads the project's lock beside the clone, which the clone
   of the six-thread run lacked, so there it was not applicable. CI has it.
 * The six-thread run does not contain the low-power configurations, whose
-  checks were run on their own, beside other jobs.
+  checks were run on their own, beside other jobs. The clean-clone run
+  above does.
+* CI has not been timed on free cores.

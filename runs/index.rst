@@ -136,4 +136,17 @@ release run 7, metal         abd9d25    sign-off, release,  +0.334      0.000   
 revision                                PASS                                          fast
 CI time, six threads         8728f2b    make ci, 24 of 24   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
                                         passed, 1,948 s                                                                                 checks
+low-power lane, pass 1       d842951    sign-off, FAIL      +0.108      0.000         -0.005   none      0      533,050                 Low-power lane and compact
+                                        (hold at fast)                                fast                                              block (release 1.5)
+low-power lane, pass 2       d9205eb    sign-off, record,   +0.074      0.000         +0.031   none      0      533,374                 Low-power lane and compact
+                                        PASS                                          fast                                              block (release 1.5)
+low-power compact, pass 1    d842951    routed, slack only  +0.563      0.000         +0.087   3 tracks  n/a    n/a                     Low-power lane and compact
+                                                                                      fast                                              block (release 1.5)
+low-power compact, pass 3    trial      routed, slack only  n/a         n/a           -0.061   3 tracks  n/a    n/a                     Low-power lane and compact
+                                                                                      shift                                             block (release 1.5)
+low-power compact, pass 5    79b11d8    sign-off, record,   +0.646      0.000         +0.071   1 track   0      461,295                 Low-power lane and compact
+                                        FAIL (crossings                               fast                                              block (release 1.5)
+                                        entry)
+CI on a clean clone          37b458e    make ci, 29 of 29   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
+                                        passed, 1,352 s                                                                                 checks
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
