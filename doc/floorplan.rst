@@ -740,17 +740,18 @@ banks a cycle saves most of their clock power.
 Measures and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=============================  ==================  ==========  ==========
-measure                        groups reduced      lane (mW)   top (mW)
-=============================  ==================  ==========  ==========
-banked delay lines: 7 of 8     registers           -10.6       -8.7
+=============================  ==================  ==========  ==========  ==========  ==========
+measure                        groups reduced      lane,       lane,       top,        top,
+                                                   estimate    measured    estimate    measured
+=============================  ==================  ==========  ==========  ==========  ==========
+banked delay lines: 7 of 8     registers           -10.6       -8.97       -8.7        -8.40
 banks idle each cycle
-new gates, phase counters and  clock gates,        +0.8        +0.7
+new gates, phase counters and  clock gates,        +0.8        +0.84       +0.7        +0.30
 read multiplexers              combinational
-gated subtrees below the       clock tree          -1.7        -1.5
+gated subtrees below the       clock tree          -1.7        -2.15       -1.5        -6.16
 banks' gates
-total                                              -11.5       -9.5
-=============================  ==================  ==========  ==========
+total (mW)                                         -11.5       -10.27      -9.5        -14.26
+=============================  ==================  ==========  ==========  ==========  ==========
 
 The register figure is seven eighths of the registers of the six lines
 (12.10 mW in the lane, 9.95 mW at the top). The overhead counts 24 gates at
@@ -758,8 +759,16 @@ about a flip-flop's clock power each, 9 phase flip-flops, and 588 two-way
 multiplexer equivalents whose selects change every cycle. The tree figure
 takes the leaf share of the tree that drives the 1,568 gated flip-flops
 (35% of the lane's registers, 40% of the top's) and seven eighths of it.
-The estimate is therefore a lane of about 63.5 mW and a top of about
+The estimate was therefore a lane of about 63.5 mW and a top of about
 50 mW, a block of about 304 mW, against goals of 67.4 mW and 323.4 mW.
+
+The measured columns come from the sign-off runs of the release layouts
+(runs record "Low-power lane and compact block (release 1.5)"). The lane's
+registers keep more than an eighth, because each bank's first flip-flop
+sees the line's input change in every cycle and in span 8 every flip-flop
+is a first one. The top's tree falls far more than its leaf share, because
+the tree built around the gated trees needs 3 delay stages at the lanes'
+taps instead of 6. The lane measures 64.68 mW and the block 304.04 mW.
 
 Risks and the flow's part
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -185,6 +185,55 @@ record "Metal revision to register interface version 3"). For the chip:
   base (``0x4B50020E``) by bits 15:8.
 
 
+Low-power re-spin (release 1.5)
+-------------------------------
+
+Release 1.5 is the compact block laid out fresh at register interface
+version 3, with banked delay lines in both levels (Kilkee-PC specification,
+Power saving), around four low-power lanes (``kilkee_lane-low_power``).
+Outline, pins, pin order, supply feed, spare plan and clock entry are the
+compact base's, so a chip floorplan made for release 1.4 takes it
+unchanged. Its ID register reads ``0x4B50030E`` as the metal revision's.
+All masks are new.
+
+* The low-power lane's abstract equals the release lane's (outline, pins
+  with their layers and places, pin order, obstructions and supply shapes),
+  which ``make signoff`` checks. It drops into the strip too: release 1.2's
+  strip with four low-power lanes times flat at setup +0.240 ns and hold
+  +0.040 ns at fast. Its timing views differ, since the gates moved its
+  insertion from 1.413 to 1.460 ns at slow and from 0.599 to 0.627 ns at
+  fast, so a chip that places it must time with its own views.
+* Both top chains are 1,943 and 1,969 flops (the base's 1,910 and 1,992),
+  and the lane chains 2,241 and 2,242 (the release lane's 2,237 each), so
+  patterns made for release 1.4 do not fit.
+
+Power at the workload (typical corner, the sign-off's activity of the
+workload run over the dwell; ``scripts/power_breakdown.py`` on the sign-off
+runs of the release layouts, runs record "Low-power lane and compact block
+(release 1.5)"):
+
+=====================  ===========  ===========  ===========  ===========
+group (mW)             lane 1.4     lane 1.5     top 1.4      top 1.5
+                                                 (own)        (own)
+=====================  ===========  ===========  ===========  ===========
+clock tree and wires   9.234        7.087        13.005       6.843
+clock gates            0.005        0.093        0            0.090
+registers              33.334       24.363       25.375       16.979
+combinational          9.996        10.748       4.335        4.548
+RAM macros             22.384       22.392       16.849       16.845
+leakage (in the        0.007        0.007        0.006        0.006
+above)
+total                  74.952       64.683       59.564       45.305
+block, four lanes                                359.374      304.038
+and the top
+=====================  ===========  ===========  ===========  ===========
+
+The top's ``power_mw`` counts its own cells and RAMs at the top's workload
+and each lane at the power of the lane's own sign-off run, which is the
+dwell of the same workload case as lane 3 sees it. Static drop of the
+release 1.5 block in the split feed: lane 0.787% ``VDD`` and 0.741% ``VSS``
+(straps fed at their outer ends), top 0.187% and 0.174% (every pin fed).
+
 Block
 -----
 
