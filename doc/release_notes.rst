@@ -1,6 +1,13 @@
 Release notes
 =============
 
+Release 1.5 adds the low-power re-spin of the compact block
+(``kilkee_pc-compact-low_power``), the version 3 design with banked delay
+lines in both levels, laid out fresh in the compact outline with the
+base's spare plan, split supply feed and clock entry, around four
+low-power lanes (``kilkee_lane-low_power``), whose abstract equals the
+release lane's. The hand-offs of release 1.4 below stay as they were.
+
 Release 1.4 adds two hand-offs to release 1.3's: the compact base
 (``kilkee_pc-compact``), the version 2 design in the near-square outline of
 2403.36 by 3088.26 um, laid out fresh with spare cells, its own supply feed
@@ -60,6 +67,108 @@ own drop with the real feed, and the two add to about 1.08% (runs record
 compact top's analysis fed every TopMetal2 strap; the sign-off's note says
 it fed the 100 and 106 TopMetal1 pins, and the band's current through the
 lanes' straps was counted by neither level's run.
+
+The targets table of release 1.4, before release 1.5's column joined it and
+the base's and revision's columns were merged:
+
+=====================================  ===============  ======================  ======================  ======================
+target                                 specification    strip (1.1, 1.2)        compact base (1.4)      metal revision (1.4)
+=====================================  ===============  ======================  ======================  ======================
+cycles per window                      512 at most      512                     512                     512
+latency, last sample to last result    1,300 at most    1,103 cycles            1,103 cycles            1,103 cycles
+broadcast latency                      2 cycles at      2 cycles, the RTL's     2 cycles, the same RTL  2 cycles, the same RTL
+                                       most             two registers (not
+                                                        measured apart)
+core clock, lane (its own sign-off)    140 MHz          setup +0.073 ns, hold   the same lane           the same lane
+                                                        +0.032 ns (fast)
+core clock, top (its own sign-off)     140 MHz          setup +0.814 ns, hold   setup +0.334 ns, hold   setup +0.334 ns, hold
+                                                        +0.040 ns (fast)        +0.056 ns (fast)        +0.056 ns (fast)
+flat, both levels, all modes           met              setup +0.172 ns, hold   setup +0.172 ns, hold   setup +0.172 ns, hold
+                                                        +0.040 ns (fast)        +0.057 ns (fast)        +0.057 ns (fast)
+clock insertion, slow corner           5.1 ns at most   2.178 ns                2.245 ns                2.245 ns
+skew at registers, both levels         0.8 ns           0.213 ns (func), 0.296  0.214 ns (func), 0.343  0.214 ns (func), 0.343
+                                                        ns (shift)              ns (shift)              ns (shift)
+tap arrivals, slow and fast            within 80 ps     0.1 ps and 0.0 ps       0.3 ps and 0.2 ps       0.3 ps and 0.2 ps
+hold buffers, share of cell area       under 10%        lane 1.08%, top 1.16%   top 0.69%               top 0.69%
+static IR drop, lane                   1.5%             0.244%, fed at its      0.824% ``VDD``, 0.780%  the same lane and feed
+                                                        straps' ends            ``VSS``, fed at outer
+                                                                                ends
+static IR drop, top                    1.5%             0.178%                  0.258% ``VDD``, 0.236%  0.258% ``VDD``, 0.236%
+                                                                                ``VSS``, fed at every   ``VSS``
+                                                                                pin
+DRC (main deck) and LVS                clean            clean                   clean                   clean
+router violations                      0                0                       0                       0
+global route overflow, top             0                0 in two clean builds   1 track on 1 gcell      no new global route
+                                                                                edge, closed by the
+                                                                                router
+starting utilization                   53%              54.4% and 54.5%         54.7% with the spares   the base's
+                                                        (place-2)               (52.9% by the
+                                                                                outline's arithmetic)
+channel width between lanes            40 um at most    39.84 um                39.84 um                39.84 um
+die area                               7,458,251 um2    7,458,251 um2           7,422,201 um2           7,422,201 um2
+                                       at most
+cells, top (synthesis)                 15,000           20,201 (20,091 in       20,091                  20,152
+                                                        release 1.2)
+RTL lines and branches covered         90%              99.85% and 99.64%       99.85% and 99.64%       99.85% and 99.64%
+                                                        (top), 99.72% and
+                                                        99.34% (lane, its own
+                                                        testbench)
+mutants, top, release bars             26/30, 14/20     29/30, 20/20            29/30, 20/20            29/30, 20/20
+mutants, lane, release bars            26/30, 14/20     26/30, 17/20 (its own   the same lane           the same lane
+                                                        testbench)
+scan shift, ten chains at 25 MHz       all shift        all ten, 1,887 to       all ten, 1,910, 1,992   the base's chains
+                                                        2,237 flops (chain 1:   and 8 x 2,237 flops
+                                                        1,968, 1,969 in
+                                                        release 1.2)
+clock entry slew at the root, slow,    2.507 ns (the    n/a                     0.197, 0.118, 0.071 ns  the base's entry
+typical, fast                          pin's limit)
+spare cells, top                       1 to 2% (plan)   none                    368 usable in 23        9 in use, 359 left
+                                                                                groups, 1.59%; every
+                                                                                band cell within 261.3
+                                                                                um
+metal-only change                      base layers      n/a                     n/a                     0 cells added or
+                                       frozen                                                           moved, 23 nets
+                                                                                                        rerouted, frozen 7 of
+                                                                                                        7
+power at the workload, typical         none             354.4 mW                359.4 mW                359.4 mW
+=====================================  ===============  ======================  ======================  ======================
+
+Release 1.5
+-----------
+
+Signed off in the record runs of its layouts: SIGNOFF PASS for
+``kilkee_lane-low_power`` (29 checks), and 29 checks of 30 passed for
+``kilkee_pc-compact-low_power``, whose one failure, a crossing entry of
+the shared settings that matched nothing, is fixed in the settings since
+(runs record "Low-power lane and compact block (release 1.5)").
+
+* Power at the workload, typical: lane 64.683 mW (goal 67.4, release
+  74.952), block 304.038 mW (goal 323.4, release 359.374). By group, the
+  lane's registers fell from 33.33 to 24.36 mW and its tree from 9.23 to
+  7.09 mW, the top's own registers from 25.38 to 16.98 mW and its tree
+  from 13.01 to 6.84 mW (Kilkee-PC integration, Low-power re-spin
+  (release 1.5)).
+* The measure: delay lines of spans 8, 16 and 32 in eight banks, each
+  clocked through its own ``clock_gate`` with its test enable on
+  ``scan_en`` (Kilkee-PC specification, Power saving), as
+  ``eco/low_power/rtl.patch``, applied on top of the version 2 and 3
+  patches. Its plan was reviewed before the release layouts (Design
+  review, Power plan (release 1.5)).
+* The low-power lane: abstract equal to the release lane's, checked by
+  ``make signoff``; setup +0.074 ns, hold +0.031 ns at fast; its stages add
+  a hold repair on the routed wires.
+* The compact block: setup +0.646 ns, hold +0.071 ns; flat in the four
+  positions +0.240 and +0.072 ns; insertion 2.268 ns; skew 0.287 and
+  0.348 ns; tap spread 0.2 and 0.1 ps; hold buffers top 0.94%, lane 1.15%;
+  drops 0.787% and 0.741% (lane, outer ends), 0.187% and 0.174% (top);
+  clock entry 0.200, 0.120 and 0.071 ns; floorplan targets 28 of 28; scan
+  shift of the ten chains; four-state check; views written.
+* The strip of release 1.2 with four low-power lanes times flat at +0.240
+  and +0.040 ns.
+* The gated top needed its tree built around the gated trees, a test leg
+  with delay buffers of its own and gated branches on the shorter chain;
+  the strip and the compact base rebuild to their released DEFs with these
+  scripts (MD5 2c666322... and 230b7206...).
 
 Release 1.4
 -----------
@@ -508,6 +617,12 @@ command                             what it does
 ``make v3-bench-probes``            the version 3 testbench on the version 2 dwell control and
                                     on faulty copies of the version 3 one
 ``make picture-v3``                 the picture of the spare cells that the revision uses
+``make lp-lane-views``              the low-power lane to GDS and its views
+``make lp-compact-eco``             the compact low-power block to GDS
+``make lp-delay-line``              the banked delay lines' unit bench, and its two bad copies
+``make signoff-lp-breakdown``       the power breakdown of the release and low-power layouts
+``signoff-lp-abstract``             the low-power lane's abstract against the release lane's
+``signoff-lp-strip-flat-timing``    flat timing of release 1.2's strip with low-power lanes
 ==================================  ==========================================================
 
 The ``build/`` folder holds every result and is never committed. At 8
