@@ -32,6 +32,10 @@ and the top-level testbench checks the four copies in place.
 .. image:: images/kilkee_pc_compact_routed.png
    :alt: routed compact top: lanes 1 and 0 in the south, lanes 2 and 3 in the north, the band with its RAMs between
 
+The picture in the README is the compact low-power block of release 1.5
+(``make picture-lp``), drawn from its routed DEF of pass 5 (MD5
+cbf0fb65bcea0599a2f4846d32a7bd58).
+
 Figures
 -------
 

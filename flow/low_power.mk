@@ -163,3 +163,11 @@ LP_CI_AS_COMPACT = $(LP_AS_COMPACT) CI_COMPACT=$(CI)/lp_compact
 ci-lp-compact-place ci-lp-compact-placed ci-lp-compact-early ci-lp-compact-floorplan: ci-lp-compact-%: lp-sources
 	$(MAKE) --no-print-directory ci-compact-$* $(LP_CI_AS_COMPACT)
 .PHONY: ci-lp-compact-place ci-lp-compact-placed ci-lp-compact-early ci-lp-compact-floorplan
+
+# PICTURE
+
+# doc/images/kilkee_pc_compact_low_power_routed.png is made by this target from the compact low-power block.
+picture-lp: lp-sources
+	$(MAKE) --no-print-directory $(LP_COMPACT)/routed.png $(LP_AS_COMPACT)
+	cp $(LP_COMPACT)/routed.png doc/images/kilkee_pc_compact_low_power_routed.png
+.PHONY: picture-lp
