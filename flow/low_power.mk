@@ -60,7 +60,9 @@ synth-lp: $(LP)/synth/kilkee_pc.v
 LP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc_compact_low_power
 LP_LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane_low_power
 LP_CHECKS = $(SIGNOFF_OUT)/checks_low_power
-LP_AS_COMPACT = $(LP_LANE_OVERRIDES) COMPACT=$(LP_COMPACT) COMPACT_NETLIST=$(LP)/synth/kilkee_pc.v \
+# The compact top's stages run at a pinned thread count, so that a clean build repeats the released layout.
+LP_COMPACT_CORES = 6
+LP_AS_COMPACT = $(LP_LANE_OVERRIDES) NUM_CORES=$(LP_COMPACT_CORES) COMPACT=$(LP_COMPACT) COMPACT_NETLIST=$(LP)/synth/kilkee_pc.v \
   COMPACT_DESIGN=$(LP)/design.json COMPACT_CONFIG=signoff/kilkee_pc_compact_low_power.toml \
   COMPACT_SIGNOFF=$(LP_SIGNOFF) COMPACT_CHECKS=$(LP_CHECKS) LANE_SIGNOFF=$(LP_LANE_SIGNOFF) \
   COMPACT_LANE_CONFIG=signoff/kilkee_lane_low_power_compact.toml \
