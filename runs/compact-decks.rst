@@ -110,3 +110,83 @@ TopMetal2  47.86%         25 to 70%     37.95%
 The stricter antenna deck is made at run time as for release 1.3. Both GDS
 hold the four lanes, so the run covers every net that crosses a lane's edge
 and the revision's new routes.
+
+Compact low-power top: the kit's extra DRC rules, stricter antenna deck and density
+===================================================================================
+
+The same three decks ran once on the compact low-power top of release 1.5
+(configuration ``kilkee_pc-compact-low_power``, routed DEF MD5
+cbf0fb65bcea0599a2f4846d32a7bd58, low-power lane DEF MD5
+2cc30e9e8a28688718157d2aed5a6fe4). They ran from copies of the build's files
+taken before the runs started, with KLayout 0.30.8, beside a sign-off record
+run of the same top and other runs on the machine. None of them is part of
+``make signoff``.
+
+The extra rules ran as a sign-off run of the DRC-only configuration
+(``signoff run signoff/kilkee_pc_compact_low_power_drc.toml --only drc -j
+1``, commit 108ac8b). For the lanes it reads the low-power lane's own
+sign-off report, copied once its verdict read PASS. That report was made on
+the same lane DEF and GDS as the copies used here::
+
+   PASS  drc          3 of 3 items passed, 6862 s
+           note: black boxes, not checked inside: kilkee_lane (passed in build/signoff/kilkee_lane_low_power/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck: ran 862 KLayout rules; 0 markers
+
+The other two decks read the flow's merged GDS of the top
+(``build/low_power/compact/eco/kilkee_pc.gds``, MD5
+9f1303aa5c12fa493289b12bd62cf402), which holds the four low-power lanes, as
+for release 1.4. The stricter antenna deck was made at run time from the
+kit's ``antenna.drc`` with the same two changes, and it came out byte for
+byte equal to the deck that release 1.4 used. Both decks ran with ``-rd
+threads=1`` to keep the three runs to one core each, where release 1.4's ran
+with the decks' default of 15 threads. The antenna deck uses one core either
+way. The density deck had 133% of a core on the base (21 min 25) and takes
+about 6 minutes longer on one thread.
+
+==================  ==========  ========  ==================================================
+deck                time        memory    result
+==================  ==========  ========  ==================================================
+kit's extra rules   114 min 24  4.9 GB    0 markers in 862 rules (sign-off at ``-j 1``)
+stricter antenna    15 min 17   3.0 GB    0 markers in 31 rules
+kit's density       27 min 49   1.7 GB    71 markers: AFil.g, M1.j to M5.j, M2Fil.h 37,
+                                          M3Fil.h 18, M4Fil.h 10
+==================  ==========  ========  ==================================================
+
+Against the compact base's 64 density markers, the single M1Fil.h window is
+gone, M2Fil.h gains one window and M3Fil.h loses one, and M4Fil.h (Metal4
+below 25% in an 800 by 800 um window) rises from 2 windows to 10. Nine of
+the ten lie over the lanes along the block's lower and upper edges. The
+tenth, from (800, 1200) to (1600, 2000) um, lies mostly over the band
+between the lanes.
+
+=========  ===========  ============  =============
+layer      low power    kit's range   compact base
+=========  ===========  ============  =============
+Activ      31.63%       35 to 55%     31.40%
+GatPoly    18.52%       15% at least  18.58%
+Metal1     28.33%       35 to 60%     28.04%
+Metal2     21.46%       35 to 60%     21.84%
+Metal3     26.41%       35 to 60%     27.05%
+Metal4     28.17%       35 to 60%     29.80%
+Metal5     31.94%       35 to 60%     33.49%
+TopMetal1  29.95%       25 to 70%     30.06%
+TopMetal2  47.69%       25 to 70%     47.86%
+=========  ===========  ============  =============
+
+Metal4 and Metal5 lose about 1.6 points because the low-power layouts hold
+less metal fill. The density deck's log counts fewer fill polygons on Metal2 to
+TopMetal2 than on the base (Metal4 112,007 against 127,004, Metal5 179,687
+against 195,771). Summed with KLayout's Python module on both GDS, the
+Metal4 fill covers 1,120,070 um2 against 1,270,040 um2, which is 2.0 points
+of the block's 7,422,200 um2, and the wires give back about 0.4 point. About
+three quarters of the lost Metal4 fill lies inside the lanes (22,277 shapes
+in each against 25,180). The minima of Activ and Metal1 to Metal5 stay
+unmet as before, and the chip's own fill and density check must cover the
+block's area.
+
+Nothing failed to run. The sign-off run checked only DRC, with the lanes and
+the RAM as black boxes and density left to the density deck, and its other
+checks were not run. The stricter antenna deck has still not been seen to
+fail on a layout without the diodes.
