@@ -149,4 +149,8 @@ low-power compact, pass 5    79b11d8    sign-off, record,   +0.646      0.000   
                                         entry)
 CI on a clean clone          37b458e    make ci, 29 of 29   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
                                         passed, 1,352 s                                                                                 checks
+compact low-power decks      108ac8b    DRC only, GDS,      n/a         n/a           n/a      n/a       0, 0,  n/a                     Compact low-power top: the
+                                        KLayout only                                                     71                             kit's extra DRC rules,
+                                                                                                                                        stricter antenna deck and
+                                                                                                                                        density
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
