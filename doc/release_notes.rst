@@ -169,6 +169,12 @@ the shared settings that matched nothing, is fixed in the settings since
   shift of the ten chains; four-state check; views written.
 * The strip of release 1.2 with four low-power lanes times flat at +0.240
   and +0.040 ns.
+* Decks once, outside ``make signoff``, on the layouts of pass 5: the kit's
+  extra rules 0 markers in 862 rules, the stricter antenna deck 0 markers,
+  the density deck 71 markers against the base's 64 (M4Fil.h in 10 windows
+  against 2, Metal4 and Metal5 1.6 points lower, with less fill in the
+  low-power lanes) (runs record "Compact low-power top: the kit's extra DRC
+  rules, stricter antenna deck and density").
 * The gated top needed its tree built around the gated trees, a test leg
   with delay buffers of its own and gated branches on the shorter chain;
   the strip and the compact base rebuild to their released DEFs with these
