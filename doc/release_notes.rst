@@ -1,7 +1,7 @@
 Release notes
 =============
 
-Release 1.5 adds the low-power re-spin of the compact block
+Release 1.5 (eighth release run, commit 18078dd) adds the low-power re-spin of the compact block
 (``kilkee_pc-compact-low_power``), the version 3 design with banked delay
 lines in both levels, laid out fresh in the compact outline with the
 base's spare plan, split supply feed and clock entry, around four
@@ -140,11 +140,13 @@ power at the workload, typical         none             354.4 mW                
 Release 1.5
 -----------
 
-Signed off in the record runs of its layouts: SIGNOFF PASS for
-``kilkee_lane-low_power`` (29 checks), and 29 checks of 30 passed for
-``kilkee_pc-compact-low_power``, whose one failure, a crossing entry of
-the shared settings that matched nothing, is fixed in the settings since
-(runs record "Low-power lane and compact block (release 1.5)").
+Signed off: SIGNOFF PASS for ``kilkee_lane-low_power`` (30 checks) and
+``kilkee_pc-compact-low_power`` (31 checks, levels with the low-power lane,
+goals 4 of 4) with the release bars, beside every hand-off of release 1.4,
+all in one run of 188 minutes from a clean checkout of commit 18078dd, 44
+steps of 44 passed (runs record "Eighth release run"). Its layouts equal
+those of the record runs (runs record "Low-power lane and compact block
+(release 1.5)").
 
 * Power at the workload, typical: lane 64.683 mW (goal 67.4, release
   74.952), block 304.038 mW (goal 323.4, release 359.374). By group, the

@@ -153,4 +153,8 @@ compact low-power decks      108ac8b    DRC only, GDS,      n/a         n/a     
                                         KLayout only                                                     71                             kit's extra DRC rules,
                                                                                                                                         stricter antenna deck and
                                                                                                                                         density
+release run 8, low-power     18078dd    sign-off, release,  +0.074      0.000         +0.031   none      0      533,374                 Eighth release run
+lane                                    PASS                                          fast
+release run 8, compact       18078dd    sign-off, release,  +0.646      0.000         +0.071   1 track   0      461,295                 Eighth release run
+low-power                               PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
