@@ -638,7 +638,10 @@ command                             what it does
 ==================================  ==========================================================
 
 The ``build/`` folder holds every result and is never committed. At 8
-threads the release run took 128 minutes (25 for release 1.1, 25 for the
+threads the eighth release run took 188 minutes, of which 63 for the
+low-power lane's and block's layouts and sign-offs and 4 for the lane's
+drop in the compact feed (runs record "Eighth release run"). The seventh
+took 128 minutes (25 for release 1.1, 25 for the
 ECO and release 1.2, 28 for the compact base, whose layout runs beside the
 lane's sign-off, and 49 for the metal revision), most of it in the sign-off
 command's DRC, mutants and the version 3 testbench. ``make ci`` runs its
