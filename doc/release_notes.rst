@@ -651,9 +651,9 @@ most of it in version 3's testbench checks (Known weaknesses). Those checks
 now run as three sign-off runs side by side, and CI no longer runs the
 release 1.2 variant's mutants, which run in ``make signoff`` with the
 variant's release bars. Limited to six threads, a clean clone of commit
-8728f2b took 1,948 s, and we expect 19 to 21 minutes on 15 free cores with
-the low-power configurations (runs record "CI time of the function
-checks").
+8728f2b took 1,948 s, and a clean clone of commit 429e435, with the
+low-power configurations, took 1,094 s (18 min 14 s) on a free machine
+(runs record "CI time of the function checks").
 
 RTL freeze
 ----------

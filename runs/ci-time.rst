@@ -127,6 +127,10 @@ run of the compact low-power block (eight jobs), the three layout decks
 ran beside it, so the time is an upper bound for free cores, near the aim of
 about 20 minutes.
 
+A second clean clone, of commit 429e435 with the release 1.5 records, ran
+on a machine with nothing else running: 29 steps of 29 passed in 1,094 s
+(18 min 14 s), the function step 1093 s, within the aim of about 20 minutes.
+
 Not checked
 -----------
 
@@ -135,4 +139,3 @@ Not checked
 * The six-thread run does not contain the low-power configurations, whose
   checks were run on their own, beside other jobs. The clean-clone run
   above does.
-* CI has not been timed on free cores.

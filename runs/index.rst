@@ -157,4 +157,6 @@ release run 8, low-power     18078dd    sign-off, release,  +0.074      0.000   
 lane                                    PASS                                          fast
 release run 8, compact       18078dd    sign-off, release,  +0.646      0.000         +0.071   1 track   0      461,295                 Eighth release run
 low-power                               PASS                                          fast
+CI on a clean clone, free    429e435    make ci, 29 of 29   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
+machine                                 passed, 1,094 s                                                                                 checks
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
