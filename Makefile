@@ -341,6 +341,7 @@ include flow/v3.mk
 include flow/compact.mk
 include flow/v3_eco.mk
 include flow/low_power.mk
+include flow/supply_drop.mk
 
 # PICTURES OF THE ROUTED LEVELS
 
@@ -369,7 +370,8 @@ SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-fi
   $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
   $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
-  views floorplan strip-flat-timing breakdown)
+  views floorplan strip-flat-timing breakdown) \
+  $(addprefix drop-,strip done compact lp bad)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 SPEF_slow = slow_1p08V_125C.spef
