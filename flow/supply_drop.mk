@@ -52,3 +52,11 @@ signoff-drop-bad:
 	$(call expect_failure,$(call supply_drop,$(DROP_OUT)/kilkee_pc_no_stub.def,$(LANE_FINAL)/kilkee_lane.lef,\
 	  $(TOP_SIGNOFF),signoff/kilkee_pc.toml,$(LANE_SIGNOFF),signoff/kilkee_lane.toml,\
 	  release 1.1 strip without one lane feed stub,bad,--edited-copy-of $(TOP_BACKEND)/eco/kilkee_pc.def),VDD u_lane3: feed point not on the top,$(DROP_OUT)/bad.log)
+
+# LANE CURRENT IN THE SIGN-OFF
+
+# The release 1.1 top with the lanes' power doubled, power and ir alone. Its drop equals the release top's,
+# which is why signoff/pending holds a row for it and the steps above stand in.
+ir-lane-probe:
+	signoff run signoff/kilkee_pc_lane_probe.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kilkee_pc_lane_probe
+.PHONY: ir-lane-probe
