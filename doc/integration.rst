@@ -336,7 +336,12 @@ drop in a lane, its straps fed at      0.244% ``VDD``,         release run, lane
 their ends only                        0.232% ``VSS``
 drop at the top, fed at both edges     0.178% ``VDD``,         release run, top
                                        0.171% ``VSS``
-drop of both levels, added             0.42%                   the two rows above
+drop with the lanes' current at their  top's cells 0.231%      eighth release run's
+feed points, own check                 ``VDD``, 0.233%         layouts, make
+                                       ``VSS``; lanes' feed    signoff-drop-strip
+                                       points 0.000%; with
+                                       the lane's own 0.244%,
+                                       0.232%
 drop at the top, fed at the ends       2.37% ``VDD``, 2.16%    top sign-off, 7bc3a34
 (first plan)                           ``VSS``
 =====================================  ======================  ===========================

@@ -57,17 +57,27 @@ design is built with ``DATA_WIDTH`` 14, the nearest, and the planned sizes
 are corrected to the synthesis (runs record "First synthesis and the choice
 of DATA_WIDTH"). The top's figures are timed with the lane's Liberty views;
 the flat row reads both levels' routed netlists and parasitics together. The
-top's IR figure takes each lane's current in at one point; the lane's own run
-feeds its straps only at their ends, where the top's stubs meet them, so the
-two figures add up to the block's drop, about 0.42%. The lane's figures,
+top's IR figure takes each lane's current in at one point, so it leaves the
+lanes' current out. The project's own check draws each lane's current at its
+feed points, as the lane's own run splits it, through the top's grid
+(``scripts/supply_drop.py``). On the strip those points lie inside the top's
+TopMetal1 supply pins, which the lanes' straps continue to the edges, so the
+lanes' current never crosses the top's grid: the top's own cells drop
+0.231% ``VDD`` and 0.233% ``VSS``, the lane's feed points 0.000%, and with the
+lane's own 0.244% and 0.232% the block's worst is 0.244% and 0.233% (the
+eighth release run's layouts, runs record "Supply drop with the lanes'
+current"). The lane's figures,
 power 74.95 mW among them, come from its own testbench's workload run, a
 whole dwell at lane 3's position.
 
 The compact base feeds each level on its own: the lanes at their straps'
 outer ends, the band at its TopMetal2 straps' ends on the west and east
 edges, and no top wire over a lane, so each level's sign-off measures its
-own drop with the real feed, and the two add to about 1.08% (runs record
-"Compact base: split supply feed"). Release 1.3's records said that its
+own drop with the real feed (runs record "Compact base: split supply
+feed"). With the lanes' current drawn through the top's grid, the lanes'
+feed points drop 0.009% ``VDD`` and 0.008% ``VSS`` on the stubs between the
+pins and the straps, and the sum with the lane's own run is 0.833% and 0.787%
+(release 1.5's block: 0.796% and 0.748%). Release 1.3's records said that its
 compact top's analysis fed every TopMetal2 strap; the sign-off's note says
 it fed the 100 and 106 TopMetal1 pins, and the band's current through the
 lanes' straps was counted by neither level's run.
@@ -409,9 +419,13 @@ Open items
 * The top's static drop did not move when each lane's power rose from
   55.22 to 74.95 mW (0.178% in both runs). Its analysis takes each lane's
   current in at one point, which reads 1.199999 V in both runs, so the
-  lanes' current does not show in the top's figure. The drop along a lane's
-  straps is measured in the lane's own run, and the block's drop is taken
-  as the sum of both levels' figures.
+  lanes' current does not show in the top's figure. With the lanes' power
+  doubled the figure stays at 0.17808%, so the item stands in
+  ``signoff/pending`` with a ``tool:`` reason, and ``scripts/supply_drop.py``
+  measures the drop with the lanes' current at their feed points (runs record
+  "Supply drop with the lanes' current"). That script reads 10 to 36% above
+  the sign-off where Metal1 rails and via stacks carry the drop, and 5 to 8%
+  below it at the compact top's worst cell, for reasons not found.
 * The lane's survivors under its own testbench, four of the main draw
   (M14, M17, M22, M30) and three of the control draw (M94, M109, M112),
   are read in the review table. Six are equivalent by that reading, though

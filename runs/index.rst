@@ -159,4 +159,8 @@ release run 8, compact       18078dd    sign-off, release,  +0.646      0.000   
 low-power                               PASS                                          fast
 CI on a clean clone, free    429e435    make ci, 29 of 29   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
 machine                                 passed, 1,094 s                                                                                 checks
+supply drop with the lanes'  c44aa9b    own check, PASS     n/a         n/a           n/a      n/a       n/a    n/a                     Supply drop with the
+current, four tops                                                                                                                      lanes' current
+ir with the lanes' power     18078dd    power and ir, PASS  n/a         n/a           n/a      n/a       n/a    n/a                     Supply drop with the
+doubled (probe)                                                                                                                         lanes' current
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
