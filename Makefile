@@ -47,7 +47,7 @@ endef
 # SYNTHESIS
 
 $(LANE)/synth/inputs.sha: FORCE
-	$(call fingerprint,$(LANE_RTL) $(wildcard constraints/kilkee_lane*.sdc) tools/synth.tcl)
+	$(call fingerprint,$(LANE_RTL) $(wildcard constraints/kilkee_lane*.sdc) $(LANE_EXTRA_INPUTS) tools/synth.tcl)
 
 $(LANE)/synth/kilkee_lane.v: RTL = $(LANE_RTL)
 $(LANE)/synth/kilkee_lane.v: $(LANE)/synth/inputs.sha
@@ -342,6 +342,7 @@ include flow/compact.mk
 include flow/v3_eco.mk
 include flow/low_power.mk
 include flow/supply_drop.mk
+include flow/grade_160.mk
 
 # PICTURES OF THE ROUTED LEVELS
 

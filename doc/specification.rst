@@ -545,6 +545,44 @@ Measures not taken
 * Downsizing at the slow corner. Combinational logic is 10.0 mW of the lane,
   so even a broad downsizing would save well under 1 mW.
 
+160 MHz grade
+-------------
+
+The 160 MHz grade (release 1.6) is the compact low-power block of release
+1.5 with ``clk`` at 160 MHz (6.25 ns) for a down-converter at 40 MS/s. The
+block still takes one sample every four ``clk`` cycles, and every figure of
+this specification that is counted in cycles holds unchanged. The grade
+changes no RTL, so the schedule, the pipeline and every unit's latency are
+those of release 1.5, cycle for cycle.
+
+==================================  ====================  ====================
+figure                              release 1.5           160 MHz grade
+==================================  ====================  ====================
+``clk`` in ``func``                 140 MHz, 7.142 ns     160 MHz, 6.25 ns
+sample rate                         35 MS/s               40 MS/s
+new block of 128 samples            512 cycles (3.66 us)  512 cycles (3.20 us)
+latency budget                      1,300 cycles          1,300 cycles
+latency of the workload run         1,103 cycles          1,103 cycles
+broadcast, transform to lane input  2 cycles              2 cycles
+``clk`` in ``shift``                25 MHz                25 MHz
+``clk_reg``                         40 MHz                40 MHz
+==================================  ====================  ====================
+
+The lane's port contract (Kilkee-PC interface, Lane ports) holds cycle for
+cycle. The own result for cell ``k`` is ready 428 + ``k`` cycles after point
+0 of its frame is on the bus, a neighbour's word is taken 0 to 5 cycles after
+it, a readback word leaves 4 cycles after its read is on the bus and a
+forwarded word 2 cycles after it arrives. Only the port budgets in
+nanoseconds change, and they are derived for the four compact positions in
+the lane port budgets (Lane port budgets, 160 MHz grade).
+
+* The register port keeps its 40 MHz clock and its budgets. The crossing's
+  5 ns bound stays under the ``clk`` period.
+* Minimum reset lengths stay as given, since the core's share of them
+  shrinks with the period.
+* Time-based checks of the testbenches follow ``period_ns``, which the
+  grade's runs set to 6.25.
+
 Floorplan
 ---------
 

@@ -12,7 +12,7 @@ COMPACT_DESIGN = $(DONE)/design.json
 COMPACT_CONFIG = signoff/kilkee_pc_compact.toml
 COMPACT_OVERRIDES = TOP_BACKEND=$(COMPACT) TOP_CONFIG=$(COMPACT_FLOW)/config.mk \
   TOP_NETLIST=$(COMPACT_NETLIST) \
-  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/spares.tcl $(COMPACT_FLOW)/scan_stitch.tcl $(COMPACT_FLOW)/detail_place.tcl flow/kilkee_pc/scan_stitch.tcl" \
+  TOP_PLACE_SCRIPTS="$(COMPACT_OUTLINE) flow/kilkee_pc/config.mk $(COMPACT_FLOW)/macros.tcl $(COMPACT_FLOW)/pins.tcl flow/kilkee_pc/pdn.tcl $(COMPACT_FLOW)/supply_pins.tcl $(COMPACT_FLOW)/rows.tcl $(COMPACT_FLOW)/spares.tcl $(COMPACT_FLOW)/scan_stitch.tcl $(COMPACT_FLOW)/detail_place.tcl flow/kilkee_pc/scan_stitch.tcl $(COMPACT_EXTRA_SCRIPTS)" \
   TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl $(COMPACT_FLOW)/repair.sdc flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl" \
   TOP_GRT_SCRIPTS="$(COMPACT_FLOW)/global_route.tcl $(COMPACT_FLOW)/edge_blockages.tcl flow/kilkee_pc/antenna_cells.tcl flow/kilkee_pc/trunk_layers.tcl"
 
