@@ -817,3 +817,94 @@ The low-power lane is laid out fresh by the lane's own stages, pins and
 grid, so its abstract must equal the release lane's (outline, pins, pin
 order, obstructions and supply shapes), which ``scripts/abstract_compare.py``
 checks against the release lane's LEF. Either outline takes it unchanged.
+
+160 MHz grade plan
+------------------
+
+The 160 MHz grade keeps release 1.5's RTL, floorplans, grids, trees, spare
+plan, split supply feed and clock entry, and moves ``clk`` from 7.142 to
+6.25 ns (Kilkee-PC specification, 160 MHz grade). Every register-to-register
+path loses 0.892 ns. This section gives the trial that the plan starts from,
+the fix for each class of failing path and what it costs, and the risks.
+
+Trial
+~~~~~
+
+We synthesized both levels of release 1.5 with the grade's SDCs (6.25 ns,
+the lane's new port budgets, derates and uncertainty as released) and took
+them through the released stages with scan and the banks' gates in: the
+lane by the low-power lane's stages, the compact top against the low-power
+lane's views. The runs record (160 MHz grade, Trial) has the commands and
+report lines. Worst setup at the slow corner, in ns:
+
+==================  ==============  ===============  ==============  ==============
+level               synthesis       placement,       after the tree  global route
+                    (estimate)      before repair    and repair
+==================  ==============  ===============  ==============  ==============
+lane                -0.11           -0.795 (174)     +0.030          +0.102
+compact top         +0.08           -2.184 (168)     -0.082 (6)      -0.004 (2)
+==================  ==============  ===============  ==============  ==============
+
+Failing endpoints are in brackets. Synthesis at 6.25 ns gave 1.6% more cells
+at both levels (lane 25,469 to 25,885, top 20,779 to 21,111) and 0.4 to 0.5%
+more area, for the same 4,483 and 3,866 registers.
+
+Classes of failing paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==========  ==========================================  ======================
+class                              worst (ns)  fix                                         cost
+=================================  ==========  ==========================================  ======================
+lane rotators' and filter          -0.80       synthesis at 6.25 ns and the flow's repair  0 cycles, 0 registers,
+product's multipliers                          after the tree                              about 1.6% cells
+lane banked delay lines, read      -0.12       the flow's repair                           none
+multiplexer into the butterflies
+top RAM read into its capture      -0.082      capture registers placed at the RAM's pins  0 cycles, 0 registers
+register (``result_merge``                     before detailed placement, both levels
+maxima RAM to ``stored_word``)
+top ``sample_capture`` saturation  -2.18       the flow's repair (unbuffered wires at      none
+into ``write_data``                            placement)
+top delay lines and rotators       -0.30       the flow's repair                           none
+reset into each lane's ``rst_n``   -0.72       the repair after the tree, as in the        none
+                                               compact base (5 ns bound)
+=================================  ==========  ==========================================  ======================
+
+The RAM read is the only class that the flow's repair does not close. Its
+worst path at global route is the maxima RAM's access of 5.581 ns (slow,
+with the 5% derate), two repair inverters on the way to a capture register
+placed away from the RAM, the register's 0.32 ns setup and the 0.2 ns
+uncertainty. The RAM's clock pin stood 0.216 ns later than the register's,
+of which 0.182 ns came back as reconvergence credit. A capture register at
+the RAM's pin removes the wire and its inverters and shares the RAM's leaf
+of the tree. The grade's placement hook moves every register whose ``D`` is
+a RAM output pin beside that pin, just outside the RAM, after global
+placement and before the detailed placer: 131 registers at the top and 104
+in the lane.
+
+No class needs a pipeline register, so the grade has no RTL patch. Its
+latency, its lane port contract and the broadcast's 2 cycles are those of
+release 1.5, and the locked testbenches apply unchanged with
+``+period_ns=6.25``. Had the RAM read failed after placement at the pin, the
+fix would have been a second register in the maxima RAM's read path (one
+cycle, 23 registers) and the matching shift of the comparison in
+``result_merge``, inside the latency budget.
+
+Risks
+~~~~~
+
+* Setup after routing. The lane has +0.10 ns at global route and the top's
+  RAM read -0.004 ns before its registers move. Extraction after detailed
+  routing usually gives back some of the estimate's pessimism.
+* Hold. The tree and the insertion are those of release 1.5, so the lane's
+  hold budgets stay as derived. The trial's top took 279 hold buffers in
+  its repair after the tree.
+* Power rises with the clock. At 160/140 of the dynamic power the lane is
+  about 74 mW and the block about 347 mW at the workload, against 64.7 and
+  304.0 mW in release 1.5.
+* IR drop. The currents rise by the same 14%. The low-power lane's drop in
+  the compact feed, 0.787% of VDD, would become about 0.90%, within 1.5%,
+  and the drop with the lanes' current drawn through the top's grid stays
+  well inside its 3% (the supply drop check, runs record "Supply drop with
+  the lanes' current").
+* Views. The lane is laid out fresh, so its views are its own. The top is
+  placed, and flat timing checked, against them.
