@@ -139,9 +139,10 @@ CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
   compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
-  v3-guard lp-delay-line lp-compact-place lp-compact-placed lp-compact-early lp-compact-floorplan
+  v3-guard lp-delay-line lp-compact-place lp-compact-placed lp-compact-early lp-compact-floorplan \
+  g160-compact-place g160-compact-placed g160-compact-early g160-compact-floorplan
 CI_BESIDE ?= function
-CI_SOURCES ?= done-sources v3-sources lp-sources
+CI_SOURCES ?= done-sources v3-sources lp-sources g160-sources
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?= 8
 LANE_MODE_SDC = constraints/kilkee_lane_func.sdc constraints/kilkee_lane_shift.sdc
@@ -180,7 +181,8 @@ ci-transforms:
 # 3 testbench takes 13 to 15 minutes to build, and one sign-off run builds it for bench, coverage and mutants in
 # turn at four jobs, so its configurations run the three as sign-off runs of their own whose builds overlap.
 # The other testbenches build in a few minutes and run whole.
-CI_FUNCTION ?= v3-function lp-function top-function done-function lane-function lp-lane-function
+CI_FUNCTION ?= v3-function lp-function top-function done-function lane-function lp-lane-function g160-function \
+  g160-lane-function
 CI_FUNCTION_PARALLEL ?= 16
 CI_FUNCTION_JOBS ?= 4
 FUNCTION_PARTS = mutants coverage bench
@@ -375,6 +377,9 @@ SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-fi
   $(addprefix drop-,strip done compact lp bad)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
+FLAT_SDC_func ?= constraints/kilkee_pc_func.sdc
+FLAT_SDC_shift ?= constraints/kilkee_pc_shift.sdc
+FLAT_SDC_capture ?= constraints/kilkee_pc_capture.sdc
 SPEF_slow = slow_1p08V_125C.spef
 SPEF_fast = fast_1p32V_m40C.spef
 TOP_LIBERTY_fast = $(IHP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -442,7 +447,7 @@ signoff-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 	python3 scripts/budget_table.py --reports $(CHECKS) > $(CHECKS)/budget_table.rst
 
 $(CHECKS)/flat_%.rpt: FORCE
-	$(call flat_timing,$(if $(findstring _slow,$*),$(LIBERTY_slow),$(LIBERTY_fast)),$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),constraints/kilkee_pc_$(firstword $(subst _, ,$*)).sdc,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
+	$(call flat_timing,$(if $(findstring _slow,$*),$(LIBERTY_slow),$(LIBERTY_fast)),$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),$(TOP_SIGNOFF)/layout/final.v,$(TOP_SIGNOFF)/parasitics/$(SPEF_$(lastword $(subst _, ,$*))),$(FLAT_SDC_$(firstword $(subst _, ,$*))),$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$@)
 	awk '/^worst slack (max|min)/ && $$4 < 0 { bad = 1 } \
 	  /^(hop|port)/ { for (i = 1; i < NF; i++) if (($$i == "setup" || $$i == "hold") && $$(i + 1) < 0) bad = 1 } \
 	  /^port/ { ports++ } /^port/ && /unconstrained/ { bad = 1 } \

@@ -68,11 +68,8 @@ synth-g160: $(G160)/synth/kilkee_pc.v
 
 # COMPACT TOP
 
-# The low-power block's targets with the grade's files in their place. G160_LANE_VIEWS names the lane
-# views the top is placed against, so that a trial can take the low-power lane's before the grade's lane
-# is routed.
+# The low-power block's targets with the grade's files in their place.
 G160_COMPACT_CORES = 6
-G160_LANE_VIEWS ?= $(G160_LANE_FINAL)
 G160_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc_compact_160
 G160_LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane_160
 G160_CHECKS = $(SIGNOFF_OUT)/checks_160
@@ -80,7 +77,7 @@ G160_AS_COMPACT = $(G160_LANE_OVERRIDES) NUM_CORES=$(G160_COMPACT_CORES) COMPACT
   COMPACT_NETLIST=$(G160)/synth/kilkee_pc.v COMPACT_DESIGN=$(G160)/design.json \
   COMPACT_CONFIG=signoff/kilkee_pc_compact_160.toml COMPACT_SIGNOFF=$(G160_SIGNOFF) COMPACT_CHECKS=$(G160_CHECKS) \
   LANE_SIGNOFF=$(G160_LANE_SIGNOFF) COMPACT_LANE_CONFIG=signoff/kilkee_lane_160_compact.toml \
-  COMPACT_LANE_DROP=$(SIGNOFF_OUT)/kilkee_lane_160_compact LANE_VIEWS=$(G160_LANE_VIEWS) \
+  COMPACT_LANE_DROP=$(SIGNOFF_OUT)/kilkee_lane_160_compact \
   TOP_SDC=$(G160_TOP_SDC) KILKEE_PC_SDC=$(abspath flow/grade_160/repair.sdc) COMPACT_EXTRA_SCRIPTS="$(G160_PLACE_HOOKS)" \
   TOP_CTS_SCRIPTS="$(COMPACT_FLOW)/clock_trunk.tcl flow/grade_160/repair.sdc $(G160_SDC) flow/kilkee_pc/cts_repair.tcl flow/kilkee_pc/clock_balance.tcl flow/kilkee_pc/clock_arrivals.tcl flow/kilkee_pc/trunk_layers.tcl"
 
@@ -102,3 +99,76 @@ g160-trial-compact-place g160-trial-compact-cts g160-trial-compact-grt: g160-tri
 g160-lane-cts g160-lane-grt: g160-lane-%: g160-sources
 	$(MAKE) --no-print-directory lane-$* $(G160_LANE_OVERRIDES)
 .PHONY: g160-trial-compact-place g160-trial-compact-cts g160-trial-compact-grt g160-lane-cts g160-lane-grt
+
+# SIGN-OFF
+
+# The 160 MHz lane is signed off on its own testbench at 6.25 ns, then the compact block around it; each
+# verdict must be SIGNOFF PASS. The block's own checks are release 1.5's, pointed at the grade's files.
+G160_AS_COMPACT += FLAT_SDC_func=constraints/grade_160_kilkee_pc_func.sdc TOP_VIEW_SDC=constraints/grade_160_kilkee_pc_views.sdc \
+  TOP_MODE_SDC="constraints/grade_160_kilkee_pc_func.sdc constraints/kilkee_pc_shift.sdc constraints/kilkee_pc_capture.sdc"
+
+signoff-g160-levels: g160-lane-views
+	mkdir -p $(G160_CHECKS)
+	signoff run signoff/kilkee_lane_160.toml --release -j $(SIGNOFF_JOBS) --out $(G160_LANE_SIGNOFF) \
+	  | tee $(G160_CHECKS)/lane_verdict.log
+	$(MAKE) --no-print-directory g160-compact-eco > $(G160_CHECKS)/compact_layout.log 2>&1 || \
+	  (tail -20 $(G160_CHECKS)/compact_layout.log; exit 1)
+	$(MAKE) --no-print-directory signoff-compact-levels $(G160_AS_COMPACT)
+	grep -q "^SIGNOFF PASS" $(G160_CHECKS)/lane_verdict.log
+
+# The grade's lane drops into the compact outline unchanged: its abstract equals the release lane's.
+signoff-g160-abstract: g160-lane-views lane-views
+	python3 scripts/abstract_compare.py --reference $(LANE_FINAL)/kilkee_lane.lef --lef $(G160_LANE_FINAL)/kilkee_lane.lef
+
+G160_COMPACT_STEPS = lane-drop clock-entry flat-timing clock-taps scan-shift xcheck-final views floorplan
+
+$(addprefix signoff-g160-,$(G160_COMPACT_STEPS)): signoff-g160-%: g160-sources
+	$(MAKE) --no-print-directory signoff-compact-$* $(G160_AS_COMPACT)
+
+signoff-g160-hold-buffers: g160-sources
+	$(MAKE) --no-print-directory signoff-compact-hold-buffers $(G160_AS_COMPACT)
+	$(call hold_buffers,$(G160_LANE_FINAL)/kilkee_lane.odb,$(G160_CHECKS)/hold_buffers_lane.rpt,10)
+
+# Power by group and unit of release 1.5's layouts and the grade's, from their sign-off runs
+signoff-g160-breakdown:
+	mkdir -p $(G160_CHECKS)
+	python3 scripts/power_breakdown.py --signoff $(LP_LANE_SIGNOFF) --title "low-power lane" --top-units 24 \
+	  > $(G160_CHECKS)/breakdown_lp_lane.txt
+	python3 scripts/power_breakdown.py --signoff $(LP_SIGNOFF) --title "low-power compact block" --top-units 24 \
+	  > $(G160_CHECKS)/breakdown_lp_compact.txt
+	python3 scripts/power_breakdown.py --signoff $(G160_LANE_SIGNOFF) --title "160 MHz lane" --top-units 24 \
+	  > $(G160_CHECKS)/breakdown_lane.txt
+	python3 scripts/power_breakdown.py --signoff $(G160_SIGNOFF) --title "160 MHz compact block" --top-units 24 \
+	  > $(G160_CHECKS)/breakdown_compact.txt
+	head -12 $(G160_CHECKS)/breakdown_*.txt
+
+# The hand-off's mode SDCs of the grade: its own func constraints, the release shift and capture ones.
+$(G160_COMPACT)/views/kilkee_lane/kilkee_lane_func.sdc: constraints/grade_160_kilkee_lane_func.sdc $(G160_SDC)
+	$(call standalone_sdc,$<,$@)
+
+$(G160_COMPACT)/views/kilkee_pc/kilkee_pc_func.sdc: constraints/grade_160_kilkee_pc_func.sdc $(G160_SDC)
+	$(call standalone_sdc,$<,$@)
+
+.PHONY: signoff-g160-levels signoff-g160-abstract signoff-g160-hold-buffers signoff-g160-breakdown \
+  $(addprefix signoff-g160-,$(G160_COMPACT_STEPS))
+
+# CONTINUOUS INTEGRATION OF THE GRADE
+
+# The grade's testbench checks run as release 1.5's do, at 6.25 ns, and its compact top is placed beside the
+# placed 160 MHz lane's abstract and held to the compact base's placed checks, early sign-off and floorplan
+# targets.
+G160_CI_AS_COMPACT = $(G160_AS_COMPACT) CI_COMPACT=$(CI)/g160_compact
+
+ci-g160-lane-function: g160-sources
+	$(call function_run,signoff/kilkee_lane_160.toml,$(FUNCTION_CHECKS),g160_lane_function)
+
+ci-g160-function: $(addprefix ci-g160-function/,$(FUNCTION_PARTS))
+
+ci-g160-function/%: g160-sources FORCE
+	$(call function_run,signoff/kilkee_pc_compact_160.toml,$(PART_CHECKS_$*),g160_function_$*)
+
+ci-g160-compact-place ci-g160-compact-placed ci-g160-compact-early ci-g160-compact-floorplan: ci-g160-compact-%: g160-sources
+	$(MAKE) --no-print-directory ci-compact-$* $(G160_CI_AS_COMPACT)
+
+.PHONY: ci-g160-lane-function ci-g160-function ci-g160-compact-place ci-g160-compact-placed ci-g160-compact-early \
+  ci-g160-compact-floorplan

@@ -16,7 +16,7 @@ python3 scripts/supply_drop.py --def $(1) --tech-lef $(DROP_KIT_LEF)/sg13g2_tech
 	  --title "$(strip $(7))" --report $(DROP_OUT)/$(strip $(8)).txt $(9)
 endef
 
-.PHONY: signoff-drop-strip signoff-drop-done signoff-drop-compact signoff-drop-lp signoff-drop-bad
+.PHONY: signoff-drop-strip signoff-drop-done signoff-drop-compact signoff-drop-lp signoff-drop-g160 signoff-drop-bad
 
 signoff-drop-strip:
 	mkdir -p $(DROP_OUT)
@@ -39,6 +39,12 @@ signoff-drop-lp:
 	$(call supply_drop,$(LP_COMPACT)/eco/kilkee_pc.def,$(LP_LANE_FINAL)/kilkee_lane.lef,$(LP_SIGNOFF),\
 	  signoff/kilkee_pc_compact_low_power.toml,$(DROP_LP_LANE_RUN),signoff/kilkee_lane_low_power_compact.toml,\
 	  compact low-power block with the low-power lane in its compact feed,lp)
+
+signoff-drop-g160:
+	mkdir -p $(DROP_OUT)
+	$(call supply_drop,$(G160_COMPACT)/eco/kilkee_pc.def,$(G160_LANE_FINAL)/kilkee_lane.lef,$(G160_SIGNOFF),\
+	  signoff/kilkee_pc_compact_160.toml,$(SIGNOFF_OUT)/kilkee_lane_160_compact,signoff/kilkee_lane_160_compact.toml,\
+	  160 MHz compact block with the 160 MHz lane in its compact feed,g160)
 
 # The check has to fail on a copy of the release 1.1 strip without the VDD stub that feeds the south end of
 # u_lane3's first strap. The copy must lack exactly that one wire, so a changed layout stops the step here.
