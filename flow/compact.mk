@@ -102,9 +102,11 @@ signoff-compact-lane-drop: compact-sources-current
 	grep -q "^SIGNOFF PARTIAL" $(COMPACT_CHECKS)/lane_drop.log
 
 # Flat timing with the lanes in their compact positions; the budget table is written as the compact block.
+COMPACT_BUDGET_BLOCK ?= compact
 signoff-compact-flat-timing:
 	$(MAKE) --no-print-directory signoff-flat-timing $(COMPACT_CHECK_OVERRIDES)
-	python3 scripts/budget_table.py --reports $(COMPACT_CHECKS) --block compact > $(COMPACT_CHECKS)/budget_table.rst
+	python3 scripts/budget_table.py --reports $(COMPACT_CHECKS) --block $(COMPACT_BUDGET_BLOCK) $(COMPACT_BUDGET_OPTIONS) \
+	  > $(COMPACT_CHECKS)/budget_table.rst
 
 signoff-compact-hold-buffers: compact-eco
 	mkdir -p $(COMPACT_CHECKS)
