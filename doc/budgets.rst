@@ -352,21 +352,23 @@ lane's own shares as they are, so the lane's paths between its pins and its
 registers keep the time they had, and the whole cut falls on the top's
 share, which the compact hops no longer need.
 
-===========================  ============  ==========  ==========  =======================
-ports                        lane's share  at 140 MHz  at 160 MHz  latest arrival in the
-                             (ns)          (ns)        (ns)        compact base, slow (ns)
-===========================  ============  ==========  ==========  =======================
-``bc_*`` in                  1.942         5.0         4.1         2.009 (lanes 0 and 1)
-``chain_in_*`` in            1.542         5.4         4.5         3.093 (lane 2)
+===========================  ============  ==========  ==========  ==================  ======
+ports                        lane's share  at 140 MHz  at 160 MHz  latest arrival,     margin
+                             (ns)          (ns)        (ns)        release 1.5,        (ns)
+                                                                   slow (ns)
+===========================  ============  ==========  ==========  ==================  ======
+``bc_*`` in                  1.942         5.0         4.1         2.612 (lanes 0, 1)  1.488
+``chain_in_*`` in            1.542         5.4         4.5         3.733 (lane 2)      0.767
 ``chain_out_*`` out          1.242         5.7         4.8         from registers
-``scan_in*`` in, ``func``    half cycle    3.571       3.125       2.261 (lane 3)
+``scan_in*`` in, ``func``    half cycle    3.571       3.125       2.207 (lane 1)      0.918
 ``scan_out*`` out, ``func``  half cycle    3.571       3.125       from registers
 ``lane_id*`` in              1.0 (tie)     1.0         1.0         constant
-===========================  ============  ==========  ==========  =======================
+===========================  ============  ==========  ==========  ==================  ======
 
-The arrivals are those of the compact base's flat timing at 140 MHz (the
-tables above), which the grade's top can only shorten, and each leaves 0.86 ns
-or more below its new budget. The hold minima (-0.55, -0.40 and -0.30 ns at
+The arrivals are those of release 1.5's flat timing at 140 MHz (its
+sign-off's reports, eighth release run), and each lies 0.77 ns or more
+below its new budget. The grade's top is laid out fresh, so its own flat
+timing checks them again. The hold minima (-0.55, -0.40 and -0.30 ns at
 slow, typical and fast) come from the clock insertion, which the period does
 not change, and stay as derived under Hold. ``shift`` keeps its 40 ns period
 and the release lane's SDC, whose maxima are at or above the grade's entries,

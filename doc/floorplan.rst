@@ -852,42 +852,71 @@ more area, for the same 4,483 and 3,866 registers.
 Classes of failing paths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  ==========  ==========================================  ======================
-class                              worst (ns)  fix                                         cost
-=================================  ==========  ==========================================  ======================
-lane rotators' and filter          -0.80       synthesis at 6.25 ns and the flow's repair  0 cycles, 0 registers,
-product's multipliers                          after the tree                              about 1.6% cells
-lane banked delay lines, read      -0.12       the flow's repair                           none
+================================  ===============  ================================  ======================
+class                             worst (ns)       fix                               cost
+================================  ===============  ================================  ======================
+lane rotators' and filter         -0.80            synthesis at 6.25 ns and the      0 cycles, 0 registers,
+product's multipliers                              flow's repair after the tree      about 1.6% cells
+lane banked delay lines, read     -0.12            the flow's repair                 none
 multiplexer into the butterflies
-top RAM read into its capture      -0.082      capture registers placed at the RAM's pins  0 cycles, 0 registers
-register (``result_merge``                     before detailed placement, both levels
-maxima RAM to ``stored_word``)
-top ``sample_capture`` saturation  -2.18       the flow's repair (unbuffered wires at      none
-into ``write_data``                            placement)
-top delay lines and rotators       -0.30       the flow's repair                           none
-reset into each lane's ``rst_n``   -0.72       the repair after the tree, as in the        none
-                                               compact base (5 ns bound)
-=================================  ==========  ==========================================  ======================
+RAM reads into their capture      -0.158 (lane     capture registers placed at the   0 cycles, 0 registers
+registers, both levels            filter RAM, re-  RAM's pins before detailed
+                                  timed), -0.082   placement; each RAM's read clock
+                                  (top maxima      moved up the tree after it is
+                                  RAM)             built
+top ``sample_capture``            -2.18            the flow's repair (unbuffered     none
+saturation into ``write_data``                     wires at placement)
+top delay lines and rotators      -0.30            the flow's repair                 none
+reset into each lane's            -0.72            the repair after the tree, as in  none
+``rst_n``                                          the compact base (5 ns bound)
+================================  ===============  ================================  ======================
 
-The RAM read is the only class that the flow's repair does not close. Its
-worst path at global route is the maxima RAM's access of 5.581 ns (slow,
-with the 5% derate), two repair inverters on the way to a capture register
-placed away from the RAM, the register's 0.32 ns setup and the 0.2 ns
-uncertainty. The RAM's clock pin stood 0.216 ns later than the register's,
-of which 0.182 ns came back as reconvergence credit. A capture register at
-the RAM's pin removes the wire and its inverters and shares the RAM's leaf
-of the tree. The grade's placement hook moves every register whose ``D`` is
-a RAM output pin beside that pin, just outside the RAM, after global
-placement and before the detailed placer: 131 registers at the top and 104
-in the lane.
+RAM reads are the class with least room. At the slow corner a RAM's access
+is 5.29 to 5.32 ns, 5.56 to 5.59 ns with the 5% derate, and a scan
+flip-flop's setup 0.32 to 0.36 ns, so with the 0.2 ns uncertainty a read
+keeps 0.10 to 0.17 ns even with its register at the pin and no skew. In
+release 1.5's layouts timed at 6.25 ns the lane's filter RAM misses by
+0.158 ns and its delay RAM keeps 0.049 ns, and the top's maxima RAM misses
+by 0.046 ns, while the window and forward delay RAMs keep 0.15 to 0.17 ns.
+In the trial's top at global route every RAM's read clock stood 0.12 to
+0.22 ns later than its capture registers', and the maxima RAM's read, 4 ps
+short, also crossed two repair inverters to registers 15 to 41 um away.
 
-No class needs a pipeline register, so the grade has no RTL patch. Its
-latency, its lane port contract and the broadcast's 2 cycles are those of
-release 1.5, and the locked testbenches apply unchanged with
-``+period_ns=6.25``. Had the RAM read failed after placement at the pin, the
-fix would have been a second register in the maxima RAM's read path (one
-cycle, 23 registers) and the matching shift of the comparison in
-``result_merge``, inside the latency budget.
+Both measures act on both levels:
+
+* Placement. A hook before the detailed placer moves every register whose
+  ``D`` is a RAM output, with any repair buffer between them, beside the
+  RAM's pin just outside the RAM: 104 registers in the lane and 135 at the
+  top.
+* Tree. A hook after the tree, before the repair, moves each RAM's read
+  clock pin that stands more than 50 ps later than its registers to the net
+  that feeds its leaf buffer, one stage earlier, up to three stages, where
+  that net drives fewer than 8 loads. An earlier RAM clock eases hold at
+  the RAM's inputs, whose setup has nanoseconds to spare. On the trial's top
+  after the tree it moved the five read clocks by one or two stages, from
+  0.18 to 0.19 ns late to between 0.16 ns early and 0.07 ns late.
+
+``flow/grade_160/ram_reads.tcl`` reports each RAM's worst read, its clock
+against its registers' and their distance, and the plan asks each read to
+keep 0.10 ns after extraction. No class needs a pipeline register, so the
+grade has no RTL patch. Its latency, its lane port contract and the
+broadcast's 2 cycles are those of release 1.5, and the locked testbenches
+apply unchanged with ``+period_ns=6.25``.
+
+Should a read still miss, the fix costs cycles:
+
+* The maxima RAM: one more register in its read path, with the matching
+  stage in ``fetch_word``, ``compare_word``, ``compare_valid`` and
+  ``compare_last``, about 49 registers. The latency becomes 1,104 cycles and
+  no lane port changes. Reading one cycle earlier from the chain would
+  avoid the extra cycle.
+* A delay RAM: one more register in its read path, with the read lead one
+  address shorter so that the span stays exact, within the lane's latency.
+* The flip-flop lines cannot take one: spans 1 and 2 have no stage to give
+  back, and the banked spans must stay multiples of 8.
+* The filter RAM: one more register in the product's path, which moves every
+  lane result one cycle later (429 + ``k``) and so the lane's port contract,
+  and the locked lane testbench would fail on it.
 
 Risks
 ~~~~~
@@ -898,13 +927,17 @@ Risks
 * Hold. The tree and the insertion are those of release 1.5, so the lane's
   hold budgets stay as derived. The trial's top took 279 hold buffers in
   its repair after the tree.
-* Power rises with the clock. At 160/140 of the dynamic power the lane is
-  about 74 mW and the block about 347 mW at the workload, against 64.7 and
-  304.0 mW in release 1.5.
+* Power rises with the clock. Leakage is 0.007 mW of a lane and the RAMs
+  are read in nearly every cycle, so the power scales with the clock. At
+  160/140 the lane is about 73.9 mW and the block about 347.5 mW at the
+  workload, against 64.68 and 304.04 mW in release 1.5, over release 1.5's
+  goals of 67.4 and 323.4 mW. The grade keeps release 1.5's energy a cycle
+  instead: its goals are release 1.5's measured power times 160/140 plus
+  2%, 75.4 mW for the lane and 354.4 mW for the block.
 * IR drop. The currents rise by the same 14%. The low-power lane's drop in
-  the compact feed, 0.787% of VDD, would become about 0.90%, within 1.5%,
-  and the drop with the lanes' current drawn through the top's grid stays
-  well inside its 3% (the supply drop check, runs record "Supply drop with
-  the lanes' current").
+  the compact feed, 0.787% ``VDD`` and 0.741% ``VSS``, would become about
+  0.90% and 0.85%, the top's about 0.21% and 0.19%, and the sum with the
+  lanes' current drawn through the top's grid about 0.91% and 0.86%, against
+  1.5% a level and 3% (runs record "Supply drop with the lanes' current").
 * Views. The lane is laid out fresh, so its views are its own. The top is
   placed, and flat timing checked, against them.

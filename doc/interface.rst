@@ -7,6 +7,12 @@ loading, and test ports. All ports are synchronous to ``clk`` except the
 register port, which runs on ``clk_reg``. The arithmetic and the schedule
 behind them are in the Kilkee-PC specification.
 
+``clk`` runs at 140 MHz, and at 160 MHz in the 160 MHz grade (release 1.6),
+whose ports, registers and cycle counts are the same. The sample port's and
+result port's budgets stay 2.5 ns and 3.2 ns at 160 MHz, so the
+down-converter and the detection processor see the same windows in
+nanoseconds, in a shorter cycle (Kilkee-PC specification, 160 MHz grade).
+
 Ports
 -----
 

@@ -555,18 +555,18 @@ this specification that is counted in cycles holds unchanged. The grade
 changes no RTL, so the schedule, the pipeline and every unit's latency are
 those of release 1.5, cycle for cycle.
 
-==================================  ====================  ====================
-figure                              release 1.5           160 MHz grade
-==================================  ====================  ====================
-``clk`` in ``func``                 140 MHz, 7.142 ns     160 MHz, 6.25 ns
-sample rate                         35 MS/s               40 MS/s
-new block of 128 samples            512 cycles (3.66 us)  512 cycles (3.20 us)
-latency budget                      1,300 cycles          1,300 cycles
-latency of the workload run         1,103 cycles          1,103 cycles
-broadcast, transform to lane input  2 cycles              2 cycles
-``clk`` in ``shift``                25 MHz                25 MHz
-``clk_reg``                         40 MHz                40 MHz
-==================================  ====================  ====================
+=====================================  ====================  ====================
+figure                                 release 1.5           160 MHz grade
+=====================================  ====================  ====================
+``clk`` in ``func``                    140 MHz, 7.142 ns     160 MHz, 6.25 ns
+sample rate                            35 MS/s               40 MS/s
+new block of 128 samples               512 cycles (3.66 us)  512 cycles (3.20 us)
+latency budget                         1,300 cycles          1,300 cycles
+latency of the workload run            1,103 cycles          1,103 cycles
+broadcast, transform to lane input     2 cycles              2 cycles
+``clk`` in ``shift`` and scan capture  25 MHz                25 MHz
+``clk_reg``                            40 MHz                40 MHz
+=====================================  ====================  ====================
 
 The lane's port contract (Kilkee-PC interface, Lane ports) holds cycle for
 cycle. The own result for cell ``k`` is ready 428 + ``k`` cycles after point
@@ -577,7 +577,11 @@ nanoseconds change, and they are derived for the four compact positions in
 the lane port budgets (Lane port budgets, 160 MHz grade).
 
 * The register port keeps its 40 MHz clock and its budgets. The crossing's
-  5 ns bound stays under the ``clk`` period.
+  5 ns bound, with the capturing register's setup and the skew between the
+  levels' registers (about 0.65 ns together), stays under the 6.25 ns
+  period.
+* Scan capture runs at the shift clock of 25 MHz, as before. The grade has
+  no capture at speed.
 * Minimum reset lengths stay as given, since the core's share of them
   shrinks with the period.
 * Time-based checks of the testbenches follow ``period_ns``, which the

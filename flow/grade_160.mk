@@ -11,9 +11,11 @@ G160_TOUCHED := $(sort $(LP_TOUCHED) $(if $(G160_RTL_PATCH),$(shell sed -n 's|^+
 G160_RTL := $(filter-out $(G160_TOUCHED),$(wildcard rtl/*.sv)) $(addprefix $(G160_PATCHED)/,$(G160_TOUCHED))
 G160_SDC = $(wildcard constraints/grade_160_*.sdc) constraints/kilkee_lane_drivers.sdc constraints/kilkee_lane_shift.sdc \
   constraints/kilkee_lane_common.sdc constraints/kilkee_pc_common.sdc constraints/kilkee_pc_drivers.sdc
-# Both levels move the RAMs' capture registers to the RAM pins before detailed placement (Kilkee-PC floorplan,
-# 160 MHz grade plan), by one hook that keeps the compact top's own step.
-G160_PLACE_HOOKS = flow/grade_160/detail_place.tcl flow/grade_160/capture_registers.tcl flow/kilkee_pc_compact/detail_place.tcl
+# Both levels move the RAMs' capture registers to the RAM pins before detailed placement, and each RAM's read
+# clock up the tree after it is built (Kilkee-PC floorplan, 160 MHz grade plan), by hooks that keep each
+# level's own steps.
+G160_PLACE_HOOKS = flow/grade_160/detail_place.tcl flow/grade_160/capture_registers.tcl flow/kilkee_pc_compact/detail_place.tcl \
+  flow/grade_160/post_cts.tcl flow/grade_160/ram_clocks.tcl flow/common/post_cts.tcl flow/kilkee_pc/cts_repair.tcl
 G160_LANE = $(G160)/kilkee_lane
 G160_TOP_SDC = constraints/grade_160_kilkee_pc.sdc
 G160_LANE_FINAL = $(G160_LANE)/final
@@ -47,7 +49,8 @@ g160-sources: $(G160)/design.json
 G160_LANE_OVERRIDES = LANE=$(G160_LANE) LANE_BACKEND=$(G160)/lane_backend LANE_RTL="$(G160_RTL)" \
   LANE_SDC=constraints/grade_160_kilkee_lane.sdc LANE_VIEW_SDC=constraints/grade_160_kilkee_lane_views.sdc \
   LANE_EXTRA_INPUTS="$(G160_SDC)" LANE_FLOW_HOOKS="$(LP_LANE_ROUTE_REPAIR) $(G160_SDC) $(G160_PLACE_HOOKS)" \
-  POST_DETAIL_ROUTE_TCL=$(abspath $(LP_LANE_ROUTE_REPAIR)) PRE_DETAIL_PLACE_TCL=$(abspath flow/grade_160/detail_place.tcl)
+  POST_DETAIL_ROUTE_TCL=$(abspath $(LP_LANE_ROUTE_REPAIR)) PRE_DETAIL_PLACE_TCL=$(abspath flow/grade_160/detail_place.tcl) \
+  POST_CTS_TCL=$(abspath flow/grade_160/post_cts.tcl)
 
 g160-lane-place: g160-sources
 	$(MAKE) --no-print-directory lane-placed $(G160_LANE_OVERRIDES)

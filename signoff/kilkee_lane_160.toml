@@ -9,3 +9,11 @@ design = "build/grade_160/lane.json"
 synth = "build/grade_160/kilkee_lane/synth/kilkee_lane.v"
 def = "build/grade_160/kilkee_lane/final/kilkee_lane.def"
 gds = "build/grade_160/kilkee_lane/final/kilkee_lane.gds"
+
+# GOALS
+
+# Release 1.5's energy a cycle: the low-power lane's 64.683 mW at its own workload (eighth release run) times 160/140,
+# plus 2% (Kilkee-PC floorplan, 160 MHz grade plan, Risks).
+[[goal]]
+figure = "power_mw"
+max = 75.4

@@ -24,3 +24,11 @@ lef = "build/grade_160/kilkee_lane/final/kilkee_lane.lef"
 gds = "build/grade_160/kilkee_lane/final/kilkee_lane.gds"
 lib = { slow = "build/grade_160/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/grade_160/kilkee_lane/final/kilkee_lane_typ.lib", fast = "build/grade_160/kilkee_lane/final/kilkee_lane_fast.lib" }
 report = "build/signoff/kilkee_lane_160/report.json"
+
+# GOALS
+
+# Release 1.5's energy a cycle: the low-power block's 304.038 mW at its own workload (eighth release run) times 160/140,
+# plus 2% (Kilkee-PC floorplan, 160 MHz grade plan, Risks).
+[[goal]]
+figure = "power_mw"
+max = 354.4
