@@ -35,7 +35,7 @@ set_input_delay {*}$core -min $hold_budget $strap
 
 set chain_inputs [get_ports {chain_in_valid chain_in_data[*]}]
 set chain_outputs [get_ports {chain_out_valid chain_out_data[*]}]
-set_input_delay {*}$core -max 4.5 $chain_inputs
+set_input_delay {*}$core -max 4.3 $chain_inputs
 set_input_delay {*}$core -min $hold_budget $chain_inputs
 set_output_delay {*}$core -max 4.8 $chain_outputs
 set_output_delay {*}$core -min 0.0 $chain_outputs

@@ -890,11 +890,11 @@ Both measures act on both levels:
   top.
 * Tree. A hook after the tree, before the repair, moves each RAM's read
   clock pin that stands more than 50 ps later than its registers to the net
-  that feeds its leaf buffer, one stage earlier, up to three stages, where
-  that net drives fewer than 8 loads. An earlier RAM clock eases hold at
-  the RAM's inputs, whose setup has nanoseconds to spare. On the trial's top
-  after the tree it moved the five read clocks by one or two stages, from
-  0.18 to 0.19 ns late to between 0.16 ns early and 0.07 ns late.
+  that feeds its leaf buffer, one stage earlier, where that net drives fewer
+  than 8 loads. An earlier RAM clock eases hold at the RAM's inputs, whose
+  setup has nanoseconds to spare. Each stage that the pin climbs adds its
+  wire to a busier net and delays that net's other sinks, so the hook
+  climbs one stage only (runs record "160 MHz grade", lane passes 2 to 5).
 
 ``flow/grade_160/ram_reads.tcl`` reports each RAM's worst read, its clock
 against its registers' and their distance, and the plan asks each read to

@@ -21,7 +21,7 @@ input_ns = [-0.30, 1.0]
 
 [[timing.port]]
 name = ["chain_in_*"]
-input_ns = [-0.30, 4.5]
+input_ns = [-0.30, 4.3]
 
 [[timing.port]]
 name = ["chain_out_*"]

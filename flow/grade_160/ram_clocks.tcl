@@ -2,8 +2,9 @@
 
 # The tree builder reaches a RAM's clock pin 0.1 to 0.2 ns after the registers that capture its read data,
 # which the 6.25 ns cycle cannot spare. A RAM pin that stands more than 50 ps late is moved to the net that
-# feeds its leaf buffer, one stage earlier, where that net drives fewer than the kit's 8 loads, up to three
-# stages. Earlier RAM clocks only loosen hold at the RAM's inputs; their setup has nanoseconds to spare.
+# feeds its leaf buffer, one stage earlier, where that net drives fewer than the kit's 8 loads. Earlier RAM
+# clocks only loosen hold at the RAM's inputs; their setup has nanoseconds to spare. A pin that climbs further
+# loads a busier net and makes its other sinks late, so it climbs one stage.
 proc ram_clock_lateness { ram clocks } {
   sta::redirect_string_begin
   report_checks -from $clocks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -digits 3
@@ -41,14 +42,14 @@ proc move_ram_clocks {} {
         continue
       }
       set pin "$name/[[$iterm getMTerm] getName]"
-      for { set stage 0 } { $stage < 3 } { incr stage } {
+      for { set stage 0 } { $stage <= $::ram_clock_stages } { incr stage } {
         set late [ram_clock_lateness $ram [get_pins $pin]]
         set leaf [$iterm getNet]
         if { $late eq "" } {
           puts "RAM clock $pin: no read path, left on [$leaf getName]"
           break
         }
-        if { $late <= 0.05 } {
+        if { $late <= 0.05 || $stage == $::ram_clock_stages } {
           puts [format "RAM clock %s: %.3f ns later than its registers, left on %s" $pin $late [$leaf getName]]
           break
         }
@@ -86,6 +87,7 @@ proc move_ram_clocks {} {
   }
 }
 
+set ::ram_clock_stages 1
 set ::clock_tree_built 1
 read_sdc $::env(RAM_CLOCKS_SDC)
 set_propagated_clock [all_clocks]
