@@ -358,7 +358,7 @@ ports                        lane's share  at 140 MHz  at 160 MHz  latest arriva
                                                                    slow (ns)
 ===========================  ============  ==========  ==========  ==================  ======
 ``bc_*`` in                  1.942         5.0         4.1         2.612 (lanes 0, 1)  1.488
-``chain_in_*`` in            1.542         5.4         4.5         3.733 (lane 2)      0.767
+``chain_in_*`` in            1.742         5.4         4.3         3.733 (lane 2)      0.567
 ``chain_out_*`` out          1.242         5.7         4.8         from registers
 ``scan_in*`` in, ``func``    half cycle    3.571       3.125       2.207 (lane 1)      0.918
 ``scan_out*`` out, ``func``  half cycle    3.571       3.125       from registers
@@ -366,8 +366,15 @@ ports                        lane's share  at 140 MHz  at 160 MHz  latest arriva
 ===========================  ============  ==========  ==========  ==================  ======
 
 The arrivals are those of release 1.5's flat timing at 140 MHz (its
-sign-off's reports, eighth release run), and each lies 0.77 ns or more
-below its new budget. The grade's top is laid out fresh, so its own flat
+sign-off's reports, eighth release run), and each lies 0.56 ns or more
+below its new budget. ``chain_in`` first kept the lane's share of 1.542 ns
+(4.5 ns). In the grade's lane its path from the pin is the hold repair's
+delay cells alone, which take about 2.6 times as long at slow as at fast,
+so the hold minimum at fast and the setup share at slow left no room: the
+sign-off of the second layout read -0.023 ns of setup at ``chain_in_data[0]``
+with +0.014 ns of hold (runs record "160 MHz grade", lane passes). The
+budget gives the lane 0.2 ns more, since the top's hop arrives 0.77 ns
+early. The grade's top is laid out fresh, so its own flat
 timing checks them again. The hold minima (-0.55, -0.40 and -0.30 ns at
 slow, typical and fast) come from the clock insertion, which the period does
 not change, and stay as derived under Hold. ``shift`` keeps its 40 ns period

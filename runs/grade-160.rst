@@ -57,3 +57,57 @@ register's 0.320 ns setup and the 0.2 ns uncertainty, with the RAM's clock
 Global route ended 7 tracks over on 5 gcell edges at the top and 19 on 19
 edges in the lane, against 1 and 2 in release 1.5's layouts. The grade's
 passes judge that before detailed routing.
+
+Lane passes
+-----------
+
+The lane is laid out by ``make g160-lane-views`` at 8 threads, each pass from
+placement, with the capture hook before the detailed placer. A pass takes
+about two minutes. Passes 1 to 5 changed only the RAM clock hook and the
+``chain_in`` budget, as the table says; ``make`` judged each one by
+``flow/grade_160/ram_reads.tcl`` on the extracted final layout and by the
+sign-off's timing checks alone (``signoff run signoff/kilkee_lane_160.toml
+--only slack,clocks,electrical,sdc,constrained``, about 70 s).
+
+==========  ===============  ==============  =================  ==================  ==================
+pass        RAM clocks       ``chain_in``    sign-off setup /   worst read: delay   lane DEF MD5
+                             max (ns)        hold (ns)          128, 64, filter
+==========  ===============  ==============  =================  ==================  ==================
+1           left as built    4.5             not run            +0.076, +0.159,     6e34fbd7
+                                                                +0.078
+2           up to 3 stages   4.5             -0.023 / +0.014    +0.209, +0.505,     not kept
+                                                                +0.463
+3           up to 3 stages   4.3             -0.089 / +0.028    +0.173, +0.267,     not kept
+                                                                +0.285
+4           left as built    4.3             +0.009 / +0.047    +0.062, +0.165,     7dc63738
+                                                                +0.053
+5           1 stage          4.3             +0.002 / +0.048    +0.171, +0.271,     36b26aa0
+                                                                +0.153
+==========  ===============  ==============  =================  ==================  ==================
+
+* Pass 1 placed 104 capture registers 7.6 to 21.8 um from their RAMs (the
+  macro's halo keeps them off its edge), but the RAM clocks still stood 0.09
+  to 0.20 ns after their registers', and two reads kept less than the plan's
+  0.10 ns.
+* In pass 2 the hook moved the filter RAM's clock and one delay RAM's three
+  stages up. The reads gained 0.13 to 0.39 ns, but the worst paths became
+  ``chain_in_data`` into ``u_chain_stage.neighbour_q``: -0.023 ns at slow in
+  seven endpoints. That path is the hold repair's delay cells alone
+  (``sg13g2_dlygate4sd3_1``, 0.61 ns at slow), so the hold minimum at fast
+  and the 1.542 ns share at slow left no room. The budget moved to 4.3 ns
+  (Lane port budgets, 160 MHz grade).
+* Pass 3 then failed at ``u_filter_store.half_q[1]`` into the filter
+  product (-0.089 ns, 12 endpoints). Its clock came 0.27 ns after the
+  product register's: the filter RAM's clock pin, three stages up, had added
+  its wire to a net above ``half_q``'s leaf.
+* Pass 4 left the RAM clocks as built and passed with +0.009 ns, but the
+  filter RAM and one delay RAM kept only 0.053 and 0.062 ns.
+* Pass 5 moves each late RAM clock one stage: every read keeps 0.15 ns or
+  more, and the sign-off's timing passes with +0.002 ns of setup (again at
+  ``chain_in_data``, where the hold repair spends what setup leaves) and
+  +0.048 ns of hold at fast. A sixth build from the committed files (commit
+  7ce0673) gave the same DEF.
+
+The lane's abstract equals the release lane's
+(``scripts/abstract_compare.py``: 99 pins and 454 shapes, outline, pin
+order, obstructions and supply shapes).
