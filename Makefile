@@ -374,7 +374,9 @@ SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-fi
   $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
   views floorplan strip-flat-timing breakdown) \
-  $(addprefix drop-,strip done compact lp bad)
+  $(addprefix g160-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
+  views floorplan breakdown) \
+  $(addprefix drop-,strip done compact lp g160 bad)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 FLAT_SDC_func ?= constraints/kilkee_pc_func.sdc
