@@ -364,6 +364,8 @@ pictures-routed: $(LANE_FINAL)/routed.png $(TOP_BACKEND)/routed.png
 # SIGN-OFF
 
 # make signoff rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks.
+# Release 1.4's metal revision is left out, to keep the run near four hours: it is built and signed off by
+# make signoff at its release commit (README, Hand-offs).
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
@@ -371,7 +373,6 @@ TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
   $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
-  $(addprefix v3-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
   views floorplan strip-flat-timing breakdown) \
   $(addprefix g160-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
