@@ -176,3 +176,11 @@ ci-g160-compact-place ci-g160-compact-placed ci-g160-compact-early ci-g160-compa
 
 .PHONY: ci-g160-lane-function ci-g160-function ci-g160-compact-place ci-g160-compact-placed ci-g160-compact-early \
   ci-g160-compact-floorplan
+
+# PICTURE
+
+# doc/images/kilkee_pc_compact_160_routed.png is made by this target from the 160 MHz compact block.
+picture-g160: g160-sources
+	$(MAKE) --no-print-directory $(G160_COMPACT)/routed.png $(G160_AS_COMPACT)
+	cp $(G160_COMPACT)/routed.png doc/images/kilkee_pc_compact_160_routed.png
+.PHONY: picture-g160
