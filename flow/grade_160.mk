@@ -184,3 +184,20 @@ picture-g160: g160-sources
 	$(MAKE) --no-print-directory $(G160_COMPACT)/routed.png $(G160_AS_COMPACT)
 	cp $(G160_COMPACT)/routed.png doc/images/kilkee_pc_compact_160_routed.png
 .PHONY: picture-g160
+
+# RAM READS
+
+# Each RAM's worst read, its clock against its capture registers' and their distance, on the extracted final
+# layouts of both levels at the slow corner (Kilkee-PC floorplan, 160 MHz grade plan: 0.10 ns after extraction).
+G160_RAM_LIBERTY = $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+g160-ram-reads: g160-sources
+	$(call layout_script,flow/grade_160/ram_reads.tcl,$(G160_CHECKS)/ram_reads_lane.rpt,ODB=$(G160_LANE_FINAL)/kilkee_lane.odb \
+	  SDC=constraints/grade_160_kilkee_lane_func.sdc STAGE=final CORNER=slow \
+	  LIBERTY="$(G160_RAM_LIBERTY) $(SRAM)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib")
+	$(call layout_script,flow/grade_160/ram_reads.tcl,$(G160_CHECKS)/ram_reads_top.rpt,ODB=$(G160_COMPACT)/eco/kilkee_pc.odb \
+	  SDC=constraints/grade_160_kilkee_pc_func.sdc STAGE=final CORNER=slow \
+	  LIBERTY="$(G160_RAM_LIBERTY) $(G160_LANE_FINAL)/kilkee_lane_slow.lib")
+	grep -h "^ram\|^FAIL" $(G160_CHECKS)/ram_reads_lane.rpt $(G160_CHECKS)/ram_reads_top.rpt
+	! grep -q "^FAIL" $(G160_CHECKS)/ram_reads_lane.rpt $(G160_CHECKS)/ram_reads_top.rpt
+.PHONY: g160-ram-reads

@@ -86,6 +86,6 @@ reason = "lockup latches where a scan chain passes between branches of the clock
 # The lane's own workload run: the whole dwell of the workload case as lane 3 sees it at the top, from its
 # first spectrum point to its last chain word.
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=6.25"
 from_ns = "dwell_start_ns"
 to_ns = "dwell_end_ns"
