@@ -201,3 +201,12 @@ g160-ram-reads: g160-sources
 	grep -h "^ram\|^FAIL" $(G160_CHECKS)/ram_reads_lane.rpt $(G160_CHECKS)/ram_reads_top.rpt
 	! grep -q "^FAIL" $(G160_CHECKS)/ram_reads_lane.rpt $(G160_CHECKS)/ram_reads_top.rpt
 .PHONY: g160-ram-reads
+
+# RECORD
+
+# The grade's rows of runs/signoff.csv, written from the same layouts by runs of their own: the lane's first,
+# since the block's run reads the lane's report.
+signoff-g160-record: g160-lane-views
+	signoff run signoff/kilkee_lane_160.toml --record -j $(SIGNOFF_JOBS) --out $(G160_LANE_SIGNOFF)
+	$(MAKE) --no-print-directory signoff-compact-record $(G160_AS_COMPACT)
+.PHONY: signoff-g160-record

@@ -111,3 +111,50 @@ pass        RAM clocks       ``chain_in``    sign-off setup /   worst read: dela
 The lane's abstract equals the release lane's
 (``scripts/abstract_compare.py``: 99 pins and 454 shapes, outline, pin
 order, obstructions and supply shapes).
+
+Compact block, pass 1
+---------------------
+
+``make g160-compact-grt`` and then ``g160-compact-eco`` at 6 threads, around
+the pass 5 lane, from commit 7ce0673. The top was judged at global route
+before the detailed route: worst setup +0.202 ns at slow with global-route
+parasitics, no failing endpoint, 5 tracks over on 4 gcell edges (release
+1.5's pass had 1 on 1). Every RAM read kept 0.20 ns or more. The capture
+hook moved 135 registers (28 at each delay and window RAM, 23 at the maxima
+RAM), and the RAM clock hook moved four read clocks one stage up (the
+forward delay RAM of stage 1 stood 0.032 ns late and stayed)::
+
+   RAM clock u_result_merge.u_max_ram.u_macro/B_CLK: 0.110 ns later than its registers,
+     moved from clknet_leaf_101_clk_top to clknet_6_9__f_clk_top
+
+The detailed route closed with 0 violations, and the flow's repair on the
+routed wires left setup +0.196 ns and hold +0.071 ns. Routed DEF MD5
+4f3503b61a4e023b4cb877a5e5bfdb58. The sign-off's timing checks alone
+(``--only slack,clocks,electrical,sdc,constrained``) passed with setup
++0.199 ns at slow and hold +0.066 ns at fast, 25,346 endpoints timed. On the
+extracted final layouts the reads keep:
+
+==================================  ==========  ==========================  ===========
+RAM                                 worst read  clock against registers     registers
+                                    (ns)        (ns)                        from RAM
+==================================  ==========  ==========================  ===========
+lane inverse delay, stage 8 (128)   +0.171      -0.033 to +0.028            10 to 14 um
+lane inverse delay, stage 7 (64)    +0.271      +0.006 to +0.044            10 to 14 um
+lane filter RAM                     +0.153      +0.002 to +0.051            8 to 19 um
+top forward delay, stage 1 (128)    +0.198      +0.121 to +0.187            10 to 22 um
+top forward delay, stage 2 (64)     +0.272      +0.027 to +0.096            10 to 18 um
+top maxima RAM                      +0.289      +0.067 to +0.129            11 to 22 um
+top window RAM 0                    +0.260      +0.036 to +0.094            10 to 18 um
+top window RAM 1                    +0.246      +0.058 to +0.111            8 to 16 um
+==================================  ==========  ==========================  ===========
+
+(``make g160-ram-reads``.) The floorplan targets pass 28 of 28, with every
+band cell within 260.7 um of a spare group's centre; hold buffers are 0.91%
+of the top's cell area (323 cells) and 1.18% of the lane's (483); the tap
+spread is 0.2 ps at slow and 0.0 ps at fast; the lane's views give 2.107 ns
+of insertion at slow (release 1.5's 1.460 ns), and the top's registers lie
+at 2.658 to 2.949 ns against the lanes' 2.815 ns.
+
+The lane in the compact feed (``signoff run signoff/kilkee_lane_160_compact.toml
+--only power,ir``) draws 74.773 mW at its workload at 6.25 ns and drops
+0.902%, within 1.5%.
