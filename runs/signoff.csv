@@ -15,6 +15,22 @@ kilkee_lane,setup_slack_ns,0.073241
 kilkee_lane,synth_cells,24799
 kilkee_lane,timed_endpoints,18523
 kilkee_lane,wire_length_um,1.02486e+06
+kilkee_lane-160,bench_cycles,8499
+kilkee_lane-160,bench_dwell_end_ns,66113
+kilkee_lane-160,bench_dwell_start_ns,12994
+kilkee_lane-160,cell_area_um2,540515
+kilkee_lane-160,core_area_um2,1.40321e+06
+kilkee_lane-160,die_area_um2,1.42365e+06
+kilkee_lane-160,excepted_endpoints,8
+kilkee_lane-160,exceptions,7
+kilkee_lane-160,hold_slack_ns,0.047543
+kilkee_lane-160,max_delays_ns,2.5
+kilkee_lane-160,period_ns,6.25
+kilkee_lane-160,power_mw,74.7725
+kilkee_lane-160,setup_slack_ns,0.001817
+kilkee_lane-160,synth_cells,25966
+kilkee_lane-160,timed_endpoints,18664
+kilkee_lane-160,wire_length_um,1.19916e+06
 kilkee_lane-low_power,bench_cycles,8499
 kilkee_lane-low_power,bench_dwell_end_ns,75548
 kilkee_lane-low_power,bench_dwell_start_ns,14848
