@@ -109,7 +109,7 @@ g160-lane-cts g160-lane-grt: g160-lane-%: g160-sources
 # verdict must be SIGNOFF PASS. The block's own checks are release 1.5's, pointed at the grade's files.
 G160_AS_COMPACT += FLAT_SDC_func=constraints/grade_160_kilkee_pc_func.sdc TOP_VIEW_SDC=constraints/grade_160_kilkee_pc_views.sdc \
   TOP_MODE_SDC="constraints/grade_160_kilkee_pc_func.sdc constraints/kilkee_pc_shift.sdc constraints/kilkee_pc_capture.sdc" \
-  COMPACT_BUDGET_BLOCK="compact 160" COMPACT_BUDGET_OPTIONS="--grade 160"
+  COMPACT_BUDGET_BLOCK=compact-160 COMPACT_BUDGET_OPTIONS="--grade 160"
 
 signoff-g160-levels: g160-lane-views
 	mkdir -p $(G160_CHECKS)
