@@ -234,6 +234,31 @@ dwell of the same workload case as lane 3 sees it. Static drop of the
 release 1.5 block in the split feed: lane 0.787% ``VDD`` and 0.741% ``VSS``
 (straps fed at their outer ends), top 0.187% and 0.174% (every pin fed).
 
+160 MHz grade (release 1.6)
+---------------------------
+
+Release 1.6 is release 1.5's compact block at a 160 MHz core clock, for a
+down-converter at 40 MS/s (Kilkee-PC specification, 160 MHz grade). Ports,
+registers, cycle counts, outline, pins, pin order, supply feed, spare plan
+and clock entry are release 1.5's, so a chip floorplan made for release 1.4
+or 1.5 takes it unchanged, and its ID register reads ``0x4B50030E``. All
+masks are new: both levels are laid out fresh at 6.25 ns, with the RAMs'
+capture registers placed at their pins and each late RAM read clock moved
+one stage up its tree (Kilkee-PC floorplan, 160 MHz grade plan).
+
+* The 160 MHz lane (``kilkee_lane-160``) has the release lane's abstract,
+  which ``make signoff`` checks, but its own timing views. Its insertion is
+  2.107 ns at slow in the views (release 1.5's lane 1.460 ns), so a chip
+  that places it must time with its views. The lane's port budgets in
+  ``func`` are 4.1 ns for the broadcast, 4.3 ns for ``chain_in`` and 4.8 ns
+  for ``chain_out`` (Lane port budgets, 160 MHz grade).
+* The sample and result ports keep their budgets in nanoseconds (2.5 and
+  3.2 ns), which leave 3.55 and 2.85 ns of the 6.25 ns cycle to the chip.
+* Chains: top 1,943 and 1,969 flops, lanes 2,241 and 2,242, as in release
+  1.5.
+* The clock entry's slew at the root is 0.199, 0.119 and 0.071 ns at slow,
+  typical and fast.
+
 Block
 -----
 

@@ -89,6 +89,27 @@ kilkee_pc-compact,setup_slack_ns,0.33431
 kilkee_pc-compact,synth_cells,20091
 kilkee_pc-compact,timed_endpoints,25132
 kilkee_pc-compact,wire_length_um,1.26452e+06
+kilkee_pc-compact-160,bench_burst_latency_cycles,1103
+kilkee_pc-compact-160,bench_cycles,9291
+kilkee_pc-compact-160,bench_dwell_end_ns,372825
+kilkee_pc-compact-160,bench_dwell_start_ns,314601
+kilkee_pc-compact-160,bench_latency_cycles,1103
+kilkee_pc-compact-160,bench_readback_ack_cycles,8
+kilkee_pc-compact-160,bench_register_ack_cycles,5
+kilkee_pc-compact-160,bench_window_cycles,512
+kilkee_pc-compact-160,cell_area_um2,466990
+kilkee_pc-compact-160,core_area_um2,5.29332e+06
+kilkee_pc-compact-160,die_area_um2,7.4222e+06
+kilkee_pc-compact-160,excepted_endpoints,184
+kilkee_pc-compact-160,exceptions,14
+kilkee_pc-compact-160,hold_slack_ns,0.065834
+kilkee_pc-compact-160,max_delays_ns,5
+kilkee_pc-compact-160,period_ns,6.25
+kilkee_pc-compact-160,power_mw,350.691
+kilkee_pc-compact-160,setup_slack_ns,0.198886
+kilkee_pc-compact-160,synth_cells,21102
+kilkee_pc-compact-160,timed_endpoints,25346
+kilkee_pc-compact-160,wire_length_um,1.39423e+06
 kilkee_pc-compact-low_power,bench_burst_latency_cycles,1103
 kilkee_pc-compact-low_power,bench_cycles,9291
 kilkee_pc-compact-low_power,bench_dwell_end_ns,381783
