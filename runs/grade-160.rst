@@ -158,3 +158,83 @@ at 2.658 to 2.949 ns against the lanes' 2.815 ns.
 The lane in the compact feed (``signoff run signoff/kilkee_lane_160_compact.toml
 --only power,ir``) draws 74.773 mW at its workload at 6.25 ns and drops
 0.902%, within 1.5%.
+
+Sign-off of both levels
+-----------------------
+
+Both levels ran the whole sign-off with ``--record`` on the layouts above
+(lane DEF 36b26aa0, block DEF 4f3503b6), from commit 7ce0673's flow with the
+grade's workload named at 6.25 ns (commit 740c85a), and wrote their rows of
+``runs/signoff.csv`` (``make signoff-g160-record``). Both passed every check
+that a record run makes; the release bars' run comes with the next release
+run::
+
+   SIGNOFF PASS kilkee_lane-160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kilkee_pc-compact-160: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================  ==========================  ==========================
+figure                         lane                        block
+=============================  ==========================  ==========================
+setup, slow                    +0.002 ns                   +0.199 ns
+hold, fast                     +0.048 ns                   +0.066 ns
+power at the workload, typ     74.773 mW (goal 75.4)       350.691 mW (goal 354.4)
+static drop, own feed          0.254% / 0.242%             0.224% / 0.200%
+                               (strip feed)
+mutants, all and control       28/30, 18/20                29/30, 19/20
+lines and branches covered     99.72%, 99.35%              99.85%, 99.65%
+latency, workload run          lane port contract          1,103 cycles (goal 1,300),
+                               unchanged (testbench)       window 512 cycles
+DRC (main deck) and LVS        clean, 862 rules with       clean, 590 rules
+                               the extra ones
+router violations              0                           0
+=============================  ==========================  ==========================
+
+The lane's locked testbench passes all eleven runs at ``+period_ns=6.25``,
+so no check of the lane is held by its latency, and the lane needs no
+stand-in test.
+
+The block's own checks, each as ``make signoff`` runs it:
+
+* Flat timing in the four compact positions (``make signoff-g160-flat-timing``):
+  setup +0.128 ns at slow (``func``), hold +0.071 ns at fast in ``func`` and
+  +0.051 ns in ``shift`` and ``capture``; every lane port within the grade's
+  budgets, ``chain_in`` of lane 2 arriving at 3.805 ns against 4.3 ns;
+  registers of both levels 2.797 to 2.982 ns at slow (skew 0.185 ns in
+  ``func``, 0.262 ns in ``shift``) and 1.127 to 1.247 ns at fast.
+* Tap spread 0.2 ps at slow, 0.0 ps at fast; hold buffers 0.91% of the top's
+  cell area and 1.18% of the lane's; floorplan targets 28 of 28; clock entry
+  slew 0.199, 0.119 and 0.071 ns; scan shift of the ten chains (1,943,
+  1,969 and 8 of 2,241 or 2,242 flops); four-state check of the final
+  netlists; views written and read back; the lane's abstract equal to the
+  release lane's.
+* Drop with the lanes' current (``make signoff-drop-g160``): top cells
+  0.220% ``VDD`` and 0.209% ``VSS``, lanes' feed points 0.010% and 0.008%,
+  lane in the compact feed 0.902% and 0.854%, sum 0.912% and 0.862%.
+
+Power
+-----
+
+By group (``make signoff-g160-breakdown``, mW at the workload, typical):
+
+=====================  ========  ========  ==========  ==========
+group                  lane 1.5  lane 1.6  top 1.5     top 1.6
+                                           (own)       (own)
+=====================  ========  ========  ==========  ==========
+clock tree and wires   7.087     8.515     6.843       7.761
+clock gates            0.093     0.107     0.090       0.105
+registers              24.363    27.866    16.979      19.245
+combinational          10.748    12.718    4.548       5.269
+RAM macros             22.392    25.566    16.845      19.220
+total                  64.683    74.773    45.305      51.600
+block                                      304.038     350.691
+=====================  ========  ========  ==========  ==========
+
+Registers, RAMs and the top's tree rise by 13 to 14%, the ratio of the
+clocks (1.143). The lane's combinational power rises 18%: the group has
+987 more cells (synthesis at 6.25 ns gave 500 of them, repair and hold
+buffers the rest), and the flow's repair and hold buffers draw 3.24 mW
+against 2.33 mW. The lane's tree rises 20%: it is built of
+fewer, larger buffers (954 cells against 1,238, insertion 2.26 ns against
+1.46 ns), whose internal power rose from 3.07 to 4.30 mW. By unit the
+largest are again the two delay RAMs (9.63 mW each, 8.43 in release 1.5),
+the filter RAM (6.30, 5.53) and the inverse transform's logic (7.85, 6.69).
