@@ -147,6 +147,36 @@ metal-only change                      base layers      n/a                     
 power at the workload, typical         none             354.4 mW                359.4 mW                359.4 mW
 =====================================  ===============  ======================  ======================  ======================
 
+Release 1.6 (160 MHz grade, before its release run)
+---------------------------------------------------
+
+Release 1.6 runs release 1.5's compact low-power block at 160 MHz
+(Kilkee-PC specification, 160 MHz grade). Both levels are laid out fresh at
+6.25 ns and signed off in record runs of a working build at commit 57e71e1:
+SIGNOFF PASS for ``kilkee_lane-160`` (29 checks) and
+``kilkee_pc-compact-160`` (30 checks, levels with the 160 MHz lane, goals 4
+of 4). Its release run, which ``make signoff`` now covers, is still to come.
+
+* The plan (Kilkee-PC floorplan, 160 MHz grade plan) changes no RTL: the
+  lane and the top meet 6.25 ns by synthesis at 6.25 ns, the flow's repair,
+  RAM capture registers placed at the RAM pins and late RAM read clocks
+  moved one stage up the tree. Latency, the lane's port contract and the
+  broadcast's 2 cycles are release 1.5's, and the locked testbenches pass at
+  ``+period_ns=6.25``. The plan was reviewed before the layouts (Design
+  review, 160 MHz grade (release 1.6)).
+* Lane: setup +0.002 ns, hold +0.048 ns at fast; 74.773 mW (goal 75.4);
+  mutants 28/30 and 18/20; abstract equal to the release lane's; drop in
+  the compact feed 0.902% and 0.854%.
+* Block: setup +0.199 ns, hold +0.066 ns; flat in the four positions +0.128
+  and +0.051 ns (fast); 350.691 mW (goal 354.4); latency 1,103 cycles;
+  every RAM read keeps 0.15 ns or more on the extracted layouts; drop with
+  the lanes' current 0.912% and 0.862% summed.
+* Power rises with the clock: registers and RAMs by 13 to 14%, the lane's
+  logic by 18% and its tree by 20% (runs record "160 MHz grade (release
+  1.6)", Power).
+* ``make signoff`` leaves out release 1.4's metal revision to stay near
+  four hours; ``make signoff`` at commit 18078dd builds and signs it off.
+
 Release 1.5
 -----------
 
@@ -496,6 +526,30 @@ Open items
 * The strip's first scan input meets its first flop through a hold buffer
   alone, which the port buffer check happens to accept; the compact flow
   buffers each top chain's input after stitching, the strip's flow does not.
+* Release 1.6 has no release run yet. Both levels passed every check of a
+  record run in a working build (commit 57e71e1), and ``make signoff`` now
+  holds the grade's steps; its figures are not yet those of a clean
+  checkout.
+* Release 1.6's lane keeps +0.002 ns of setup at ``chain_in`` into
+  ``u_chain_stage``, whose path is the hold repair's delay cells alone. The
+  hold minimum at fast and the setup share at slow leave that path about
+  0.05 ns of room, and the repair spends it on hold. Its budget moved from
+  4.5 to 4.3 ns after a pass that missed by 0.023 ns; the top's hop still
+  arrives 0.495 ns early.
+* Release 1.6's global route ends 5 tracks over on 4 gcell edges, which the
+  detailed router closes with 0 violations.
+* Release 1.6's RAM clock hook moves a read clock one stage only; three
+  stages gave the RAM reads more room but made the subtrees above them late
+  (runs record "160 MHz grade", lane pass 3).
+* Release 1.6 reads the ID ``0x4B50030E`` of release 1.5, since its RTL is
+  the same, so software cannot tell the two grades apart.
+* The sign-off's ``ir`` check adds a hardened lane's power at one node and
+  so never draws the lanes' current through a top's grid; its row in
+  ``signoff/pending`` says so, and ``scripts/supply_drop.py`` stands in. The
+  script reads 10 to 36% above the sign-off where Metal1 rails and via
+  stacks carry the drop and 5 to 8% below it at the compact top's worst
+  cell, for reasons not found, and it does not solve both levels' grids
+  together.
 
 Known weaknesses
 ----------------
@@ -649,6 +703,17 @@ command                             what it does
 ``make signoff-lp-breakdown``       the power breakdown of the release and low-power layouts
 ``signoff-lp-abstract``             the low-power lane's abstract against the release lane's
 ``signoff-lp-strip-flat-timing``    flat timing of release 1.2's strip with low-power lanes
+``make g160-lane-views``            the 160 MHz lane to GDS and its views
+``make g160-compact-eco``           the 160 MHz compact block to GDS
+``make g160-trial-compact-place``   release 1.5's top placed at 6.25 ns, the grade's trial
+``make g160-ram-reads``             each RAM read of the grade's final layouts
+``make signoff-g160-record``        the grade's rows of ``runs/signoff.csv``
+``make signoff-g160-breakdown``     power by group of release 1.5's and the grade's layouts
+``make signoff-drop-g160``          the drop with the lanes' current, also ``-strip``,
+                                    ``-done``, ``-compact``, ``-lp``, and ``-bad`` on a
+                                    strip without one lane feed stub
+``make ir-lane-probe``              the release 1.1 top's power and ir with the lanes'
+                                    power doubled
 ==================================  ==========================================================
 
 The ``build/`` folder holds every result and is never committed. At 8
