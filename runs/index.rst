@@ -163,4 +163,18 @@ supply drop with the lanes'  c44aa9b    own check, PASS     n/a         n/a     
 current, four tops                                                                                                                      lanes' current
 ir with the lanes' power     18078dd    power and ir, PASS  n/a         n/a           n/a      n/a       n/a    n/a                     Supply drop with the
 doubled (probe)                                                                                                                         lanes' current
+160 MHz trial lane           trial      global route        +0.102      0.000         n/a      19        n/a    n/a                     160 MHz grade (release
+                                                                                               tracks                                   1.6)
+160 MHz trial top            trial      global route        -0.004      -0.008        n/a      7 tracks  n/a    n/a                     160 MHz grade (release
+                                                                                                                                        1.6)
+160 MHz lane, pass 2         f14ecf6    routed, sign-off    -0.023      n/a           +0.014   n/a       n/a    n/a                     160 MHz grade (release
+                                        timing only, FAIL                             fast                                              1.6)
+160 MHz lane, pass 3         f14ecf6+   routed, sign-off    -0.089      n/a           +0.028   n/a       n/a    n/a                     160 MHz grade (release
+                                        timing only, FAIL                             fast                                              1.6)
+160 MHz lane, pass 4         f14ecf6+   routed, sign-off    +0.009      0.000         +0.047   n/a       n/a    n/a                     160 MHz grade (release
+                                        timing only, PASS                             fast                                              1.6)
+160 MHz lane, pass 5         7ce0673    sign-off, record,   +0.002      0.000         +0.048   3 tracks  0      540,515                 160 MHz grade (release
+                                        PASS                                          fast                                              1.6)
+160 MHz block, pass 1        57e71e1    sign-off, record,   +0.199      0.000         +0.066   5 tracks  0      466,990                 160 MHz grade (release
+                                        PASS                                          fast                                              1.6)
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
