@@ -259,6 +259,29 @@ one stage up its tree (Kilkee-PC floorplan, 160 MHz grade plan).
 * The clock entry's slew at the root is 0.199, 0.119 and 0.071 ns at slow,
   typical and fast.
 
+Power at the workload, typical corner, from the grade's record runs beside
+release 1.5's (``make signoff-g160-breakdown``; runs record "160 MHz grade
+(release 1.6)"):
+
+=====================  ===========  ===========  ===========  ===========
+group (mW)             lane 1.5     lane 1.6     top 1.5      top 1.6
+                                                 (own)        (own)
+=====================  ===========  ===========  ===========  ===========
+clock tree and wires   7.087        8.515        6.843        7.761
+clock gates            0.093        0.107        0.090        0.105
+registers              24.363       27.866       16.979       19.245
+combinational          10.748       12.718       4.548        5.269
+RAM macros             22.392       25.566       16.845       19.220
+total                  64.683       74.773       45.305       51.600
+block, four lanes                                304.038      350.691
+and the top
+=====================  ===========  ===========  ===========  ===========
+
+The supply current rises with it, to 292 mA a rail at the workload. The
+static drops in the split feed: lane 0.902% ``VDD`` and 0.854% ``VSS`` at its
+straps' outer ends, top 0.224% and 0.200% at every pin, and 0.912% and
+0.862% with the lanes' current drawn through the top's grid.
+
 Block
 -----
 
