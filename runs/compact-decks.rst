@@ -190,3 +190,44 @@ Nothing failed to run. The sign-off run checked only DRC, with the lanes and
 the RAM as black boxes and density left to the density deck, and its other
 checks were not run. The stricter antenna deck has still not been seen to
 fail on a layout without the diodes.
+
+160 MHz compact block: the kit's extra DRC rules, stricter antenna deck and density
+====================================================================================
+
+The same three decks ran once on the 160 MHz block of release 1.6 (routed
+DEF MD5 4f3503b61a4e023b4cb877a5e5bfdb58, 160 MHz lane DEF MD5
+36b26aa0f6581ae0a961a406da725a8c), from the working build of its record runs,
+beside those runs. None of them is part of ``make signoff``. The stricter
+antenna and density decks read a copy of the flow's merged GDS of the top
+(``build/grade_160/compact/eco/kilkee_pc.gds``, MD5
+49e3fe2181f3bb651fddd70fea599d9e), which holds the four lanes. The
+antenna deck was made at run time as before and equals release 1.5's byte
+for byte; both ran with ``-rd threads=1``.
+
+==================  ==========  ========  ==================================================
+deck                time        memory    result
+==================  ==========  ========  ==================================================
+stricter antenna    15 min 15   3.2 GB    0 markers (31 rules)
+kit's density       28 min 59   1.7 GB    77 markers: AFil.g, M1.j to M5.j, M1Fil.h 1,
+                                          M2Fil.h 38, M3Fil.h 18, M4Fil.h 14
+==================  ==========  ========  ==================================================
+
+=========  ===========  ============  =============
+layer      160 MHz      kit's range   low power
+=========  ===========  ============  =============
+Activ      31.73%       35 to 55%     31.63%
+GatPoly    18.48%       15% at least  18.52%
+Metal1     28.45%       35 to 60%     28.33%
+Metal2     21.67%       35 to 60%     21.46%
+Metal3     26.47%       35 to 60%     26.41%
+Metal4     27.90%       35 to 60%     28.17%
+Metal5     31.35%       35 to 60%     31.94%
+TopMetal1  29.90%       25 to 70%     29.95%
+TopMetal2  47.76%       25 to 70%     47.69%
+=========  ===========  ============  =============
+
+Against release 1.5's 71 markers, M1Fil.h returns in one window, M2Fil.h
+gains one window and M4Fil.h four. Metal4 and Metal5 lie 0.3 and 0.6 point
+lower, as the fill over the new layouts differs. The minima of Activ and
+Metal1 to Metal5 stay unmet as before, and the chip's own fill and density
+check must cover the block's area.
