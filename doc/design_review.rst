@@ -294,6 +294,74 @@ gates and 1,568 flip-flops in each level), the gate-enable timing, the
 hold-buffer share (lane 1.08%), the lane's drop (0.217% against 0.244%),
 equivalence, structure, coverage and gate-level simulation of the lane.
 
+160 MHz grade (release 1.6)
+---------------------------
+
+The grade's plan (Kilkee-PC floorplan, 160 MHz grade plan, before its RAM
+clock hook) and the specification's section were reviewed by a reviewer with
+no part in them, given the requirements, the specification, the interface
+notes, the budgets and the plan, with the trial's reports and release 1.5's
+sign-off outputs. The reviewer timed release 1.5's routed lane at 6.25 ns,
+read the RAMs' slow Liberty, the RTL's read paths and the testbenches'
+time-based checks, and recomputed the drop and power at 160 MHz. No
+simulation or flat timing of the grade was run in the review.
+
+===  ==================================================  ========  ====================================================  =================================
+ref  failing case                                        severity  fix                                                   covered by
+===  ==================================================  ========  ====================================================  =================================
+G1   Every RAM read goes straight into a register, with  none      No change                                             RTL, ``ram_reads.tcl``
+     no logic before it, in both levels (seven read
+     paths)
+G2   RAM reads keep 0.10 to 0.17 ns at best at 6.25 ns;  serious   Fixed. RAM reads of both levels are one class; a      grade layouts' RAM read reports,
+     release 1.5's lane timed at 6.25 ns misses at its             hook after the tree moves each late RAM read clock    sign-off of both levels
+     filter RAM by 0.158 ns, the plan listed only the              up the tree; ``ram_reads.tcl`` reports every read at
+     top's maxima RAM, and RAM clocks stand 0.17 to                each stage against a 0.10 ns target after extraction
+     0.22 ns after their registers, more than the
+     margin
+G3   The maxima RAM fallback costs about 49 registers    minor     Fixed in the plan's fallback costs                    document
+     (``fetch_word``, ``compare_word``,
+     ``compare_valid``, ``compare_last``), not 23, and
+     1,104 cycles
+G4   A register in a delay-line loop: a delay RAM can    minor     Fixed. The plan states the limits of each fallback    document
+     keep its span by a shorter read lead, the flip-
+     flop lines cannot, and a filter RAM register moves
+     every lane result one cycle
+G5   Values counted in nanoseconds: reset lengths and    minor     Fixed. The specification counts them (about 0.65 ns   document
+     the 5 ns crossing bound still hold; the                       together, under 6.25 ns)
+     specification's reason for the bound left out
+     setup and skew
+G6   The testbench's joint-reset sweep during a filter   minor     Kept, as the testbench is locked; listed as a         grade's testbench runs
+     read is counted in ``clk`` periods, so at 6.25 ns             weakness of the grade's runs                          (``reset_both``)
+     it reaches 269 ns instead of 304 ns and may miss
+     the last ``clk_reg`` cycles of the longest
+     transfer
+G7   The budgets' table took the compact base's          minor     Fixed. Release 1.5's arrivals (margins 1.49, 0.77,    flat timing of the grade
+     arrivals and claimed the grade's top can only                 0.92 ns) and the grade's own flat timing
+     shorten them
+G8   Hold budgets do not move with the period; the       none      No change; the top is placed against the grade's      flat timing at fast
+     grade's lane insertion (1.487 and 0.667 ns) is                lane views
+     close to release 1.5's
+G9   Scan capture runs at 25 MHz; the specification's    minor     Fixed in the table                                    document
+     table omitted it
+G10  Hold buffers do not depend on the period; the       minor     No change; hold buffers of both levels stay a ``make  hold buffers step
+     trial top's 279 mostly mend RAM input hold                    signoff`` step
+G11  IR drop scales by 160/140 (leakage 0.007 mW, RAMs   none      No change                                             supply drop step of the grade
+     read every cycle): about 0.91% and 0.86% summed
+G12  Power at 160 MHz exceeds release 1.5's goals and    moderate  Fixed. Goals at release 1.5's energy a cycle plus 2%  power goal of both sign-off runs
+     the grade's configurations carried no goal                    (75.4 and 354.4 mW)
+G13  The interface notes named only 140 MHz and did not  minor     Fixed in the interface notes                          document
+     say the port budgets stay in nanoseconds
+G14  The capture hook was unproven in the trial (no log  moderate  Fixed. The hook follows one repair buffer and logs    grade layouts' placement logs and
+     of moved registers), drops registers inside the               each RAM (104 and 135 registers); distance after      RAM read reports
+     macro halo and skipped registers behind a repair              legalization is in ``ram_reads.tcl``
+     buffer
+===  ==================================================  ========  ====================================================  =================================
+
+After the review, the record runs of the grade's layouts passed every run
+of both testbenches at 6.25 ns (``reset_both`` included) and kept every RAM
+read at 0.15 ns or more after extraction. Whether the reset sweep reaches
+the last ``clk_reg`` cycles of the longest transfer (G6) was not measured.
+
 Mutants that the lane's testbench cannot reach
 ----------------------------------------------
 
