@@ -238,3 +238,30 @@ fewer, larger buffers (954 cells against 1,238, insertion 2.26 ns against
 1.46 ns), whose internal power rose from 3.07 to 4.30 mW. By unit the
 largest are again the two delay RAMs (9.63 mW each, 8.43 in release 1.5),
 the filter RAM (6.30, 5.53) and the inverse transform's logic (7.85, 6.69).
+
+Review cases
+------------
+
+The plan's review (Design review, 160 MHz grade (release 1.6)) worked its
+cases by reading and by one timing run. Its figures, for the record:
+
+* The RAMs' slow access is 5.29 to 5.32 ns at light load, 5.56 to 5.59 ns
+  with the 5% derate, so a read keeps 0.10 to 0.17 ns with its register at
+  the pin and no skew.
+* Release 1.5's routed lane timed at 6.25 ns with its slow parasitics (the
+  reviewer's own run): the filter RAM's read misses by 0.158 ns; the delay
+  RAM of stage 7 keeps 0.049 ns with its register at the pin, because the
+  RAM's clock arrives 0.169 ns after the register's. Release 1.5's top,
+  from its sign-off slacks less 0.892 ns: maxima RAM -0.046 ns, window RAMs
+  +0.17 to +0.20 ns, forward delay RAMs +0.15 to +0.19 ns.
+* Every read in the RTL goes straight into a register (seven read paths).
+* Nanosecond figures at 6.25 ns: ``rst_n``'s synchronizer 12.5 ns and its
+  clear 75 ns, ``rst_reg_n``'s needs 343.75 ns of its 400 ns, the
+  crossing's 5 ns bound plus setup and skew 5.65 ns; the testbench's reset
+  sweep during a filter read reaches 269 ns instead of 304 ns.
+* Scaled drops at 160/140: lane 0.900% and 0.847%, top 0.206% and 0.188%,
+  sum 0.910% and 0.855%. The measured figures are 0.902%, 0.854%, 0.224%,
+  0.200%, 0.912% and 0.862%.
+
+Nothing was simulated and no flat timing ran in the review; both came with
+the record runs.
