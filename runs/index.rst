@@ -177,6 +177,6 @@ doubled (probe)                                                                 
                                         PASS                                          fast                                              1.6)
 160 MHz block, pass 1        57e71e1    sign-off, record,   +0.199      0.000         +0.066   5 tracks  0      466,990                 160 MHz grade (release
                                         PASS                                          fast                                              1.6)
-160 MHz plan review          f14ecf6    review, 14          n/a         n/a           n/a      n/a       n/a    n/a                     160 MHz grade (release
+160 MHz plan review          84e44db    review, 14          n/a         n/a           n/a      n/a       n/a    n/a                     160 MHz grade (release
                                         findings                                                                                        1.6)
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
