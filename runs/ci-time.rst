@@ -131,6 +131,23 @@ A second clean clone, of commit 429e435 with the release 1.5 records, ran
 on a machine with nothing else running: 29 steps of 29 passed in 1,094 s
 (18 min 14 s), the function step 1093 s, within the aim of about 20 minutes.
 
+Clean clone with the 160 MHz grade
+----------------------------------
+
+The grade adds four sign-off runs to the function step (the lane's lock,
+design, bench, coverage and mutants, and the block's three parts, all at
+6.25 ns) and four serial steps (the block's placement at 6.25 ns beside the
+placed 160 MHz lane, its placed checks in three modes, early sign-off and
+floorplan targets). ``make ci`` through ``.ci/run`` on a clean clone of
+commit 57e71e1, with an empty environment and ``HOME``, passed 33 steps of
+33 in 1,631 s (27 min 11 s). The function step took 1,629 s and ended with
+the grade's mutants; the grade's serial steps took 182 s, its placement 146
+s of them. The machine was not free: the release run with 14 sign-off jobs
+and 8 layout threads started three minutes after CI, and the kit's extra
+DRC rules ran on one core beside both. The figure is over the aim of about
+20 minutes, and it was not measured on free cores; the release 1.5 run on a
+free machine took 1,094 s without the grade.
+
 Not checked
 -----------
 

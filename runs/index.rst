@@ -179,4 +179,6 @@ doubled (probe)                                                                 
                                         PASS                                          fast                                              1.6)
 160 MHz plan review          84e44db    review, 14          n/a         n/a           n/a      n/a       n/a    n/a                     160 MHz grade (release
                                         findings                                                                                        1.6)
+CI on a clean clone with     57e71e1    make ci, 33 of 33   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
+the 160 MHz grade                       passed, 1,631 s                                                                                 checks
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
