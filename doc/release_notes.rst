@@ -171,6 +171,11 @@ of 4). Its release run, which ``make signoff`` now covers, is still to come.
   and +0.051 ns (fast); 350.691 mW (goal 354.4); latency 1,103 cycles;
   every RAM read keeps 0.15 ns or more on the extracted layouts; drop with
   the lanes' current 0.912% and 0.862% summed.
+* Decks once, outside ``make signoff``, on the record runs' layouts: the
+  kit's extra rules 0 markers in 862 rules, the stricter antenna deck 0
+  markers, the density deck 77 markers against release 1.5's 71 (runs
+  record "160 MHz compact block: the kit's extra DRC rules, stricter
+  antenna deck and density").
 * Power rises with the clock: registers and RAMs by 13 to 14%, the lane's
   logic by 18% and its tree by 20% (runs record "160 MHz grade (release
   1.6)", Power).

@@ -197,7 +197,12 @@ fail on a layout without the diodes.
 The same three decks ran once on the 160 MHz block of release 1.6 (routed
 DEF MD5 4f3503b61a4e023b4cb877a5e5bfdb58, 160 MHz lane DEF MD5
 36b26aa0f6581ae0a961a406da725a8c), from the working build of its record runs,
-beside those runs. None of them is part of ``make signoff``. The stricter
+beside those runs. None of them is part of ``make signoff``. The extra
+rules ran as a sign-off run of the DRC-only configuration (``signoff run
+signoff/kilkee_pc_compact_160_drc.toml --only drc -j 1``), which reads the
+160 MHz lane's record run report (PASS, on the same lane DEF and GDS) for
+the lanes, with the RAM as a black box and density left to the density
+deck, beside the release run and CI. The stricter
 antenna and density decks read a copy of the flow's merged GDS of the top
 (``build/grade_160/compact/eco/kilkee_pc.gds``, MD5
 49e3fe2181f3bb651fddd70fea599d9e), which holds the four lanes. The
@@ -207,6 +212,7 @@ for byte; both ran with ``-rd threads=1``.
 ==================  ==========  ========  ==================================================
 deck                time        memory    result
 ==================  ==========  ========  ==================================================
+kit's extra rules   116 min 10  4.9 GB    0 markers in 862 rules (sign-off at ``-j 1``)
 stricter antenna    15 min 15   3.2 GB    0 markers (31 rules)
 kit's density       28 min 59   1.7 GB    77 markers: AFil.g, M1.j to M5.j, M1Fil.h 1,
                                           M2Fil.h 38, M3Fil.h 18, M4Fil.h 14

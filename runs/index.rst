@@ -181,4 +181,8 @@ doubled (probe)                                                                 
                                         findings                                                                                        1.6)
 CI on a clean clone with     57e71e1    make ci, 33 of 33   n/a         n/a           n/a      n/a       n/a    n/a                     CI time of the function
 the 160 MHz grade                       passed, 1,631 s                                                                                 checks
+160 MHz compact decks        57e71e1    DRC only, GDS,      n/a         n/a           n/a      n/a       0, 0,  n/a                     160 MHz compact block: the
+                                        KLayout only                                                     77                             kit's extra DRC rules,
+                                                                                                                                        stricter antenna deck and
+                                                                                                                                        density
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
