@@ -147,15 +147,18 @@ metal-only change                      base layers      n/a                     
 power at the workload, typical         none             354.4 mW                359.4 mW                359.4 mW
 =====================================  ===============  ======================  ======================  ======================
 
-Release 1.6 (160 MHz grade, before its release run)
----------------------------------------------------
+Release 1.6 (160 MHz grade)
+---------------------------
 
 Release 1.6 runs release 1.5's compact low-power block at 160 MHz
 (Kilkee-PC specification, 160 MHz grade). Both levels are laid out fresh at
-6.25 ns and signed off in record runs of a working build at commit 57e71e1:
-SIGNOFF PASS for ``kilkee_lane-160`` (29 checks) and
-``kilkee_pc-compact-160`` (30 checks, levels with the 160 MHz lane, goals 4
-of 4). Its release run, which ``make signoff`` now covers, is still to come.
+6.25 ns. Signed off: SIGNOFF PASS for ``kilkee_lane-160`` (30 checks) and
+``kilkee_pc-compact-160`` (31 checks, levels with the 160 MHz lane, goals 4
+of 4, record 23 of 23) with the release bars, beside every hand-off but
+release 1.4's metal revision, in one run of 153 minutes from a clean
+checkout of commit 68b4711, 55 steps of 55 passed (runs record "Ninth
+release run"). Its layouts equal those of the record runs at commit 57e71e1
+(lane DEF 36b26aa0..., block DEF 4f3503b6...).
 
 * The plan (Kilkee-PC floorplan, 160 MHz grade plan) changes no RTL: the
   lane and the top meet 6.25 ns by synthesis at 6.25 ns, the flow's repair,
@@ -531,10 +534,6 @@ Open items
 * The strip's first scan input meets its first flop through a hold buffer
   alone, which the port buffer check happens to accept; the compact flow
   buffers each top chain's input after stitching, the strip's flow does not.
-* Release 1.6 has no release run yet. Both levels passed every check of a
-  record run in a working build (commit 57e71e1), and ``make signoff`` now
-  holds the grade's steps; its figures are not yet those of a clean
-  checkout.
 * Release 1.6's lane keeps +0.002 ns of setup at ``chain_in`` into
   ``u_chain_stage``, whose path is the hold repair's delay cells alone. The
   hold minimum at fast and the setup share at slow leave that path about

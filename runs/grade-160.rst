@@ -166,8 +166,9 @@ Both levels ran the whole sign-off with ``--record`` on the layouts above
 (lane DEF 36b26aa0, block DEF 4f3503b6), from commit 7ce0673's flow with the
 grade's workload named at 6.25 ns (commit 740c85a), and wrote their rows of
 ``runs/signoff.csv`` (``make signoff-g160-record``). Both passed every check
-that a record run makes; the release bars' run comes with the next release
-run::
+that a record run makes, and the ninth release run (commit 68b4711) then
+passed both with the release bars on the same DEFs (runs record "Ninth
+release run")::
 
    SIGNOFF PASS kilkee_lane-160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS kilkee_pc-compact-160: 30 passed; not applicable: frozen, rebuilt, faults, record

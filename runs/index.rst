@@ -185,4 +185,8 @@ the 160 MHz grade                       passed, 1,631 s                         
                                         KLayout only                                                     77                             kit's extra DRC rules,
                                                                                                                                         stricter antenna deck and
                                                                                                                                         density
+release run 9, 160 MHz lane  68b4711    sign-off, release,  +0.002      0.000         +0.048   3 tracks  0      540,515                 Ninth release run
+                                        PASS                                          fast
+release run 9, 160 MHz       68b4711    sign-off, release,  +0.199      0.000         +0.066   5 tracks  0      466,990                 Ninth release run
+block                                   PASS                                          fast
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
