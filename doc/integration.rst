@@ -516,22 +516,25 @@ are active low, asserted asynchronously and released through a two-flop
 synchronizer in each domain, and each lane synchronizes ``rst_n`` itself.
 Both clocks must run during a reset, because the minimum lengths count
 cycles of each (Kilkee-PC specification, Minimum reset lengths).
+``clk_reg`` may stop while no transfer or reset is in progress.
 
-===============  ========  =================================================================
-reset            minimum   what it does alone
-===============  ========  =================================================================
-``rst_n``        200 ns    Clears CTRL, STATUS, the ring, the lanes and the result port, and
-                           clears ``reg_ack`` on a ``clk_reg`` edge. No access is
-                           acknowledged until the core is out of reset. A request still high
-                           then is carried out once, and again if its acknowledge had
-                           already been given, so a master should repeat only reads and
-                           idempotent writes. Filter contents become undefined, and software
-                           must reload them before the next dwell.
-``rst_reg_n``    400 ns    Clears ``reg_ack`` and the request level. An access that the core
-                           has already taken completes in the core without its acknowledge.
-                           The next request is taken once the core has seen the request fall.
-both             400 ns    Both of the above.
-===============  ========  =================================================================
+===============  ===================  ======================================================
+reset            minimum              what it does alone
+===============  ===================  ======================================================
+``rst_n``        200 ns               Clears CTRL, STATUS, the ring, the lanes and the result
+                                      port, and clears ``reg_ack`` on a ``clk_reg`` edge. No
+                                      access is acknowledged until the core is out of reset.
+                                      A request still high then is carried out once, and
+                                      again if its acknowledge had already been given, so a
+                                      master should repeat only reads and idempotent writes.
+                                      Filter contents become undefined, and software must
+                                      reload them before the next dwell.
+``rst_reg_n``    the longer of        Clears ``reg_ack`` and the request level. An access that
+                 400 ns and 16        the core has already taken completes in the core without
+                 ``clk_reg`` cycles   its acknowledge. The next request is taken once the core
+                                      has seen the request fall.
+both             as ``rst_reg_n``     Both of the above.
+===============  ===================  ======================================================
 
 After either reset rises, the first access may start in the next ``clk_reg``
 cycle. With ``test_mode`` at 1 the synchronizers pass the reset pins

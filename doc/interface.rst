@@ -49,8 +49,9 @@ A sample is taken in every ``clk`` cycle in which ``smp_valid`` is 1. There is
 no backpressure. The port takes at most 128 samples in any 512 consecutive
 cycles; the nominal stream is one sample every four cycles. A sample beyond
 that rule that would overwrite a slot of the ring still in use is dropped and
-sets STATUS.overrun. Samples are taken only while CTRL.enable is 1 in the
-core. While the core is in reset no sample is taken.
+sets STATUS.overrun. Overrun is set at the edge that ends the second cycle
+after the dropped sample's cycle on the port. Samples are taken only while
+CTRL.enable is 1 in the core. While the core is in reset no sample is taken.
 
 Result port
 -----------
@@ -71,8 +72,8 @@ stay stable until ``reg_ack`` rises. The block raises ``reg_ack`` when the
 access is complete, with ``reg_rdata`` valid for a read. The master lowers
 ``reg_req``; the block then lowers ``reg_ack``. The master raises the next
 request only after ``reg_ack`` has fallen. ``reg_rdata`` is held until the next
-read completes. A transfer takes about 6 ``clk_reg`` cycles from ``reg_req`` to
-``reg_ack`` for a register and up to 10 for a filter readback.
+read completes. A transfer takes at most 8 ``clk_reg`` cycles from ``reg_req``
+to ``reg_ack`` for a register, and at most 10 for a filter readback.
 
 Addresses are word addresses. An address not listed below is acknowledged,
 ignores writes and reads as 0.
@@ -139,8 +140,8 @@ Bit 4 (``done``) marks the end of a dwell. It is set at the same clock edge
 at which busy falls, so once a dwell has ended no read sees busy 0 with done
 still 0. A dwell stopped mid-block sets it only after the results of the
 zero-padded window have left. A dwell stopped before it has taken a sample
-has no window, so busy falls a few cycles after the stop and done is set with
-no results. A refused start does not set done, and a new start does not clear
+has no window, so busy falls, and done is set, at the edge that ends the cycle
+after the one in which the stop acts, with no results. A refused start does not set done, and a new start does not clear
 it.
 
 Software should wait for busy 0, then clear done and start_refused together
@@ -191,9 +192,13 @@ event                       what happens
 ``rst_reg_n`` alone         The port side clears ``reg_ack`` and its request level. An access that
                             the core has already taken completes in the core (a write takes
                             effect); its acknowledge is not given. The next request is accepted
-                            once the core has seen the request fall. CTRL and STATUS keep
-                            their values, done included. Minimum length 400 ns.
-both                        Both of the above. Minimum length 400 ns.
+                            once the core has seen the request fall. A request held high
+                            through ``rst_reg_n`` is carried out after it, a second time if the
+                            core had already taken it. CTRL and STATUS keep their values, done
+                            included. Minimum length the longer of 400 ns and 16 ``clk_reg``
+                            cycles.
+both                        Both of the above. Minimum length the longer of 400 ns and 16
+                            ``clk_reg`` cycles.
 ==========================  ========================================================================
 
 After ``rst_n`` rises the first access may start in the next ``clk_reg``
@@ -258,7 +263,7 @@ cycle      ``res_valid``    enable  busy  done       ``start_held``  at the edge
 
 Cycle ``n + 1`` is the cycle in which busy falls in version 2's terms. A
 dwell stopped before it took a sample has no results and no cycle ``n``, and
-its end is cycle ``n + 1`` all the same. A held start thus leaves exactly one
+its cycle ``n + 1`` is the cycle after the one in which the stop acts. A held start thus leaves exactly one
 idle cycle between two dwells, and busy reads 0 in that cycle alone. Done is
 set by the first dwell's end, stays set through the new dwell, because a start
 never clears it, and is set again when the new dwell ends.

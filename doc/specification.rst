@@ -52,10 +52,10 @@ is queued (the ring holds it), and its latency is then not bounded.
 The ring has four slots of 128 samples, and block ``n`` of a dwell goes into
 slot ``n mod 4``. A window holds both its slots from the cycle its block
 completes until it has been read twice, and the block being filled may not
-use a slot that a queued or running window holds. A sample that would
-overwrite such a slot is dropped and the sticky overrun bit is set. After an
-overrun the results of the dwell are not specified; the block keeps running
-and the next dwell is correct.
+use a slot that a queued or running window holds. The first window of a dwell
+holds only its own slot. A sample that would overwrite such a slot is dropped
+and the sticky overrun bit is set. After an overrun the results of the dwell
+are not specified; the block keeps running and the next dwell is correct.
 
 Latency
 ~~~~~~~
@@ -465,11 +465,11 @@ Minimum reset lengths
   cycles, 14 ns) and the port side's synchronizer of the core reset with its
   clear (three ``clk_reg`` cycles, 75 ns), with margin for a 20% slower
   ``clk_reg``.
-* ``rst_reg_n``: 400 ns (16 ``clk_reg`` cycles). This covers the port side's
-  reset synchronizer (50 ns), the request synchronizer (three ``clk``
-  cycles), the longest core operation, a filter readback of at most 32
-  ``clk`` cycles (229 ns), and the done level's return through its
-  synchronizer (75 ns).
+* ``rst_reg_n``: the longer of 400 ns and 16 ``clk_reg`` cycles. This
+  covers the port side's reset synchronizer (50 ns), the request
+  synchronizer (three ``clk`` cycles), the longest core operation, a filter
+  readback of at most 32 ``clk`` cycles (229 ns), and the done level's return
+  through its synchronizer (75 ns).
 
 Scan
 ~~~~
