@@ -522,11 +522,15 @@ cycles of each (Kilkee-PC specification, Minimum reset lengths).
 reset            minimum              what it does alone
 ===============  ===================  ======================================================
 ``rst_n``        200 ns               Clears CTRL, STATUS, the ring, the lanes and the result
-                                      port, and clears ``reg_ack`` on a ``clk_reg`` edge. No
-                                      access is acknowledged until the core is out of reset.
-                                      A request still high then is carried out once, and
-                                      again if its acknowledge had already been given, so a
-                                      master should repeat only reads and idempotent writes.
+                                      port. An acknowledge already given stays high until
+                                      ``reg_req`` falls, and its access is not repeated. An
+                                      access in flight is dropped and carried out after the
+                                      reset if ``reg_req`` is still high, a second time if
+                                      the core had taken it. An access whose end the port
+                                      side had sampled before ``rst_n`` fell is still
+                                      acknowledged in the next two ``clk_reg`` edges, and
+                                      after them nothing is acknowledged until the core is
+                                      out of reset (interface notes, Resets).
                                       Filter contents become undefined, and software must
                                       reload them before the next dwell.
 ``rst_reg_n``    the longer of        Clears ``reg_ack`` and the request level. An access that

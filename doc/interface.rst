@@ -182,13 +182,17 @@ event                       what happens
 ==========================  ========================================================================
 ``rst_n`` alone             The core clears CTRL, STATUS (done included), the ring, the
                             transforms' control, the lanes and the result port (``res_valid``
-                            0). Filter contents become undefined. The port side clears
-                            ``reg_ack`` on a ``clk_reg`` edge and
-                            acknowledges nothing until the core is out of reset. A request still
-                            high then is carried out once, and again if its
-                            acknowledge had already been given and was cleared
-                            by the reset, so a master should repeat only reads
-                            and idempotent writes. Minimum length 200 ns.
+                            0). Filter contents become undefined. The port side sees the
+                            reset two ``clk_reg`` edges after ``rst_n`` falls. An access
+                            whose end the port side had sampled before ``rst_n`` fell is
+                            acknowledged at one of those two edges, and every other
+                            access in flight is dropped. After them no acknowledge rises
+                            until the core is out of reset. An acknowledge stays high until
+                            ``reg_req`` falls, through the reset too, and its request is
+                            not carried out again. A request that is still high and not
+                            acknowledged when the core leaves reset is carried out then, a
+                            second time if the core had already taken it, and acknowledged
+                            with its own data. Minimum length 200 ns.
 ``rst_reg_n`` alone         The port side clears ``reg_ack`` and its request level. An access that
                             the core has already taken completes in the core (a write takes
                             effect); its acknowledge is not given. The next request is accepted
@@ -329,11 +333,10 @@ event                                      what happens
 =========================================  ===============================================================
 ``rst_n`` alone while a start is held,     The held start is lost with CTRL and STATUS, and no dwell
 in any cycle up to ``n + 2``               starts. STATUS then reads 0 (``start_held``, busy and done 0).
-``rst_n`` alone in the middle of a         As in version 2, a request still high when the core leaves
-CTRL write of 1                            reset is carried out once, or twice if its acknowledge had been
-                                           given. The block is then idle with no start held, so the first
-                                           carries out a start at once and a second finds enable 1 and
-                                           changes nothing.
+``rst_n`` alone in the middle of a         A write that was acknowledged is not carried out again, so the
+CTRL write of 1                            block is left idle with CTRL 0. A write that was not
+                                           acknowledged is carried out once the core leaves reset, and
+                                           starts a dwell at once, since no start is held.
 first cycle after ``rst_n`` rises          ``start_held`` is 0 and nothing starts by itself. A start is
                                            held only when one is written while busy is 1.
 ``rst_reg_n`` alone while a start is held  The core keeps the held start, which takes effect in cycle

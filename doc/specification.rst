@@ -449,12 +449,16 @@ clock        port         frequency                               reaches
 * The port side raises a new request only while the synchronized done level
   is low, so a done left over from an access cut by a reset is never taken for
   the next access.
-* A core reset also clears the port side's handshake. ``rst_n`` passes a
-  two-flop ``synchronizer`` into the ``clk_reg`` domain, and its output clears
-  the port-side handshake registers synchronously, so ``reg_ack`` never falls
-  at a time unrelated to ``clk_reg``. No access is acknowledged while the core
-  is in reset, and a request that is still high when the core reset ends is
-  then carried out once.
+* A core reset also acts on the port side's handshake. ``rst_n`` passes a
+  two-flop ``synchronizer`` into the ``clk_reg`` domain, so the port side
+  sees it at the second ``clk_reg`` edge after it falls. The reset clears
+  the core's done level at once, so an access is acknowledged at those two
+  edges only if the port side had sampled its end before ``rst_n`` fell,
+  and every other access in flight is dropped. After them no access is
+  acknowledged until the core is out of reset. A given acknowledge stays
+  high until ``reg_req`` falls, so an acknowledged request is never carried
+  out again, and a request that is still high and not acknowledged when the
+  core reset ends is carried out then.
 * A register-port reset alone lets an access already taken by the core finish
   whole; the core then waits for the request level to fall.
 

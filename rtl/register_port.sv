@@ -57,14 +57,17 @@ module register_port (
   assign start = core_ready & reg_req & ~reg_ack & ~request & ~done_seen;
   assign finish = request & done_seen;
 
-  // The core reset clears the handshake on a clk_reg edge, so reg_ack never falls between edges.
+  // The core reset drops an access in flight but leaves a given acknowledge up until reg_req falls, so the
+  // master's bus after its acknowledge never becomes a new access.
   always_ff @(posedge clk_port or negedge port_rst_n) begin
     if (!port_rst_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else if (!core_ready) begin
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      if (!reg_req) begin
+        reg_ack <= 1'b0;
+      end
     end else begin
       if (start) begin
         request <= 1'b1;

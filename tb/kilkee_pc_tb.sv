@@ -38,6 +38,9 @@ module kilkee_pc_tb;
   localparam int READ_SWEEP_STEPS = 40;
   localparam int STOP_SWEEP_STEPS = 12;
   localparam int CUT_SWEEP_STEPS = 24;           // quarter cycles of clk after the request
+  localparam int HELD_READ_STEPS = 44;           // fifths of a clk_reg cycle after the request
+  localparam int CHANGED_BUS_STEPS = 20;         // fifths of a clk_reg cycle after the acknowledge
+  localparam int ACK_EDGES_IN_RESET = 2;         // edges of a core reset that may still raise reg_ack
 
   typedef enum {QUIET, CHECK, SHAPE, IGNORE} monitor_mode_t;
 
@@ -120,7 +123,8 @@ module kilkee_pc_tb;
   real core_reset_rise_ns;
   real port_reset_fall_ns;
   logic previous_ack;
-  logic previous_req;
+  logic edge_req;                                // reg_req at the last port clock edge
+  int core_reset_edges;                          // port clock edges since rst_n fell
 
   bit timing_checked;
   int transfer_cycles;
@@ -311,21 +315,38 @@ module kilkee_pc_tb;
 
   // REGISTER PORT WATCH
 
+  // reg_req is taken at the rising edge of the port clock, as the block takes it, and reg_ack at the falling edge,
+  // so that the master's changes on the falling edge never race the watch.
+  always @(posedge port_clk) begin
+    edge_req = reg_req;
+    if (rst_n)
+      core_reset_edges = 0;
+    else
+      core_reset_edges++;
+  end
+
+  // The port side sees the core reset through a two-flop synchronizer, so an access that the core finished just
+  // before rst_n fell may still be acknowledged at the first two edges of the reset, and none after them.
   always @(negedge port_clk) begin
     if (monitor_armed) begin
       if (!rst_reg_n && $realtime - port_reset_fall_ns > CLK_REG_PERIOD && reg_ack !== 1'b0)
         fail("reg_ack is not 0 during the register-port reset");
-      if (!rst_n && $realtime - core_reset_fall_ns > 4.0 * CLK_REG_PERIOD && reg_ack !== 1'b0)
-        fail("reg_ack is not 0 during the core reset");
       if (rst_reg_n && $realtime - port_reset_fall_ns > PORT_RESET_NS) begin
         if ($isunknown(reg_ack))
           fail("reg_ack is unknown");
-        if (reg_ack === 1'b1 && previous_ack === 1'b0 && previous_req !== 1'b1)
-          fail("reg_ack rose with no request");
+        if (reg_ack === 1'b1 && previous_ack === 1'b0) begin
+          if (edge_req !== 1'b1)
+            fail("reg_ack rose while reg_req was 0");
+          if (!rst_n && core_reset_edges > ACK_EDGES_IN_RESET)
+            fail($sformatf("reg_ack rose at clk_reg edge %0d of the core reset", core_reset_edges));
+        end
+        if (previous_ack === 1'b1 && edge_req === 1'b0 && reg_ack !== 1'b0)
+          fail("reg_ack still 1 after a clk_reg edge that saw reg_req 0");
+        if (previous_ack === 1'b1 && edge_req === 1'b1 && reg_ack !== 1'b1)
+          fail($sformatf("reg_ack fell while reg_req was 1%s", rst_n ? "" : ", in the core reset"));
       end
     end
-    previous_ack <= reg_ack;
-    previous_req <= reg_req;
+    previous_ack = reg_ack;
   end
 
   // REGISTER MASTER
@@ -475,8 +496,9 @@ module kilkee_pc_tb;
   // TRANSFERS ACROSS RESETS
 
   // CTRL.enable written 1 with reg_req held high across a core reset, which falls before the acknowledge or after
-  // it. The reset stops any dwell that the write started, and the request still high is carried out again after
-  // the reset, so in both cases a dwell runs afterwards.
+  // it. A write cut by the reset is carried out after it, so a dwell runs afterwards. A write acknowledged before
+  // the reset keeps its acknowledge through it and is not repeated, and the reset has stopped the dwell that it
+  // started, so CTRL and STATUS read 0 afterwards.
   task automatic held_enable_write(input bit after_ack);
     string what;
 
@@ -487,27 +509,142 @@ module kilkee_pc_tb;
     reg_addr = CTRL_ADDRESS;
     reg_wdata = 32'h1;
     reg_req = 1'b1;
+
+    // request held through the reset
     if (after_ack) begin
       wait_ack(1'b1, what);
       repeat ($urandom_range(0, 3)) @(negedge port_clk);
-      pulse_core_reset(0.0);
-    end else begin
-      pulse_core_reset(real'($urandom_range(0, 50000)) / 1000.0);
     end
-    if (reg_ack !== 1'b0)
+    pulse_core_reset(after_ack ? 0.0 : real'($urandom_range(0, 50000)) / 1000.0);
+    if (reg_ack !== after_ack)
       fail($sformatf("reg_ack is %b as the core leaves reset: %s", reg_ack, what));
-
-    // repeated after the reset
-    wait_ack(1'b1, what);
+    if (after_ack) begin
+      repeat ($urandom_range(4, 7)) @(negedge port_clk);
+    end else begin
+      wait_ack(1'b1, what);
+    end
     reg_req = 1'b0;
     scramble_bus();
     wait_ack(1'b0, what);
     transfer_end_ns = $realtime;
-    reg_expect(CTRL_ADDRESS, 32'h1, what);
-    reg_expect(STATUS_ADDRESS, BUSY, what);
-    reg_write(CTRL_ADDRESS, 32'h0);
-    wait_idle(DRAIN_TIMEOUT_NS);
-    check_idle_status({what, ", dwell stopped"});
+
+    // dwell stopped by the reset, or started after it
+    if (after_ack) begin
+      check_idle_status({what, ", not repeated"});
+    end else begin
+      reg_expect(CTRL_ADDRESS, 32'h1, what);
+      reg_expect(STATUS_ADDRESS, BUSY, what);
+      reg_write(CTRL_ADDRESS, 32'h0);
+      wait_idle(DRAIN_TIMEOUT_NS);
+      check_idle_status({what, ", dwell stopped"});
+    end
+  endtask
+
+  // A STATUS read whose master keeps reg_req high past the acknowledge while rst_n falls, then lets it go and
+  // raises an ID read and a CTRL.enable write at once. The request falls from four cycles before the end of the
+  // reset to seven after it, or at the acknowledge if that comes later. The span after the reset covers the time
+  // that a port taking the held bus again would need for that access.
+  task automatic held_read_sweep();
+    logic [31:0] data;
+    real request_ns;
+    real reset_delay_ns;
+    real release_ns;
+    int before_count;
+    int during_count;
+    int after_count;
+    int released_in_reset;
+    string what;
+
+    before_count = 0;
+    during_count = 0;
+    after_count = 0;
+    released_in_reset = 0;
+    for (int step = 0; step < HELD_READ_STEPS; step++) begin
+      what = $sformatf("STATUS read held across the core reset, step %0d", step);
+      @(negedge port_clk);
+      request_ns = $realtime;
+      reset_delay_ns = (real'(step) + 0.4) * CLK_REG_PERIOD / 5.0;
+      release_ns = request_ns + reset_delay_ns + CORE_RESET_NS + real'(step % 12 - 4) * CLK_REG_PERIOD;
+      fork
+        pulse_core_reset(reset_delay_ns);
+        begin
+          reg_we = 1'b0;
+          reg_addr = STATUS_ADDRESS;
+          reg_wdata = $urandom;
+          reg_req = 1'b1;
+          wait_ack(1'b1, what);
+          data = reg_rdata;
+          if (rst_n === 1'b0 && core_reset_edges > 0)
+            during_count++;
+          else if (rst_n === 1'b1 && core_reset_fall_ns > request_ns)
+            after_count++;
+          else
+            before_count++;
+          while ($realtime < release_ns)
+            @(negedge port_clk);
+          released_in_reset += int'(rst_n === 1'b0);
+          reg_req = 1'b0;
+          scramble_bus();
+          wait_ack(1'b0, what);
+          transfer_end_ns = $realtime;
+        end
+      join
+      if (data !== 32'h0)
+        fail($sformatf("%s: STATUS read 0x%08h", what, data));
+
+      // next requests at once
+      reg_expect(ID_ADDRESS, ID_VALUE, {what, ", ID read next"});
+      reg_write(CTRL_ADDRESS, 32'h1);
+      reg_expect(CTRL_ADDRESS, 32'h1, {what, ", enable written next"});
+      reg_expect(STATUS_ADDRESS, BUSY, {what, ", enable written next"});
+      reg_write(CTRL_ADDRESS, 32'h0);
+      wait_idle(DRAIN_TIMEOUT_NS);
+      check_idle_status({what, ", dwell stopped"});
+    end
+    $display("held read sweep: %0d reads acknowledged before the core reset, %0d at its first edges, %0d after it",
+             before_count, during_count, after_count);
+    $display("held read sweep: %0d requests let go during the core reset", released_in_reset);
+    if (before_count == 0 || during_count == 0 || after_count == 0 || released_in_reset == 0)
+      fail("held read sweep missed an acknowledge before, in or after the core reset, or a request let go in it");
+  endtask
+
+  // An ID read whose master keeps reg_req high after the acknowledge and puts a CTRL.enable write on the bus, as
+  // it may once reg_ack has risen. rst_n falls in the four clk_reg cycles after the acknowledge, and the master
+  // lets go of reg_req 3 to 6 cycles after the reset, around the edge at which a port taking that bus would start.
+  task automatic changed_bus_sweep();
+    logic [31:0] control;
+    string what;
+
+    for (int step = 0; step < CHANGED_BUS_STEPS; step++) begin
+      what = $sformatf("bus changed after the acknowledge, core reset at step %0d", step);
+      @(negedge port_clk);
+      reg_we = 1'b0;
+      reg_addr = ID_ADDRESS;
+      reg_wdata = $urandom;
+      reg_req = 1'b1;
+      wait_ack(1'b1, what);
+      if (reg_rdata !== ID_VALUE)
+        fail($sformatf("%s: ID read 0x%08h", what, reg_rdata));
+      reg_we = 1'b1;
+      reg_addr = CTRL_ADDRESS;
+      reg_wdata = 32'h1;
+      pulse_core_reset((real'(step) + 0.4) * CLK_REG_PERIOD / 5.0);
+      if (reg_ack !== 1'b1)
+        fail($sformatf("%s: reg_ack is %b as the core leaves reset", what, reg_ack));
+      repeat (3 + step % 4) @(negedge port_clk);
+      reg_req = 1'b0;
+      wait_ack(1'b0, what);
+      transfer_end_ns = $realtime;
+
+      // no access from the bus
+      reg_read(CTRL_ADDRESS, control);
+      reg_expect(STATUS_ADDRESS, 32'h0, what);
+      if (control !== 32'h0) begin
+        fail($sformatf("%s: CTRL reads 0x%08h", what, control));
+        reg_write(CTRL_ADDRESS, 32'h0);
+        wait_idle(DRAIN_TIMEOUT_NS);
+      end
+    end
   endtask
 
   // A filter write cut by a port reset, swept in quarter cycles of clk. The master drives a write of a decoy word
@@ -1086,6 +1223,10 @@ module kilkee_pc_tb;
     reg_write(FILTER_ADDRESS + 16'h0123, {8'h00, value});
     reg_expect(FILTER_ADDRESS + 16'h0123, {8'h00, value}, "first write after the core reset");
 
+    // request held past its acknowledge across the core reset
+    held_read_sweep();
+    changed_bus_sweep();
+
     // request held across the core reset
     held_enable_write(1'b0);
     held_enable_write(1'b1);
@@ -1344,7 +1485,8 @@ module kilkee_pc_tb;
     last_result_ns = 0.0;
     cycle = 0;
     previous_ack = 1'b0;
-    previous_req = 1'b0;
+    edge_req = 1'b0;
+    core_reset_edges = 0;
     timing_checked = 1'b1;
     transfer_cycles = 0;
     ack_seen_ns = 0.0;

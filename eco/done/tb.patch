@@ -15,16 +15,16 @@
  
    // LIMITS
  
-@@ -38,6 +39,8 @@
-   localparam int READ_SWEEP_STEPS = 40;
-   localparam int STOP_SWEEP_STEPS = 12;
-   localparam int CUT_SWEEP_STEPS = 24;           // quarter cycles of clk after the request
+@@ -41,6 +42,8 @@
+   localparam int HELD_READ_STEPS = 44;           // fifths of a clk_reg cycle after the request
+   localparam int CHANGED_BUS_STEPS = 20;         // fifths of a clk_reg cycle after the acknowledge
+   localparam int ACK_EDGES_IN_RESET = 2;         // edges of a core reset that may still raise reg_ack
 +  localparam int COLLISION_SWEEP_STEPS = 24;
 +  localparam int COLLISION_LEAD = 12;            // results still to come when a collision step starts counting
  
    typedef enum {QUIET, CHECK, SHAPE, IGNORE} monitor_mode_t;
  
-@@ -133,6 +136,9 @@
+@@ -137,6 +140,9 @@
    bit decoy_armed;                               // bus after a cut transfer: a write of decoy_data
    logic [15:0] decoy_address;
    logic [31:0] decoy_data;
@@ -34,7 +34,7 @@
  
    // REPORTING
  
-@@ -181,6 +187,7 @@
+@@ -185,6 +191,7 @@
      rst_n = 1'b0;
      core_reset_fall_ns = $realtime;
      read_data_held = 1'b0;
@@ -42,7 +42,7 @@
      #(CORE_RESET_NS);
      rst_n = 1'b1;
      core_reset_rise_ns = $realtime;
-@@ -203,6 +210,7 @@
+@@ -207,6 +214,7 @@
      core_reset_fall_ns = $realtime;
      port_reset_fall_ns = $realtime;
      read_data_held = 1'b0;
@@ -50,7 +50,7 @@
      #(CORE_RESET_NS);
      rst_n = 1'b1;
      core_reset_rise_ns = $realtime;
-@@ -218,6 +226,7 @@
+@@ -222,6 +230,7 @@
      core_reset_fall_ns = $realtime;
      port_reset_fall_ns = $realtime;
      read_data_held = 1'b0;
@@ -58,7 +58,7 @@
      #(PORT_RESET_NS);
      rst_n = 1'b1;
      rst_reg_n = 1'b1;
-@@ -231,6 +240,7 @@
+@@ -235,6 +244,7 @@
      rst_reg_n = 1'b0;
      core_reset_fall_ns = $realtime;
      port_reset_fall_ns = $realtime;
@@ -66,8 +66,8 @@
      monitor_armed = 1'b1;
      #(500.0 + real'($urandom_range(0, 30000)) / 1000.0);
      rst_n = 1'b1;
-@@ -328,6 +338,47 @@
-     previous_req <= reg_req;
+@@ -349,6 +359,47 @@
+     previous_ack = reg_ack;
    end
  
 +  // DONE MODEL
@@ -114,7 +114,7 @@
    // REGISTER MASTER
  
    task automatic scramble_bus();
-@@ -425,6 +476,12 @@
+@@ -446,6 +497,12 @@
      if (!acknowledged)
        fail($sformatf("write to 0x%04h cut short", address));
      check_transfer_time(1'b1, address);
@@ -127,7 +127,7 @@
    endtask
  
    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-@@ -434,6 +491,8 @@
+@@ -455,6 +512,8 @@
      if (!acknowledged)
        fail($sformatf("read of 0x%04h cut short", address));
      check_transfer_time(1'b0, address);
@@ -136,34 +136,52 @@
    endtask
  
    task automatic reg_expect(input logic [15:0] address, input logic [31:0] value, input string what);
-@@ -476,7 +535,7 @@
- 
+@@ -498,7 +557,8 @@
    // CTRL.enable written 1 with reg_req held high across a core reset, which falls before the acknowledge or after
-   // it. The reset stops any dwell that the write started, and the request still high is carried out again after
--  // the reset, so in both cases a dwell runs afterwards.
-+  // the reset, so in both cases a dwell runs afterwards. The reset clears STATUS.done, and the stop sets it again.
+   // it. A write cut by the reset is carried out after it, so a dwell runs afterwards. A write acknowledged before
+   // the reset keeps its acknowledge through it and is not repeated, and the reset has stopped the dwell that it
+-  // started, so CTRL and STATUS read 0 afterwards.
++  // started, so CTRL and STATUS read 0 afterwards. The reset clears STATUS.done, and the stop of the dwell started
++  // after the reset sets it again.
    task automatic held_enable_write(input bit after_ack);
      string what;
  
-@@ -499,6 +558,7 @@
- 
-     // repeated after the reset
-     wait_ack(1'b1, what);
-+    dwell_open = 1'b1;
+@@ -522,6 +582,7 @@
+       repeat ($urandom_range(4, 7)) @(negedge port_clk);
+     end else begin
+       wait_ack(1'b1, what);
++      dwell_open = 1'b1;
+     end
      reg_req = 1'b0;
      scramble_bus();
-     wait_ack(1'b0, what);
-@@ -507,7 +567,8 @@
-     reg_expect(STATUS_ADDRESS, BUSY, what);
-     reg_write(CTRL_ADDRESS, 32'h0);
-     wait_idle(DRAIN_TIMEOUT_NS);
--    check_idle_status({what, ", dwell stopped"});
-+    reg_expect(STATUS_ADDRESS, DONE, {what, ", dwell stopped"});
-+    reg_expect(CTRL_ADDRESS, 32'h0, {what, ", dwell stopped"});
+@@ -536,7 +597,8 @@
+       reg_expect(STATUS_ADDRESS, BUSY, what);
+       reg_write(CTRL_ADDRESS, 32'h0);
+       wait_idle(DRAIN_TIMEOUT_NS);
+-      check_idle_status({what, ", dwell stopped"});
++      reg_expect(STATUS_ADDRESS, DONE, {what, ", dwell stopped"});
++      reg_expect(CTRL_ADDRESS, 32'h0, {what, ", dwell stopped"});
+     end
    endtask
  
-   // A filter write cut by a port reset, swept in quarter cycles of clk. The master drives a write of a decoy word
-@@ -555,6 +616,86 @@
+@@ -599,7 +661,7 @@
+       reg_expect(STATUS_ADDRESS, BUSY, {what, ", enable written next"});
+       reg_write(CTRL_ADDRESS, 32'h0);
+       wait_idle(DRAIN_TIMEOUT_NS);
+-      check_idle_status({what, ", dwell stopped"});
++      check_dwell_over({what, ", dwell stopped"});
+     end
+     $display("held read sweep: %0d reads acknowledged before the core reset, %0d at its first edges, %0d after it",
+              before_count, during_count, after_count);
+@@ -643,6 +705,7 @@
+         fail($sformatf("%s: CTRL reads 0x%08h", what, control));
+         reg_write(CTRL_ADDRESS, 32'h0);
+         wait_idle(DRAIN_TIMEOUT_NS);
++        reg_write(STATUS_ADDRESS, DONE);
+       end
+     end
+   endtask
+@@ -692,6 +755,86 @@
      $display("cut write sweep: %0d of %0d cut writes taken by the core", taken_count, CUT_SWEEP_STEPS);
    endtask
  
@@ -250,7 +268,7 @@
    // VECTORS
  
    task automatic load_case(input string name);
-@@ -679,25 +820,48 @@
+@@ -816,25 +959,48 @@
      reg_expect(CTRL_ADDRESS, 32'h0, what);
    endtask
  
@@ -302,7 +320,7 @@
    endtask
  
    task automatic run_irregular_dwell(input string name);
-@@ -706,7 +870,7 @@
+@@ -843,7 +1009,7 @@
      reg_write(CTRL_ADDRESS, 32'h1);
      stream_irregular(sample_count);
      stop_and_drain();
@@ -311,7 +329,7 @@
    endtask
  
    // Latency runs from the cycle of a window's last new sample on the port to the cycle of its last result.
-@@ -772,13 +936,13 @@
+@@ -909,13 +1075,13 @@
      int odd_gaps;
  
      load_filters();
@@ -327,7 +345,7 @@
      run_irregular_dwell("workload");
      measure_windows(latency_max, spacing_max);
      back_to_back = 0;
-@@ -810,7 +974,7 @@
+@@ -947,7 +1113,7 @@
      stream_samples(RING_SLOTS * CELLS, RING_SLOTS * CELLS, 0);
      reg_expect(STATUS_ADDRESS, BUSY, "four blocks on consecutive cycles");
      stop_and_drain();
@@ -336,7 +354,7 @@
  
      // ring at its limit
      expect_results(IGNORE, 0);
-@@ -842,11 +1006,13 @@
+@@ -979,11 +1145,13 @@
      reg_write(CTRL_ADDRESS, 32'h0);
      wait_idle(DRAIN_TIMEOUT_NS);
      monitor_mode = QUIET;
@@ -353,7 +371,7 @@
  
      // clean dwell with no reset between
      run_dwell("partial_c", 1, 3);
-@@ -872,7 +1038,7 @@
+@@ -1009,7 +1177,7 @@
        end
      join
      stop_and_drain();
@@ -362,7 +380,7 @@
  
      // second dwell
      run_dwell("partial_c", 1, 3);
-@@ -897,14 +1063,22 @@
+@@ -1034,14 +1202,22 @@
      join
      wait_idle(DRAIN_TIMEOUT_NS);
      check_result_count();
@@ -388,7 +406,7 @@
  
      // the refused start left no dwell behind
      run_dwell("partial_c", 1, 3);
-@@ -924,6 +1098,8 @@
+@@ -1061,6 +1237,8 @@
  
      // reset values
      check_idle_status("after reset");
@@ -397,7 +415,7 @@
      reg_expect(ID_ADDRESS, ID_VALUE, "ID");
      reg_write(ID_ADDRESS, 32'h0);
      reg_expect(ID_ADDRESS, ID_VALUE, "ID after a write");
-@@ -985,7 +1161,9 @@
+@@ -1122,7 +1300,9 @@
      reg_write(CTRL_ADDRESS, 32'h0);
      wait_idle(DRAIN_TIMEOUT_NS);
      reg_expect(address, {8'h00, words[5][5]}, "filter word written while enabled");
@@ -408,7 +426,7 @@
      reg_write(STATUS_ADDRESS, ~ACCESS_ERROR);
      reg_expect(STATUS_ADDRESS, ACCESS_ERROR, "access_error after clearing the other bits");
      reg_write(STATUS_ADDRESS, ACCESS_ERROR);
-@@ -1002,9 +1180,9 @@
+@@ -1139,9 +1319,9 @@
      reg_expect(CTRL_ADDRESS, 32'h0, "enable written while the dwell drains");
      wait_idle(DRAIN_TIMEOUT_NS);
      check_result_count();
@@ -420,7 +438,7 @@
  
      value = 24'($urandom);
      reg_write(FILTER_ADDRESS + 16'h07FF, {8'h00, value});
-@@ -1077,7 +1255,8 @@
+@@ -1214,7 +1394,8 @@
        end
      $display("core reset sweep: %0d of %0d filter writes acknowledged after the reset", carried, CORE_SWEEP_STEPS);
  
@@ -430,16 +448,23 @@
      pulse_core_reset(0.0);
      reg_expect(ID_ADDRESS, ID_VALUE, "first access after the core reset");
      check_idle_status("after the core reset");
-@@ -1086,7 +1265,7 @@
-     reg_write(FILTER_ADDRESS + 16'h0123, {8'h00, value});
-     reg_expect(FILTER_ADDRESS + 16'h0123, {8'h00, value}, "first write after the core reset");
+@@ -1227,12 +1408,13 @@
+     held_read_sweep();
+     changed_bus_sweep();
  
 -    // request held across the core reset
 +    // request held across the core reset, the second time with done set
      held_enable_write(1'b0);
      held_enable_write(1'b1);
  
-@@ -1164,8 +1343,9 @@
+-    // the block works again
++    // the block works again, with done set by a dwell with no sample before its start
+     timing_checked = 1'b1;
++    empty_dwell("after the held enable writes");
+     load_filters();
+     run_dwell("partial_c", 1, 3);
+   endtask
+@@ -1305,8 +1487,9 @@
      $display("port reset sweep: %0d of %0d transfers cut, %0d cut writes taken by the core", cut_count,
               3 * PORT_SWEEP_STEPS, taken_count);
  
@@ -450,7 +475,7 @@
      load_case("partial_a");
      expect_results(CHECK, window_count * CELLS);
      reg_write(CTRL_ADDRESS, 32'h1);
-@@ -1183,11 +1363,11 @@
+@@ -1324,11 +1507,11 @@
          timing_checked = 1'b0;
          reg_expect(CTRL_ADDRESS, 32'h1, "first access after the port reset in a dwell");
          timing_checked = 1'b1;
@@ -464,7 +489,7 @@
  
      // core state kept through the port reset
      reg_write(CTRL_ADDRESS, 32'h1);
-@@ -1200,6 +1380,14 @@
+@@ -1341,6 +1524,14 @@
      reg_write(CTRL_ADDRESS, 32'h0);
      wait_idle(DRAIN_TIMEOUT_NS);
      reg_write(STATUS_ADDRESS, ACCESS_ERROR);
@@ -479,7 +504,7 @@
      check_idle_status("after the port reset");
    endtask
  
-@@ -1230,15 +1418,17 @@
+@@ -1371,15 +1562,17 @@
      timing_checked = 1'b1;
  
      load_filters();
@@ -499,7 +524,7 @@
          wait (samples_sent >= 600);
          fork
            reg_transfer(1'b0, STATUS_ADDRESS, 32'h0, data, acknowledged);
-@@ -1300,6 +1490,8 @@
+@@ -1441,6 +1634,8 @@
        taken = result_index;
        monitor_mode = QUIET;
        idle_cycles(int'(LATENCY_BUDGET) + 200);
@@ -508,7 +533,7 @@
        if (taken == CELLS) begin
          last_taken = offset;
          if (first_dropped >= 0)
-@@ -1318,16 +1510,23 @@
+@@ -1459,16 +1654,23 @@
        $display("stop sweep: samples taken up to %0d cycles into the stop write", last_taken);
      check_idle_status("after the stop sweep");
  

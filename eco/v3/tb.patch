@@ -17,8 +17,8 @@
  
    // LIMITS
  
-@@ -41,8 +43,12 @@
-   localparam int CUT_SWEEP_STEPS = 24;           // quarter cycles of clk after the request
+@@ -44,8 +46,12 @@
+   localparam int ACK_EDGES_IN_RESET = 2;         // edges of a core reset that may still raise reg_ack
    localparam int COLLISION_SWEEP_STEPS = 24;
    localparam int COLLISION_LEAD = 12;            // results still to come when a collision step starts counting
 +  localparam int COLLISION_REACH = 2;            // steps either side of the idle cycle swept by the narrow kinds
@@ -30,7 +30,7 @@
  
    // DUT
  
-@@ -139,6 +145,8 @@
+@@ -143,6 +149,8 @@
    bit done_known;                                // STATUS.done as the bench predicts it
    bit done_expected;
    bit dwell_open;                                // a dwell may have run since busy was last read as 0
@@ -39,8 +39,8 @@
  
    // REPORTING
  
-@@ -338,20 +346,26 @@
-     previous_req <= reg_req;
+@@ -359,20 +367,26 @@
+     previous_ack = reg_ack;
    end
  
 -  // DONE MODEL
@@ -69,7 +69,7 @@
    endtask
  
    function automatic logic [31:0] done_bits();
-@@ -359,8 +373,31 @@
+@@ -380,8 +394,31 @@
    endfunction
  
    task automatic check_done(input logic [31:0] status);
@@ -103,7 +103,7 @@
      if (dwell_open && status[0] === 1'b0) begin
        if (status[4] !== 1'b1)
          fail($sformatf("STATUS 0x%08h after the dwell ended, done not set", status));
-@@ -375,7 +412,7 @@
+@@ -396,7 +433,7 @@
        done_expected = status[4];
        done_known = 1'b1;
      end
@@ -112,7 +112,7 @@
        dwell_open = 1'b1;
    endtask
  
-@@ -476,11 +513,19 @@
+@@ -497,11 +534,19 @@
      if (!acknowledged)
        fail($sformatf("write to 0x%04h cut short", address));
      check_transfer_time(1'b1, address);
@@ -134,7 +134,7 @@
      end
    endtask
  
-@@ -515,6 +560,37 @@
+@@ -536,6 +581,37 @@
      end while (status[0] !== 1'b0);
    endtask
  
@@ -172,12 +172,14 @@
    task automatic register_pause();
      repeat ($urandom_range(0, 3)) @(negedge port_clk);
    endtask
-@@ -536,10 +612,17 @@
-   // CTRL.enable written 1 with reg_req held high across a core reset, which falls before the acknowledge or after
-   // it. The reset stops any dwell that the write started, and the request still high is carried out again after
-   // the reset, so in both cases a dwell runs afterwards. The reset clears STATUS.done, and the stop sets it again.
+@@ -558,11 +634,18 @@
+   // it. A write cut by the reset is carried out after it, so a dwell runs afterwards. A write acknowledged before
+   // the reset keeps its acknowledge through it and is not repeated, and the reset has stopped the dwell that it
+   // started, so CTRL and STATUS read 0 afterwards. The reset clears STATUS.done, and the stop of the dwell started
+-  // after the reset sets it again.
 -  task automatic held_enable_write(input bit after_ack);
-+  // With a start held before, the reset clears it and the write carried out after the reset starts the dwell.
++  // after the reset sets it again. A start held before the write is cleared by the reset in both cases, so only a
++  // write carried out after the reset starts a dwell.
 +  task automatic held_enable_write(input bit after_ack, input bit with_held = 1'b0);
      string what;
  
@@ -191,15 +193,15 @@
      if ($realtime != transfer_end_ns)
        @(negedge port_clk);
      reg_we = 1'b1;
-@@ -553,6 +636,7 @@
-     end else begin
-       pulse_core_reset(real'($urandom_range(0, 50000)) / 1000.0);
+@@ -576,6 +659,7 @@
+       repeat ($urandom_range(0, 3)) @(negedge port_clk);
      end
+     pulse_core_reset(after_ack ? 0.0 : real'($urandom_range(0, 50000)) / 1000.0);
 +    monitor_mode = QUIET;
-     if (reg_ack !== 1'b0)
+     if (reg_ack !== after_ack)
        fail($sformatf("reg_ack is %b as the core leaves reset: %s", reg_ack, what));
- 
-@@ -618,82 +702,145 @@
+     if (after_ack) begin
+@@ -757,82 +841,145 @@
  
    // COLLISIONS
  
@@ -414,7 +416,7 @@
    endtask
  
    // VECTORS
-@@ -1037,13 +1184,24 @@
+@@ -1176,13 +1323,24 @@
          reg_expect(STATUS_ADDRESS, BUSY, "enable written twice");
        end
      join
@@ -444,7 +446,7 @@
      refused_index = 'h34D;
      refused_address = FILTER_ADDRESS + 16'(refused_index);
      load_case("partial_b");
-@@ -1057,8 +1215,13 @@
+@@ -1196,8 +1354,13 @@
          reg_write(refused_address, {8'h00, ~filters[refused_index]});
          reg_expect(refused_address, 32'h0, "filter read while busy");
          reg_write(CTRL_ADDRESS, 32'h1);
@@ -459,7 +461,7 @@
        end
      join
      wait_idle(DRAIN_TIMEOUT_NS);
-@@ -1080,7 +1243,7 @@
+@@ -1219,7 +1382,7 @@
      idle_cycles(int'(LATENCY_BUDGET));
      check_idle_status("done cleared after the stopped dwell");
  
@@ -468,7 +470,7 @@
      run_dwell("partial_c", 1, 3);
    endtask
  
-@@ -1169,20 +1332,37 @@
+@@ -1308,20 +1471,37 @@
      reg_write(STATUS_ADDRESS, ACCESS_ERROR);
      check_idle_status("access_error cleared");
  
@@ -512,9 +514,9 @@
  
      value = 24'($urandom);
      reg_write(FILTER_ADDRESS + 16'h07FF, {8'h00, value});
-@@ -1265,9 +1445,34 @@
-     reg_write(FILTER_ADDRESS + 16'h0123, {8'h00, value});
-     reg_expect(FILTER_ADDRESS + 16'h0123, {8'h00, value}, "first write after the core reset");
+@@ -1408,9 +1588,34 @@
+     held_read_sweep();
+     changed_bus_sweep();
  
 +    // core reset in a STATUS read with a start held, which the reset clears
 +    expect_results(SHAPE, CELLS);
@@ -545,9 +547,9 @@
 +    held_enable_write(1'b0, 1'b1);
 +    held_enable_write(1'b1, 1'b1);
  
-     // the block works again
+     // the block works again, with done set by a dwell with no sample before its start
      timing_checked = 1'b1;
-@@ -1382,6 +1587,29 @@
+@@ -1526,6 +1731,29 @@
      reg_write(STATUS_ADDRESS, ACCESS_ERROR);
      reg_expect(STATUS_ADDRESS, DONE, "done after the port reset");
  
@@ -577,7 +579,7 @@
      // done kept through a port reset while idle
      pulse_port_reset(0.0);
      timing_checked = 1'b0;
-@@ -1510,7 +1738,7 @@
+@@ -1654,7 +1882,7 @@
        $display("stop sweep: samples taken up to %0d cycles into the stop write", last_taken);
      check_idle_status("after the stop sweep");
  
