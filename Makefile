@@ -138,8 +138,8 @@ pictures: $(LANE)/placed.png $(TOP)/placed.png
 CI = $(BUILD)/ci
 CI_STEPS ?= model transforms function place-lane placed placed-bad-sdc equivalence place-top \
   early-lane early-top floorplan floorplan-wrong-targets compact-place compact-placed compact-early \
-  compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes done-guard v3-bench-probes \
-  v3-guard lp-delay-line lp-compact-place lp-compact-placed lp-compact-early lp-compact-floorplan \
+  compact-floorplan compact-equivalence clock-entry-bad xcheck bench-probes done-bench-probes v3-bench-probes \
+  lp-delay-line lp-compact-place lp-compact-placed lp-compact-early lp-compact-floorplan \
   g160-compact-place g160-compact-placed g160-compact-early g160-compact-floorplan
 CI_BESIDE ?= function
 CI_SOURCES ?= done-sources v3-sources lp-sources g160-sources
@@ -364,20 +364,20 @@ pictures-routed: $(LANE_FINAL)/routed.png $(TOP_BACKEND)/routed.png
 # SIGN-OFF
 
 # make signoff rebuilds both levels to GDS, runs the sign-off command on each, then the project's own checks.
-# Release 1.4's metal revision is left out, to keep the run near four hours: it is built and signed off by
-# make signoff at its release commit (README, Hand-offs).
+# The two metal ECOs, release 1.2's on the strip and release 1.4's revision, are left out: their patches name
+# cells of the earlier netlists, and each is built and signed off by make signoff at a commit that the README
+# names (Hand-offs).
 SIGNOFF_OUT = $(BUILD)/signoff
 CHECKS = $(SIGNOFF_OUT)/checks
 LANE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_lane
 TOP_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc
 SIGNOFF_STEPS ?= levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views \
-  $(addprefix done-,levels flat-timing hold-buffers clock-taps scan-shift xcheck-final views) \
   $(addprefix compact-,levels lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final views floorplan) \
   $(addprefix lp-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
   views floorplan strip-flat-timing breakdown) \
   $(addprefix g160-,levels abstract lane-drop clock-entry flat-timing hold-buffers clock-taps scan-shift xcheck-final \
   views floorplan breakdown) \
-  $(addprefix drop-,strip done compact lp g160 bad)
+  $(addprefix drop-,strip compact lp g160 bad)
 FLAT_MODES = func shift capture
 FLAT_CORNERS = slow fast
 FLAT_SDC_func ?= constraints/kilkee_pc_func.sdc

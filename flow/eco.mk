@@ -123,8 +123,9 @@ eco-done-slew: $(DONE_ECO)/slew_slow.rpt $(DONE_ECO)/slew_typ.rpt $(DONE_ECO)/sl
 
 # SIGN-OFF OF THE VARIANT
 
-# make signoff signs off release 1.1 first, then the ECO'd top beside the same lane, and runs the project's own
-# checks on it with the release's recipes pointed at the variant's files.
+# These steps sign off the ECO'd top beside the release lane, and run the project's own checks on it with the
+# release's recipes pointed at the variant's files. make signoff runs them only at the commit that the README
+# names.
 DONE_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc_done
 DONE_CHECKS = $(SIGNOFF_OUT)/checks_done
 DONE_OVERRIDES = TOP_SIGNOFF=$(DONE_SIGNOFF) CHECKS=$(DONE_CHECKS) TOP_ROUTED=$(DONE_ECO)/kilkee_pc VIEWS=$(DONE)/views
@@ -171,9 +172,9 @@ signoff-done-views: eco-done
 
 # CONTINUOUS INTEGRATION OF THE VARIANT
 
-# The variant's RTL and testbench checks; its layout is built by make signoff only. Its mutants run in make
-# signoff alone, in the release run of signoff-done-levels: their build of the testbench, a third at about five
-# minutes, took the variant's run in CI to about 20 minutes, and version 3 carries the same patch.
+# The variant's RTL and testbench checks. Its mutants run in the compact base's sign-off, which has the same RTL
+# and testbench: their build of the testbench, a third at about five minutes, took the variant's run in CI to
+# about 20 minutes.
 DONE_FUNCTION_CHECKS ?= lock,design,bench,coverage
 DONE_PROBES = $(DONE)/probes
 DONE_PROBE_LIST = tests/cases/done_bench_probes.json

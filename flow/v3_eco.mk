@@ -44,8 +44,8 @@ ci-v3-guard: eco-v3-guard-bad
 
 # SIGN-OFF OF THE REVISION
 
-# make signoff signs off the compact base first, then its metal revision beside the same lane, and runs the
-# project's own checks on it with the release's recipes pointed at its files.
+# These steps sign off the metal revision beside the release lane, and run the project's own checks on it with
+# the release's recipes pointed at its files. make signoff runs them only at the commit that the README names.
 V3_SIGNOFF = $(SIGNOFF_OUT)/kilkee_pc_compact_v3
 V3_CHECKS = $(SIGNOFF_OUT)/checks_compact_v3
 V3_OVERRIDES = TOP_SIGNOFF=$(V3_SIGNOFF) CHECKS=$(V3_CHECKS) TOP_ROUTED=$(V3_ECO)/kilkee_pc VIEWS=$(V3)/views
