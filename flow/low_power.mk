@@ -107,10 +107,10 @@ signoff-lp-hold-buffers: lp-sources
 	$(MAKE) --no-print-directory signoff-compact-hold-buffers $(LP_AS_COMPACT)
 	$(call hold_buffers,$(LP_LANE_FINAL)/kilkee_lane.odb,$(LP_CHECKS)/hold_buffers_lane.rpt,10)
 
-# The strip of release 1.2 with four low-power lanes in its positions: flat timing across both levels from the
-# strip top's and the low-power lane's sign-off runs, as the strip's own step times it.
+# The strip with four low-power lanes in its positions: flat timing across both levels from the strip top's and
+# the low-power lane's sign-off runs, as the strip's own step times it.
 signoff-lp-strip-flat-timing:
-	$(MAKE) --no-print-directory signoff-flat-timing LANE_SIGNOFF=$(LP_LANE_SIGNOFF) TOP_SIGNOFF=$(DONE_SIGNOFF) \
+	$(MAKE) --no-print-directory signoff-flat-timing LANE_SIGNOFF=$(LP_LANE_SIGNOFF) \
 	  CHECKS=$(SIGNOFF_OUT)/checks_low_power_strip
 
 # Power by group and unit of the release layouts and the low-power ones, from their sign-off runs
