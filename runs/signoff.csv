@@ -55,19 +55,19 @@ kilkee_pc,bench_latency_cycles,1103
 kilkee_pc,bench_readback_ack_cycles,9
 kilkee_pc,bench_register_ack_cycles,6
 kilkee_pc,bench_window_cycles,512
-kilkee_pc,cell_area_um2,443782
+kilkee_pc,cell_area_um2,442051
 kilkee_pc,core_area_um2,4.48287e+06
 kilkee_pc,die_area_um2,7.45825e+06
 kilkee_pc,excepted_endpoints,184
 kilkee_pc,exceptions,14
-kilkee_pc,hold_slack_ns,0.039895
+kilkee_pc,hold_slack_ns,0.063193
 kilkee_pc,max_delays_ns,5
 kilkee_pc,period_ns,7.142
-kilkee_pc,power_mw,354.439
-kilkee_pc,setup_slack_ns,0.813903
-kilkee_pc,synth_cells,20201
+kilkee_pc,power_mw,354.1
+kilkee_pc,setup_slack_ns,0.661199
+kilkee_pc,synth_cells,20194
 kilkee_pc,timed_endpoints,24941
-kilkee_pc,wire_length_um,1.53979e+06
+kilkee_pc,wire_length_um,1.53678e+06
 kilkee_pc-compact,bench_burst_latency_cycles,1103
 kilkee_pc-compact,bench_cycles,9291
 kilkee_pc-compact,bench_dwell_end_ns,381783
@@ -76,19 +76,19 @@ kilkee_pc-compact,bench_latency_cycles,1103
 kilkee_pc-compact,bench_readback_ack_cycles,9
 kilkee_pc-compact,bench_register_ack_cycles,6
 kilkee_pc-compact,bench_window_cycles,512
-kilkee_pc-compact,cell_area_um2,453504
+kilkee_pc-compact,cell_area_um2,443526
 kilkee_pc-compact,core_area_um2,5.29332e+06
 kilkee_pc-compact,die_area_um2,7.4222e+06
 kilkee_pc-compact,excepted_endpoints,184
 kilkee_pc-compact,exceptions,14
-kilkee_pc-compact,hold_slack_ns,0.056329
+kilkee_pc-compact,hold_slack_ns,0.070326
 kilkee_pc-compact,max_delays_ns,5
 kilkee_pc-compact,period_ns,7.142
 kilkee_pc-compact,power_mw,359.374
-kilkee_pc-compact,setup_slack_ns,0.33431
-kilkee_pc-compact,synth_cells,20091
+kilkee_pc-compact,setup_slack_ns,0.399733
+kilkee_pc-compact,synth_cells,20155
 kilkee_pc-compact,timed_endpoints,25132
-kilkee_pc-compact,wire_length_um,1.26452e+06
+kilkee_pc-compact,wire_length_um,1.23577e+06
 kilkee_pc-compact-160,bench_burst_latency_cycles,1103
 kilkee_pc-compact-160,bench_cycles,9291
 kilkee_pc-compact-160,bench_dwell_end_ns,372825
@@ -97,19 +97,19 @@ kilkee_pc-compact-160,bench_latency_cycles,1103
 kilkee_pc-compact-160,bench_readback_ack_cycles,8
 kilkee_pc-compact-160,bench_register_ack_cycles,5
 kilkee_pc-compact-160,bench_window_cycles,512
-kilkee_pc-compact-160,cell_area_um2,466990
+kilkee_pc-compact-160,cell_area_um2,468415
 kilkee_pc-compact-160,core_area_um2,5.29332e+06
 kilkee_pc-compact-160,die_area_um2,7.4222e+06
 kilkee_pc-compact-160,excepted_endpoints,184
 kilkee_pc-compact-160,exceptions,14
-kilkee_pc-compact-160,hold_slack_ns,0.065834
+kilkee_pc-compact-160,hold_slack_ns,0.04982
 kilkee_pc-compact-160,max_delays_ns,5
 kilkee_pc-compact-160,period_ns,6.25
 kilkee_pc-compact-160,power_mw,350.691
-kilkee_pc-compact-160,setup_slack_ns,0.198886
-kilkee_pc-compact-160,synth_cells,21102
+kilkee_pc-compact-160,setup_slack_ns,0.102578
+kilkee_pc-compact-160,synth_cells,21155
 kilkee_pc-compact-160,timed_endpoints,25346
-kilkee_pc-compact-160,wire_length_um,1.39423e+06
+kilkee_pc-compact-160,wire_length_um,1.40745e+06
 kilkee_pc-compact-low_power,bench_burst_latency_cycles,1103
 kilkee_pc-compact-low_power,bench_cycles,9291
 kilkee_pc-compact-low_power,bench_dwell_end_ns,381783
@@ -118,19 +118,19 @@ kilkee_pc-compact-low_power,bench_latency_cycles,1103
 kilkee_pc-compact-low_power,bench_readback_ack_cycles,9
 kilkee_pc-compact-low_power,bench_register_ack_cycles,6
 kilkee_pc-compact-low_power,bench_window_cycles,512
-kilkee_pc-compact-low_power,cell_area_um2,461295
+kilkee_pc-compact-low_power,cell_area_um2,460342
 kilkee_pc-compact-low_power,core_area_um2,5.29332e+06
 kilkee_pc-compact-low_power,die_area_um2,7.4222e+06
 kilkee_pc-compact-low_power,excepted_endpoints,184
 kilkee_pc-compact-low_power,exceptions,14
-kilkee_pc-compact-low_power,hold_slack_ns,0.071406
+kilkee_pc-compact-low_power,hold_slack_ns,0.064218
 kilkee_pc-compact-low_power,max_delays_ns,5
 kilkee_pc-compact-low_power,period_ns,7.142
 kilkee_pc-compact-low_power,power_mw,304.038
-kilkee_pc-compact-low_power,setup_slack_ns,0.645948
-kilkee_pc-compact-low_power,synth_cells,20770
+kilkee_pc-compact-low_power,setup_slack_ns,0.61331
+kilkee_pc-compact-low_power,synth_cells,20783
 kilkee_pc-compact-low_power,timed_endpoints,25346
-kilkee_pc-compact-low_power,wire_length_um,1.37693e+06
+kilkee_pc-compact-low_power,wire_length_um,1.37851e+06
 kilkee_pc-compact-v3,bench_burst_latency_cycles,1103
 kilkee_pc-compact-v3,bench_cycles,9291
 kilkee_pc-compact-v3,bench_dwell_end_ns,381783
