@@ -21,7 +21,7 @@ endef
 signoff-drop-strip:
 	mkdir -p $(DROP_OUT)
 	$(call supply_drop,$(TOP_BACKEND)/eco/kilkee_pc.def,$(LANE_FINAL)/kilkee_lane.lef,$(TOP_SIGNOFF),signoff/kilkee_pc.toml,\
-	  $(LANE_SIGNOFF),signoff/kilkee_lane.toml,release 1.1 strip with the release lane in its strip feed,strip)
+	  $(LANE_SIGNOFF),signoff/kilkee_lane.toml,strip with the release lane in its strip feed,strip)
 
 signoff-drop-done:
 	mkdir -p $(DROP_OUT)
@@ -46,7 +46,7 @@ signoff-drop-g160:
 	  signoff/kilkee_pc_compact_160.toml,$(SIGNOFF_OUT)/kilkee_lane_160_compact,signoff/kilkee_lane_160_compact.toml,\
 	  160 MHz compact block with the 160 MHz lane in its compact feed,g160)
 
-# The check has to fail on a copy of the release 1.1 strip without the VDD stub that feeds the south end of
+# The check has to fail on a copy of the strip without the VDD stub that feeds the south end of
 # u_lane3's first strap. The copy must lack exactly that one wire, so a changed layout stops the step here.
 DROP_BAD_STUB = ( 43620 0 ) ( 43620 9560 )
 
@@ -57,11 +57,11 @@ signoff-drop-bad:
 	test $$(( $$(wc -l < $(TOP_BACKEND)/eco/kilkee_pc.def) - $$(wc -l < $(DROP_OUT)/kilkee_pc_no_stub.def) )) -eq 1
 	$(call expect_failure,$(call supply_drop,$(DROP_OUT)/kilkee_pc_no_stub.def,$(LANE_FINAL)/kilkee_lane.lef,\
 	  $(TOP_SIGNOFF),signoff/kilkee_pc.toml,$(LANE_SIGNOFF),signoff/kilkee_lane.toml,\
-	  release 1.1 strip without one lane feed stub,bad,--edited-copy-of $(TOP_BACKEND)/eco/kilkee_pc.def),VDD u_lane3: feed point not on the top,$(DROP_OUT)/bad.log)
+	  strip without one lane feed stub,bad,--edited-copy-of $(TOP_BACKEND)/eco/kilkee_pc.def),VDD u_lane3: feed point not on the top,$(DROP_OUT)/bad.log)
 
 # LANE CURRENT IN THE SIGN-OFF
 
-# The release 1.1 top with the lanes' power doubled, power and ir alone. Its drop equals the release top's,
+# The strip's top with the lanes' power doubled, power and ir alone. Its drop equals the release top's,
 # which is why signoff/pending holds a row for it and the steps above stand in.
 ir-lane-probe:
 	signoff run signoff/kilkee_pc_lane_probe.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kilkee_pc_lane_probe

@@ -1,4 +1,4 @@
-# Release 1.1 of the top: the released RTL, its synthesis and the routed top. Modes, ports, macros and
+# The strip: the RTL of rtl/ (register interface version 1), its synthesis and the routed top. Modes, ports, macros and
 # crossings are shared with the ECO variant (signoff/kilkee_pc_done.toml).
 include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.common.toml"]
 design = "design.json"

@@ -1,5 +1,5 @@
-# The release 1.1 top as signed off, with the lanes' power doubled (Supply drop with the lanes' current).
-# Release 1.1 of the top: the released RTL, its synthesis and the routed top. Modes, ports, macros and
+# The strip's top as signed off, with the lanes' power doubled (Supply drop with the lanes' current).
+# The strip: the RTL of rtl/ (register interface version 1), its synthesis and the routed top. Modes, ports, macros and
 # crossings are shared with the ECO variant (signoff/kilkee_pc_done.toml).
 include = ["signoff/kilkee_pc.limits.toml", "signoff/kilkee_pc.common.toml"]
 name = "kilkee_pc-lane_probe"
@@ -30,7 +30,7 @@ lib = { slow = "build/kilkee_lane/final/kilkee_lane_slow.lib", typical = "build/
 
 # LANE CURRENT PROBE
 
-# The release 1.1 top with each lane at twice its own run's power (74.952 mW in the eighth release run), to
+# The strip's top with each lane at twice its own run's power (74.952 mW in the eighth release run), to
 # see where the ir check draws a hardened block's current. make ir-lane-probe runs its power and ir checks.
 [power]
 macro_mw.kilkee_lane = 149.904
