@@ -161,8 +161,8 @@ Budgets against flat timing
 Flat timing links the lane's routed netlist and parasitics into all four
 positions of the top and prints one line for each lane and port group. We
 turn the six reports (three modes at slow and fast) into the tables below.
-They come from the third release run (commit b69e4bc); the fourth (commit
-8bdbb62) gave the same reports to the byte. ``make signoff`` writes the
+They come from the tenth release run (commit 00c5e3d), on release 1.7's
+strip. ``make signoff`` writes the
 reports and the table, which are copied here with
 ``python3 scripts/budget_table.py --reports build/signoff/checks --update doc/budgets.rst``.
 
@@ -186,17 +186,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.55  +2.732 / +2.242      +2.732 / +2.241      +2.135 / +2.158      +2.132 / +2.158
+``bc_*``          5.000 / -0.55  +2.512 / +2.259      +2.513 / +2.258      +2.319 / +2.202      +2.318 / +2.202
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.55  constant             +4.809 / +1.387      +1.737 / +2.603      +4.809 / +1.390
-``chain_out_*``   5.700 / 0.00   +4.809 / +1.387      +1.737 / +2.603      +4.809 / +1.390      +4.298 / +0.623
+``chain_in_*``    5.400 / -0.55  constant             +4.813 / +1.386      +1.997 / +2.604      +4.802 / +1.398
+``chain_out_*``   5.700 / 0.00   +4.813 / +1.386      +1.997 / +2.604      +4.802 / +1.398      +4.277 / +0.637
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.55  +2.267 / +1.658      +2.223 / +1.833      +2.441 / +1.807      +2.352 / +1.752
-``scan_out``      3.571 / 0.00   +1.967 / +1.926      +1.927 / +2.229      +1.823 / +1.839      +1.730 / +2.222
-``rst_n``         2.5 (bound)    +2.978 / false path  +2.978 / false path  +2.807 / false path  +2.807 / false path
-worst in shift                   +26.587 / +1.387     +26.514 / +1.387     +26.521 / +1.390     +26.396 / +0.623
-worst in capture                 +26.587 / +1.387     +26.514 / +1.387     +26.521 / +1.390     +26.396 / +0.623
+``scan_in``       3.571 / -0.55  +2.044 / +2.050      +1.685 / +2.151      +2.374 / +1.882      +2.187 / +1.921
+``scan_out``      3.571 / 0.00   +1.766 / +2.132      +2.047 / +2.118      +1.812 / +1.790      +2.008 / +2.191
+``rst_n``         2.5 (bound)    +3.089 / false path  +3.089 / false path  +3.020 / false path  +3.020 / false path
+worst in shift                   +26.442 / +1.386     +26.329 / +1.386     +26.455 / +1.398     +26.651 / +0.637
+worst in capture                 +26.442 / +1.386     +26.329 / +1.386     +26.455 / +1.398     +26.651 / +0.637
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -204,17 +204,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.30  +5.375 / +0.858      +5.375 / +0.858      +5.135 / +0.842      +5.132 / +0.842
+``bc_*``          5.000 / -0.30  +5.294 / +0.844      +5.294 / +0.844      +5.227 / +0.845      +5.226 / +0.845
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.30  constant             +6.076 / +0.540      +5.015 / +1.007      +6.076 / +0.540
-``chain_out_*``   5.700 / 0.00   +6.076 / +0.540      +5.015 / +1.007      +6.076 / +0.540      +6.030 / +0.233
+``chain_in_*``    5.400 / -0.30  constant             +6.077 / +0.542      +5.095 / +0.983      +6.073 / +0.541
+``chain_out_*``   5.700 / 0.00   +6.077 / +0.542      +5.095 / +0.983      +6.073 / +0.541      +6.033 / +0.217
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.30  +4.064 / +0.596      +4.062 / +0.658      +4.110 / +0.670      +4.080 / +0.646
-``scan_out``      3.571 / 0.00   +4.084 / +0.690      +4.032 / +0.752      +4.001 / +0.646      +3.968 / +0.767
-``rst_n``         2.5 (bound)    +4.251 / false path  +4.252 / false path  +4.181 / false path  +4.181 / false path
-worst in shift                   +28.707 / +0.540     +28.675 / +0.540     +28.644 / +0.540     +28.611 / +0.233
-worst in capture                 +28.707 / +0.540     +28.675 / +0.540     +28.644 / +0.540     +28.611 / +0.233
+``scan_in``       3.571 / -0.30  +3.986 / +0.722      +3.886 / +0.754      +4.085 / +0.703      +4.018 / +0.706
+``scan_out``      3.571 / 0.00   +3.983 / +0.723      +4.061 / +0.688      +4.038 / +0.658      +4.023 / +0.731
+``rst_n``         2.5 (bound)    +4.315 / false path  +4.315 / false path  +4.261 / false path  +4.261 / false path
+worst in shift                   +28.626 / +0.542     +28.529 / +0.542     +28.682 / +0.541     +28.662 / +0.217
+worst in capture                 +28.626 / +0.542     +28.529 / +0.542     +28.682 / +0.541     +28.662 / +0.217
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -222,14 +222,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    5.000 / -0.55  +2.606 / +0.957  +2.606 / +0.957  +3.186 / +0.873  +3.188 / +0.873  +1.423
-``bc_*``        fast    5.000 / -0.30  +0.898 / +0.351  +0.898 / +0.351  +1.132 / +0.347  +1.134 / +0.347  +0.647
-``chain_in_*``  slow    5.400 / -0.55  constant         +0.762 / +0.376  +3.741 / +1.504  +0.762 / +0.373  +0.923
-``chain_in_*``  fast    5.400 / -0.30  constant         +0.293 / +0.145  +1.313 / +0.569  +0.294 / +0.144  +0.444
-``scan_in``     slow    3.571 / -0.55  +2.608 / +0.345  +2.996 / +0.333  +2.633 / +0.463  +2.595 / +0.491  +0.575
-``scan_in``     fast    3.571 / -0.30  +2.087 / +0.120  +2.206 / +0.115  +2.113 / +0.174  +2.092 / +0.182  +0.415
-``rst_n``       slow    2.500 (top)    +1.500           +1.500           +1.664           +1.663           +0.836
-``rst_n``       fast    2.500 (top)    +0.558           +0.558           +0.622           +0.622           +1.878
+``bc_*``        slow    5.000 / -0.55  +2.675 / +0.965  +2.674 / +0.965  +2.978 / +0.912  +2.979 / +0.912  +1.462
+``bc_*``        fast    5.000 / -0.30  +0.925 / +0.352  +0.925 / +0.351  +1.035 / +0.351  +1.036 / +0.352  +0.651
+``chain_in_*``  slow    5.400 / -0.55  constant         +0.762 / +0.373  +3.493 / +1.537  +0.770 / +0.375  +0.923
+``chain_in_*``  fast    5.400 / -0.30  constant         +0.294 / +0.144  +1.237 / +0.560  +0.295 / +0.145  +0.444
+``scan_in``     slow    3.571 / -0.55  +2.852 / +0.642  +3.119 / +0.749  +2.746 / +0.503  +2.772 / +0.633  +0.452
+``scan_in``     fast    3.571 / -0.30  +2.168 / +0.225  +2.250 / +0.256  +2.157 / +0.187  +2.157 / +0.237  +0.487
+``rst_n``       slow    2.500 (top)    +1.367           +1.367           +1.506           +1.506           +0.994
+``rst_n``       fast    2.500 (top)    +0.486           +0.486           +0.556           +0.556           +1.944
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py
@@ -279,8 +279,8 @@ chain 3 to top      lane 3                ``result_merge``       down the north 
 The longest hop, from lane 1 to lane 2, is about 1.9 mm against the strip's
 3.4 mm, and each lane has a tap of its own below its pair's node, so the
 hops within a pair share the node and the root-shared hops share the root,
-as in the strip. The tables below come from flat timing of the compact top,
-written by ``make signoff`` into ``build/signoff/checks_compact`` and copied
+as in the strip. The tables below come from flat timing of release 1.7's
+compact base in the tenth release run (commit 00c5e3d), written by ``make signoff`` into ``build/signoff/checks_compact`` and copied
 here with ``python3 scripts/budget_table.py --reports build/signoff/checks_compact --block compact --update doc/budgets.rst``.
 
 .. begin generated by scripts/budget_table.py (compact)
@@ -294,17 +294,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.55  +3.154 / +2.024      +3.153 / +2.024      +3.677 / +1.841      +3.676 / +1.842
+``bc_*``          5.000 / -0.55  +3.684 / +1.898      +3.684 / +1.898      +3.629 / +2.036      +3.629 / +2.036
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.55  constant             +4.796 / +1.386      +2.315 / +2.758      +4.798 / +1.382
-``chain_out_*``   5.700 / 0.00   +4.796 / +1.386      +2.315 / +2.758      +4.798 / +1.382      +4.710 / +0.735
+``chain_in_*``    5.400 / -0.55  constant             +4.795 / +1.385      +2.387 / +2.720      +4.797 / +1.382
+``chain_out_*``   5.700 / 0.00   +4.795 / +1.385      +2.387 / +2.720      +4.797 / +1.382      +4.731 / +0.584
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.55  +2.866 / +1.341      +2.887 / +1.314      +2.752 / +1.380      +2.746 / +1.416
-``scan_out``      3.571 / 0.00   +2.980 / +1.097      +3.134 / +1.008      +2.830 / +1.080      +3.165 / +0.963
-``rst_n``         2.5 (bound)    +2.797 / false path  +2.797 / false path  +2.630 / false path  +2.630 / false path
-worst in shift                   +27.510 / +1.140     +27.531 / +0.898     +27.396 / +1.081     +27.390 / +0.735
-worst in capture                 +27.510 / +1.140     +27.531 / +0.898     +27.396 / +1.081     +27.390 / +0.735
+``scan_in``       3.571 / -0.55  +2.833 / +1.329      +2.736 / +1.363      +2.807 / +1.426      +2.733 / +1.375
+``scan_out``      3.571 / 0.00   +3.134 / +0.896      +2.947 / +1.147      +2.961 / +0.863      +3.000 / +0.970
+``rst_n``         2.5 (bound)    +2.229 / false path  +2.230 / false path  +2.307 / false path  +2.307 / false path
+worst in shift                   +27.477 / +0.896     +27.380 / +1.079     +27.451 / +0.863     +27.377 / +0.584
+worst in capture                 +27.477 / +0.896     +27.380 / +1.079     +27.451 / +0.863     +27.377 / +0.584
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -312,17 +312,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          5.000 / -0.30  +5.507 / +0.780      +5.506 / +0.779      +5.678 / +0.728      +5.677 / +0.729
+``bc_*``          5.000 / -0.30  +5.685 / +0.724      +5.686 / +0.725      +5.678 / +0.764      +5.678 / +0.765
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    5.400 / -0.30  constant             +6.071 / +0.538      +5.235 / +0.990      +6.071 / +0.538
-``chain_out_*``   5.700 / 0.00   +6.071 / +0.538      +5.235 / +0.990      +6.071 / +0.538      +6.154 / +0.218
+``chain_in_*``    5.400 / -0.30  constant             +6.071 / +0.537      +5.276 / +0.996      +6.070 / +0.538
+``chain_out_*``   5.700 / 0.00   +6.071 / +0.537      +5.276 / +0.996      +6.070 / +0.538      +6.142 / +0.186
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.571 / -0.30  +4.270 / +0.486      +4.277 / +0.477      +4.230 / +0.500      +4.228 / +0.512
-``scan_out``      3.571 / 0.00   +4.388 / +0.385      +4.424 / +0.320      +4.385 / +0.413      +4.464 / +0.355
-``rst_n``         2.5 (bound)    +4.109 / false path  +4.109 / false path  +4.009 / false path  +4.009 / false path
-worst in shift                   +28.914 / +0.394     +28.920 / +0.348     +28.874 / +0.385     +28.872 / +0.218
-worst in capture                 +28.914 / +0.394     +28.920 / +0.348     +28.874 / +0.385     +28.872 / +0.218
+``scan_in``       3.571 / -0.30  +4.261 / +0.480      +4.227 / +0.491      +4.252 / +0.512      +4.227 / +0.496
+``scan_out``      3.571 / 0.00   +4.445 / +0.330      +4.389 / +0.395      +4.386 / +0.317      +4.399 / +0.351
+``rst_n``         2.5 (bound)    +3.920 / false path  +3.920 / false path  +3.928 / false path  +3.929 / false path
+worst in shift                   +28.905 / +0.330     +28.871 / +0.395     +28.896 / +0.317     +28.870 / +0.186
+worst in capture                 +28.905 / +0.330     +28.871 / +0.395     +28.896 / +0.317     +28.870 / +0.186
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -330,14 +330,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    5.000 / -0.55  +2.008 / +0.708  +2.009 / +0.708  +1.709 / +0.572  +1.709 / +0.573  +1.122
-``bc_*``        fast    5.000 / -0.30  +0.721 / +0.281  +0.721 / +0.281  +0.614 / +0.236  +0.615 / +0.236  +0.536
-``chain_in_*``  slow    5.400 / -0.55  constant         +0.767 / +0.373  +3.093 / +1.572  +0.765 / +0.375  +0.923
-``chain_in_*``  fast    5.400 / -0.30  constant         +0.294 / +0.143  +1.077 / +0.534  +0.295 / +0.145  +0.443
-``scan_in``     slow    3.571 / -0.55  +2.167 / +0.103  +2.130 / +0.086  +2.253 / +0.164  +2.261 / +0.198  +0.636
-``scan_in``     fast    3.571 / -0.30  +1.929 / +0.033  +1.916 / +0.028  +1.959 / +0.054  +1.962 / +0.065  +0.328
-``rst_n``       slow    2.500 (top)    +1.671           +1.671           +1.943           +1.943           +0.557
-``rst_n``       fast    2.500 (top)    +0.690           +0.690           +0.828           +0.828           +1.672
+``bc_*``        slow    5.000 / -0.55  +1.600 / +0.626  +1.599 / +0.625  +1.628 / +0.732  +1.628 / +0.733  +1.175
+``bc_*``        fast    5.000 / -0.30  +0.573 / +0.232  +0.572 / +0.232  +0.573 / +0.264  +0.574 / +0.265  +0.532
+``chain_in_*``  slow    5.400 / -0.55  constant         +0.768 / +0.373  +2.948 / +1.588  +0.766 / +0.375  +0.923
+``chain_in_*``  fast    5.400 / -0.30  constant         +0.294 / +0.143  +1.031 / +0.562  +0.295 / +0.145  +0.443
+``scan_in``     slow    3.571 / -0.55  +2.167 / +0.114  +2.267 / +0.147  +2.272 / +0.151  +2.268 / +0.160  +0.664
+``scan_in``     fast    3.571 / -0.30  +1.927 / +0.035  +1.962 / +0.046  +1.963 / +0.047  +1.962 / +0.050  +0.335
+``rst_n``       slow    2.500 (top)    +2.237           +2.236           +2.235           +2.234           +0.263
+``rst_n``       fast    2.500 (top)    +0.887           +0.887           +0.907           +0.907           +1.593
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py (compact)
@@ -385,8 +385,8 @@ and its sign-off entries are in ``signoff/kilkee_lane_160.common.toml``.
 The grade's own flat timing, written by ``make signoff`` into
 ``build/signoff/checks_160`` and copied here with
 ``python3 scripts/budget_table.py --reports build/signoff/checks_160 --block compact-160 --grade 160 --update doc/budgets.rst``,
-comes from the record runs of the grade's layouts (lane DEF 36b26aa0...,
-block DEF 4f3503b6...).
+comes from the tenth release run (commit 00c5e3d), on release 1.7's block
+(lane DEF 36b26aa0..., block DEF d7f1c16b...).
 
 .. begin generated by scripts/budget_table.py (compact-160)
 .. Do not edit by hand; run the script again instead.
@@ -399,17 +399,17 @@ Worst slack through the lane pins, ``func``, slow corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          4.100 / -0.55  +2.317 / +1.969      +2.314 / +1.969      +2.785 / +1.818      +2.785 / +1.818
+``bc_*``          4.100 / -0.55  +2.288 / +2.033      +2.289 / +2.034      +2.917 / +1.760      +2.916 / +1.761
 ``lane_id``       1.000 / -0.55  constant             constant             constant             constant
-``chain_in_*``    4.300 / -0.55  constant             +3.537 / +1.504      +0.484 / +2.907      +3.538 / +1.497
-``chain_out_*``   4.800 / 0.00   +3.537 / +1.504      +0.484 / +2.907      +3.538 / +1.497      +3.559 / +0.737
+``chain_in_*``    4.300 / -0.55  constant             +3.525 / +1.503      +0.561 / +2.679      +3.539 / +1.497
+``chain_out_*``   4.800 / 0.00   +3.525 / +1.503      +0.561 / +2.679      +3.539 / +1.497      +3.612 / +0.921
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.125 / -0.55  +1.927 / +1.427      +1.911 / +1.422      +1.883 / +1.432      +1.931 / +1.484
-``scan_out``      3.125 / 0.00   +2.406 / +1.090      +2.439 / +0.953      +2.470 / +0.825      +2.418 / +0.793
-``rst_n``         2.5 (bound)    +2.826 / false path  +2.826 / false path  +2.727 / false path  +2.727 / false path
-worst in shift                   +27.241 / +0.995     +27.224 / +1.012     +27.196 / +0.825     +27.244 / +0.737
-worst in capture                 +27.241 / +0.995     +27.224 / +1.012     +27.196 / +0.825     +27.244 / +0.737
+``scan_in``       3.125 / -0.55  +1.862 / +1.464      +1.925 / +1.487      +1.873 / +1.526      +1.833 / +1.484
+``scan_out``      3.125 / 0.00   +2.186 / +0.788      +2.273 / +0.879      +2.323 / +0.936      +2.389 / +0.859
+``rst_n``         2.5 (bound)    +2.687 / false path  +2.686 / false path  +2.738 / false path  +2.738 / false path
+worst in shift                   +27.175 / +0.807     +27.238 / +0.956     +27.186 / +0.919     +27.147 / +0.783
+worst in capture                 +27.175 / +0.807     +27.238 / +0.956     +27.186 / +0.919     +27.147 / +0.783
 ================  =============  ===================  ===================  ===================  ===================
 
 Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
@@ -417,17 +417,17 @@ Worst slack through the lane pins, ``func``, fast corner (setup / hold, ns):
 ================  =============  ===================  ===================  ===================  ===================
 ports             budget (ns)    lane 0               lane 1               lane 2               lane 3
 ================  =============  ===================  ===================  ===================  ===================
-``bc_*``          4.100 / -0.30  +4.683 / +0.711      +4.681 / +0.711      +4.832 / +0.653      +4.832 / +0.654
+``bc_*``          4.100 / -0.30  +4.631 / +0.767      +4.633 / +0.767      +4.830 / +0.663      +4.829 / +0.664
 ``lane_id``       1.000 / -0.30  constant             constant             constant             constant
-``chain_in_*``    4.300 / -0.30  constant             +5.027 / +0.584      +4.042 / +1.054      +5.026 / +0.581
-``chain_out_*``   4.800 / 0.00   +5.027 / +0.584      +4.042 / +1.054      +5.026 / +0.581      +5.093 / +0.273
+``chain_in_*``    4.300 / -0.30  constant             +5.023 / +0.584      +4.049 / +1.003      +5.027 / +0.580
+``chain_out_*``   4.800 / 0.00   +5.023 / +0.584      +4.049 / +1.003      +5.027 / +0.580      +5.146 / +0.319
 ``test_mode``     case analysis  constant             constant             constant             constant
 ``scan_en``       case analysis  constant             constant             constant             constant
-``scan_in``       3.125 / -0.30  +3.525 / +0.475      +3.522 / +0.473      +3.511 / +0.477      +3.527 / +0.494
-``scan_out``      3.125 / 0.00   +3.703 / +0.320      +3.732 / +0.306      +3.758 / +0.280      +3.782 / +0.295
-``rst_n``         2.5 (bound)    +4.172 / false path  +4.172 / false path  +4.086 / false path  +4.086 / false path
-worst in shift                   +28.838 / +0.409     +28.835 / +0.315     +28.823 / +0.272     +28.840 / +0.261
-worst in capture                 +28.838 / +0.409     +28.835 / +0.315     +28.823 / +0.272     +28.840 / +0.261
+``scan_in``       3.125 / -0.30  +3.499 / +0.490      +3.523 / +0.497      +3.505 / +0.511      +3.489 / +0.496
+``scan_out``      3.125 / 0.00   +3.659 / +0.257      +3.687 / +0.287      +3.706 / +0.306      +3.730 / +0.342
+``rst_n``         2.5 (bound)    +4.113 / false path  +4.112 / false path  +4.142 / false path  +4.142 / false path
+worst in shift                   +28.812 / +0.257     +28.836 / +0.287     +28.817 / +0.307     +28.802 / +0.288
+worst in capture                 +28.812 / +0.257     +28.836 / +0.287     +28.817 / +0.307     +28.802 / +0.288
 ================  =============  ===================  ===================  ===================  ===================
 
 Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest / earliest, ns):
@@ -435,14 +435,14 @@ Arrival at the lane pins against the lane's mean clock arrival, ``func`` (latest
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 ports           corner  budget (ns)    lane 0           lane 1           lane 2           lane 3           margin (ns)
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
-``bc_*``        slow    4.100 / -0.55  +1.887 / +0.574  +1.890 / +0.574  +1.498 / +0.488  +1.498 / +0.490  +1.038
-``bc_*``        fast    4.100 / -0.30  +0.632 / +0.190  +0.634 / +0.190  +0.494 / +0.144  +0.494 / +0.146  +0.444
-``chain_in_*``  slow    4.300 / -0.55  constant         +0.943 / +0.413  +3.805 / +1.570  +0.939 / +0.410  +0.495
-``chain_in_*``  fast    4.300 / -0.30  constant         +0.374 / +0.167  +1.309 / +0.567  +0.374 / +0.167  +0.467
-``scan_in``     slow    3.125 / -0.55  +1.964 / +0.056  +1.968 / +0.051  +2.009 / +0.066  +2.021 / +0.062  +0.601
-``scan_in``     fast    3.125 / -0.30  +1.711 / +0.009  +1.712 / +0.007  +1.725 / +0.012  +1.730 / +0.011  +0.307
-``rst_n``       slow    2.500 (top)    +1.564           +1.564           +1.706           +1.706           +0.794
-``rst_n``       fast    2.500 (top)    +0.605           +0.605           +0.694           +0.694           +1.806
+``bc_*``        slow    4.100 / -0.55  +1.885 / +0.620  +1.884 / +0.620  +1.379 / +0.455  +1.380 / +0.454  +1.004
+``bc_*``        fast    4.100 / -0.30  +0.673 / +0.234  +0.672 / +0.234  +0.502 / +0.165  +0.503 / +0.164  +0.464
+``chain_in_*``  slow    4.300 / -0.55  constant         +0.950 / +0.411  +3.798 / +1.442  +0.938 / +0.410  +0.502
+``chain_in_*``  fast    4.300 / -0.30  constant         +0.377 / +0.166  +1.316 / +0.548  +0.373 / +0.166  +0.466
+``scan_in``     slow    3.125 / -0.55  +2.030 / +0.093  +2.025 / +0.065  +2.072 / +0.109  +2.059 / +0.114  +0.615
+``scan_in``     fast    3.125 / -0.30  +1.737 / +0.024  +1.734 / +0.014  +1.751 / +0.029  +1.747 / +0.031  +0.314
+``rst_n``       slow    2.500 (top)    +1.700           +1.701           +1.658           +1.658           +0.799
+``rst_n``       fast    2.500 (top)    +0.662           +0.663           +0.640           +0.640           +1.837
 ==============  ======  =============  ===============  ===============  ===============  ===============  ===========
 
 .. end generated by scripts/budget_table.py (compact-160)

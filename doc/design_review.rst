@@ -454,10 +454,13 @@ W3     The core's copies of the holding registers      none                     
                                                                                         after a cut one the port reset (400 ns at least) outlasts the
                                                                                         longest core access (229 ns). No legal sequence changes them while
                                                                                         the core is in an access, so no run of the bench can catch this
-W4     A register access cut by a core reset after     ``reset_core`` shows that the    Every register write is idempotent from the state that the core
-       its acknowledge is carried out again; once and  access is carried out again      reset leaves (CTRL, filters, and a readback that changes nothing),
-       twice cannot be told apart                      (``held_enable_write``)          so a second execution has no effect that any output shows. No probe
-                                                                                        was written
+W4     A register access that the core finished but    ``reset_core`` only (probe       Every register write is idempotent from the state that the core
+       whose end the port side had not sampled when    ``core_reset_clears_ack``, the   reset leaves (CTRL, filters, and a readback that changes nothing),
+       ``rst_n`` fell is dropped and carried out       earlier port, at commit          so a second execution has no effect that any output shows. The
+       again after the reset; once and twice cannot    4f8c0e0)                         probe puts back the earlier port, which also repeated requests that
+       be told apart                                                                    had been acknowledged; ``reset_core`` holds requests past their
+                                                                                        acknowledge across a core reset, and the other runs lower
+                                                                                        ``reg_req`` as soon as ``reg_ack`` rises
 W5     The filter RAM keeps its contents over a core   none (no probe: the RAM model    The specification leaves the filters undefined after a core reset,
        reset in simulation, so a missing reload would  keeps its contents, and the      and every reset run reloads them before its next dwell. The bench
        not show                                        bench may not reach inside)      cannot scramble the RAM, because the sign-off's bench may not reach

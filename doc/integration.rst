@@ -14,13 +14,24 @@ release run (commit b69e4bc) to the byte, and its lane that of every release
 run. What release 1.2 changes is in its own section below; everything else
 holds for both releases.
 
+Release 1.7 lays out the strip, the compact base, the compact low-power
+block and its 160 MHz grade again with the mended register port
+(Kilkee-PC interface, Resets), around the same lanes. Scripts place the
+pins, outlines, lanes, supply feeds and clock entries, so these and the
+budgets are as given below. Timing, power and drop of the new layouts are
+in the README (Targets) and the release notes (Release 1.7); a figure below
+that names an earlier run is that layout's, and the hand-off views of
+release 1.7 are written from the new layouts by ``make signoff``. Release
+1.2 and release 1.4's metal revision are not laid out again and keep the
+earlier port.
+
 Release 1.2
 -----------
 
 Release 1.2 is the release 1.1 top changed in place by a functional ECO:
 register interface version 2, with STATUS bit 4 ``done`` and ID version 2
 (Kilkee-PC interface, Register port and STATUS). Its views are written by ``make
-signoff`` (``make signoff-done-views``) into ``build/done/views/NAME``, in
+signoff`` at commit 68b4711 (``make signoff-done-views``) into ``build/done/views/NAME``, in
 the same set and form as those of release 1.1 (Views). For the chip:
 
 * No port, pin, outline, supply pin or obstruction changes: the abstract
@@ -173,8 +184,8 @@ record "Metal revision to register interface version 3"). For the chip:
   those of the compact base. Its sign-off holds ports, pins, pin order,
   outline, placement, base layers and the clock tree unchanged against
   the base (``kilkee_pc-compact-v3``, ``[frozen]``).
-* Its views are written by ``make signoff`` (``make signoff-v3-views``)
-  into ``build/v3/views/NAME``, in the same set and form as the base's. The
+* Its views are written by ``make signoff`` at commit 18078dd (``make
+  signoff-v3-views``) into ``build/v3/views/NAME``, in the same set and form as the base's. The
   abstract, the pins and the supply feed are those of the compact base; a
   chip floorplan made for release 1.4 takes the revision unchanged. The
   GDS, netlists, SPEF and Liberty views are new.

@@ -1,28 +1,18 @@
 Release notes
 =============
 
-Release 1.5 (eighth release run, commit 18078dd) adds the low-power re-spin of the compact block
-(``kilkee_pc-compact-low_power``), the version 3 design with banked delay
-lines in both levels, laid out fresh in the compact outline with the
-base's spare plan, split supply feed and clock entry, around four
-low-power lanes (``kilkee_lane-low_power``), whose abstract equals the
-release lane's. The hand-offs of release 1.4 below stay as they were.
-
-Release 1.4 adds two hand-offs to release 1.3's: the compact base
-(``kilkee_pc-compact``), the version 2 design in the near-square outline of
-2403.36 by 3088.26 um, laid out fresh with spare cells, its own supply feed
-for each level and a fixed clock entry; and its metal revision
-(``kilkee_pc-compact-v3``), register interface version 3 made on the base's
-metal and via layers alone, on its spare cells. Its release run (``make
-signoff`` from a clean checkout, commit abd9d25) signs off the lane,
-release 1.1, the ECO'd top of release 1.2, the compact base and its metal
-revision, each with the release bars, and runs the project's own checks
-(flat timing, hold-buffer share, tap spread, scan shift, four-state check,
-hand-off views, and the compact base's floorplan targets, supply drop and
-clock entry) on each top. Release 1.1 stays buildable from this checkout as
-it was: ``rtl/`` and ``tb/`` are release 1.1's, and versions 2 and 3 live in
-``eco/done`` and ``eco/v3`` as patches. Release 1.3's compact top is built
-from its release commit, 147b24e. The lane is signed off on its own
+Release 1.7 (tenth release run, commit 00c5e3d) mends the register port
+around a core reset and lays out again every hand-off whose layout is built
+from its RTL: the strip (register interface version 1, the design of
+release 1.1), the compact base (version 2, release 1.4), the compact
+low-power block (version 3, release 1.5) and its 160 MHz grade (release
+1.6), each around its unchanged lanes. Release 1.2's strip and release
+1.4's metal revision are not laid out again; ``make signoff`` at their
+commits (68b4711 and 18078dd) builds and signs them off, and release 1.3's
+compact top is built from its release commit, 147b24e. ``rtl/`` and
+``tb/`` hold version 1 with the mended port; versions 2 and 3 live in
+``eco/done`` and ``eco/v3`` as patches, and the low-power and 160 MHz
+sources as patches on version 3. The lane is signed off on its own
 testbench at its own ports, over the port contract in the interface notes,
 and the top-level testbench checks the four copies in place.
 
@@ -32,25 +22,22 @@ and the top-level testbench checks the four copies in place.
 .. image:: images/kilkee_pc_compact_routed.png
    :alt: routed compact top: lanes 1 and 0 in the south, lanes 2 and 3 in the north, the band with its RAMs between
 
-The picture in the README is the compact low-power block of release 1.5
-(``make picture-lp``), drawn from its routed DEF of pass 5 (MD5
-cbf0fb65bcea0599a2f4846d32a7bd58).
+The pictures above (``make pictures-routed``, ``make picture-compact``)
+and the one in the README, the 160 MHz block (``make picture-g160``), are
+drawn from the release 1.7 layouts, whose routed DEFs equal those of the
+tenth release run.
 
 Figures
 -------
 
-The strip's column of the targets table (Kilkee-PC, Targets) comes from the
-release run at commit 147b24e (runs record "Sixth release run"), whose build
-the seventh release run repeats unchanged; it holds for releases 1.1 and
-1.2: the ECO moved none of the top's figures in that table by more than
-0.1 ps or 0.01%, except its cells and scan chain 1 (runs record "ECO of the
-routed top for STATUS.done"). The compact base's and the metal revision's
-columns come from the release run at commit abd9d25 (runs record "Seventh
-release run"): their sign-off and the project's checks on them. Both share
-the release lane, so the lane's rows hold for them, and the lane's drop in
-the compact column is its own run with each strap fed at its outer end.
-Timing is at the slow corner (1.08 V, 125 C) with 5% derates unless a corner
-is named. Runs are recorded in ``runs/``.
+The targets table (Kilkee-PC, Targets) comes from the tenth release run at
+commit 00c5e3d (runs record "Tenth release run"): the sign-off of each
+release 1.7 hand-off and the project's checks on it. The lanes are those of
+every release run, so their rows repeat earlier figures, re-measured there.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates unless a
+corner is named. Release 1.2's strip and release 1.4's metal revision keep
+their figures in release 1.4's table below. Runs are recorded in
+``runs/``.
 
 The cell counts are above the plan at every allowed component width, so the
 design is built with ``DATA_WIDTH`` 14, the nearest, and the planned sizes
@@ -62,11 +49,10 @@ lanes' current out. The project's own check draws each lane's current at its
 feed points, as the lane's own run splits it, through the top's grid
 (``scripts/supply_drop.py``). On the strip those points lie inside the top's
 TopMetal1 supply pins, which the lanes' straps continue to the edges, so the
-lanes' current never crosses the top's grid: the top's own cells drop
-0.231% ``VDD`` and 0.233% ``VSS``, the lane's feed points 0.000%, and with the
-lane's own 0.244% and 0.232% the block's worst is 0.244% and 0.233% (the
-eighth release run's layouts, runs record "Supply drop with the lanes'
-current"). The lane's figures,
+lanes' current never crosses the top's grid: on release 1.7's strip the
+top's own cells drop 0.225% ``VDD`` and 0.232% ``VSS``, the lane's feed points 0.000%, and with
+the lane's own 0.244% and 0.232% the block's worst is 0.244% and 0.232% (tenth
+release run, ``make signoff-drop-strip``). The lane's figures,
 power 74.95 mW among them, come from its own testbench's workload run, a
 whole dwell at lane 3's position.
 
@@ -75,15 +61,19 @@ outer ends, the band at its TopMetal2 straps' ends on the west and east
 edges, and no top wire over a lane, so each level's sign-off measures its
 own drop with the real feed (runs record "Compact base: split supply
 feed"). With the lanes' current drawn through the top's grid, the lanes'
-feed points drop 0.009% ``VDD`` and 0.008% ``VSS`` on the stubs between the
-pins and the straps, and the sum with the lane's own run is 0.833% and 0.787%
-(release 1.5's block: 0.796% and 0.748%). Release 1.3's records said that its
+feed points drop 0.009% ``VDD`` and 0.008% ``VSS`` on the stubs between the pins and the straps,
+and the sum with the lane's own run is 0.833% and 0.787% (the low-power block:
+0.796% and 0.748%; the 160 MHz block: 0.912% and 0.862%; tenth release run). Release 1.3's records said that its
 compact top's analysis fed every TopMetal2 strap; the sign-off's note says
 it fed the 100 and 106 TopMetal1 pins, and the band's current through the
 lanes' straps was counted by neither level's run.
 
-The targets table of release 1.4, before release 1.5's column joined it and
-the base's and revision's columns were merged:
+The targets table of release 1.4 (seventh release run, commit abd9d25; the
+strip's column from the sixth, commit 147b24e). Its strip column holds for
+release 1.2, whose ECO moved none of the top's figures in it by more than
+0.1 ps or 0.01% but its cells and scan chain 1 (runs record "ECO of the
+routed top for STATUS.done"), and its revision column for release 1.4's
+metal revision, the two hand-offs that release 1.7 does not lay out again:
 
 =====================================  ===============  ======================  ======================  ======================
 target                                 specification    strip (1.1, 1.2)        compact base (1.4)      metal revision (1.4)
@@ -146,6 +136,54 @@ metal-only change                      base layers      n/a                     
                                                                                                         7
 power at the workload, typical         none             354.4 mW                359.4 mW                359.4 mW
 =====================================  ===============  ======================  ======================  ======================
+
+Release 1.7
+-----------
+
+Release 1.7 mends the register port around a core reset (Kilkee-PC
+interface, Resets). A given acknowledge stays up until ``reg_req`` falls,
+a request that was answered is not carried out again, and no access is
+started from address and data that no request holds. Every hand-off whose
+layout is built from its RTL is laid out again with it: the strip (register
+interface version 1), the compact base (version 2), the compact low-power
+block and its 160 MHz grade (version 3). The tenth release run (``make
+signoff`` from a clean checkout of commit 00c5e3d, 199 minutes; runs record
+"Tenth release run") signs off each with the release bars::
+
+   SIGNOFF PASS kilkee_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kilkee_pc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kilkee_pc-compact: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kilkee_lane-low_power: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kilkee_pc-compact-low_power: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS kilkee_lane-160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kilkee_pc-compact-160: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its 47 steps passed, the five drop steps after a missing Python package
+(scipy) was installed and they ran again in the same build.
+
+* The fault, the mend and the tests are in runs record "Register port
+  around a core reset". The ``reset_core`` run of every testbench source
+  fails on the earlier port and passes on the mended one; the bench probes
+  hold the earlier port and two faulty watches.
+* The lanes do not hold the port and rebuild to their release DEFs. Pins,
+  outline, lane and RAM positions, supply feeds and clock entries are those
+  of release 1.6's layouts: DIEAREA, PINS, SPECIALNETS and every macro
+  placement of each new routed DEF equal the earlier one's (same record,
+  Layouts), so a chip floorplan made for an earlier release takes release
+  1.7 unchanged. The netlists, SPEF, Liberty views and GDS are new, and
+  the ID reads as before.
+* The figures of every hand-off are in the README (Targets). Setup slack at
+  the tops moved with the new netlists (strip +0.814 to +0.661 ns, compact
+  base +0.334 to +0.400 ns, 160 MHz block +0.199 to +0.103 ns); flat
+  timing over both levels stays met in every mode at both corners.
+* Decks once, outside ``make signoff``, on the same layouts: the stricter
+  antenna deck 0 markers on all four, the density deck 70, 64, 71 and 76
+  markers, and the kit's extra rules were stopped for memory before they ended (runs record "Release 1.7
+  layouts: stricter antenna deck, density and the kit's extra rules").
+* Not laid out again: release 1.2's strip and release 1.4's metal
+  revision, whose ECO patches name cells of the earlier netlists. Both still
+  carry the earlier port (Known weaknesses); ``make signoff`` at commits
+  68b4711 and 18078dd builds and signs them off.
 
 Release 1.6 (160 MHz grade)
 ---------------------------
@@ -458,7 +496,8 @@ Open items
   55.22 to 74.95 mW (0.178% in both runs). Its analysis takes each lane's
   current in at one point, which reads 1.199999 V in both runs, so the
   lanes' current does not show in the top's figure. With the lanes' power
-  doubled the figure stays at 0.17808%, so the item stands in
+  doubled the figure stays at 0.17808%, and on release 1.7's strip at its
+  own 0.16967% (653.91 mW against 354.10, signoff 1.6d), so the item stands in
   ``signoff/pending`` with a ``tool:`` reason, and ``scripts/supply_drop.py``
   measures the drop with the lanes' current at their feed points (runs record
   "Supply drop with the lanes' current"). That script reads 10 to 36% above
@@ -540,13 +579,24 @@ Open items
   0.05 ns of room, and the repair spends it on hold. Its budget moved from
   4.5 to 4.3 ns after a pass that missed by 0.023 ns; the top's hop still
   arrives 0.495 ns early.
-* Release 1.6's global route ends 5 tracks over on 4 gcell edges, which the
-  detailed router closes with 0 violations.
+* Release 1.7's global route ends 1 track over on 1 gcell edge at the
+  compact base, 3 on 3 at the low-power block and 6 on 6 at the 160 MHz
+  block (release 1.6's: 5 on 4), and 0 at the strip; the detailed router
+  closes them with 0 violations (the layouts' global-route reports after
+  the repairs, tenth release run).
 * Release 1.6's RAM clock hook moves a read clock one stage only; three
   stages gave the RAM reads more room but made the subtrees above them late
   (runs record "160 MHz grade", lane pass 3).
 * Release 1.6 reads the ID ``0x4B50030E`` of release 1.5, since its RTL is
   the same, so software cannot tell the two grades apart.
+* Release 1.7's layouts did not get the kit's extra DRC rules: runs on the
+  strip and the compact base were stopped for memory beside the release
+  run. The stricter antenna deck found 0 markers on all four tops and the
+  density deck 70, 64, 71 and 76 markers (runs record "Release 1.7
+  layouts: stricter antenna deck, density and the kit's extra rules").
+* Release 1.2's strip and release 1.4's metal revision are not laid out
+  again with the mended register port: their ECO patches name cells of the
+  earlier netlists. Both still carry the earlier port (Known weaknesses).
 * The sign-off's ``ir`` check adds a hardened lane's power at one node and
   so never draws the lanes' current through a top's grid; its row in
   ``signoff/pending`` says so, and ``scripts/supply_drop.py`` stands in. The
@@ -577,10 +627,21 @@ signed off on its own testbench").
 * The core's copies of the holding registers could reload in every cycle and
   no run would fail: no legal sequence changes the holding registers while
   the core is in an access (found by a probe).
-* A register-port access cut by a core reset after its acknowledge is
-  carried out again, and the bench shows that it is. Whether it ran once or
-  twice cannot be seen, because every register write is idempotent from the
-  state that the reset leaves.
+* Around a core reset the mended port keeps a given acknowledge up until
+  ``reg_req`` falls and does not carry that request out again. It
+  acknowledges an access at the first two ``clk_reg`` edges of the reset
+  only if it had sampled the access's end before ``rst_n`` fell, and drops
+  every other access in flight, which it carries out after the reset while
+  ``reg_req`` is still high (Kilkee-PC interface, Resets). The
+  ``reset_core`` run checks this over 44 and 20 reset positions, but with
+  one seed, so at one phase between ``clk`` and ``clk_reg``. A write that
+  the core had finished and the reset then dropped is carried out twice,
+  which the bench cannot tell from once, because every register write is
+  idempotent from the state that the reset leaves.
+* Release 1.2's strip and release 1.4's metal revision still carry the
+  earlier port, which cleared the acknowledge at a core reset and then
+  started a new access from the bus while ``reg_req`` stayed high. The
+  bench's ``reset_core`` run fails on them.
 * The equivalence and rtl checks rest 290 (top) and 417 (lane) compare points
   of the 16-point rotators on 20,000 random cycles rather than a proof.
 * The lane's testbench drives nothing outside the lane's contract (waits
@@ -650,22 +711,21 @@ command                             what it does
                                     its floorplan targets and the proof of its placed
                                     netlist; the clock entry check on a bad report. The
                                     testbench checks run beside the other steps
-``make signoff``                    both levels from a clean checkout to GDS, the sign-off
-                                    command on each with the release bars (the lane's beside
-                                    the top's layout, the top's after it), then flat timing
-                                    with the port budgets in every lane position, the
-                                    hold-buffer share, the tap spread, the scan shift of all
-                                    ten chains, the four-state check on the routed netlists
-                                    and the hand-off views (release 1.1); then the ECO of
-                                    that top, the sign-off of the variant with the release
-                                    bars and the same own checks on it (release 1.2); then
-                                    the compact base from its floorplan to GDS (laid out
-                                    beside the lane's sign-off), its sign-off with the
+``make signoff``                    each release 1.7 hand-off from a clean checkout to GDS:
+                                    the lane's and the strip's sign-off with the release bars
+                                    (the lane's beside the top's layout, the top's after it),
+                                    then flat timing with the port budgets in every lane
+                                    position, the hold-buffer share, the tap spread, the scan
+                                    shift of all ten chains, the four-state check on the
+                                    routed netlists and the hand-off views; then the compact
+                                    base, the compact low-power block and the 160 MHz block,
+                                    each with its lane's sign-off, its own sign-off with the
                                     release bars, the lane's drop in the compact feed, the
-                                    clock entry's slew, the same own checks and its
-                                    floorplan targets with the spares; then the metal
-                                    revision to version 3 on it, its sign-off with the
-                                    release bars and the same own checks (release 1.4)
+                                    clock entry's slew, the same own checks and its floorplan
+                                    targets with the spares; then the drop with the lanes'
+                                    current on each top. At commit 68b4711 it also builds and
+                                    signs off release 1.2, and at commit 18078dd release 1.4's
+                                    metal revision
 ``make signoff-record``             a sign-off run of each level without the release bars,
                                     which writes ``runs/signoff.csv``
 ``make views``                      the hand-off views of both levels in ``build/views``
@@ -675,14 +735,16 @@ command                             what it does
                                     routed lane
 ``make lane-views``, ``eco-top``    the lane, or the top with its ECO stage, to GDS
 ``make eco-done``                   the release 1.2 top: the functional ECO of the routed
-                                    release 1.1 top, in ``build/done/eco``
+                                    release 1.1 top, in ``build/done/eco``; it starts only
+                                    from release 1.1's top, at commit 68b4711
 ``make signoff-done-record``        a sign-off run of the release 1.2 top without the release
-                                    bars, which writes its rows of ``runs/signoff.csv``
+                                    bars, which writes its rows of ``runs/signoff.csv`` (at
+                                    commit 68b4711)
 ``make done-bench-probes``          the version 2 testbench on the released dwell control and
                                     on faulty copies of the patched one
 ``make v3-bench-probes``            the version 3 testbench on the version 2 dwell control and
                                     on faulty copies of the version 3 one
-``make picture-done``               the picture of the ECO's regions
+``make picture-done``               the picture of the ECO's regions (at commit 68b4711)
 ``make compact-eco``                the compact top to GDS, in ``build/compact``; also
                                     ``compact-place``, ``compact-cts``, ``compact-grt``,
                                     ``compact-route``
@@ -695,18 +757,21 @@ command                             what it does
                                     sign-off in the compact feed, from the routed layouts
 ``signoff-compact-clock-entry``     the clock entry's slew at slow, typical and fast (make)
 ``make eco-v3``                     the metal revision to register interface version 3 on the
-                                    routed compact base, in ``build/v3/eco``
+                                    routed compact base, in ``build/v3/eco``; it starts only
+                                    from release 1.4's base, at commit 18078dd
 ``make signoff-v3-record``          a sign-off run of the revision without the release bars,
-                                    which writes its rows of ``runs/signoff.csv``
+                                    which writes its rows of ``runs/signoff.csv`` (at commit
+                                    18078dd)
 ``make v3-bench-probes``            the version 3 testbench on the version 2 dwell control and
                                     on faulty copies of the version 3 one
-``make picture-v3``                 the picture of the spare cells that the revision uses
+``make picture-v3``                 the picture of the spare cells that the revision uses (at
+                                    commit 18078dd)
 ``make lp-lane-views``              the low-power lane to GDS and its views
 ``make lp-compact-eco``             the compact low-power block to GDS
 ``make lp-delay-line``              the banked delay lines' unit bench, and its two bad copies
 ``make signoff-lp-breakdown``       the power breakdown of the release and low-power layouts
 ``signoff-lp-abstract``             the low-power lane's abstract against the release lane's
-``signoff-lp-strip-flat-timing``    flat timing of release 1.2's strip with low-power lanes
+``signoff-lp-strip-flat-timing``    flat timing of the strip with low-power lanes
 ``make g160-lane-views``            the 160 MHz lane to GDS and its views
 ``make g160-compact-eco``           the 160 MHz compact block to GDS
 ``make g160-trial-compact-place``   release 1.5's top placed at 6.25 ns, the grade's trial
@@ -714,35 +779,29 @@ command                             what it does
 ``make signoff-g160-record``        the grade's rows of ``runs/signoff.csv``
 ``make signoff-g160-breakdown``     power by group of release 1.5's and the grade's layouts
 ``make signoff-drop-g160``          the drop with the lanes' current, also ``-strip``,
-                                    ``-done``, ``-compact``, ``-lp``, and ``-bad`` on a
-                                    strip without one lane feed stub
-``make ir-lane-probe``              the release 1.1 top's power and ir with the lanes'
-                                    power doubled
+                                    ``-compact``, ``-lp``, and ``-bad`` on a strip without one
+                                    lane feed stub (``-done`` at commit 68b4711)
+``make ir-lane-probe``              the strip's power and ir with the lanes' power doubled
 ==================================  ==========================================================
 
-The ``build/`` folder holds every result and is never committed. At 8
-threads the eighth release run took 188 minutes, of which 63 for the
-low-power lane's and block's layouts and sign-offs and 4 for the lane's
-drop in the compact feed (runs record "Eighth release run"). The seventh
-took 128 minutes (25 for release 1.1, 25 for the
-ECO and release 1.2, 28 for the compact base, whose layout runs beside the
-lane's sign-off, and 49 for the metal revision), most of it in the sign-off
-command's DRC, mutants and the version 3 testbench. ``make ci`` runs its
-testbench checks beside the other steps, which take about seven minutes one
-after another. It took about 2,800 s on a clean clone of commit c208a2a,
-most of it in version 3's testbench checks (Known weaknesses). Those checks
-now run as three sign-off runs side by side, and CI no longer runs the
-release 1.2 variant's mutants, which run in ``make signoff`` with the
-variant's release bars. Limited to six threads, a clean clone of commit
-8728f2b took 1,948 s, and a clean clone of commit 429e435, with the
-low-power configurations, took 1,094 s (18 min 14 s) on a free machine
-(runs record "CI time of the function checks").
+The ``build/`` folder holds every result and is never committed. With 8
+threads for the layouts and 12 jobs for the sign-off, the tenth release run
+took 199 minutes beside other runs, most of it in the sign-off command's
+DRC, mutants and the version 3 testbench (runs record "Tenth release run"). ``make ci`` runs
+its testbench checks beside the other steps, which take about seven minutes
+one after another. The version 3 testbench's checks run as three sign-off
+runs side by side, and the version 2 design's mutants run in the compact
+base's sign-off, which has the same RTL and testbench. A clean clone of
+commit 9fe5ce0 took 2,037 s beside the record runs of the tenth release
+run's layouts, and one of commit a9bb2cc 2,355 s beside the release run's
+last hour (runs record "Tenth release run").
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit d42ef6b, the last change to ``rtl/``. Its
-synthesis sized the outline at 53% for each level (commit db0d49e): a lane
+The RTL was frozen at commit d42ef6b. Release 1.7 changes ``register_port``
+alone (commit 4f8c0e0), the last change to ``rtl/``. The synthesis of
+d42ef6b sized the outline at 53% for each level (commit db0d49e): a lane
 is 1176.96 by 1209.60 um, and the strip is 6089.76 by 1224.72 um (4.97:1).
 Both outlines are goals of the locked limits. The compact outline, 2403.36
 by 3088.26 um, follows from the same figures (``scripts/outline.py

@@ -189,4 +189,22 @@ release run 9, 160 MHz lane  68b4711    sign-off, release,  +0.002      0.000   
                                         PASS                                          fast
 release run 9, 160 MHz       68b4711    sign-off, release,  +0.199      0.000         +0.066   5 tracks  0      466,990                 Ninth release run
 block                                   PASS                                          fast
+reset_core, mended port      4f8c0e0    simulation, 12 of   n/a         n/a           n/a      n/a       n/a    n/a                     Register port around a
+                                        12 runs, 5 sources                                                                              core reset
+release 1.7 record runs      9fe5ce0    sign-off, record,   +0.661 to   0.000         +0.050   n/a       n/a    n/a                     Register port around a
+                                        PARTIAL             +0.103                    fast                                              core reset
+release run 10, strip        00c5e3d    sign-off, release,  +0.661      0.000         +0.063   0         0      442,051                 Tenth release run
+                                        PASS                                          fast
+release run 10, compact      00c5e3d    sign-off, release,  +0.400      0.000         +0.070   1 track   0      443,526                 Tenth release run
+                                        PASS                                          fast
+release run 10, low-power    00c5e3d    sign-off, release,  +0.613      0.000         +0.064   3 tracks  0      460,342                 Tenth release run
+                                        PASS                                          fast
+release run 10, 160 MHz      00c5e3d    sign-off, release,  +0.103      0.000         +0.050   6 tracks  0      468,415                 Tenth release run
+                                        PASS                                          fast
+release 1.7 decks            9fe5ce0    DRC only, GDS,      n/a         n/a           n/a      n/a       0, 70  n/a                     Release 1.7 layouts:
+                                        KLayout only                                                     to 76                          stricter antenna deck,
+                                                                                                                                        density and the kit's
+                                                                                                                                        extra rules
+CI on a clean clone          a9bb2cc    make ci, 31 of 31   n/a         n/a           n/a      n/a       n/a    n/a                     Tenth release run
+                                        passed, 2,355 s
 ===========================  =========  ==================  ==========  ============  =======  ========  =====  ======================  ==========================
